@@ -1,0 +1,9 @@
+# unit fragments
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+
+.PHONY: help
+help:
+	@echo "targets: model bench synth floorplan place signoff"

@@ -1,0 +1,605 @@
+Celle-D2D specification
+=======================
+
+Celle-D2D connects the compute die's fabric to four die-to-die links. A request
+from the fabric is hashed on its line address onto one link, so every request
+to one address takes one path and keeps its order. Each link is a hardened
+partition (``d2d_link``) that carries 512-bit flits over eight 64b/66b lanes at
+25.78125 Gb/s. The top (``celle_d2d``) holds the fabric ports, the hash, the
+broadcast egress bus, the response merge, the outstanding-write counters, the
+fence unit and the register port.
+
+The near end (this block) sends read and write requests and receives read
+responses and write completions. The far end is the memory side of the other
+die. It never sends requests. Both ends send credit and init flits.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+   * - top
+     - ``celle_d2d``
+     - one
+     - four ``fakeregfile_64x64`` through ``sram_64x64_2p`` (write counters)
+   * - partition
+     - ``d2d_link``
+     - ``u_link0`` to ``u_link3``, hardened once and placed four times in R0
+     - two ``fakeram7_64x256`` through ``sram_64x256`` (egress line store)
+
+``LANE_BUFFER_DEPTH`` (package ``d2d_pkg``) is the receive credit of a link and
+the sizing parameter, 4 to 16. Its value and the synthesis figures behind it
+are recorded in the run table.
+
+Constants
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANE_BUFFER_DEPTH`` (D)
+     - 16
+     - credits a sender holds; a lane buffer has D + 1 entries
+   * - ``HDR_CREDITS``
+     - 16
+     - header queue entries of a partition
+   * - ``LINE_CREDITS``
+     - 64
+     - line store entries of a partition
+   * - ``STAGE_CREDITS``
+     - 2
+     - write staging entries of a partition
+   * - ``RSP_CREDITS``
+     - 4
+     - response beats the top can take from one partition
+   * - ``READ_IDS``
+     - 32
+     - outstanding reads per link (read table entries)
+   * - ``TX_FIFO_DEPTH``
+     - 4
+     - flits in the transmit clock crossing
+   * - ``FENCE_SLOTS``
+     - 4
+     - pending fences
+   * - ``INCREMENT_SLOTS``
+     - 4
+     - queued counter increments per link
+   * - ``INIT_SPACING``
+     - 32
+     - flit slots between init flits sent while a link is down
+   * - ``MARKER_INTERVAL`` reset value
+     - 1024
+     - flit slots from one alignment marker to the next
+
+Headers
+-------
+
+Every request, response and completion is described by a 96-bit header, the
+same on the fabric ports and in the link's header slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - [3:0]
+     - opcode
+     - see below
+   * - [11:4]
+     - domain
+     - ordering domain, 0 to 255
+   * - [27:12]
+     - tag
+     - chosen by the requester, returned unchanged
+   * - [31:28]
+     - status
+     - responses: 0 good, 1 link down, 2 bad opcode; zero in requests
+   * - [89:32]
+     - line address
+     - byte address bits 63 to 6
+   * - [95:90]
+     - reserved
+     - carried unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Direction
+     - Data
+   * - 1
+     - ``READ``
+     - fabric to far end
+     - none; answered by one ``READ_RSP``
+   * - 2
+     - ``WRITE``
+     - fabric to far end
+     - one 64-byte line; no response unless it fails
+   * - 3
+     - ``FENCE``
+     - fabric to top only
+     - none; answered on the fence release port
+   * - 8
+     - ``READ_RSP``
+     - far end to fabric
+     - one line (zero when status is not 0)
+   * - 9
+     - ``WRITE_CPL``
+     - far end to near end
+     - none; ends on the partition's completion channel
+   * - 10
+     - ``WRITE_RSP``
+     - top or partition to fabric
+     - zero line; only with status 1 or 2
+
+A request with any other opcode is answered by the top with a ``READ_RSP``
+whose status is 2 and is not sent to a link. The response header is the
+request header with the opcode and status replaced.
+
+Address hash
+------------
+
+The link is the XOR of all 29 two-bit pairs of the line address:
+``link = ^{addr[57:56], ..., addr[3:2], addr[1:0]}`` taken pair-wise, where
+``addr`` is header bits [89:32]. It uses the address alone, so requests to one
+line always use one link.
+
+Lane coding
+-----------
+
+The PHY delivers one 66-bit word per lane clock on ``rx_data<k>[65:0]``. The
+word boundary is not the block boundary: the receiver finds the block offset
+(0 to 65) itself. Bit 0 of a word is the earliest on the line. The transmitter
+sends aligned blocks on ``tx_data<k>[65:0]``.
+
+A block has its sync header in bits [1:0] (``2'b01`` data, ``2'b10`` control)
+and its payload in bits [65:2]. Payload bit 0 (block bit 2) is the earliest.
+
+Payloads of written blocks are scrambled by the self-synchronising
+x^58 + x^39 + 1 scrambler, one state per lane, taken in payload bit order::
+
+    out[i] = in[i] ^ s[38] ^ s[57];   s = {s[56:0], out[i]}     // scrambler
+    out[i] = in[i] ^ s[38] ^ s[57];   s = {s[56:0], in[i]}      // descrambler
+
+The state resets to all ones. Sync headers are never scrambled.
+
+Two kinds of block are inserted by the transmit clock side and never written
+into a lane buffer. Both are sent unscrambled with sync ``2'b10`` on all eight
+lanes in the same slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Payload
+     - When
+   * - idle
+     - ``64'hB14D_3CC3_A55A_0FE1``, then its complement, alternating
+     - whenever the transmit FIFO is empty
+   * - alignment marker
+     - ``64'h6D9B_E817_2E4A_F035``
+     - every ``MARKER_INTERVAL`` flit slots (a marker slot carries no flit)
+
+Idles and markers do not advance the scrambler or the descrambler. A marker
+sets a flag that travels with the next block written into that lane's buffer.
+The receiver recognises them before the descrambler by an exact match of sync
+and payload. A scrambled control block equal to one of them has a probability
+of 2^-64 per block and is not guarded against.
+
+Block lock
+~~~~~~~~~~
+
+Each lane looks at the block at its current offset in every lane clock cycle.
+
+1. Hunting: 64 consecutive blocks with a valid sync header (``01`` or ``10``)
+   move to confirming. Any invalid header restarts the count.
+2. Confirming: an exact idle or marker at this offset declares lock. If none
+   is seen within ``2 * MARKER_INTERVAL + 64`` blocks, or a sync header is
+   invalid, the offset advances by one bit and hunting restarts.
+3. Locked: 16 invalid sync headers within a window of 64 blocks lose lock, and
+   the offset advances by one bit.
+
+Step 2 is needed because at a wrong offset over alternating idles every sync
+header can look valid: lock on sync headers alone would settle there for
+good. At the right offset the alternating idles give an exact match at once.
+
+Lane buffer
+~~~~~~~~~~~
+
+A lane buffer has D + 1 entries of 66 bits: a control flag (sync was ``10``),
+the marker flag and the descrambled payload. It is written on the lane clock
+and read on ``core_clk``. Entries are flip-flops, one clock gate a row.
+Each pointer counts modulo 2(D + 1) and crosses in a Gray code that is cyclic
+for this even modulus: position ``p`` is sent as ``bin2gray(p + (2^n - 2(D+1))/2)``
+for an n-bit code, so the last and the first code differ in the top bit only.
+Every synchronised pointer bit therefore changes at most once per source
+cycle. A write into a full buffer is an overflow: the entry is dropped and the
+lane reports it, which takes the link down.
+
+Flits
+-----
+
+A flit is one written block on each of the eight lanes in one transmit slot.
+Its 512-bit vector holds lane k's payload in bits [64k+63:64k].
+
+A data flit has sync ``01`` on every lane. Its vector is a 64-byte line, byte
+j in bits [8j+7:8j], so lane k carries bytes 8k to 8k+7.
+
+A control flit has sync ``10`` on every lane. Each lane's payload byte 0
+(bits [64k+7:64k]) is the flit type, the same on all lanes. The other seven
+bytes of each lane give 448 content bits, ``content[56k+55:56k] =
+vector[64k+63:64k+8]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type byte
+     - Flit
+   * - ``8'h4B``
+     - header flit
+   * - ``8'h2D``
+     - credit flit (header flit with no valid slot)
+   * - ``8'h78``
+     - init flit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content bits
+     - Field
+   * - [110:0]
+     - slot 0
+   * - [221:111]
+     - slot 1
+   * - [332:222]
+     - slot 2
+   * - [340:333]
+     - credit count: flit slots read by the sender since the link came up,
+       modulo 256
+   * - [348:341]
+     - epoch: the link epoch, or in an init flit the sender's proposal
+   * - [349]
+     - init acknowledge (init flits only)
+   * - [415:350]
+     - zero
+   * - [447:416]
+     - CRC-32
+
+A slot is 111 bits: [0] valid, [8:1] the epoch of the request, [14:9] the read
+identifier, [110:15] the header. The near end sends ``READ`` and ``WRITE``
+slots. The far end sends ``READ_RSP`` slots, which return the read identifier
+and epoch of their request, and ``WRITE_CPL`` slots, which return the epoch of
+their write and carry its domain. Valid slots are packed from slot 0.
+
+The data flits of a header flit's ``WRITE`` or ``READ_RSP`` slots follow it in
+slot order, one flit each. Together they are a group. The next written flit
+after a group's data is a header or credit flit, which closes the group.
+
+Any other sequence received is a protocol error and takes the link down: mixed
+sync headers or type bytes in one flit, an unknown type, a data flit that no
+slot announced, a control flit where a data flit is due, a request opcode or
+an unknown read identifier from the far end.
+
+CRC chain
+~~~~~~~~~
+
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, started at ``0xFFFFFFFF``,
+fed each flit vector from bit 511 down to bit 0, with no reflection and no
+final inversion::
+
+    feedback = crc[31] ^ bit;   crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C1_1DB7 : 0)
+
+A chain runs from one control flit to the next. The CRC field of a control
+flit covers the data flits written since the previous control flit, then its
+own vector with the CRC field at zero. The register restarts after every
+control flit. An init flit covers only itself. A received control flit whose
+CRC is wrong is a CRC failure: it and the data staged since the previous
+control flit are dropped, and the link goes down. There is no replay.
+
+Credits
+-------
+
+One credit is one flit in all eight lane buffers of a link. After the link
+comes up a sender holds D credits, and the count of credits it has spent but
+not had returned is its outstanding count.
+
+* The receiver returns a credit when its core side reads a flit slot, by the
+  cumulative credit count of the next header or credit flit it sends. Init
+  flits read while the link is up are not counted.
+* A header flit is sent only when the outstanding count leaves room for the
+  flit itself, the data flits of its slots and one closing flit:
+  ``outstanding + 1 + data + 1 <= D``. Slots are filled only with headers whose
+  data fits this rule, so a group is never stopped by credits once it starts.
+* The closing flit uses the credit reserved for it. When no header is
+  waiting, a credit flit closes the group at once.
+* When no header is waiting and at least two credits are owed, a credit flit
+  is sent. One owed credit waits for the next header, to avoid two quiet ends
+  trading credit flits for ever.
+* A sender with no credit left may send one credit flit that returns at least
+  two credits into the extra entry (``outstanding <= D`` before it), so its
+  outstanding count can reach D + 1.
+
+The credit loop at depth 16 is 40.96 ns (16 flit slots of 2.56 ns). Its
+budget is 9 ns on the receive side (lane pin to slot read), 13 ns on the
+transmit side (slot read to transmit pin), 7.7 ns for three blocks of lane
+skew and 11 ns for the far end and channel, 40.7 ns in all. A longer loop
+lowers the rate in proportion.
+
+Link state
+----------
+
+A link is down, initialising or up. It goes down on:
+
+* a CRC failure or protocol error;
+* a marker flag that is not set on all eight lanes of a flit;
+* loss of block lock on any lane, or a lane buffer overflow;
+* a reset of any of its domains, ``LINK_RESET`` or ``LINK_ENABLE`` cleared;
+* an init flit received while up, except one with acknowledge set and the
+  current epoch, which is the tail of the exchange.
+
+Initialisation needs block lock on all lanes, deskew, and ``LINK_ENABLE``.
+Each end keeps its last epoch (8 bits, zero after ``core_rst_n``) and proposes
+the last epoch plus one. It sends an init flit every ``INIT_SPACING`` flit
+slots with its proposal and an acknowledge that is set once it has received a
+good init flit. On receiving a good init flit it takes the larger of the two
+proposals as its own. It comes up once it has received an init flit with
+acknowledge set and its own proposal, and has itself sent one with
+acknowledge set and that proposal. The proposal becomes the link epoch and
+the last epoch. Credits restart at D, credit counts at zero and the CRC chain
+anew.
+
+After ``core_rst_n`` the near end's last epoch is zero, but it takes the far
+end's larger proposal, so no epoch of before the reset is used again. The
+epoch wraps after 255 restarts.
+
+When a link goes down, the partition:
+
+* answers every request in its header queue, and every read in its read
+  table, once, with an error response (status 1), and returns their credits;
+* drops staged receive data and the responses of the open group;
+* answers every request that arrives while the link is not up with an error
+  response;
+* drops later ``READ_RSP`` and ``WRITE_CPL`` slots whose epoch is not the link
+  epoch, and counts them.
+
+The top, on seeing ``sts_link_up`` fall for link n, after every completion and
+increment of that link issued before it has been applied:
+
+* adds the link's outstanding writes to its stranded-write count;
+* sets the lost-write flag of each domain whose counter on link n is not zero;
+* clears link n's 256 counters (64 cycles, during which the request port
+  accepts nothing);
+* answers requests hashed to link n with an error response, without counting
+  them, until it sees the link up again.
+
+A fence is released only when its domain is zero on all four links, with
+``fence_error`` set if the domain's lost-write flag is set. The release clears
+the flag.
+
+Receive path
+------------
+
+Per lane, on the lane clock: the PHY word is registered, aligned by a 66-way
+selection from the last two words, checked for idle and marker, descrambled
+and written into the lane buffer.
+
+Per link, on ``core_clk``: deskew drops entries from each lane until every
+lane's head carries the marker flag, then reads all eight lanes in lockstep,
+one flit per cycle at most. A later flit whose marker flags differ takes the
+link down. The decoder checks flit kinds and the CRC chain, stages up to three
+data flits until the group is closed, returns credits, sends read responses
+to the top in two 256-bit beats, and sends completions of the current epoch to
+the top on the completion channel.
+
+Transmit path
+-------------
+
+The egress stage takes requests from the top's broadcast bus into the header
+queue (flip-flops) and write lines into a two-entry staging buffer. Staged
+lines move into the line store (two ``fakeram7_64x256`` used in lockstep as
+one 64 x 512 store, a circular buffer) when no line is being read. The
+scheduler builds a header flit from up to three headers in queue order, then
+sends their data flits, closes the group and sends credit and init flits. A
+read takes a free read identifier and is entered in the read table, and waits
+in the queue while none is free. The CRC is added, each lane's payload is
+scrambled, and the flit is written into the transmit FIFO (528 bits, four
+entries, one Gray pointer pair). The transmit clock side reads one flit per
+cycle and inserts idles and markers. The scheduler writes only while it sees
+fewer than three flits in the FIFO, which keeps the FIFO near empty.
+
+Counters and fences
+-------------------
+
+Each link's ``fakeregfile_64x64`` holds 256 sixteen-bit counters, domain d in
+word d / 4 at bits [16(d mod 4)+15 : 16(d mod 4)]. One read-modify-write per
+cycle updates them with a 16-bit mask. Completions go first. An accepted write
+queues an increment (four entries per link); a write to a link whose queue is
+full stalls the request port. An increment and a completion on one word merge
+into one write, and the write stage forwards to a read of the same word in
+the next cycle. A bitmap of 256 flip-flops per link shows which counters are
+not zero.
+
+A ``FENCE`` request is not sent to a link. It joins the fence queue (four
+entries); a fence with the queue full stalls the request port, and so does a
+write to a domain that has a pending fence. A fence is evaluated only after
+every write accepted before it has left the increment queue and the counter
+pipeline. Every pending fence is evaluated each cycle, and the oldest ready
+one is released.
+
+Counted from the edge on which the top registers the last completion of a
+domain: edge 1 reads the counter, edge 2 writes it and the bitmap, edge 3
+registers the drained flag of each pending fence per link, and edge 4
+registers the four-link AND that drives ``fence_valid``. The bound is six
+cycles.
+
+Register port
+-------------
+
+The port is a four-phase handshake. The requester sets ``cfg_addr``,
+``cfg_write`` and ``cfg_wdata`` and then raises ``cfg_req``; they stay stable
+until ``cfg_ack`` is seen high. The block synchronises ``cfg_req``, samples the
+fields, performs the access, drives ``cfg_rdata`` and then raises ``cfg_ack``.
+The requester lowers ``cfg_req``, and the block lowers ``cfg_ack`` after
+seeing it low. ``cfg_rdata`` stays stable while ``cfg_ack`` is high. The
+fields are therefore stable for at least two ``core_clk`` cycles before they
+are used, which is the reason for their two-period maximum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - ``0x000``
+     - ``ID``
+     - read
+     - ``32'hD2D0_0001``
+   * - ``0x004``
+     - ``LINK_ENABLE``
+     - read, write
+     - [3:0] link n enabled, reset ``4'hF``
+   * - ``0x008``
+     - ``LINK_RESET``
+     - write
+     - [3:0] a 1 takes link n down and restarts initialisation
+   * - ``0x00C``
+     - ``MARKER_INTERVAL``
+     - read, write
+     - [11:0] flit slots between markers, reset 1024; a value below 16 is
+       taken as 16. Change it only while the links are disabled.
+   * - ``0x010``
+     - ``CRC_INJECT``
+     - write
+     - [3:0] link n corrupts the CRC of its next control flit
+   * - ``0x014``
+     - ``FENCE_STATUS``
+     - read
+     - [2:0] pending fences
+   * - ``0x100 + 0x20n``
+     - ``LINK_STATUS``
+     - read
+     - [0] up, [1] initialising, [9:2] epoch, [17:10] lanes locked,
+       [18] deskewed, [23:19] credits held
+   * - ``0x104 + 0x20n``
+     - ``CRC_ERRORS``
+     - read
+     - [15:0] CRC failures and protocol errors, saturating
+   * - ``0x108 + 0x20n``
+     - ``LINK_DOWNS``
+     - read
+     - [15:0] times the link went down, saturating
+   * - ``0x10C + 0x20n``
+     - ``STRANDED_WRITES``
+     - read
+     - [31:0] writes that were outstanding when the link went down
+   * - ``0x110 + 0x20n``
+     - ``DROPPED_RESPONSES``
+     - read
+     - [15:0] old-epoch slots dropped, saturating
+   * - ``0x114 + 0x20n``
+     - ``OUTSTANDING_WRITES``
+     - read
+     - [31:0] writes counted and not completed
+
+Other addresses read as zero and ignore writes, and are still acknowledged.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - Synchronised once at the top and sent to every partition through equal
+       register stages. All core logic, the core side of every crossing and,
+       through their reset synchronisers, the lane and transmit sides of
+       every crossing reset. All links go down. The counters are cleared in
+       64 cycles after the reset ends, and the request port accepts nothing
+       until then.
+   * - ``phy<n>_rx_rst_n``
+     - 8 cycles of the slowest lane clock
+     - Resets the eight lane domains of link n and the core side of their
+       lane buffers. Link n goes down and initialises again.
+   * - ``phy<n>_tx_rst_n``
+     - 8 ``phy<n>_tx_clk`` cycles
+     - Resets the transmit domain of link n and the core side of its FIFO.
+       Link n goes down and initialises again.
+
+Assertion is asynchronous and reaches only reset synchronisers. Every other
+flip-flop takes a synchronous reset. A crossing is reset on both sides when
+either side's reset is asserted. In ``test_mode`` the reset synchronisers pass
+their input through, so that scan controls every flip-flop.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty setup / hold
+     - Root
+   * - ``core_clk``
+     - 689.655 ps
+     - 20 / 8 ps
+     - top south-west corner; partition south edge centre
+   * - ``phy<n>_rx_clk<k>``, partition ``rx_clk<k>``
+     - 2559.74 ps (390.625 MHz + 100 ppm)
+     - 70 / 8 ps
+     - north edge beside the lane's pins
+   * - ``phy<n>_tx_clk``, partition ``tx_clk``
+     - 2560 ps
+     - 70 / 8 ps
+     - north edge, partition centre
+   * - ``scan_clk``
+     - 10 ns, mode ``shift`` only
+     - 70 / 8 ps
+     - top east edge, partition south edge
+
+Every domain has a test clock mux (``clock_mux``) at its root, and
+``test_mode`` selects ``scan_clk``. Mode ``func`` has ``test_mode`` and
+``scan_en`` at 0 and creates the functional clocks. Mode ``shift`` has both at
+1 and creates ``scan_clk`` alone. All clocks are asynchronous to each other.
+
+Scan chains hold at most 1,000 flip-flops of one clock. The partition has 32
+chains (``scan_in[31:0]``, ``scan_out[31:0]``): two for each lane clock, one
+for ``tx_clk`` and fifteen for ``core_clk``. The top has 140: chain 32n + c is
+chain c of link n, and chains 128 to 139 are the top's own. The RTL declares
+the scan ports with outputs at zero; chains are stitched after placement.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Holds
+   * - ``sram_64x256``
+     - ``fakeram7_64x256``, single port
+   * - ``sram_64x64_2p``
+     - ``fakeregfile_64x64``, one read port, one write port with a bit mask
+   * - ``clock_gate``
+     - the kit's ICG cell; its test enable is ``scan_en``
+   * - ``sync_cell``
+     - a two-flip-flop synchroniser
+   * - ``reset_sync``
+     - asynchronous assertion, synchronised release, bypass in ``test_mode``
+   * - ``clock_mux``
+     - the test clock mux at a domain root
