@@ -603,3 +603,74 @@ Wrappers
      - asynchronous assertion, synchronised release, bypass in ``test_mode``
    * - ``clock_mux``
      - the test clock mux at a domain root
+
+Floorplan
+---------
+
+The partition is a rectangle twice as wide as tall, sized from its
+synthesised cell area at 68% utilisation plus its two memories. Its north
+band holds the eight lane slices in lane order from west to east, each under
+its own pins (``rx_data<k>``, ``rx_clk<k>``, ``tx_data<k>``), with
+``tx_clk`` at the middle of the north edge. The middle band holds the lane
+buffer read side, deskew, scramblers and transmit FIFO. The south-west quarter
+holds the decoder, staging and response path above the response pins. The two
+line store memories sit on the south edge of the east half with their pin
+edges facing each other, and the egress queue and scheduler lie between
+them above the egress pins. ``core_clk`` is at the middle of the south edge.
+Signal routing uses M2 to M6, and the supply pins are on M6.
+
+The die is a long rectangle. The four partitions sit in a row on its north
+edge, in R0, with 12 um channels. A strip of 50 um below them holds the top
+logic. PHY pins stand on the die's north edge straight above the partition
+pins they feed. The fabric ports are at the centre of the south edge, the
+register port on the west edge, ``core_clk`` and ``core_rst_n`` at the
+south-west corner and the test ports on the east edge. The four counter
+memories sit against the south edge near the centre, out of the horizontal
+bus channel. The top routes on M2 to M7, and only M7 over the partitions.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - flit period
+     - 3.712 core cycles
+     - 2560 ps / 689.655 ps
+   * - with markers at 1024
+     - 3.716 core cycles
+     - one slot in 1025 carries a marker
+   * - bound held by the testbench
+     - 3.72 core cycles
+     - also covers a lane clock 100 ppm slow
+   * - credit loop at depth 16
+     - 40.96 ns
+     - 16 flit slots; budget 9 + 13 + 7.7 + 11 = 40.7 ns
+   * - fence release
+     - 4 cycles of 6
+     - read, write and bitmap, drained flag, four-link AND
+   * - ``core_clk`` insertion
+     - 650 ps
+     - 360 ps from the pin to each partition pin, 200 ps inside, with
+       margin
+   * - ``core_clk`` skew
+     - 120 ps
+     - over every core sink of all levels
+   * - lane and transmit clocks
+     - 380 ps insertion, 60 ps skew
+     - each tree within its lane slice or the north band
+   * - Gray pointer bits
+     - 480 ps each, 200 ps bus skew
+     - at both corners, to the first synchroniser stage
+   * - static IR drop
+     - 1.0% in a partition, 2.0% in the top grid
+     - the requirement's 3% shared between the levels, whose drops add
+   * - supply feed
+     - points on the M7 straps every 40 um in both directions
+     - where the compute die's upper grid lands on the block
+   * - scan chains
+     - at most 1,000 flip-flops of one clock
+     - 32 chains a partition, 140 at the top

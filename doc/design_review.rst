@@ -1,0 +1,172 @@
+Celle-D2D design review
+=======================
+
+The plan was reviewed by reading, against the requirements, before design
+work started, and a second set of cases was raised later from the plan and
+the requirements. Each finding below was worked through with its failing
+case and fixed in the specification. The last column names the testbench run
+or flow run that covers it, and its state.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Credits returned only in header flits: 15 reads to one link, then
+       silence, leave the far end without credits and the last responses
+       never come.
+     - serious
+     - A credit flit is sent when no header waits and at least two credits
+       are owed.
+     - bench run ``credits``
+   * - R2
+     - An idle cannot close a group: a single write then a fence never
+       completes, and counting idles in the CRC breaks the chain.
+     - serious
+     - The next written flit after a group is a header or credit flit, and
+       the CRC chain runs between written control flits only.
+     - bench runs ``credits`` and ``fences``
+   * - R3
+     - A reserved 17th block into a 16-entry buffer overwrites an unread
+       entry when ``rsp_ready`` is held low.
+     - serious
+     - Lane buffers have ``LANE_BUFFER_DEPTH`` + 1 entries and the sender
+       keeps ``LANE_BUFFER_DEPTH`` credits.
+     - bench run ``credits``
+   * - R4
+     - Refilling the transmit FIFO below two entries starves the transmit
+       clock side, and eight lane FIFOs can shift a lane by a block.
+     - serious
+     - One transmit FIFO per link with one pointer pair; idles and markers
+       are inserted on the transmit clock side.
+     - bench run ``workload`` (``tx_cycles_per_flit``)
+   * - R5
+     - A write and a completion on one link in one cycle both need a
+       read-modify-write, and a lost increment releases a fence early.
+     - serious
+     - Completions first, a four-entry increment queue, same-word merge,
+       forwarding, fences after earlier increments.
+     - counter model, bench run ``counters``
+   * - R6
+     - Two-entry write staging overflows under a write every cycle while
+       lines are read for data flits.
+     - serious
+     - Staging entries have their own credits at the top.
+     - bench run ``counters`` (64-line burst)
+   * - R7
+     - A link going down strands counted writes, hangs fences, and after a
+       core reset alone old completions wrap cleared counters.
+     - serious
+     - Init exchange with epoch, counters cleared on link down,
+       ``fence_error``, error responses, old-epoch responses dropped.
+     - bench runs ``errors``, ``reset_core``, ``reset_lane``
+   * - R8
+     - Top flops on the core trunk sit 300 ps before partition flops, so
+       ``sts_*`` miss setup and ``ctl_*`` miss hold.
+     - serious
+     - Top sinks balanced to the partitions' internal arrival.
+     - flat timing and own insertion report (not run yet)
+   * - R9
+     - 250 ps from the corner pin to a partition pin is not reachable over
+       845 um.
+     - moderate
+     - 360 ps to the pins and at most 200 ps inside.
+     - own insertion report at SS (not run yet)
+   * - R10
+     - Gray pointers of a depth that is not a power of two change several
+       bits at the wrap.
+     - moderate
+     - Gray code cyclic for the even modulus 2(D + 1).
+     - RTL assertion in the lane buffer, run in every bench run
+   * - R11
+     - One flit every 3.7 core cycles is below the link's own 3.712.
+     - moderate
+     - Held at 3.72 or less.
+     - bench figures ``tx_cycles_per_flit``, ``rx_cycles_per_flit``
+   * - R12
+     - Only the head fence was evaluated, so a drained fence waited behind
+       another.
+     - moderate
+     - Every pending fence is evaluated each cycle.
+     - bench run ``fences``
+   * - R13
+     - A ``req_ready`` that depends on the request cannot meet the 110 ps
+       left between the port budgets.
+     - moderate
+     - Registered ready with a two-entry skid buffer.
+     - sign-off port budgets (not run yet)
+   * - R14
+     - An M8 and M9 mesh breaks the top's M7 limit.
+     - moderate
+     - The top grid ends at M7.
+     - sign-off ``ir`` and layer check (not run yet)
+   * - R15
+     - The transmit share of the credit loop left out the wait for a
+       control slot and the FIFO latency.
+     - moderate
+     - Credits ride on the quiet direction; budget 40.7 ns.
+     - bench run ``loop``
+   * - R16
+     - Counter SRAMs block M1 to M4 and would cut the strip's horizontal
+       tracks.
+     - moderate
+     - Counter SRAMs against the strip's south edge.
+     - global-route congestion map of the top (not run yet)
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Both ends out of credits in mid-group cannot close their groups, so
+       neither returns what it owes.
+     - serious
+     - A header flit needs credits for its data and one closing flit; the
+       extra entry only for a credit flit returning two or more.
+     - link model, bench run ``credits``
+   * - S2
+     - Over alternating idles every sync header looks valid at a wrong
+       offset, and lock settles there.
+     - serious
+     - Lock is declared only on an exact idle or marker at the offset.
+     - bench run ``lock``
+   * - S3
+     - An old completion after a restart, or after a core reset, matches the
+       new epoch and releases a fence early.
+     - serious
+     - Epoch per slot, and the larger proposal after a core reset.
+     - link model, bench run ``errors``
+   * - S4
+     - A fence after a lost write reports success, or releases before the
+       other links drain.
+     - serious
+     - Lost-write flag per domain, release only with all four links
+       drained.
+     - link model, bench run ``errors``
+   * - S5
+     - Reads outstanding at link down are never answered.
+     - serious
+     - Read table per link, each entry answered once with an error.
+     - link model, bench run ``errors``
+   * - S6
+     - One end drops the link while the other stays up, and the link never
+       restarts.
+     - serious
+     - An init flit received while up takes the link down.
+     - link model, bench run ``errors``

@@ -1,0 +1,77 @@
+source [file dirname [info script]]/read_design.tcl
+
+read_verilog $::env(NETLIST)
+link_design celle_d2d
+read_sdc $::env(SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# partition size from its abstract
+set link_master [$db findMaster d2d_link]
+if {$link_master == "NULL"} {
+  error "floorplan: no d2d_link abstract"
+}
+set link_width [expr {[$link_master getWidth] / 1e3}]
+set link_height [expr {[$link_master getHeight] / 1e3}]
+
+# die: the four partitions in a row on the north edge with channels between,
+# and the top logic in a strip below them
+set north_gap [expr {4 * $row_height}]
+set edge_margin [expr {4 * $row_height}]
+set die_width [expr {4 * $link_width + 3 * $channel_width + 2 * $edge_margin}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_height [expr {$north_gap + $link_height + $strip_height}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set core_low [expr {2 * $row_height}]
+set core_high_y [expr {$die_height - 2 * $row_height}]
+set core_high_x [expr {floor(($die_width - $core_low) / $site_width) * $site_width}]
+puts "floorplan: partition [format %.2f $link_width] x [format %.2f $link_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_low $core_low $core_high_x $core_high_y]
+source $platform/openRoad/make_tracks.tcl
+
+# partitions, west to east in link order, all in R0
+set link_y [expr {$die_height - $north_gap - $link_height}]
+set link_y [expr {floor($link_y / $row_height) * $row_height}]
+for {set link 0} {$link < 4} {incr link} {
+  set x [expr {$edge_margin + $link * ($link_width + $channel_width)}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set name [get_full_name [get_cells u_link$link]]
+  place_macro -macro_name $name -location [list $x $link_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# counter memories against the south edge near the centre, out of the bus
+# channel, pin edges towards the centre
+set centre [expr {$die_width / 2.0}]
+set counters [lsort [get_full_name [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]]]
+if {[llength $counters] != 4} {
+  error "floorplan: expected four counter memories, found [llength $counters]"
+}
+set counter_master [$db findMaster fakeregfile_64x64]
+set counter_width [expr {[$counter_master getWidth] / 1e3}]
+set counter_y $core_low
+set offsets {-80 -55 45 70}
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$centre + [lindex $offsets $index]}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set orientation [expr {$index < 2 ? "MY" : "R0"}]
+  place_macro -macro_name [lindex $counters $index] -location [list $x $counter_y] -orientation $orientation
+  [$block findInst [lindex $counters $index]] setPlacementStatus FIRM
+}
+
+# pins
+source [file dirname [info script]]/celle_d2d_pins.tcl
+
+# rows, taps and grid
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
+
+source [file dirname [info script]]/scan_swap.tcl
+
+source [file dirname [info script]]/celle_d2d_pdn.tcl
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,50 @@
+set pin_layer M5
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# PHY pins straight above the partition pin they feed, on the same layer
+set placed 0
+for {set link 0} {$link < 4} {incr link} {
+  set inst [$block findInst [get_full_name [get_cells u_link$link]]]
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] != 1} {
+      continue
+    }
+    set port_name [[lindex $ports 0] getName]
+    if {![string match phy* $port_name]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    place_pin -pin_name $port_name -layer $pin_layer -location [list $x $die_height] -force_to_die_boundary
+    incr placed
+  }
+}
+puts "pins: $placed PHY pins placed above their partition pins"
+
+# clock and reset at the west end of the south edge, register port on the west edge
+place_pin -pin_name core_clk -layer M4 -location [list 0 [expr {$core_low + 2.0}]] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer M4 -location [list 0 [expr {$core_low + 3.0}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names [port_names cfg_*] -region left:[expr {$core_low + 5.0}]-[expr {$link_y - 1.0}]
+
+# fabric ports at the centre of the south edge
+set names [concat [port_names req_*] [port_names rsp_*] [port_names fence_*]]
+set_io_pin_constraint -pin_names $names -region bottom:[expr {$centre - 110.0}]-[expr {$centre + 110.0}]
+
+# test ports on the east edge
+set names [concat [port_names scan_*] [list test_mode]]
+set_io_pin_constraint -pin_names $names -region right:[expr {$core_low + 2.0}]-[expr {$die_height - $core_low}]
+
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,57 @@
+# layout stages: each saves a database in build/<level>/ and is redone only
+# when the content of its inputs changes
+
+FLOW_THREADS ?= 8
+PLACE_DENSITY_d2d_link ?= 0.72
+PLACE_DENSITY_celle_d2d ?= 0.60
+DRAW ?= openroad -exit
+
+FLOW_SCRIPTS_COMMON := flow/settings.tcl flow/read_design.tcl
+FLOOR_SCRIPTS_d2d_link := flow/d2d_link_floorplan.tcl flow/d2d_link_pins.tcl flow/d2d_link_pdn.tcl flow/scan_swap.tcl
+FLOOR_SCRIPTS_celle_d2d := flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+
+LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef) EXTRA_LIBS=$(abspath build/d2d_link/d2d_link_ss.lib)
+flow_env = LEVEL=$(1) BUILD_DIR=$(abspath build/$(1)) THREADS=$(FLOW_THREADS) \
+  SDC=$(abspath constraints/$(1)_func.sdc) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
+  $(if $(filter celle_d2d,$(1)),$(LINK_VIEWS))
+
+# content stamp: rewritten only when the checksum of its inputs changes
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE floorplan place floorplan-d2d_link floorplan-celle_d2d place-d2d_link place-celle_d2d
+FORCE:
+
+floorplan: floorplan-d2d_link floorplan-celle_d2d
+place: place-d2d_link place-celle_d2d
+
+build/%/floorplan.inputs: build/%/synth.v constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) FORCE
+	$(content_stamp)
+
+build/d2d_link/floorplan.inputs: $(FLOOR_SCRIPTS_d2d_link)
+build/celle_d2d/floorplan.inputs: $(FLOOR_SCRIPTS_celle_d2d) build/d2d_link/abstract.lef
+
+build/%/floorplan.odb: build/%/floorplan.inputs
+	$(call flow_env,$*) NETLIST=$(abspath build/$*/synth.v) $(PNR) flow/$*_floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
+
+build/%/place.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(PLACE_SCRIPTS) FORCE
+	$(content_stamp)
+
+build/%/place.odb: build/%/floorplan.odb build/%/place.inputs
+	$(call flow_env,$*) $(PNR) flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
+	LEVEL=$* BUILD_DIR=$(abspath build/$*) THREADS=1 DEF=$(abspath build/$*/place.def) IMAGE=$(abspath build/$*/place.png) \
+	  QT_QPA_PLATFORM=offscreen $(DRAW) flow/picture.tcl > build/$*/picture.log 2>&1
+
+floorplan-%: build/%/floorplan.odb
+	@echo "floorplan of $* in build/$*/floorplan.odb"
+
+place-%: build/%/place.odb
+	@cat build/$*/reports/place_summary.txt
+
+# partition views for the top, from the placed partition until it is routed
+build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib: build/d2d_link/place.odb flow/abstract.tcl
+	$(call flow_env,d2d_link) $(PNR) flow/abstract.tcl > build/d2d_link/abstract.log 2>&1 || (tail -20 build/d2d_link/abstract.log; exit 1)

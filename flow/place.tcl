@@ -1,0 +1,51 @@
+source [file dirname [info script]]/read_design.tcl
+
+read_db $build_dir/floorplan.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_thread_count $threads
+
+set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# first placement, then chains by location
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source [file dirname [info script]]/scan_stitch.tcl
+
+# timing-driven placement with the chains in
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# reports
+file mkdir $build_dir/reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $build_dir/reports/place_hold.rpt
+set summary [open $build_dir/reports/place_summary.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set period [get_property $clock period]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $name]]
+  set slack "none"
+  if {[llength $paths] > 0} {
+    set slack [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  puts $summary "clock $name period $period worst_setup_slack $slack"
+}
+puts $summary "wns [format %.1f [sta::worst_slack -max]]"
+puts $summary "tns [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "whs [format %.1f [sta::worst_slack -min]]"
+puts $summary "utilization [format %.3f [rsz::utilization]]"
+puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+close $summary
+report_design_area
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v

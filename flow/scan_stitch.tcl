@@ -1,0 +1,156 @@
+# chains are stitched by location, one clock domain a chain, at most
+# scan_chain_limit flip-flops each, using every scan port of the level
+set block [ord::get_db_block]
+set scan_chain_limit 1000
+
+proc clock_root {net} {
+  # walk from a clock pin back through clock gates, buffers and inverters
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  return [$net getName]
+}
+
+# scan flip-flops by clock domain
+array unset domain_flops
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  lappend domain_flops($root) $inst
+}
+
+# scan ports in index order
+set scan_inputs {}
+set scan_outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^scan_in\[([0-9]+)\]$} $name whole index]} {
+    lappend scan_inputs [list $index $bterm]
+  }
+  if {[regexp {^scan_out\[([0-9]+)\]$} $name whole index]} {
+    lappend scan_outputs [list $index $bterm]
+  }
+}
+set scan_inputs [lsort -integer -index 0 $scan_inputs]
+set scan_outputs [lsort -integer -index 0 $scan_outputs]
+set port_count [llength $scan_inputs]
+if {$port_count != [llength $scan_outputs]} {
+  error "scan stitch: [llength $scan_inputs] scan inputs against [llength $scan_outputs] scan outputs"
+}
+
+# chains per domain: what the limit needs, then the spare ports to the largest domains
+set domains [lsort [array names domain_flops]]
+set needed 0
+foreach domain $domains {
+  set count [llength $domain_flops($domain)]
+  set chains($domain) [expr {($count + $scan_chain_limit - 1) / $scan_chain_limit}]
+  incr needed $chains($domain)
+}
+if {$needed > $port_count} {
+  error "scan stitch: $needed chains needed, $port_count scan ports"
+}
+for {set spare [expr {$port_count - $needed}]} {$spare > 0} {incr spare -1} {
+  set widest ""
+  set widest_length 0
+  foreach domain $domains {
+    set length [expr {double([llength $domain_flops($domain)]) / $chains($domain)}]
+    if {$length > $widest_length} {
+      set widest $domain
+      set widest_length $length
+    }
+  }
+  incr chains($widest)
+}
+
+# serpentine order over bands of the core
+proc by_location {a b} {
+  set band_a [expr {int([lindex [$a getLocation] 1] / 10000)}]
+  set band_b [expr {int([lindex [$b getLocation] 1] / 10000)}]
+  if {$band_a != $band_b} {
+    return [expr {$band_a - $band_b}]
+  }
+  set x_a [lindex [$a getLocation] 0]
+  set x_b [lindex [$b getLocation] 0]
+  if {$band_a % 2} {
+    return [expr {$x_b - $x_a}]
+  }
+  return [expr {$x_a - $x_b}]
+}
+
+set report [open $build_dir/scan_chains.txt w]
+set chain 0
+foreach domain $domains {
+  set flops [lsort -command by_location $domain_flops($domain)]
+  set count [llength $flops]
+  set per_chain [expr {($count + $chains($domain) - 1) / $chains($domain)}]
+  for {set part 0} {$part < $chains($domain)} {incr part} {
+    set members [lrange $flops [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
+    if {[llength $members] == 0} {
+      continue
+    }
+
+    # a chain never ends on the first stage of a synchroniser
+    set last [lindex $members end]
+    if {[regexp {stage1} [$last getName]] && [llength $members] > 1} {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    set input_bterm [lindex [lindex $scan_inputs $chain] 1]
+    set output_bterm [lindex [lindex $scan_outputs $chain] 1]
+    set previous [$input_bterm getNet]
+    if {$previous == "NULL"} {
+      set previous [odb::dbNet_create $block [$input_bterm getName]]
+      $input_bterm connect $previous
+    }
+    puts $report "chain $chain [$input_bterm getName] [$output_bterm getName] $domain [llength $members]"
+    foreach flop $members {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous == "NULL"} {
+        set previous [odb::dbNet_create $block [$flop getName]_scan]
+        [$flop findITerm QN] connect $previous
+      }
+      puts $report "  [$flop getName]"
+    }
+
+    # the scan output leaves its tie cell for the last flip-flop
+    set old_net [$output_bterm getNet]
+    $output_bterm disconnect
+    $output_bterm connect $previous
+    if {$old_net != "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^TIE} [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+    incr chain
+  }
+}
+close $report
+puts "scan stitch: $chain chains over [llength $domains] clock domains"
