@@ -7,3 +7,7 @@
 .PHONY: help
 help:
 	@echo "targets: model bench synth floorplan place signoff"
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

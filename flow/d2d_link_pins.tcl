@@ -13,6 +13,8 @@ proc port_names {pattern} {
 
 # transmit clock at the middle of the north edge
 place_pin -pin_name tx_clk -layer $pin_layer -location [list [expr {$die_width / 2.0}] $top_y] -force_to_die_boundary
+place_pin -pin_name tx_rst_n -layer $pin_layer -location [list [expr {$die_width / 2.0 + 0.5}] $top_y] -force_to_die_boundary
+place_pin -pin_name rx_rst_n -layer $pin_layer -location [list [expr {$die_width / 2.0 - 0.5}] $top_y] -force_to_die_boundary
 
 # one slice of the north edge per lane, in lane order from west to east
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -55,3 +55,23 @@ place-%: build/%/place.odb
 # partition views for the top, from the placed partition until it is routed
 build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib: build/d2d_link/place.odb flow/abstract.tcl
 	$(call flow_env,d2d_link) $(PNR) flow/abstract.tcl > build/d2d_link/abstract.log 2>&1 || (tail -20 build/d2d_link/abstract.log; exit 1)
+
+# floorplan and scan targets of a placed level
+.PHONY: check-floorplan-d2d_link check-floorplan-celle_d2d check-floorplan-selftest
+check-floorplan-%: build/%/place.odb
+	LEVEL=$* BUILD_DIR=$(abspath build/$*) THREADS=1 DEF=$(abspath build/$*/place.def) \
+	  $(if $(filter celle_d2d,$*),EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef)) \
+	  $(DRAW) scripts/check_floorplan.tcl
+
+# the check must reject a partition with a lane pin out of order and a memory
+# turned the wrong way
+check-floorplan-selftest: build/d2d_link/place.odb
+	mkdir -p build/d2d_link/bad
+	cp build/d2d_link/scan_chains.txt build/d2d_link/bad/
+	LEVEL=d2d_link BUILD_DIR=$(abspath build/d2d_link) DEF=$(abspath build/d2d_link/place.def) \
+	  BAD_DEF=$(abspath build/d2d_link/bad/place.def) THREADS=1 $(DRAW) scripts/floorplan_bad_input.tcl > build/d2d_link/bad/make.log 2>&1
+	! LEVEL=d2d_link BUILD_DIR=$(abspath build/d2d_link/bad) THREADS=1 DEF=$(abspath build/d2d_link/bad/place.def) \
+	  $(DRAW) scripts/check_floorplan.tcl > build/d2d_link/bad/check.log 2>&1
+	grep -q "FAIL lane order" build/d2d_link/bad/check.log
+	grep -q "FAIL memories" build/d2d_link/bad/check.log
+	@echo "floorplan check rejects the bad input"
