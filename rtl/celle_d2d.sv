@@ -154,10 +154,11 @@ module celle_d2d
     .clk(clk)
   );
 
-  // core reset: one synchroniser, then two stages to the top and to each
-  // partition so that all core logic leaves reset on the same edge
+  // core reset: one synchroniser, then two stages to each partition, which
+  // registers it once more, and three to the top, so that all core logic
+  // leaves reset on the same edge
   logic            core_reset_sync_n;
-  logic [1:0]      top_reset_stage;
+  logic [2:0]      top_reset_stage;
   logic [3:0][1:0] link_reset_stage;
   logic            reset;
   logic [3:0]      link_reset_n;
@@ -171,17 +172,17 @@ module celle_d2d
 
   always_ff @(posedge clk) begin
     if (!core_reset_sync_n) begin
-      top_reset_stage <= 2'b00;
+      top_reset_stage <= 3'b000;
       link_reset_stage <= '0;
     end else begin
-      top_reset_stage <= {top_reset_stage[0], 1'b1};
+      top_reset_stage <= {top_reset_stage[1:0], 1'b1};
       for (int n = 0; n < 4; n++) begin
         link_reset_stage[n] <= {link_reset_stage[n][0], 1'b1};
       end
     end
   end
 
-  assign reset = !top_reset_stage[1];
+  assign reset = !top_reset_stage[2];
 
   for (genvar n = 0; n < 4; n++) begin : g_link_reset
     assign link_reset_n[n] = link_reset_stage[n][1];
