@@ -1,0 +1,34 @@
+# shift mode: test_mode selects scan_clk at every domain root
+set_case_analysis 1 [get_ports test_mode]
+# shift mode: scan_en holds every flop on its scan input and every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 70 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# drivers and loads
+# timing views are written without the driver, which would count into every arc
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+source /opt/signoff/sdc.tcl
+set scan_reference [at_mean_arrival scan_clk]
+
+# scan_clk: every port, the tester's window
+set shift_inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan_reference -max 2500 $shift_inputs
+set_input_delay {*}$scan_reference -min 0 $shift_inputs
+set_output_delay {*}$scan_reference -max 2500 [all_outputs]
+set_output_delay {*}$scan_reference -min 0 [all_outputs]
