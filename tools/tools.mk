@@ -18,7 +18,7 @@ tools_list = '$(subst $(tools_space),'$(tools_comma) ',$(strip $(1)))'
 # a stamp is rewritten only when the checksum of its inputs changes, so a stage is redone on content, not on dates
 define tools_stamp
 @mkdir -p $(@D)
-@{ gatesyn --version; eqcheck --version; sha256sum $(1); } > $@.new
+@{ $(foreach tool,$(2),$(tool) --version;) sha256sum $(1); } > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -33,22 +33,24 @@ tools-always:
 .PRECIOUS: build/%/synth.v build/%/synth.sum build/%/synth_eqcheck/inputs.sum
 
 build/%/synth.sum: tools-always
-	$(call tools_stamp,tools/synth.tcl constraints/$*_func.sdc $(SYNTH_RTL))
+	$(call tools_stamp,tools/synth.tcl constraints/$*_func.sdc $(SYNTH_RTL),gatesyn)
 
 build/%/synth.v: build/%/synth.sum
 	@echo "synthesis of $*, log in build/$*/synth.log"
 	@rm -f $@
-	@/usr/bin/time -f "elapsed %e s, peak %M kB" -o build/$*/synth.time \
+	@start=$$(date +%s); \
 	  gatesyn tools/synth.tcl $* $(SYNTH_THREADS) > build/$*/synth.log 2>&1 \
-	  || { tail -30 build/$*/synth.log; exit 1; }
+	  || { tail -30 build/$*/synth.log; exit 1; }; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" > build/$*/synth.time
 	@test -s $@ || { echo "synthesis of $* wrote no netlist"; exit 1; }
 	@cat build/$*/synth.time build/$*/synth_cells.txt
+	@grep -E '^(cpu|peak memory)' build/$*/synth_results.txt
 
 # eqcheck refuses links and inputs in its working folder: it runs in the real folder, inputs one below
 $(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%: build/%/synth_eqcheck/pass
 
 build/%/synth_eqcheck/inputs.sum: build/%/synth.v tools-always
-	$(call tools_stamp,build/$*/synth.v tools/eqcheck/job.yaml.in $(SYNTH_RTL))
+	$(call tools_stamp,build/$*/synth.v tools/eqcheck/job.yaml.in $(SYNTH_RTL),gatesyn eqcheck)
 
 build/%/synth_eqcheck/pass: build/%/synth_eqcheck/inputs.sum
 	@rm -f $@
