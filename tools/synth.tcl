@@ -45,6 +45,9 @@ if {$level eq $partition} {
 
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
+# the port budgets count from the registers' mean clock arrival, so clocks stay ideal here; else every output loses the estimated tree
+set_clock_latency 0 [all_clocks]
+
 # instantiated clock gates stay, always-enabled ones too
 set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 if {[llength $gates]} {
