@@ -202,12 +202,18 @@ Block lock
 Each lane looks at the block at its current offset in every lane clock cycle.
 
 1. Hunting: 64 consecutive blocks with a valid sync header (``01`` or ``10``)
-   move to confirming. Any invalid header restarts the count.
+   move to confirming. An invalid header restarts the count and advances the
+   offset by one bit.
 2. Confirming: an exact idle or marker at this offset declares lock. If none
    is seen within ``2 * MARKER_INTERVAL + 64`` blocks, or a sync header is
    invalid, the offset advances by one bit and hunting restarts.
 3. Locked: 16 invalid sync headers within a window of 64 blocks lose lock, and
-   the offset advances by one bit.
+   the offset advances by one bit. The windows are consecutive, not sliding.
+
+The descrambler runs on every block but idles and markers, also before lock,
+so that its state is right when the first block is written. Deskew drops a
+marked head that has waited 32 core cycles for the other lanes, so that lanes
+never align one marker interval apart.
 
 Step 2 is needed because at a wrong offset over alternating idles every sync
 header can look valid: lock on sync headers alone would settle there for
@@ -283,7 +289,9 @@ their write and carry its domain. Valid slots are packed from slot 0.
 
 The data flits of a header flit's ``WRITE`` or ``READ_RSP`` slots follow it in
 slot order, one flit each. Together they are a group. The next written flit
-after a group's data is a header or credit flit, which closes the group.
+after a group's data is a header or credit flit, which closes the group. A
+header flit whose slots carry no data (``READ`` and ``WRITE_CPL`` only) needs
+no closing flit, and its slots take effect once its own CRC has passed.
 
 Any other sequence received is a protocol error and takes the link down: mixed
 sync headers or type bytes in one flit, an unknown type, a data flit that no
@@ -317,11 +325,14 @@ not had returned is its outstanding count.
   cumulative credit count of the next header or credit flit it sends. Init
   flits read while the link is up are not counted.
 * A header flit is sent only when the outstanding count leaves room for the
-  flit itself, the data flits of its slots and one closing flit:
-  ``outstanding + 1 + data + 1 <= D``. Slots are filled only with headers whose
-  data fits this rule, so a group is never stopped by credits once it starts.
+  flit itself, the data flits of its slots and, when it has data, one closing
+  flit: ``outstanding + 1 + data + (data > 0) <= D``. Slots are filled only with
+  headers whose data fits this rule, so a group is never stopped by credits
+  once it starts.
 * The closing flit uses the credit reserved for it. When no header is
-  waiting, a credit flit closes the group at once.
+  waiting, a credit flit closes the group at once. A header counts as waiting
+  only when it could be sent now, so a header held back by credits or by a
+  full read table never holds back a credit flit.
 * When no header is waiting and at least two credits are owed, a credit flit
   is sent. One owed credit waits for the next header, to avoid two quiet ends
   trading credit flits for ever.

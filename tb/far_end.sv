@@ -348,7 +348,7 @@ module far_end
     rx_line_count = 0;
   endtask
 
-  task automatic decode_header_slots(logic [447:0] content, int bound);
+  task automatic decode_header_slots(logic [447:0] content, int bound, longint now);
     int count;
     int data;
     bit gap;
@@ -393,7 +393,9 @@ module far_end
       protocol_error("header flit with no valid slot");
       return;
     end
-    if (bound + 1 + data + 1 > DEPTH) begin
+    // a group with data keeps one credit for its closing flit; a group
+    // without data needs no closing flit and takes effect at once
+    if (bound + 1 + data + (data > 0 ? 1 : 0) > DEPTH) begin
       protocol_error("header flit sent beyond its credits");
       return;
     end
@@ -401,6 +403,10 @@ module far_end
     rx_slot_count = count;
     rx_data_due = data;
     rx_line_count = 0;
+    if (data == 0) begin
+      accept_group(now);
+      rx_group_open = 1'b0;
+    end
   endtask
 
   task automatic decode_flit(entry_t entry, longint now);
@@ -494,7 +500,7 @@ module far_end
       accept_group(now);
 
     if (kind == TYPE_HEADER) begin
-      decode_header_slots(content, entry.bound);
+      decode_header_slots(content, entry.bound, now);
     end else begin
       for (int i = 0; i < 3; i++)
         if (content[111*i]) begin
@@ -792,7 +798,7 @@ module far_end
       choose_responses(now, tx_slots, count);
       if (count > 0) begin
         tx_vector = control_flit(TYPE_HEADER, tx_slots, slots_read, epoch, 1'b0);
-        tx_group_open = 1'b1;
+        tx_group_open = tx_line_count > 0;
         tx_written = 1'b1;
       end else if (tx_group_open || (owed >= 2 && outstanding <= DEPTH)) begin
         tx_vector = control_flit(TYPE_CREDIT, tx_slots, slots_read, epoch, 1'b0);

@@ -541,6 +541,10 @@ module far_end_test #(
     near_rx_open = 1'b1;
     near_data_due = data;
     near_rx_lines_count = 0;
+    if (data == 0) begin
+      near_accept_group();
+      near_rx_open = 1'b0;
+    end
   endtask
 
   // near end transmit
@@ -622,7 +626,7 @@ module far_end_test #(
         vector = near_control(TYPE_HEADER, slots, near_slots_read, near_epoch, 1'b0);
         near_tx_count = data;
         near_tx_index = 0;
-        near_group_open = 1'b1;
+        near_group_open = data > 0;
         written = 1'b1;
         control = 1'b1;
       end else if (near_group_open || (owed >= 2 && near_outstanding <= DEPTH)) begin
