@@ -10,6 +10,11 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # flip-flops count at the size of their scan twins, which they become below
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} [$master getName] whole drive vt]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_${vt}]
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -36,29 +36,31 @@ build/d2d_link/floorplan.inputs: $(FLOOR_SCRIPTS_d2d_link)
 build/celle_d2d/floorplan.inputs: $(FLOOR_SCRIPTS_celle_d2d) build/d2d_link/abstract.lef
 
 build/%/floorplan.odb: build/%/floorplan.inputs
-	$(call flow_env,$*) NETLIST=$(abspath build/$*/synth.v) $(PNR) flow/$*_floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
+	$(call flow_env,$*) NETLIST=$(abspath build/$*/synth.v) $(PNR) -exit flow/$*_floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
 
 build/%/place.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(PLACE_SCRIPTS) FORCE
 	$(content_stamp)
 
 build/%/place.odb: build/%/floorplan.odb build/%/place.inputs
-	$(call flow_env,$*) $(PNR) flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
+	$(call flow_env,$*) $(PNR) -exit flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
 	LEVEL=$* BUILD_DIR=$(abspath build/$*) THREADS=1 DEF=$(abspath build/$*/place.def) IMAGE=$(abspath build/$*/place.png) \
 	  QT_QPA_PLATFORM=offscreen $(DRAW) flow/picture.tcl > build/$*/picture.log 2>&1
 
-floorplan-%: build/%/floorplan.odb
+FLOW_LEVELS := d2d_link celle_d2d
+
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: build/%/floorplan.odb
 	@echo "floorplan of $* in build/$*/floorplan.odb"
 
-place-%: build/%/place.odb
+$(addprefix place-,$(FLOW_LEVELS)): place-%: build/%/place.odb
 	@cat build/$*/reports/place_summary.txt
 
 # partition views for the top, from the placed partition until it is routed
 build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib: build/d2d_link/place.odb flow/abstract.tcl
-	$(call flow_env,d2d_link) $(PNR) flow/abstract.tcl > build/d2d_link/abstract.log 2>&1 || (tail -20 build/d2d_link/abstract.log; exit 1)
+	$(call flow_env,d2d_link) $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract.log 2>&1 || (tail -20 build/d2d_link/abstract.log; exit 1)
 
 # floorplan and scan targets of a placed level
 .PHONY: check-floorplan-d2d_link check-floorplan-celle_d2d check-floorplan-selftest
-check-floorplan-%: build/%/place.odb
+$(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: build/%/place.odb
 	LEVEL=$* BUILD_DIR=$(abspath build/$*) THREADS=1 DEF=$(abspath build/$*/place.def) \
 	  $(if $(filter celle_d2d,$*),EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef)) \
 	  $(DRAW) scripts/check_floorplan.tcl
@@ -75,3 +77,5 @@ check-floorplan-selftest: build/d2d_link/place.odb
 	grep -q "FAIL lane order" build/d2d_link/bad/check.log
 	grep -q "FAIL memories" build/d2d_link/bad/check.log
 	@echo "floorplan check rejects the bad input"
+
+.PRECIOUS: build/%/floorplan.inputs build/%/floorplan.odb build/%/place.inputs build/%/place.odb

@@ -12,10 +12,11 @@ foreach lef [split [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) :
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $::env(IMAGE)
+# placement view: cells and macros, no supply straps
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/M5 false} \
+  -display_option {Layers/M6 false} \
+  -display_option {Layers/M7 false} \
+  $::env(IMAGE)
