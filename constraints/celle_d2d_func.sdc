@@ -96,3 +96,12 @@ foreach link {0 1 2 3} {
   # asynchronous input: a hold check against a clock has no meaning
   set_false_path -hold -from [get_ports "phy${link}_rx_rst_n phy${link}_tx_rst_n"]
 }
+
+# scan outputs, once the chains are stitched after placement; until then they are tied low and have no path
+set chain_starts [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
+if {[llength $chain_starts]} {
+  # in functional mode the scan outputs carry nothing that is sampled, and the bound (the top limit) keeps their paths timed
+  set_max_delay 1379.3 -ignore_clock_latency -to [get_ports scan_out*]
+  # functional mode: no clock samples the scan outputs, so there is no hold to keep
+  set_false_path -hold -to [get_ports scan_out*]
+}

@@ -97,3 +97,12 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_max_delay 480 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
 # asynchronous input: a hold check against a clock has no meaning
 set_false_path -hold -from [get_ports {rx_rst_n tx_rst_n}]
+
+# scan outputs, once the chains are stitched after placement; until then they are tied low and have no path
+set chain_starts [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
+if {[llength $chain_starts]} {
+  # in functional mode the scan outputs carry nothing that is sampled, and the bound (the partition limit) keeps their paths timed
+  set_max_delay 480 -ignore_clock_latency -to [get_ports scan_out*]
+  # functional mode: no clock samples the scan outputs, so there is no hold to keep
+  set_false_path -hold -to [get_ports scan_out*]
+}

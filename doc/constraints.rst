@@ -227,6 +227,17 @@ constraint of these tools and is measured on the routed database.
      - partition pins
      - 200 ps
      - the partition bounds them again to its synchronisers
+   * - partition
+     - registers
+     - ``scan_out`` (``func``)
+     - 480 ps
+     - nothing samples them in this mode
+   * - top
+     - registers and partition pins
+     - ``scan_out`` (``func``)
+     - 1379.3 ps
+     - nothing samples them in this mode, and a partition's chain may end
+       at the far end of the die from the test ports
 
 The register port's fields are set before ``cfg_req`` rises and are sampled
 only after the ``cfg_req`` synchroniser, so they are stable for two
@@ -240,16 +251,14 @@ Case analysis
 ``test_mode`` and ``scan_en`` select the mode at every clock mux, clock gate
 and scan flop. In ``func`` mode ``scan_clk`` and ``scan_in`` are also held at
 0, because no register is clocked by the scan clock and ``scan_en`` keeps the
-scan inputs from every flop. Resets are never held by case analysis: in
+scan inputs from every flop. The scan outputs get only a maximum delay in
+``func`` mode, with their hold check cut, since no clock samples them there. Resets are never held by case analysis: in
 ``shift`` mode the reset synchronisers pass their inputs through, and the
 reset ports are timed as data against ``scan_clk``.
 
 Open items
 ----------
 
-* The scan outputs are unconstrained in ``func`` mode. They are tied low in
-  the RTL until the chains are stitched after placement, and their
-  functional-mode constraint is to be set once the stitched database exists.
-* At the top, the partition is a box without timing views, so paths into and
-  out of it are not timed yet. The physical layer resets are bounded up to the
-  partition's pins.
+At the top, the partition is a box without timing views until its layout
+writes them, so paths into and out of it are not timed yet. The physical
+layer resets are bounded only up to the partition's pins.
