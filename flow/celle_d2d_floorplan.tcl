@@ -16,11 +16,13 @@ set link_width [expr {[$link_master getWidth] / 1e3}]
 set link_height [expr {[$link_master getHeight] / 1e3}]
 
 # die: the four partitions in a row on the north edge with channels between,
-# and the top logic in a strip below them
+# and the top logic in a strip below them; positions are whole sites, and the
+# channel is the widest whole number of sites within its limit
+set link_sites [expr {int(ceil($link_width / $site_width - 1e-6))}]
+set channel_sites [expr {int(floor($channel_width / $site_width + 1e-6))}]
+set margin_sites 20
 set north_gap [expr {4 * $row_height}]
-set edge_margin [expr {4 * $row_height}]
-set die_width [expr {4 * $link_width + 3 * $channel_width + 2 * $edge_margin}]
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_width [expr {(4 * $link_sites + 3 * $channel_sites + 2 * $margin_sites) * $site_width}]
 set die_height [expr {$north_gap + $link_height + $strip_height}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 set core_low [expr {2 * $row_height}]
@@ -37,8 +39,7 @@ source $platform/openRoad/make_tracks.tcl
 set link_y [expr {$die_height - $north_gap - $link_height}]
 set link_y [expr {floor($link_y / $row_height) * $row_height}]
 for {set link 0} {$link < 4} {incr link} {
-  set x [expr {$edge_margin + $link * ($link_width + $channel_width)}]
-  set x [expr {round($x / $site_width) * $site_width}]
+  set x [expr {($margin_sites + $link * ($link_sites + $channel_sites)) * $site_width}]
   set name [get_full_name [get_cells u_link$link]]
   place_macro -macro_name $name -location [list $x $link_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
@@ -47,7 +48,7 @@ for {set link 0} {$link < 4} {incr link} {
 # counter memories against the south edge near the centre, out of the bus
 # channel, pin edges towards the centre
 set centre [expr {$die_width / 2.0}]
-set counters [lsort [get_full_name [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]]]
+set counters [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {get_full_name $cell}]]
 if {[llength $counters] != 4} {
   error "floorplan: expected four counter memories, found [llength $counters]"
 }

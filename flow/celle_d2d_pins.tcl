@@ -45,6 +45,6 @@ set_io_pin_constraint -pin_names $names -region bottom:[expr {$centre - 110.0}]-
 
 # test ports on the east edge
 set names [concat [port_names scan_*] [list test_mode]]
-set_io_pin_constraint -pin_names $names -region right:[expr {$core_low + 2.0}]-[expr {$die_height - $core_low}]
+set_io_pin_constraint -pin_names $names -region right:[expr {$core_low + 2.0}]-[expr {$link_y - 2.0}]
 
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks

@@ -43,7 +43,7 @@ build/%/place.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(PLACE_SCRI
 
 build/%/place.odb: build/%/floorplan.odb build/%/place.inputs
 	$(call flow_env,$*) $(PNR) -exit flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
-	LEVEL=$* BUILD_DIR=$(abspath build/$*) THREADS=1 DEF=$(abspath build/$*/place.def) IMAGE=$(abspath build/$*/place.png) \
+	$(call flow_env,$*) DEF=$(abspath build/$*/place.def) IMAGE=$(abspath build/$*/place.png) \
 	  QT_QPA_PLATFORM=offscreen $(DRAW) flow/picture.tcl > build/$*/picture.log 2>&1
 
 FLOW_LEVELS := d2d_link celle_d2d

@@ -38,15 +38,72 @@ foreach inst [$block getInsts] {
   lappend domain_flops($root) $inst
 }
 
-# scan ports in index order
+# free scan ports in index order; ports already wired to a partition's
+# chains pass straight through and are left alone
+proc free_scan_input {bterm} {
+  set net [$bterm getNet]
+  return [expr {$net == "NULL" || [llength [$net getITerms]] == 0}]
+}
+proc constant_driver {net} {
+  # a tie cell, or a port buffer behind one
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE} $master]} {
+      return 1
+    }
+    if {[regexp {^(HB|BUF)} $master]} {
+      set input [[$inst findITerm A] getNet]
+      return [expr {$input != "NULL" && [constant_driver $input]}]
+    }
+    return 0
+  }
+  return 1
+}
+proc free_scan_output {bterm} {
+  set net [$bterm getNet]
+  return [expr {$net == "NULL" || [constant_driver $net]}]
+}
+proc remove_unloaded {net} {
+  # takes away a port buffer or tie cell that drives nothing any more
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  foreach inst $drivers {
+    set input {}
+    if {[regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+    }
+    odb::dbInst_destroy $inst
+    if {$input != {} && $input != "NULL"} {
+      remove_unloaded $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
 set scan_inputs {}
 set scan_outputs {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[regexp {^scan_in\[([0-9]+)\]$} $name whole index]} {
+  if {[regexp {^scan_in\[([0-9]+)\]$} $name whole index] && [free_scan_input $bterm]} {
     lappend scan_inputs [list $index $bterm]
   }
-  if {[regexp {^scan_out\[([0-9]+)\]$} $name whole index]} {
+  if {[regexp {^scan_out\[([0-9]+)\]$} $name whole index] && [free_scan_output $bterm]} {
     lappend scan_outputs [list $index $bterm]
   }
 }
@@ -139,15 +196,7 @@ foreach domain $domains {
     $output_bterm disconnect
     $output_bterm connect $previous
     if {$old_net != "NULL"} {
-      foreach iterm [$old_net getITerms] {
-        set inst [$iterm getInst]
-        if {[regexp {^TIE} [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
+      remove_unloaded $old_net
     }
     incr chain
   }
