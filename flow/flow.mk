@@ -9,7 +9,7 @@ DRAW ?= openroad -exit
 FLOW_SCRIPTS_COMMON := flow/settings.tcl flow/read_design.tcl
 FLOOR_SCRIPTS_d2d_link := flow/d2d_link_floorplan.tcl flow/d2d_link_pins.tcl flow/d2d_link_pdn.tcl flow/scan_swap.tcl
 FLOOR_SCRIPTS_celle_d2d := flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/summary.tcl
 
 LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef) EXTRA_LIBS=$(abspath build/d2d_link/d2d_link_ss.lib)
 flow_env = LEVEL=$(1) BUILD_DIR=$(abspath build/$(1)) THREADS=$(FLOW_THREADS) \

@@ -28,21 +28,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $build_dir/reports/place_hold.rpt
 set summary [open $build_dir/reports/place_summary.txt w]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set period [get_property $clock period]
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $name]]
-  set slack "none"
-  if {[llength $paths] > 0} {
-    set slack [format %.1f [get_property [lindex $paths 0] slack]]
-  }
-  puts $summary "clock $name period $period worst_setup_slack $slack"
-}
-puts $summary "wns [format %.1f [sta::worst_slack -max]]"
-puts $summary "tns [format %.1f [sta::total_negative_slack -max]]"
-puts $summary "whs [format %.1f [sta::worst_slack -min]]"
-puts $summary "utilization [format %.3f [rsz::utilization]]"
-puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+source [file dirname [info script]]/summary.tcl
+write_summary $summary
 close $summary
 report_design_area
 
