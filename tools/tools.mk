@@ -3,6 +3,10 @@
 SYNTH_LEVELS := d2d_link celle_d2d
 SYNTH_THREADS := 8
 SYNTH_RTL = rtl/d2d_pkg.sv $(filter-out rtl/d2d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the partition's stamp leaves out the top's own units, which its synthesis never elaborates
+SYNTH_TOP_ONLY = rtl/celle_d2d.sv rtl/sram_64x64_2p.sv $(wildcard rtl/top_*.sv rtl/request_*.sv rtl/response_*.sv rtl/egress_bus*.sv rtl/counter_*.sv rtl/fence_*.sv rtl/cfg_*.sv)
+SYNTH_RTL_d2d_link = $(filter-out $(SYNTH_TOP_ONLY),$(SYNTH_RTL))
+SYNTH_RTL_celle_d2d = $(SYNTH_RTL)
 
 EQCHECK_THREADS := 8
 EQCHECK_WALL_S := 3600
@@ -33,7 +37,7 @@ tools-always:
 .PRECIOUS: build/%/synth.v build/%/synth.sum build/%/synth_eqcheck/inputs.sum
 
 build/%/synth.sum: tools-always
-	$(call tools_stamp,tools/synth.tcl constraints/$*_func.sdc $(SYNTH_RTL),gatesyn)
+	$(call tools_stamp,tools/synth.tcl constraints/$*_func.sdc $(SYNTH_RTL_$*),gatesyn)
 
 build/%/synth.v: build/%/synth.sum
 	@echo "synthesis of $*, log in build/$*/synth.log"
