@@ -9,7 +9,7 @@ DRAW ?= openroad -exit
 FLOW_SCRIPTS_COMMON := flow/settings.tcl flow/read_design.tcl
 FLOOR_SCRIPTS_d2d_link := flow/d2d_link_floorplan.tcl flow/d2d_link_pins.tcl flow/d2d_link_pdn.tcl flow/scan_swap.tcl
 FLOOR_SCRIPTS_celle_d2d := flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/summary.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/summary.tcl
 
 LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef) EXTRA_LIBS=$(abspath build/d2d_link/d2d_link_ss.lib)
 flow_env = LEVEL=$(1) BUILD_DIR=$(abspath build/$(1)) THREADS=$(FLOW_THREADS) \
@@ -79,3 +79,41 @@ check-floorplan-selftest: build/d2d_link/place.odb
 	@echo "floorplan check rejects the bad input"
 
 .PRECIOUS: build/%/floorplan.inputs build/%/floorplan.odb build/%/place.inputs build/%/place.odb
+
+# clock trees and post-tree repair
+CTS_SCRIPTS := flow/cts.tcl flow/clock_root.tcl flow/summary.tcl
+
+build/%/cts.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(CTS_SCRIPTS) FORCE
+	$(content_stamp)
+
+build/%/cts.odb: build/%/place.odb build/%/cts.inputs
+	$(call flow_env,$*) $(PNR) -exit flow/cts.tcl > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; exit 1)
+
+.PHONY: $(addprefix cts-,$(FLOW_LEVELS))
+$(addprefix cts-,$(FLOW_LEVELS)): cts-%: build/%/cts.odb
+	@cat build/$*/reports/cts_summary.txt
+
+.PRECIOUS: build/%/cts.inputs build/%/cts.odb
+
+# routing
+ROUTE_SCRIPTS := flow/route.tcl flow/summary.tcl
+
+build/%/route.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+build/%/route.odb: build/%/cts.odb build/%/route.inputs
+	$(call flow_env,$*) $(PNR) -exit flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
+
+.PHONY: $(addprefix route-,$(FLOW_LEVELS))
+$(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/route.odb
+	@cat build/$*/reports/route_summary.txt
+
+.PRECIOUS: build/%/route.inputs build/%/route.odb
+
+# layout stream: the routed DEF merged with the cell layouts by an open tool
+build/%/final.gds: build/%/route.odb flow/gds.py
+	$(call flow_env,$*) $(if $(filter celle_d2d,$*),EXTRA_GDS=$(abspath build/d2d_link/final.gds)) \
+	  klayout -zz -r flow/gds.py > build/$*/gds.log 2>&1 || (tail -20 build/$*/gds.log; exit 1)
+
+.PHONY: $(addprefix gds-,$(FLOW_LEVELS))
+$(addprefix gds-,$(FLOW_LEVELS)): gds-%: build/%/final.gds

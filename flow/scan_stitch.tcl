@@ -3,30 +3,7 @@
 set block [ord::get_db_block]
 set scan_chain_limit 1000
 
-proc clock_root {net} {
-  # walk from a clock pin back through clock gates, buffers and inverters
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver == ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^ICG} $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [$net getName]
-    }
-  }
-  return [$net getName]
-}
+source [file dirname [info script]]/clock_root.tcl
 
 # scan flip-flops by clock domain
 array unset domain_flops

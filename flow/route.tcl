@@ -1,0 +1,56 @@
+source [file dirname [info script]]/read_design.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_thread_count $threads
+set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# global route; the lower layers carry the cells' own pins and the rails
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$top_layer 0.20
+file mkdir $build_dir/reports
+global_route -guide_file $build_dir/route.guide \
+  -congestion_report_file $build_dir/reports/congestion.rpt \
+  -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -guide_file $build_dir/route.guide
+
+write_db $build_dir/groute.odb
+estimate_parasitics -global_routing
+source [file dirname [info script]]/summary.tcl
+set summary [open $build_dir/reports/groute_summary.txt w]
+write_summary $summary
+close $summary
+
+# detailed route
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+
+# fill the rows and join every new cell to the supplies
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement
+
+write_db $build_dir/route.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/route_hold.rpt
+set summary [open $build_dir/reports/route_summary.txt w]
+write_summary $summary
+close $summary
