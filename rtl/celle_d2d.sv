@@ -154,14 +154,22 @@ module celle_d2d
     .clk(clk)
   );
 
-  // core reset: one synchroniser, then two stages to each partition, which
-  // registers it once more, and three to the top, so that all core logic
-  // leaves reset on the same edge
+  // core reset: one synchroniser, then a tree of three register stages to
+  // every unit of the top (root, region, unit) and three to the core logic of
+  // every partition (root, the partition stage here and the register inside
+  // the partition), so that all core logic enters and leaves reset on the
+  // same edge; the stages are plain delays and every branch keeps this depth
   logic            core_reset_sync_n;
-  logic [2:0]      top_reset_stage;
-  logic [3:0][1:0] link_reset_stage;
-  logic            reset;
+  logic            reset_root_n;
+  logic            reset_centre_n;
+  logic            reset_config_n;
+  logic [3:0]      reset_region_n;
   logic [3:0]      link_reset_n;
+  logic            reset_request;
+  logic            reset_fence;
+  logic [3:0]      reset_counter;
+  logic            reset_config;
+  logic [3:0]      reset_link;
 
   reset_sync u_core_reset_sync (
     .clk(clk),
@@ -170,22 +178,26 @@ module celle_d2d
     .sync_rst_n(core_reset_sync_n)
   );
 
+  // root
   always_ff @(posedge clk) begin
-    if (!core_reset_sync_n) begin
-      top_reset_stage <= 3'b000;
-      link_reset_stage <= '0;
-    end else begin
-      top_reset_stage <= {top_reset_stage[1:0], 1'b1};
-      for (int n = 0; n < 4; n++) begin
-        link_reset_stage[n] <= {link_reset_stage[n][0], 1'b1};
-      end
-    end
+    reset_root_n <= core_reset_sync_n;
   end
 
-  assign reset = !top_reset_stage[2];
+  // regions: the centre, the register port, each link's strip and each partition
+  always_ff @(posedge clk) begin
+    reset_centre_n <= reset_root_n;
+    reset_config_n <= reset_root_n;
+    reset_region_n <= {4{reset_root_n}};
+    link_reset_n <= {4{reset_root_n}};
+  end
 
-  for (genvar n = 0; n < 4; n++) begin : g_link_reset
-    assign link_reset_n[n] = link_reset_stage[n][1];
+  // units
+  always_ff @(posedge clk) begin
+    reset_request <= !reset_centre_n;
+    reset_fence <= !reset_centre_n;
+    reset_counter <= {4{!reset_centre_n}};
+    reset_config <= !reset_config_n;
+    reset_link <= ~reset_region_n;
   end
 
   // partition core ports
@@ -230,7 +242,7 @@ module celle_d2d
 
   request_port u_request_port (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_request),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -291,7 +303,7 @@ module celle_d2d
   // egress bus: one register at each quarter point
   egress_bus_side u_egress_west (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_request),
     .scan_en(scan_en),
     .send(send[1:0]),
     .hdr(head_hdr),
@@ -303,7 +315,7 @@ module celle_d2d
 
   egress_bus_side u_egress_east (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_request),
     .scan_en(scan_en),
     .send(send[3:2]),
     .hdr(head_hdr),
@@ -341,7 +353,7 @@ module celle_d2d
   for (genvar n = 0; n < 4; n++) begin : g_link_stage
     top_link_stage u_stage (
       .clk(clk),
-      .reset(reset),
+      .reset(reset_link[n]),
       .scan_en(scan_en),
       .link_rsp_valid(partition_rsp_valid[n]),
       .link_rsp_hdr(partition_rsp_hdr[n]),
@@ -398,7 +410,7 @@ module celle_d2d
       .CREDITS(HDR_CREDITS)
     ) u_header (
       .clk(clk),
-      .reset(reset),
+      .reset(reset_link[n]),
       .consume(send[n]),
       .give_back(credit_hdr[n]),
       .available(header_available[n])
@@ -408,7 +420,7 @@ module celle_d2d
       .CREDITS(LINE_CREDITS)
     ) u_line (
       .clk(clk),
-      .reset(reset),
+      .reset(reset_link[n]),
       .consume(send_write[n]),
       .give_back(credit_line[n]),
       .available(line_available[n])
@@ -418,7 +430,7 @@ module celle_d2d
       .CREDITS(STAGE_CREDITS)
     ) u_stage (
       .clk(clk),
-      .reset(reset),
+      .reset(reset_link[n]),
       .consume(send_write[n]),
       .give_back(credit_stage[n]),
       .available(stage_available[n])
@@ -432,7 +444,7 @@ module celle_d2d
     .WIDTH(4)
   ) u_link_up (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_request),
     .d(sts_link_up),
     .q(link_up)
   );
@@ -444,7 +456,8 @@ module celle_d2d
 
   counter_bank u_counter_bank (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_fence),
+    .counter_reset(reset_counter),
     .scan_en(scan_en),
     .cpl_valid(cpl_valid),
     .cpl_domain(cpl_domain),
@@ -480,7 +493,7 @@ module celle_d2d
 
   response_error_queue u_error_queue (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_request),
     .scan_en(scan_en),
     .push(error_push),
     .push_hdr(error_hdr),
@@ -499,7 +512,7 @@ module celle_d2d
   for (genvar n = 0; n < 4; n++) begin : g_response
     response_link_buffer u_buffer (
       .clk(clk),
-      .reset(reset),
+      .reset(reset_link[n]),
       .scan_en(scan_en),
       .beat_valid(beat_valid[n]),
       .beat_hdr(beat_hdr[n]),
@@ -515,7 +528,7 @@ module celle_d2d
 
   response_merge u_response_merge (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_request),
     .scan_en(scan_en),
     .line_valid(line_valid),
     .line_hdr(line_hdr),
@@ -546,7 +559,7 @@ module celle_d2d
 
   cfg_port u_cfg_port (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_config),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),
     .cfg_write(cfg_write),
@@ -565,7 +578,7 @@ module celle_d2d
     .WIDTH(46)
   ) u_cfg_access_stage (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_config),
     .d({access_valid, access_write, access_address, access_data}),
     .q({access_valid_centre, access_write_centre, access_address_centre, access_data_centre})
   );
@@ -574,14 +587,14 @@ module celle_d2d
     .WIDTH(33)
   ) u_cfg_response_stage (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_config),
     .d({response_valid_centre, response_data_centre}),
     .q({response_valid, response_data})
   );
 
   cfg_registers u_cfg_registers (
     .clk(clk),
-    .reset(reset),
+    .reset(reset_config),
     .access_valid(access_valid_centre),
     .access_write(access_write_centre),
     .access_address(access_address_centre),

@@ -3,6 +3,7 @@ module counter_bank
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic [3:0]                   counter_reset,
   input  logic                         scan_en,
 
   input  logic [3:0]                   cpl_valid,
@@ -49,7 +50,7 @@ module counter_bank
 
     counter_link u_counter (
       .clk(clk),
-      .reset(reset),
+      .reset(counter_reset[n]),
       .scan_en(scan_en),
       .cpl_valid(cpl_valid[n]),
       .cpl_domain(cpl_domain[n]),

@@ -19,11 +19,10 @@ module egress_bus_side (
   end
 
   // the line is shared by both links of the side, the valids pick the link
-  top_gated_register #(
+  top_data_register #(
     .WIDTH(608)
   ) u_line (
     .clk(clk),
-    .reset(reset),
     .scan_en(scan_en),
     .load(|send),
     .d({hdr, data}),

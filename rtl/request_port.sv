@@ -86,22 +86,21 @@ module request_port
     end
   end
 
-  top_gated_register #(
+  // header and line are read only while their valid is set, so they take no reset
+  top_data_register #(
     .WIDTH(608)
   ) u_head (
     .clk(clk),
-    .reset(reset),
     .scan_en(scan_en),
     .load(head_load),
     .d(skid_valid ? {skid_hdr, skid_data} : {req_hdr, req_data}),
     .q({head_hdr, head_data})
   );
 
-  top_gated_register #(
+  top_data_register #(
     .WIDTH(608)
   ) u_skid (
     .clk(clk),
-    .reset(reset),
     .scan_en(scan_en),
     .load(skid_load),
     .d({req_hdr, req_data}),

@@ -16,11 +16,10 @@ module response_error_queue (
   logic             read_pointer;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    top_gated_register #(
+    top_data_register #(
       .WIDTH(96)
     ) u_hdr (
       .clk(clk),
-      .reset(reset),
       .scan_en(scan_en),
       .load(push & (write_pointer == e[0])),
       .d(push_hdr),

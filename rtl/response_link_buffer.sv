@@ -31,22 +31,20 @@ module response_link_buffer (
   assign half_load = beat_present & !beat_last;
   assign line_load = beat_present & beat_last & !line_valid;
 
-  top_gated_register #(
+  top_data_register #(
     .WIDTH(256)
   ) u_half (
     .clk(clk),
-    .reset(reset),
     .scan_en(scan_en),
     .load(half_load),
     .d(beat_data),
     .q(half_data)
   );
 
-  top_gated_register #(
+  top_data_register #(
     .WIDTH(608)
   ) u_line (
     .clk(clk),
-    .reset(reset),
     .scan_en(scan_en),
     .load(line_load),
     .d({beat_hdr, beat_data, half_data}),

@@ -112,11 +112,10 @@ module response_merge (
     end
   end
 
-  top_gated_register #(
+  top_data_register #(
     .WIDTH(608)
   ) u_output (
     .clk(clk),
-    .reset(reset),
     .scan_en(scan_en),
     .load(load),
     .d({select_hdr, select_data}),

@@ -70,11 +70,10 @@ module top_link_stage
         credit_hdr, credit_line, credit_stage})
   );
 
-  top_gated_register #(
+  top_data_register #(
     .WIDTH(353)
   ) u_beat (
     .clk(clk),
-    .reset(reset),
     .scan_en(scan_en),
     .load(link_rsp_valid),
     .d({link_rsp_last, link_rsp_hdr, link_rsp_data}),

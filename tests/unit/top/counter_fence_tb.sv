@@ -28,6 +28,7 @@ module counter_fence_tb;
   counter_bank dut (
     .clk(clk),
     .reset(reset),
+    .counter_reset({4{reset}}),
     .scan_en(1'b0),
     .cpl_valid(cpl_valid),
     .cpl_domain(cpl_domain),

@@ -17,6 +17,7 @@ verilator $common --top-module counter_fence_tb --Mdir "$build/counter" -o count
   "$here/ICGx1_ASAP7_75t_R.sv" \
   "$root/rtl/clock_gate.sv" \
   "$root/rtl/top_gated_register.sv" \
+  "$root/rtl/top_data_register.sv" \
   "$root/rtl/sram_64x64_2p.sv" \
   "$root/rtl/counter_link.sv" \
   "$root/rtl/fence_unit.sv" \
@@ -40,6 +41,7 @@ verilator $common --top-module top_smoke_tb --Mdir "$build/smoke" -o top_smoke_t
   "$root/rtl/sram_64x64_2p.sv" \
   "$root/rtl/top_pipe.sv" \
   "$root/rtl/top_gated_register.sv" \
+  "$root/rtl/top_data_register.sv" \
   "$root/rtl/top_link_stage.sv" \
   "$root/rtl/request_port.sv" \
   "$root/rtl/request_issue.sv" \
