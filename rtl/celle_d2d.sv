@@ -268,6 +268,8 @@ module celle_d2d
   logic [3:0]                  increment_full;
   logic [FENCE_SLOTS-1:0]      fence_slot_valid;
   logic [FENCE_SLOTS-1:0][7:0] fence_slot_domain;
+  logic                        fence_entry_valid;
+  logic [7:0]                  fence_entry_domain;
   logic                        fence_full;
   logic                        error_full;
   logic [3:0]                  send;
@@ -291,6 +293,8 @@ module celle_d2d
     .increment_full(increment_full),
     .fence_slot_valid(fence_slot_valid),
     .fence_slot_domain(fence_slot_domain),
+    .fence_entry_valid(fence_entry_valid),
+    .fence_entry_domain(fence_entry_domain),
     .fence_full(fence_full),
     .error_full(error_full),
     .accept(accept),
@@ -470,6 +474,8 @@ module celle_d2d
     .increment_full(increment_full),
     .fence_slot_valid(fence_slot_valid),
     .fence_slot_domain(fence_slot_domain),
+    .fence_entry_valid(fence_entry_valid),
+    .fence_entry_domain(fence_entry_domain),
     .fence_full(fence_full),
     .fence_pending(fence_pending),
     .outstanding(outstanding),

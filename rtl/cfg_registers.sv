@@ -77,9 +77,11 @@ module cfg_registers
 
   assign unused_access_data = ^access_data[31:12];
 
-  // read data
-  logic [31:0] global_data;
-  logic [31:0] link_data;
+  // read data in two stages: each link's register and the global one are
+  // picked near their sources, then one of them is taken; the port's
+  // two-period handshake leaves room for the extra cycle
+  logic [31:0]      global_data;
+  logic [3:0][31:0] link_data;
 
   always_comb begin
     case (access_address[4:2])
@@ -91,29 +93,67 @@ module cfg_registers
     endcase
   end
 
-  always_comb begin
-    case (link_register)
-      3'd0: link_data = {8'd0, sts_credits[link], sts_deskewed[link], sts_lanes_locked[link],
-                         sts_epoch[link], sts_init[link], sts_link_up[link]};
-      3'd1: link_data = {16'd0, sts_crc_errors[link]};
-      3'd2: link_data = {16'd0, sts_link_downs[link]};
-      3'd3: link_data = stranded[link];
-      3'd4: link_data = {16'd0, sts_dropped[link]};
-      3'd5: link_data = outstanding[link];
-      default: link_data = 32'd0;
-    endcase
+  for (genvar n = 0; n < 4; n++) begin : g_link_data
+    always_comb begin
+      case (link_register)
+        3'd0: link_data[n] = {8'd0, sts_credits[n], sts_deskewed[n], sts_lanes_locked[n],
+                              sts_epoch[n], sts_init[n], sts_link_up[n]};
+        3'd1: link_data[n] = {16'd0, sts_crc_errors[n]};
+        3'd2: link_data[n] = {16'd0, sts_link_downs[n]};
+        3'd3: link_data[n] = stranded[n];
+        3'd4: link_data[n] = {16'd0, sts_dropped[n]};
+        3'd5: link_data[n] = outstanding[n];
+        default: link_data[n] = 32'd0;
+      endcase
+    end
   end
 
+  // first stage
+  logic             read_valid;
+  logic             read_write;
+  logic             read_global;
+  logic             read_link;
+  logic [1:0]       read_link_index;
+  logic [31:0]      read_global_data;
+  logic [3:0][31:0] read_link_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      read_write <= 1'b0;
+      read_global <= 1'b0;
+      read_link <= 1'b0;
+      read_link_index <= 2'd0;
+    end else begin
+      read_valid <= access_valid;
+      if (access_valid) begin
+        read_write <= access_write;
+        read_global <= global_hit;
+        read_link <= link_hit;
+        read_link_index <= link;
+      end
+    end
+  end
+
+  // the data are taken only under read_valid and need no reset
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_global_data <= global_data;
+      read_link_data <= link_data;
+    end
+  end
+
+  // second stage
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= 1'b0;
       response_data <= 32'd0;
     end else begin
-      response_valid <= access_valid;
-      if (access_valid) begin
-        response_data <= access_write ? 32'd0 :
-                         global_hit ? global_data :
-                         link_hit ? link_data :
+      response_valid <= read_valid;
+      if (read_valid) begin
+        response_data <= read_write ? 32'd0 :
+                         read_global ? read_global_data :
+                         read_link ? read_link_data[read_link_index] :
                          32'd0;
       end
     end

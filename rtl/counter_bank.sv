@@ -18,6 +18,8 @@ module counter_bank
   output logic [3:0]                   increment_full,
   output logic [FENCE_SLOTS-1:0]       fence_slot_valid,
   output logic [FENCE_SLOTS-1:0][7:0]  fence_slot_domain,
+  output logic                         fence_entry_valid,
+  output logic [7:0]                   fence_entry_domain,
   output logic                         fence_full,
   output logic [2:0]                   fence_pending,
   output logic [3:0][31:0]             outstanding,
@@ -29,7 +31,7 @@ module counter_bank
 );
 
   logic [3:0]           link_clearing;
-  logic [3:0][2:0]      increment_count;
+  logic [3:0][2:0]      pending_increments;
   logic [3:0]           retire;
   logic [3:0][255:0]    bitmap;
   logic [3:0]           last_write_valid;
@@ -67,7 +69,7 @@ module counter_bank
       .usable(usable[n]),
       .clearing(link_clearing[n]),
       .increment_full(increment_full[n]),
-      .increment_count(increment_count[n]),
+      .pending_increments(pending_increments[n]),
       .retire(retire[n]),
       .bitmap(bitmap[n]),
       .last_write_valid(last_write_valid[n]),
@@ -100,7 +102,7 @@ module counter_bank
     .push(fence_push),
     .push_domain(request_domain),
     .bitmap(bitmap),
-    .increment_count(increment_count),
+    .pending_increments(pending_increments),
     .retire(retire),
     .last_write_valid(last_write_valid),
     .last_write_word(last_write_word),
@@ -110,6 +112,8 @@ module counter_bank
     .strand_seen(strand_seen),
     .slot_valid(fence_slot_valid),
     .slot_domain(fence_slot_domain),
+    .entry_valid(fence_entry_valid),
+    .entry_domain(fence_entry_domain),
     .full(fence_full),
     .pending(fence_pending),
     .fence_valid(fence_valid),

@@ -22,7 +22,7 @@ module counter_link
   output logic         usable,
   output logic         clearing,
   output logic         increment_full,
-  output logic [2:0]   increment_count,
+  output logic [2:0]   pending_increments,
   output logic         retire,
   output logic [255:0] bitmap,
   output logic         last_write_valid,
@@ -52,10 +52,11 @@ module counter_link
   logic [INCREMENT_SLOTS-1:0][7:0] queue_domain;
   logic [POINTER_BITS-1:0]         queue_write_pointer;
   logic [POINTER_BITS-1:0]         queue_read_pointer;
+  logic [2:0]                      queue_count;
   logic                            queue_empty;
   logic [7:0]                      head_domain;
 
-  assign queue_empty = (increment_count == 3'd0);
+  assign queue_empty = (queue_count == 3'd0);
   assign head_domain = queue_domain[queue_read_pointer];
 
   // select: completions first, an increment of the same word rides along
@@ -92,7 +93,7 @@ module counter_link
       queue_domain <= '0;
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
-      increment_count <= 3'd0;
+      queue_count <= 3'd0;
       increment_full <= 1'b0;
     end else begin
       if (push) begin
@@ -102,19 +103,23 @@ module counter_link
       if (increment_pop) begin
         queue_read_pointer <= queue_read_pointer + 1'b1;
       end
-      increment_count <= increment_count + {2'd0, push} - {2'd0, increment_pop};
-      increment_full <= (increment_count + {2'd0, push} - {2'd0, increment_pop}) == 3'(INCREMENT_SLOTS);
+      queue_count <= queue_count + {2'd0, push} - {2'd0, increment_pop};
+      increment_full <= (queue_count + {2'd0, push} - {2'd0, increment_pop}) == 3'(INCREMENT_SLOTS);
     end
   end
 
-  // read stage: the word arrives from the macro
-  logic       stage_valid;
-  logic [5:0] stage_word;
-  logic [3:0] stage_increment;
-  logic [3:0] stage_decrement;
-  logic       forward;
-  logic       read_used;
-  logic [3:0] lane_write;
+  // read stage: the macro reads the word on the edge that starts it, and
+  // its output is registered before any logic, since it comes late
+  logic        stage_valid;
+  logic [5:0]  stage_word;
+  logic [3:0]  stage_increment;
+  logic [3:0]  stage_decrement;
+  logic        stage_forward;
+  logic        update_valid;
+  logic [5:0]  update_word;
+  logic [3:0]  update_increment;
+  logic [3:0]  update_decrement;
+  logic [63:0] last_write_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -122,34 +127,65 @@ module counter_link
       stage_word <= 6'd0;
       stage_increment <= 4'b0000;
       stage_decrement <= 4'b0000;
-      forward <= 1'b0;
-      read_used <= 1'b0;
-      lane_write <= 4'b1111;
+      stage_forward <= 1'b0;
     end else begin
       stage_valid <= select_valid;
       stage_word <= select_word;
       stage_increment <= select_increment;
       stage_decrement <= select_decrement;
-      forward <= stage_valid & (stage_word == select_word);
-      read_used <= !(stage_valid & (stage_word == select_word)) & (state_next != STATE_CLEAR);
-      lane_write <= (state_next == STATE_CLEAR) ? 4'b1111 : (select_increment | select_decrement);
+      stage_forward <= update_valid & (update_word == select_word);
     end
   end
 
-  assign retire = stage_valid & (|stage_increment);
-
   // the macro returns the old word when it is written on the read edge, so
-  // the word written on that edge is forwarded; the selects are decided a
-  // cycle early, and while clearing neither is used so the word written is zero
-  logic [63:0] last_write_data;
+  // the word of the update stage on that edge is taken instead
+  logic [63:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      read_word <= stage_forward ? last_write_data : read_data;
+    end
+  end
+
+  // update stage: the word of the write one edge ahead is newer than the one
+  // read; the selects are decided a cycle early, and while clearing neither
+  // is used so the word written is zero
+  logic       forward;
+  logic       read_used;
+  logic [3:0] lane_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+      update_word <= 6'd0;
+      update_increment <= 4'b0000;
+      update_decrement <= 4'b0000;
+      forward <= 1'b0;
+      read_used <= 1'b0;
+      lane_write <= 4'b1111;
+    end else begin
+      update_valid <= stage_valid;
+      update_word <= stage_word;
+      update_increment <= stage_increment;
+      update_decrement <= stage_decrement;
+      forward <= update_valid & (update_word == stage_word);
+      read_used <= (state_next != STATE_CLEAR);
+      lane_write <= (state_next == STATE_CLEAR) ? 4'b1111 : (stage_increment | stage_decrement);
+    end
+  end
+
+  // increments not yet in the update stage, which the fences wait for
+  assign pending_increments = queue_count + {2'd0, stage_valid & (|stage_increment)};
+  assign retire = update_valid & (|update_increment);
+
   logic [63:0] old_word;
   logic [63:0] new_word;
   logic [3:0]  touched;
   logic [3:0]  nonzero;
   logic [63:0] touched_mask;
 
-  assign old_word = forward ? last_write_data : (read_used ? read_data : 64'd0);
-  assign touched = stage_increment | stage_decrement;
+  assign old_word = forward ? last_write_data : (read_used ? read_word : 64'd0);
+  assign touched = update_increment | update_decrement;
 
   // plus or minus one as a toggle mask: a bit flips when every lower bit is
   // one (increment) or zero (decrement), which keeps the carry out of a ripple
@@ -157,7 +193,7 @@ module counter_link
   logic [3:0][15:0] lower_ones;
   logic [3:0][15:0] lower_zeros;
 
-  assign step = stage_increment ^ stage_decrement;
+  assign step = update_increment ^ update_decrement;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign lower_ones[lane][0] = 1'b1;
@@ -172,10 +208,10 @@ module counter_link
     for (int lane = 0; lane < 4; lane++) begin
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         new_word[16*lane + bit_index] = old_word[16*lane + bit_index]
-                                        ^ (step[lane] & (stage_increment[lane] ? lower_ones[lane][bit_index]
-                                                                               : lower_zeros[lane][bit_index]));
+                                        ^ (step[lane] & (update_increment[lane] ? lower_ones[lane][bit_index]
+                                                                                : lower_zeros[lane][bit_index]));
       end
-      case ({stage_increment[lane], stage_decrement[lane]})
+      case ({update_increment[lane], update_decrement[lane]})
         2'b10: nonzero[lane] = (old_word[16*lane +: 16] != 16'hFFFF);
         2'b01: nonzero[lane] = (old_word[16*lane +: 16] != 16'h0001);
         default: nonzero[lane] = (old_word[16*lane +: 16] != 16'h0000);
@@ -184,8 +220,8 @@ module counter_link
     end
   end
 
-  assign write_enable = stage_valid | clearing;
-  assign write_address = clearing ? clear_address : stage_word;
+  assign write_enable = update_valid | clearing;
+  assign write_address = clearing ? clear_address : update_word;
   assign write_data = new_word;
   assign write_mask = touched_mask;
 
@@ -197,8 +233,8 @@ module counter_link
       last_write_touched <= 4'b0000;
       last_write_nonzero <= 4'b0000;
     end else begin
-      last_write_valid <= stage_valid;
-      last_write_word <= stage_word;
+      last_write_valid <= update_valid;
+      last_write_word <= update_word;
       last_write_data <= new_word;
       last_write_touched <= touched;
       last_write_nonzero <= nonzero;
@@ -218,7 +254,7 @@ module counter_link
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
-      .load((stage_valid & (stage_word == word)) | strand_now),
+      .load((update_valid & (update_word == word)) | strand_now),
       .d(word_flags),
       .q(bitmap[4*word +: 4])
     );
@@ -229,7 +265,7 @@ module counter_link
 
   assign clearing = (state == STATE_CLEAR);
   assign usable = (state == STATE_NORMAL) & link_up;
-  assign drained = queue_empty & !stage_valid & !cpl_valid;
+  assign drained = queue_empty & !stage_valid & !update_valid & !cpl_valid;
   assign strand_now = (state == STATE_DRAIN) & drained;
 
   always_comb begin
@@ -274,15 +310,17 @@ module counter_link
     end
   end
 
-  // write counts; the push is registered first, since it comes late in the
-  // cycle, and a link is stranded no earlier than two edges after its last push
+  // write counts; the push and the completion are registered first, since
+  // they come late in the cycle, and both are counted before the pipeline
+  // lets a link be stranded
   logic        push_seen;
+  logic        completion_seen;
   logic        count_up;
   logic        count_down;
   logic [31:0] count_toggle;
 
-  assign count_up = push_seen & !completion;
-  assign count_down = completion & !push_seen;
+  assign count_up = push_seen & !completion_seen;
+  assign count_down = completion_seen & !push_seen;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_outstanding
     if (bit_index == 0) begin : g_low
@@ -301,12 +339,14 @@ module counter_link
   always_ff @(posedge clk) begin
     if (reset) begin
       push_seen <= 1'b0;
+      completion_seen <= 1'b0;
       outstanding <= 32'd0;
       stranded <= 32'd0;
       strand_low <= 17'd0;
       strand_high <= 16'd0;
     end else begin
       push_seen <= push;
+      completion_seen <= completion;
       if (strand_now) begin
         outstanding <= 32'd0;
         strand_low <= {1'b0, stranded[15:0]} + {1'b0, outstanding[15:0]};

@@ -8,7 +8,7 @@ module fence_unit
   input  logic [7:0]                    push_domain,
 
   input  logic [3:0][255:0]             bitmap,
-  input  logic [3:0][2:0]               increment_count,
+  input  logic [3:0][2:0]               pending_increments,
   input  logic [3:0]                    retire,
   input  logic [3:0]                    last_write_valid,
   input  logic [3:0][5:0]               last_write_word,
@@ -19,6 +19,8 @@ module fence_unit
 
   output logic [FENCE_SLOTS-1:0]        slot_valid,
   output logic [FENCE_SLOTS-1:0][7:0]   slot_domain,
+  output logic                          entry_valid,
+  output logic [7:0]                    entry_domain,
   output logic                          full,
   output logic [2:0]                    pending,
 
@@ -35,14 +37,26 @@ module fence_unit
   logic [FENCE_SLOTS-1:0]                  slot_lost;
   logic [255:0]                            lost;
 
-  assign full = &slot_valid;
+  // a new fence is registered first and takes its slot on the next edge;
+  // it counts as pending there, so the queue never refuses it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= 1'b0;
+      entry_domain <= 8'd0;
+    end else begin
+      entry_valid <= push;
+      entry_domain <= push_domain;
+    end
+  end
 
   always_comb begin
-    pending = 3'd0;
+    pending = {2'd0, entry_valid};
     for (int i = 0; i < FENCE_SLOTS; i++) begin
       pending = pending + {2'd0, slot_valid[i]};
     end
   end
+
+  assign full = (pending == 3'(FENCE_SLOTS));
 
   // allocation: lowest free slot
   logic [FENCE_SLOTS-1:0] allocate;
@@ -52,7 +66,7 @@ module fence_unit
     free_before = '0;
     allocate = '0;
     for (int i = 0; i < FENCE_SLOTS; i++) begin
-      allocate[i] = push & !slot_valid[i] & !(|free_before);
+      allocate[i] = entry_valid & !slot_valid[i] & !(|free_before);
       free_before[i] = !slot_valid[i];
     end
   end
@@ -62,10 +76,10 @@ module fence_unit
   logic       allocate_lost;
 
   for (genvar n = 0; n < 4; n++) begin : g_allocate
-    assign allocate_tracked[n] = bitmap[n][push_domain];
+    assign allocate_tracked[n] = bitmap[n][entry_domain];
   end
 
-  assign allocate_lost = lost[push_domain];
+  assign allocate_lost = lost[entry_domain];
 
   // release: the oldest fence drained on all four links
   logic [FENCE_SLOTS-1:0] ready;
@@ -109,7 +123,7 @@ module fence_unit
     assign release_same[i] = release_valid & (slot_domain[i] == release_domain);
   end
 
-  assign allocate_same = release_valid & (push_domain == release_domain);
+  assign allocate_same = release_valid & (entry_domain == release_domain);
 
   // slots
   for (genvar i = 0; i < FENCE_SLOTS; i++) begin : g_slot
@@ -142,9 +156,9 @@ module fence_unit
         end
         if (allocate[i]) begin
           slot_valid[i] <= 1'b1;
-          slot_domain[i] <= push_domain;
+          slot_domain[i] <= entry_domain;
           older[i] <= slot_valid & ~grant;
-          wait_count[i] <= increment_count;
+          wait_count[i] <= pending_increments;
           slot_lost[i] <= allocate_lost & !allocate_same;
         end else begin
           if (grant[i]) begin

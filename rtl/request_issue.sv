@@ -17,6 +17,8 @@ module request_issue
   input  logic [3:0]                   increment_full,
   input  logic [FENCE_SLOTS-1:0]       fence_slot_valid,
   input  logic [FENCE_SLOTS-1:0][7:0]  fence_slot_domain,
+  input  logic                         fence_entry_valid,
+  input  logic [7:0]                   fence_entry_domain,
   input  logic                         fence_full,
   input  logic                         error_full,
 
@@ -39,7 +41,7 @@ module request_issue
   end
 
   always_comb begin
-    fence_hit = 1'b0;
+    fence_hit = fence_entry_valid & (fence_entry_domain == head_domain);
     for (int slot = 0; slot < FENCE_SLOTS; slot++) begin
       fence_hit = fence_hit | (fence_slot_valid[slot] & (fence_slot_domain[slot] == head_domain));
     end

@@ -17,6 +17,8 @@ module counter_fence_tb;
   logic [3:0]                  increment_full;
   logic [FENCE_SLOTS-1:0]      fence_slot_valid;
   logic [FENCE_SLOTS-1:0][7:0] fence_slot_domain;
+  logic                        fence_entry_valid;
+  logic [7:0]                  fence_entry_domain;
   logic                        fence_full;
   logic [2:0]                  fence_pending;
   logic [3:0][31:0]            outstanding;
@@ -41,6 +43,8 @@ module counter_fence_tb;
     .increment_full(increment_full),
     .fence_slot_valid(fence_slot_valid),
     .fence_slot_domain(fence_slot_domain),
+    .fence_entry_valid(fence_entry_valid),
+    .fence_entry_domain(fence_entry_domain),
     .fence_full(fence_full),
     .fence_pending(fence_pending),
     .outstanding(outstanding),
@@ -98,10 +102,10 @@ module counter_fence_tb;
 
   function automatic int queue_count(input int link);
     case (link)
-      0: return int'(dut.g_link[0].u_counter.increment_count);
-      1: return int'(dut.g_link[1].u_counter.increment_count);
-      2: return int'(dut.g_link[2].u_counter.increment_count);
-      default: return int'(dut.g_link[3].u_counter.increment_count);
+      0: return int'(dut.g_link[0].u_counter.queue_count);
+      1: return int'(dut.g_link[1].u_counter.queue_count);
+      2: return int'(dut.g_link[2].u_counter.queue_count);
+      default: return int'(dut.g_link[3].u_counter.queue_count);
     endcase
   endfunction
 
@@ -173,6 +177,9 @@ module counter_fence_tb;
   endtask
 
   function automatic bit fence_on(input logic [7:0] domain);
+    if (fence_entry_valid && fence_entry_domain == domain) begin
+      return 1'b1;
+    end
     for (int i = 0; i < FENCE_SLOTS; i++) begin
       if (fence_slot_valid[i] && fence_slot_domain[i] == domain) begin
         return 1'b1;
