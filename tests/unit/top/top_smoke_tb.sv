@@ -97,6 +97,24 @@ module top_smoke_tb;
     end
   endtask
 
+  // every unit reset of the top equals the partitions' core reset one edge
+  // later, where each partition registers it once
+  logic [3:0] link_reset_seen;
+  int         reset_edges = 0;
+
+  always @(posedge clk) begin
+    link_reset_seen <= ~dut.link_reset_n;
+    reset_edges++;
+    if (reset_edges > 8) begin
+      for (int n = 0; n < 4; n++) begin
+        check(dut.reset_link[n] == link_reset_seen[n] && dut.reset_counter[n] == link_reset_seen[n],
+              $sformatf("reset of link %0d strip or counter off the partition's edge", n));
+      end
+      check(dut.reset_request == link_reset_seen[0] && dut.reset_fence == link_reset_seen[0]
+            && dut.reset_config == link_reset_seen[0], "unit reset off the partitions' edge");
+    end
+  end
+
   function automatic logic [1:0] hash(input logic [95:0] hdr);
     logic [1:0] link;
     link = 2'b00;
