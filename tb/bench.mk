@@ -1,0 +1,43 @@
+# top-level testbench in Verilator, every run of design.json
+BENCH_DIR := build/bench
+BENCH_JSON := design.json
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('$(BENCH_JSON)'))['bench']['plusargs']))")
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(BENCH_JSON)'))['clocks'][0]['period_ns'])")
+
+# Kit cells come from the platform's cell models, except the clock gate: its model clocks the latch
+# through wires that only timing checks drive, so the bench builds with a functional one.
+BENCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+BENCH_MODELS := models/fakeram7_64x256.sv models/fakeregfile_64x64.sv tb/tb_clock_gate_cell.sv $(BENCH_CELLS)
+
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --top-module celle_d2d_tb -Irtl
+
+$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_JSON)
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last printed line is BENCH PASS and nothing failed.
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | tr -d '+' | tr '=' '-'); \
+		log=$(BENCH_DIR)/run.$$name.log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_DIR)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}'); \
+		last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^ *$$' $$log | tail -n 1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+			echo "pass  $$name  $$seconds s"; \
+		else \
+			echo "FAIL  $$name  $$seconds s: $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log || echo "$$last")"; \
+			failed=1; \
+		fi; \
+	done; \
+	grep -h '^FIGURE' $(BENCH_DIR)/run.*.log || true; \
+	exit $$failed
