@@ -48,8 +48,8 @@ read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 # the port budgets count from the registers' mean clock arrival, so clocks stay ideal here; else every output loses the estimated tree
 set_clock_latency 0 [all_clocks]
 
-# instantiated clock gates stay, always-enabled ones too
-set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+# instantiated clock gates and clock mux cells stay, always-enabled gates too
+set gates [concat [get_cells -hierarchical -filter {ref_name =~ ICG*}] [get_cells -hierarchical -filter {ref_name =~ AO22x2_ASAP7_75t_R}] [get_cells -hierarchical -filter {ref_name =~ INVx1_ASAP7_75t_R}]]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
