@@ -549,11 +549,18 @@ module celle_d2d
     .rsp_data(rsp_data)
   );
 
-  // register port at the west end, registers at the centre, one stage between
+  // register port at the west end, registers at the centre, two stages each
+  // way over the 450 um between them
   logic        access_valid;
   logic        access_write;
   logic [11:0] access_address;
   logic [31:0] access_data;
+  logic        access_valid_middle;
+  logic        access_write_middle;
+  logic [11:0] access_address_middle;
+  logic [31:0] access_data_middle;
+  logic        response_valid_middle;
+  logic [31:0] response_data_middle;
   logic        access_valid_centre;
   logic        access_write_centre;
   logic [11:0] access_address_centre;
@@ -586,6 +593,15 @@ module celle_d2d
     .clk(clk),
     .reset(reset_config),
     .d({access_valid, access_write, access_address, access_data}),
+    .q({access_valid_middle, access_write_middle, access_address_middle, access_data_middle})
+  );
+
+  top_pipe #(
+    .WIDTH(46)
+  ) u_cfg_access_middle (
+    .clk(clk),
+    .reset(reset_config),
+    .d({access_valid_middle, access_write_middle, access_address_middle, access_data_middle}),
     .q({access_valid_centre, access_write_centre, access_address_centre, access_data_centre})
   );
 
@@ -595,6 +611,15 @@ module celle_d2d
     .clk(clk),
     .reset(reset_config),
     .d({response_valid_centre, response_data_centre}),
+    .q({response_valid_middle, response_data_middle})
+  );
+
+  top_pipe #(
+    .WIDTH(33)
+  ) u_cfg_response_middle (
+    .clk(clk),
+    .reset(reset_config),
+    .d({response_valid_middle, response_data_middle}),
     .q({response_valid, response_data})
   );
 

@@ -5,6 +5,21 @@ module clock_mux (
   output logic clk
 );
 
-  assign clk = test_mode ? scan_clk : func_clk;
+  logic func_select;
+
+  // one and-or cell on the clock path, so the tree starts at a single clean
+  // output; the select is inverted on its own side
+  INVx1_ASAP7_75t_R u_select (
+    .A(test_mode),
+    .Y(func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1(func_clk),
+    .A2(func_select),
+    .B1(scan_clk),
+    .B2(test_mode),
+    .Y(clk)
+  );
 
 endmodule

@@ -46,6 +46,7 @@ module link_ctrl
   logic [5:0] sent_guard;
 
   logic init_allowed;
+  logic receive_ready;
   logic tail_init;
   logic go_down;
   logic enter_init;
@@ -55,11 +56,14 @@ module link_ctrl
   logic sent_match_next;
   logic go_up;
 
-  assign init_allowed = ctl_enable && deskewed && (lanes_locked == 8'hFF) && !lane_reset && !tx_reset;
+  // init flits go out whatever the receive lanes show, so a far end that is
+  // still up after a reset of this end alone sees them and restarts too
+  assign init_allowed = ctl_enable && !lane_reset && !tx_reset;
+  assign receive_ready = deskewed && (lanes_locked == 8'hFF);
   assign tail_init = init_received && init_ack && (init_epoch == link_epoch);
 
   always_comb begin
-    go_down = !init_allowed || ctl_link_reset || lane_fault || flit_error;
+    go_down = !init_allowed || ctl_link_reset || lane_fault || flit_error || (link_up && !receive_ready);
     if (link_up && init_received && !tail_init) begin
       go_down = 1'b1;
     end
@@ -86,7 +90,7 @@ module link_ctrl
     end
   end
 
-  assign go_up = link_init && !go_down && received_match_next && sent_match_next;
+  assign go_up = link_init && !go_down && receive_ready && received_match_next && sent_match_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -8,12 +8,14 @@ root=$(cd "$here/../../.." && pwd)
 build=${LINK_UNIT_BUILD:-$root/build/link/unit}
 mkdir -p "$build"
 
-verilator --binary --timing -j 4 --assert --timescale 1ns/1ps \
+verilator -Wno-SPECIFYIGN --binary --timing -j 4 --assert --timescale 1ns/1ps \
   --x-assign unique --x-initial unique \
   --top-module tb_link --Mdir "$build/obj" -o tb_link \
   "$root/rtl/d2d_pkg.sv" \
   "$root/rtl/clock_gate.sv" \
   "$here/ICGx1_ASAP7_75t_R.sv" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$root/rtl/crc32_flit.sv" \
   "$root/rtl/rx_decode.sv" \
   "$root/rtl/read_table.sv" \

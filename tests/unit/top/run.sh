@@ -8,13 +8,15 @@ root=$(cd "$here/../../.." && pwd)
 build=${TOP_UNIT_BUILD:-$root/build/top/unit}
 mkdir -p "$build"
 
-common="--binary --timing -j 4 --assert --timescale 1ns/1ps --x-assign unique --x-initial unique"
+common="-Wno-SPECIFYIGN --binary --timing -j 4 --assert --timescale 1ns/1ps --x-assign unique --x-initial unique"
 
 verilator $common --top-module counter_fence_tb --Mdir "$build/counter" -o counter_fence_tb \
   "$here/lint.vlt" \
   "$root/rtl/d2d_pkg.sv" \
   "$root/models/fakeregfile_64x64.sv" \
   "$here/ICGx1_ASAP7_75t_R.sv" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$root/rtl/clock_gate.sv" \
   "$root/rtl/top_gated_register.sv" \
   "$root/rtl/top_data_register.sv" \
@@ -33,6 +35,8 @@ verilator $common --top-module top_smoke_tb --Mdir "$build/smoke" -o top_smoke_t
   "$root/rtl/d2d_pkg.sv" \
   "$root/models/fakeregfile_64x64.sv" \
   "$here/ICGx1_ASAP7_75t_R.sv" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$here/d2d_link_model.sv" \
   "$root/rtl/clock_gate.sv" \
   "$root/rtl/clock_mux.sv" \
