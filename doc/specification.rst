@@ -358,8 +358,12 @@ A link is down, initialising or up. It goes down on:
 * an init flit received while up, except one with acknowledge set and the
   current epoch, which is the tail of the exchange.
 
-Initialisation needs block lock on all lanes, deskew, and ``LINK_ENABLE``.
-Each end keeps its last epoch (8 bits, zero after ``core_rst_n``) and proposes
+A link that is down and enabled (``LINK_ENABLE``, no reset of its domains)
+initialises at once. It sends init flits whatever its receive lanes show,
+because a marker reaches deskew only with the next written block: a far end
+that stayed up through a reset of this end alone writes nothing, and only this
+end's init flits take it down and make it write again. The link comes up only
+with block lock and deskew on all lanes. Each end keeps its last epoch (8 bits, zero after ``core_rst_n``) and proposes
 the last epoch plus one. It sends an init flit every ``INIT_SPACING`` flit
 slots with its proposal and an acknowledge that is set once it has received a
 good init flit. On receiving a good init flit it takes the larger of the two

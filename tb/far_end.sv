@@ -339,7 +339,12 @@ module far_end
         completions.push_back(response);
       end else begin
         response.slot = response_slot(slot, OP_READ_RSP);
-        response.line = memory.exists(address) ? memory[address] : unwritten_line(address);
+        // if and else in place of a conditional expression, which the
+        // simulator evaluated to zero on 512-bit operands
+        if (memory.exists(address))
+          response.line = memory[address];
+        else
+          response.line = unwritten_line(address);
         read_responses.push_back(response);
       end
     end
