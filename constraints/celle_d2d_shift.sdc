@@ -2,6 +2,9 @@
 set_case_analysis 1 [get_ports test_mode]
 # shift mode: scan_en holds every flop on its scan input and every clock gate open
 set_case_analysis 1 [get_ports scan_en]
+# shift mode: the tester holds every reset inactive while the chains shift, so
+# no reset synchroniser sees an edge and their removal checks have no meaning
+set_case_analysis 1 [get_ports {core_rst_n phy*_rx_rst_n phy*_tx_rst_n}]
 
 # scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

@@ -19,5 +19,7 @@ close $file
 read_sdc $view_sdc
 
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $build_dir/abstract.lef
-write_timing_model -library_name d2d_link_ss $build_dir/d2d_link_ss.lib
+if {$::env(VIEW_CORNER) == "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract.lef
+}
+write_timing_model -library_name d2d_link_$::env(VIEW_CORNER) $build_dir/d2d_link_$::env(VIEW_CORNER).lib

@@ -3,14 +3,16 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strip: M1 rails, M5 and M6 straps; M7 straps over the whole die, where the
+# strip: M1 and M2 rails, M5 and M6 straps; M7 straps over the whole die, where the
 # compute die's grid lands
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 2.0
-add_pdn_connect -grid top_grid -layers {M1 M5}
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
 add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 

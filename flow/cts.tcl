@@ -1,7 +1,8 @@
 source [file dirname [info script]]/read_design.tcl
 
 read_db $build_dir/place.odb
-read_sdc $::env(SDC)
+source [file dirname [info script]]/scenes.tcl
+load_scenes {func_slow func_fast shift_slow shift_fast}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $threads
@@ -62,7 +63,7 @@ foreach entry $memory_clocks {
     if {$driver == "" || $sinks == 0 || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    if {[clock_root $net] != $root_name} {
+    if {[buffered_root $net] != $root_name} {
       continue
     }
     set box [$driver getBBox]
@@ -80,10 +81,10 @@ foreach entry $memory_clocks {
 }
 
 # port budgets follow the built tree
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+propagate_clocks
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100

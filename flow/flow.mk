@@ -6,14 +6,15 @@ PLACE_DENSITY_d2d_link ?= 0.72
 PLACE_DENSITY_celle_d2d ?= 0.60
 DRAW ?= openroad -exit
 
-FLOW_SCRIPTS_COMMON := flow/settings.tcl flow/read_design.tcl
+FLOW_SCRIPTS_COMMON := flow/settings.tcl flow/read_design.tcl flow/scenes.tcl
 FLOOR_SCRIPTS_d2d_link := flow/d2d_link_floorplan.tcl flow/d2d_link_pins.tcl flow/d2d_link_pdn.tcl flow/scan_swap.tcl
 FLOOR_SCRIPTS_celle_d2d := flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/summary.tcl
 
-LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef) EXTRA_LIBS=$(abspath build/d2d_link/d2d_link_ss.lib)
+LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef) EXTRA_LIBS=$(abspath build/d2d_link/d2d_link_ss.lib) \
+  EXTRA_FAST_LIBS=$(abspath build/d2d_link/d2d_link_ff.lib)
 flow_env = LEVEL=$(1) BUILD_DIR=$(abspath build/$(1)) THREADS=$(FLOW_THREADS) \
-  SDC=$(abspath constraints/$(1)_func.sdc) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
+  SDC=$(abspath constraints/$(1)_func.sdc) SHIFT_SDC=$(abspath constraints/$(1)_shift.sdc) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
   $(if $(filter celle_d2d,$(1)),$(LINK_VIEWS))
 
 # content stamp: rewritten only when the checksum of its inputs changes
@@ -38,7 +39,7 @@ build/celle_d2d/floorplan.inputs: $(FLOOR_SCRIPTS_celle_d2d) build/d2d_link/abst
 build/%/floorplan.odb: build/%/floorplan.inputs
 	$(call flow_env,$*) NETLIST=$(abspath build/$*/synth.v) $(PNR) -exit flow/$*_floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
 
-build/%/place.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(PLACE_SCRIPTS) FORCE
+build/%/place.inputs: constraints/%_func.sdc constraints/%_shift.sdc $(FLOW_SCRIPTS_COMMON) $(PLACE_SCRIPTS) FORCE
 	$(content_stamp)
 
 build/%/place.odb: build/%/floorplan.odb build/%/place.inputs
@@ -54,9 +55,11 @@ $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: build/%/floorplan.odb
 $(addprefix place-,$(FLOW_LEVELS)): place-%: build/%/place.odb
 	@cat build/$*/reports/place_summary.txt
 
-# partition views for the top, from the placed partition until it is routed
-build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib: build/d2d_link/place.odb flow/abstract.tcl
-	$(call flow_env,d2d_link) $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract.log 2>&1 || (tail -20 build/d2d_link/abstract.log; exit 1)
+# partition views for the top, each corner in a session of its own, from the
+# placed partition until it is routed
+build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib build/d2d_link/d2d_link_ff.lib &: build/d2d_link/place.odb flow/abstract.tcl
+	$(call flow_env,d2d_link) LIB_CORNERS=SS VIEW_CORNER=ss $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract_ss.log 2>&1 || (tail -20 build/d2d_link/abstract_ss.log; exit 1)
+	$(call flow_env,d2d_link) LIB_CORNERS=FF VIEW_CORNER=ff $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract_ff.log 2>&1 || (tail -20 build/d2d_link/abstract_ff.log; exit 1)
 
 # floorplan and scan targets of a placed level
 .PHONY: check-floorplan-d2d_link check-floorplan-celle_d2d check-floorplan-selftest
@@ -83,7 +86,7 @@ check-floorplan-selftest: build/d2d_link/place.odb
 # clock trees and post-tree repair
 CTS_SCRIPTS := flow/cts.tcl flow/clock_root.tcl flow/summary.tcl
 
-build/%/cts.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(CTS_SCRIPTS) FORCE
+build/%/cts.inputs: constraints/%_func.sdc constraints/%_shift.sdc $(FLOW_SCRIPTS_COMMON) $(CTS_SCRIPTS) FORCE
 	$(content_stamp)
 
 build/%/cts.odb: build/%/place.odb build/%/cts.inputs
@@ -98,7 +101,7 @@ $(addprefix cts-,$(FLOW_LEVELS)): cts-%: build/%/cts.odb
 # routing
 ROUTE_SCRIPTS := flow/route.tcl flow/summary.tcl
 
-build/%/route.inputs: constraints/%_func.sdc $(FLOW_SCRIPTS_COMMON) $(ROUTE_SCRIPTS) FORCE
+build/%/route.inputs: constraints/%_func.sdc constraints/%_shift.sdc $(FLOW_SCRIPTS_COMMON) $(ROUTE_SCRIPTS) FORCE
 	$(content_stamp)
 
 build/%/route.odb: build/%/cts.odb build/%/route.inputs

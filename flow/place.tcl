@@ -1,13 +1,17 @@
 source [file dirname [info script]]/read_design.tcl
 
 read_db $build_dir/floorplan.odb
-read_sdc $::env(SDC)
+source [file dirname [info script]]/scenes.tcl
+load_scenes {func_slow}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $threads
 
 set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# every port that switches gets its own buffer
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # first placement, then chains by location
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1

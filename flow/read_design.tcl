@@ -10,9 +10,16 @@ foreach lef $macro_lefs {
 foreach lef [split [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}]] {
   read_lef $lef
 }
-foreach lib [corner_libs SS] {
+# both corners, unless a view of one corner alone is being written
+set lib_corners [expr {[info exists ::env(LIB_CORNERS)] ? $::env(LIB_CORNERS) : "SS FF"}]
+set slow_libs [expr {"SS" in $lib_corners ? [corner_libs SS] : {}}]
+set fast_libs [expr {"FF" in $lib_corners ? [corner_libs FF] : {}}]
+foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 foreach lib [split [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}]] {
+  read_liberty $lib
+}
+foreach lib [split [expr {[info exists ::env(EXTRA_FAST_LIBS)] && "FF" in $lib_corners ? $::env(EXTRA_FAST_LIBS) : ""}]] {
   read_liberty $lib
 }

@@ -2,8 +2,9 @@ source [file dirname [info script]]/read_design.tcl
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file dirname [info script]]/scenes.tcl
+load_scenes {func_slow func_fast shift_slow shift_fast}
+propagate_clocks
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $threads

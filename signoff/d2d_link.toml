@@ -18,6 +18,11 @@ sdc = ["constraints/d2d_link_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# the bench that tests the partition where it stands holds the top too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
