@@ -10,8 +10,17 @@ set_thread_count $threads
 set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# every port that switches gets its own buffer
+# every port that meets logic gets its own buffer; the top's PHY ports run
+# straight to a partition pin, which has its own port buffer behind it
+set pass_nets {}
+if {$level == "celle_d2d"} {
+  set pass_nets [get_nets -of_objects [get_ports phy*]]
+  set_dont_touch $pass_nets
+}
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+if {[llength $pass_nets] > 0} {
+  unset_dont_touch $pass_nets
+}
 
 # first placement, then chains by location
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
