@@ -21,7 +21,9 @@ set link_height [expr {[$link_master getHeight] / 1e3}]
 set link_sites [expr {int(ceil($link_width / $site_width - 1e-6))}]
 set channel_sites [expr {int(floor($channel_width / $site_width + 1e-6))}]
 set margin_sites 20
-set north_gap [expr {4 * $row_height}]
+# the PHY wires drop from the die edge to the partition pins in this gap,
+# which must hold a row of routing cells of its own
+set north_gap [expr {16 * $row_height}]
 set die_width [expr {(4 * $link_sites + 3 * $channel_sites + 2 * $margin_sites) * $site_width}]
 set die_height [expr {$north_gap + $link_height + $strip_height}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
@@ -45,8 +47,9 @@ for {set link 0} {$link < 4} {incr link} {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# counter memories against the south edge near the centre, out of the bus
-# channel, pin edges towards the centre
+# counter memories against the south edge on either side of the fabric pins,
+# out of the bus channel and out of the pins' escape, pin edges towards the
+# centre
 set centre [expr {$die_width / 2.0}]
 set counters [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {get_full_name $cell}]]
 if {[llength $counters] != 4} {
@@ -55,7 +58,7 @@ if {[llength $counters] != 4} {
 set counter_master [$db findMaster fakeregfile_64x64]
 set counter_width [expr {[$counter_master getWidth] / 1e3}]
 set counter_y $core_low
-set offsets {-80 -55 45 70}
+set offsets {-150 -125 115 140}
 for {set index 0} {$index < 4} {incr index} {
   set x [expr {$centre + [lindex $offsets $index]}]
   set x [expr {round($x / $site_width) * $site_width}]

@@ -41,10 +41,10 @@ set_io_pin_constraint -pin_names [port_names cfg_*] -region left:[expr {$core_lo
 
 # fabric ports at the centre of the south edge
 set names [concat [port_names req_*] [port_names rsp_*] [port_names fence_*]]
-set_io_pin_constraint -pin_names $names -region bottom:[expr {$centre - 110.0}]-[expr {$centre + 110.0}]
+set_io_pin_constraint -pin_names $names -region bottom:[expr {$centre - 105.0}]-[expr {$centre + 105.0}]
 
 # test ports on the east edge
 set names [concat [port_names scan_*] [list test_mode]]
 set_io_pin_constraint -pin_names $names -region right:[expr {$core_low + 2.0}]-[expr {$link_y - 2.0}]
 
-place_pins -hor_layers {M4 M6} -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks

@@ -120,3 +120,13 @@ build/%/final.gds: build/%/route.odb flow/gds.py
 
 .PHONY: $(addprefix gds-,$(FLOW_LEVELS))
 $(addprefix gds-,$(FLOW_LEVELS)): gds-%: build/%/final.gds
+
+# hand-off views of the routed partition, each corner in a session of its own
+LINK_VIEW_FILES := $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib)
+$(LINK_VIEW_FILES) &: build/d2d_link/route.odb flow/views.tcl
+	$(call flow_env,d2d_link) VIEW_CORNER=ss $(PNR) -exit flow/views.tcl > build/d2d_link/views_ss.log 2>&1 || (tail -20 build/d2d_link/views_ss.log; exit 1)
+	$(call flow_env,d2d_link) VIEW_CORNER=tt $(PNR) -exit flow/views.tcl > build/d2d_link/views_tt.log 2>&1 || (tail -20 build/d2d_link/views_tt.log; exit 1)
+	$(call flow_env,d2d_link) VIEW_CORNER=ff $(PNR) -exit flow/views.tcl > build/d2d_link/views_ff.log 2>&1 || (tail -20 build/d2d_link/views_ff.log; exit 1)
+
+.PHONY: views-d2d_link
+views-d2d_link: $(LINK_VIEW_FILES)

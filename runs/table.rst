@@ -1,0 +1,101 @@
+Run table
+=========
+
+Every run that reached a stage worth recording, in order. Slack is core_clk
+setup and hold at the slow corner (hold at the fast corner from the clock
+tree on), in ps. Overflow is global-route overflow after repair, DRC the
+router's count at the end, area the core area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - link-1
+     - partition
+     - placement
+     - +42.1
+     - 0
+     - -51.0
+     - not run
+     - not run
+     - 19,966
+     - `link-1: core sized before the scan swap <link-1.rst>`_
+   * - link-2
+     - partition
+     - placement
+     - +37.2
+     - 0
+     - -51.7
+     - not run
+     - not run
+     - 22,639
+     - same record
+   * - top-1
+     - top
+     - placement
+     - -350.0
+     - -176,518
+     - +21.7
+     - not run
+     - not run
+     - 142,407
+     - `top-1: placed timing of the top <top-1.rst>`_
+   * - top-2
+     - top
+     - placement
+     - +43.3
+     - 0
+     - -5.1
+     - not run
+     - not run
+     - 142,407
+     - same record
+   * - link-3
+     - partition
+     - GDS, sign-off
+     - +15.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 22,639
+     - `link-3: first route and sign-off of the partition <link-3.rst>`_
+   * - link-4
+     - partition
+     - GDS
+     - -2.3
+     - -4.6
+     - +5.0
+     - 0
+     - 0
+     - 22,639
+     - same record
+   * - top-3
+     - top
+     - placement
+     - -501.6
+     - -87,750
+     - +16.7
+     - not run
+     - not run
+     - 142,407
+     - `top-3: port buffers on pass-through pins <top-3.rst>`_
+   * - top-4
+     - top
+     - global route (failed in detailed route)
+     - -400.5
+     - -177,499
+     - -254.4
+     - 156,937
+     - not run
+     - 142,407
+     - `top-4: partition pins without access <top-4.rst>`_
