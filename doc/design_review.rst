@@ -26,48 +26,48 @@ Findings
      - serious
      - A credit flit is sent when no header waits and at least two credits
        are owed.
-     - bench run ``credits``
+     - bench run ``credits`` (passes)
    * - R2
      - An idle cannot close a group: a single write then a fence never
        completes, and counting idles in the CRC breaks the chain.
      - serious
      - The next written flit after a group is a header or credit flit, and
        the CRC chain runs between written control flits only.
-     - bench runs ``credits`` and ``fences``
+     - bench runs ``credits`` and ``fences`` (pass)
    * - R3
      - A reserved 17th block into a 16-entry buffer overwrites an unread
        entry when ``rsp_ready`` is held low.
      - serious
      - Lane buffers have ``LANE_BUFFER_DEPTH`` + 1 entries and the sender
        keeps ``LANE_BUFFER_DEPTH`` credits.
-     - bench run ``credits``
+     - bench run ``credits`` (passes; one credit may stay held, which the rule allows)
    * - R4
      - Refilling the transmit FIFO below two entries starves the transmit
        clock side, and eight lane FIFOs can shift a lane by a block.
      - serious
      - One transmit FIFO per link with one pointer pair; idles and markers
        are inserted on the transmit clock side.
-     - bench run ``workload`` (``tx_cycles_per_flit``)
+     - bench run ``workload`` (``tx_cycles_per_flit``); fails, see R11
    * - R5
      - A write and a completion on one link in one cycle both need a
        read-modify-write, and a lost increment releases a fence early.
      - serious
      - Completions first, a four-entry increment queue, same-word merge,
        forwarding, fences after earlier increments.
-     - counter model, bench run ``counters``
+     - counter model (see model/README.rst), bench run ``counters`` (passes)
    * - R6
      - Two-entry write staging overflows under a write every cycle while
        lines are read for data flits.
      - serious
      - Staging entries have their own credits at the top.
-     - bench run ``counters`` (64-line burst)
+     - bench run ``counters`` (64-line burst; passes)
    * - R7
      - A link going down strands counted writes, hangs fences, and after a
        core reset alone old completions wrap cleared counters.
      - serious
      - Init exchange with epoch, counters cleared on link down,
        ``fence_error``, error responses, old-epoch responses dropped.
-     - bench runs ``errors``, ``reset_core``, ``reset_lane``
+     - bench runs ``errors``, ``reset_core``, ``reset_lane``, ``reset_tx``, ``reset_all`` (pass)
    * - R8
      - Top flops on the core trunk sit 300 ps before partition flops, so
        ``sts_*`` miss setup and ``ctl_*`` miss hold.
@@ -90,13 +90,13 @@ Findings
      - One flit every 3.7 core cycles is below the link's own 3.712.
      - moderate
      - Held at 3.72 or less.
-     - bench figures ``tx_cycles_per_flit``, ``rx_cycles_per_flit``
+     - bench figures ``tx_cycles_per_flit``, ``rx_cycles_per_flit``: 4.70 and 3.99, not met (listed in signoff/pending)
    * - R12
      - Only the head fence was evaluated, so a drained fence waited behind
        another.
      - moderate
      - Every pending fence is evaluated each cycle.
-     - bench run ``fences``
+     - bench run ``fences`` (passes)
    * - R13
      - A ``req_ready`` that depends on the request cannot meet the 110 ps
        left between the port budgets.
@@ -113,13 +113,13 @@ Findings
        control slot and the FIFO latency.
      - moderate
      - Credits ride on the quiet direction; budget 40.7 ns.
-     - bench run ``loop``
+     - bench run ``loop``: fails, full rate is not held at the default turnaround
    * - R16
      - Counter SRAMs block M1 to M4 and would cut the strip's horizontal
        tracks.
      - moderate
      - Counter SRAMs against the strip's south edge.
-     - global-route congestion map of the top (not run yet)
+     - global-route congestion of the top: the first routes overflowed near the partitions' south pins and at the fabric pins (runs top-4 to top-6); not closed
 
 Second set of cases
 -------------------
@@ -145,13 +145,13 @@ Second set of cases
        offset, and lock settles there.
      - serious
      - Lock is declared only on an exact idle or marker at the offset.
-     - bench run ``lock``
+     - bench run ``lock`` (passes)
    * - S3
      - An old completion after a restart, or after a core reset, matches the
        new epoch and releases a fence early.
      - serious
      - Epoch per slot, and the larger proposal after a core reset.
-     - link model, bench run ``errors``
+     - link model, bench run ``errors`` (passes)
    * - S4
      - A fence after a lost write reports success, or releases before the
        other links drain.
@@ -170,3 +170,38 @@ Second set of cases
      - serious
      - An init flit received while up takes the link down.
      - link model, bench run ``errors``
+
+Found during the work
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - After a reset of this end's core or lanes alone the far end stays up
+       and writes nothing, so no marker reaches deskew and neither end sends
+       an init flit again.
+     - serious
+     - A link sends init flits as soon as it is enabled, and comes up only
+       once deskewed.
+     - bench runs ``reset_core``, ``reset_lane``, ``reset_all`` (pass)
+   * - W2
+     - A header flit of reads alone was read by one side as a group that
+       needs a closing flit and by the other as complete.
+     - moderate
+     - A group without data needs no closing flit and reserves no credit
+       for one.
+     - bench run ``credits``, far-end self-test
+   * - W3
+     - With the closing-flit reservation a three-write header flit waits for
+       outstanding <= 11 at depth 16, so full rate needs a loop under about
+       28 ns, not the 41 ns of the budget.
+     - serious
+     - open
+     - bench runs ``workload`` and ``loop`` (fail)

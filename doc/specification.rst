@@ -635,7 +635,7 @@ them above the egress pins. ``core_clk`` is at the middle of the south edge.
 Signal routing uses M2 to M6, and the supply pins are on M6.
 
 The die is a long rectangle. The four partitions sit in a row on its north
-edge, in R0, with 12 um channels. A strip of 50 um below them holds the top
+edge, in R0, with 12 um channels. A strip of 70 um below them holds the top
 logic. PHY pins stand on the die's north edge straight above the partition
 pins they feed. The fabric ports are at the centre of the south edge, the
 register port on the west edge, ``core_clk`` and ``core_rst_n`` at the

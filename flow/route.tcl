@@ -12,9 +12,16 @@ set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # global route; the lower layers carry the cells' own pins and the rails
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$top_layer 0.20
+if {$level == "d2d_link"} {
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-$top_layer 0.20
+} else {
+  # the strip is mostly wire: the cells there are sparse buffers and registers
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.20
+  set_global_routing_layer_adjustment M4-$top_layer 0.10
+}
 file mkdir $build_dir/reports
 global_route -guide_file $build_dir/route.guide \
   -congestion_report_file $build_dir/reports/congestion.rpt \

@@ -43,4 +43,4 @@ set link_utilization 0.68
 set link_top_layer M6
 set top_top_layer M7
 set channel_width 12.0
-set strip_height 50.0
+set strip_height 70.0
