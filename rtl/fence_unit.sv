@@ -71,16 +71,6 @@ module fence_unit
     end
   end
 
-  // the new fence's domain read once from each bitmap and from the lost flags
-  logic [3:0] allocate_tracked;
-  logic       allocate_lost;
-
-  for (genvar n = 0; n < 4; n++) begin : g_allocate
-    assign allocate_tracked[n] = bitmap[n][entry_domain];
-  end
-
-  assign allocate_lost = lost[entry_domain];
-
   // release: the oldest fence drained on all four links
   logic [FENCE_SLOTS-1:0] ready;
   logic [FENCE_SLOTS-1:0] grant;
@@ -125,19 +115,52 @@ module fence_unit
 
   assign allocate_same = release_valid & (entry_domain == release_domain);
 
+  // the 256:1 selects of the new fence's domain span two cycles: the edge
+  // that takes the slot registers the sixteen flags of the upper half, and
+  // the slot picks its own in its first cycle, where the slot update below
+  // applies the write, strand and release that landed on that edge
+  logic [3:0][15:0]       sample_tracked;
+  logic [15:0]            sample_lost;
+  logic [3:0]             sample_select;
+  logic                   sample_cleared;
+  logic [3:0]             fill_tracked;
+  logic                   fill_lost;
+  logic [FENCE_SLOTS-1:0] filling;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        sample_tracked[n][k] <= bitmap[n][{entry_domain[7:4], 4'(k)}];
+      end
+      sample_lost[k] <= lost[{entry_domain[7:4], 4'(k)}];
+    end
+    sample_select <= entry_domain[3:0];
+    sample_cleared <= allocate_same;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_fill
+    assign fill_tracked[n] = sample_tracked[n][sample_select];
+  end
+
+  assign fill_lost = sample_lost[sample_select] & !sample_cleared;
+
   // slots
   for (genvar i = 0; i < FENCE_SLOTS; i++) begin : g_slot
     logic [3:0] tracked_next;
+    logic [3:0] tracked_base;
+    logic       lost_base;
     logic [3:0] write_hit;
+
+    assign tracked_base = filling[i] ? fill_tracked : tracked[i];
+    assign lost_base = filling[i] ? fill_lost : slot_lost[i];
 
     for (genvar n = 0; n < 4; n++) begin : g_link
       // tracked follows the bitmap bit of the slot's domain one edge late
       assign write_hit[n] = last_write_valid[n] & (last_write_word[n] == slot_domain[i][7:2])
                             & last_write_touched[n][slot_domain[i][1:0]];
-      assign tracked_next[n] = allocate[i] ? allocate_tracked[n] :
-                               strand_seen[n] ? 1'b0 :
+      assign tracked_next[n] = strand_seen[n] ? 1'b0 :
                                write_hit[n] ? last_write_nonzero[n][slot_domain[i][1:0]] :
-                               tracked[i][n];
+                               tracked_base[n];
     end
 
     always_ff @(posedge clk) begin
@@ -149,7 +172,9 @@ module fence_unit
         tracked[i] <= 4'b0000;
         drained[i] <= 4'b0000;
         slot_lost[i] <= 1'b0;
+        filling[i] <= 1'b0;
       end else begin
+        filling[i] <= allocate[i];
         tracked[i] <= tracked_next;
         for (int n = 0; n < 4; n++) begin
           drained[i][n] <= slot_valid[i] & !grant[i] & (wait_count[i][n] == 3'd0) & !tracked_next[n];
@@ -159,7 +184,6 @@ module fence_unit
           slot_domain[i] <= entry_domain;
           older[i] <= slot_valid & ~grant;
           wait_count[i] <= pending_increments;
-          slot_lost[i] <= allocate_lost & !allocate_same;
         end else begin
           if (grant[i]) begin
             slot_valid[i] <= 1'b0;
@@ -170,7 +194,7 @@ module fence_unit
               wait_count[i][n] <= wait_count[i][n] - 3'd1;
             end
           end
-          slot_lost[i] <= (slot_lost[i] | (|(strand_seen & tracked[i]))) & !release_same[i];
+          slot_lost[i] <= (lost_base | (|(strand_seen & tracked_base))) & !release_same[i];
         end
       end
     end

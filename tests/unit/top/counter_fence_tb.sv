@@ -67,6 +67,7 @@ module counter_fence_tb;
   logic [7:0]  last_release_domain;
   bit          last_release_error;
   int          released_order [$];
+  bit          released_errors [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -126,6 +127,7 @@ module counter_fence_tb;
       last_release_domain = fence_domain;
       last_release_error = fence_error;
       released_order.push_back(int'(fence_domain));
+      released_errors.push_back(fence_error);
       if (fence_error) begin
         error_releases++;
       end
@@ -161,6 +163,43 @@ module counter_fence_tb;
         end
       end
     end
+  end
+
+  // events on the domain of the fence in the entry stage that land on the
+  // edge it takes its slot, counted from the bitmaps and the lost flags
+  bit          probe_valid = 1'b0;
+  logic [7:0]  probe_domain;
+  bit [3:0]    probe_bitmap;
+  bit          probe_lost;
+  int          landed_fall = 0;
+  int          landed_rise = 0;
+  int          landed_strand = 0;
+  int          landed_clear = 0;
+  int          landed_before;
+
+  always @(negedge clk) begin
+    if (!reset && probe_valid) begin
+      for (int n = 0; n < 4; n++) begin
+        if (probe_bitmap[n] && !bitmap_bit(n, int'(probe_domain))) begin
+          landed_fall++;
+        end
+        if (!probe_bitmap[n] && bitmap_bit(n, int'(probe_domain))) begin
+          landed_rise++;
+        end
+      end
+      if (!probe_lost && dut.u_fence.lost[probe_domain]) begin
+        landed_strand++;
+      end
+      if (probe_lost && !dut.u_fence.lost[probe_domain]) begin
+        landed_clear++;
+      end
+    end
+    probe_valid = !reset && fence_entry_valid;
+    probe_domain = fence_entry_domain;
+    for (int n = 0; n < 4; n++) begin
+      probe_bitmap[n] = bitmap_bit(n, int'(fence_entry_domain));
+    end
+    probe_lost = dut.u_fence.lost[fence_entry_domain];
   end
 
   // drive helpers: inputs change at the falling edge and hold one cycle
@@ -252,6 +291,37 @@ module counter_fence_tb;
             $sformatf("%s: link %0d stranded %0d, expected %0d", label, n, stranded[n],
                       stranded_model[n]));
     end
+  endtask
+
+  // waits for the next release and checks its domain
+  task automatic wait_release(input logic [7:0] domain, input int limit, output int cycles);
+    int previous_releases;
+    previous_releases = releases;
+    cycles = -1;
+    for (int k = 0; k < limit; k++) begin
+      tick();
+      if (releases != previous_releases) begin
+        cycles = k + 1;
+        break;
+      end
+    end
+    check(cycles > 0, $sformatf("fence of domain %0d not released within %0d cycles", domain, limit));
+    check(cycles < 0 || last_release_domain == domain,
+          $sformatf("fence of domain %0d released, expected %0d", last_release_domain, domain));
+  endtask
+
+  task automatic drop_and_recover(input int link);
+    int start;
+    drop_link(link);
+    start = cycle;
+    while (!clearing && cycle - start < 50) begin
+      tick();
+    end
+    while (clearing && cycle - start < 300) begin
+      tick();
+    end
+    link_up[link] = 1'b1;
+    wait_usable(link);
   endtask
 
   // one fence measured from the edge that registers its last completion
@@ -493,6 +563,91 @@ module counter_fence_tb;
     wait_cycles(4);
     compare_all("queue full drained");
 
+    // events that land on the edge a new fence takes its slot: each case
+    // sweeps the fence's push across the event, and the probe counts the hits
+    landed_before = landed_fall;
+    for (int offset = 0; offset < 8; offset++) begin
+      drive_write(0, 8'd70);
+      wait_cycles(10);
+      drive_completion(0, 8'd70);
+      wait_cycles(offset);
+      drive_fence(8'd70);
+      wait_release(8'd70, 12, cycles);
+      check(!last_release_error, "fence after a falling bitmap bit released with an error");
+      wait_cycles(2);
+    end
+    check(landed_fall > landed_before, "no falling bitmap bit landed on the slot edge");
+
+    landed_before = landed_rise;
+    for (int offset = 0; offset < 7; offset++) begin
+      drive_write(1, 8'd71);
+      wait_cycles(offset);
+      drive_fence(8'd71);
+      wait_cycles(12);
+      check(fence_pending == 3'd1, $sformatf("fence behind an increment not pending, offset %0d", offset));
+      measure_release(1, 8'd71, cycles);
+      check(cycles >= 1 && cycles <= 6,
+            $sformatf("fence behind an increment released %0d cycles after its completion", cycles));
+      wait_cycles(2);
+    end
+    check(landed_rise > landed_before, "no rising bitmap bit landed on the slot edge");
+
+    landed_before = landed_strand;
+    for (int offset = 0; offset < 6; offset++) begin
+      drive_write(3, 8'd72);
+      wait_cycles(10);
+      link_up[3] = 1'b0;
+      stranded_model[3] += outstanding_model[3];
+      outstanding_model[3] = 0;
+      for (int d = 0; d < 256; d++) begin
+        if (count[3][d] != 0) begin
+          lost[d] = 1'b1;
+        end
+        count[3][d] = 0;
+      end
+      wait_cycles(offset);
+      // the port takes nothing once the link clears
+      if (clearing) begin
+        link_up[3] = 1'b1;
+        wait_usable(3);
+        break;
+      end
+      drive_fence(8'd72);
+      wait_release(8'd72, 100, cycles);
+      check(last_release_error, $sformatf("fence across a strand released without its error, offset %0d", offset));
+      link_up[3] = 1'b1;
+      wait_usable(3);
+    end
+    check(landed_strand > landed_before, "no strand landed on the slot edge");
+
+    landed_before = landed_clear;
+    for (int offset = 0; offset < 9; offset++) begin
+      drive_write(2, 8'd73);
+      tick();
+      drive_write(3, 8'd73);
+      wait_cycles(10);
+      drop_and_recover(3);
+      drive_fence(8'd73);
+      wait_cycles(8);
+      check(fence_pending == 3'd1, "first fence of domain 73 not pending");
+      released_order.delete();
+      released_errors.delete();
+      drive_completion(2, 8'd73);
+      wait_cycles(offset);
+      drive_fence(8'd73);
+      for (int k = 0; k < 20 && released_order.size() < 2; k++) begin
+        tick();
+      end
+      check(released_order.size() == 2 && released_order[0] == 73 && released_order[1] == 73,
+            $sformatf("two fences of domain 73 not released, offset %0d", offset));
+      check(released_errors.size() == 2 && released_errors[0] && !released_errors[1],
+            $sformatf("fences of domain 73 released with errors %p, expected '{1, 0}, offset %0d",
+                      released_errors, offset));
+      wait_cycles(2);
+    end
+    check(landed_clear > landed_before, "no release of the same domain landed on the slot edge");
+    compare_all("after slot edge events");
+
     // random traffic with link drops, checked against the model
     random_test();
 
@@ -500,6 +655,8 @@ module counter_fence_tb;
       $display("fence release after last completion: %0d, %0d and %0d cycles (bound 6)", directed_release[0],
                directed_release[1], directed_release[2]);
       $display("clear after reset and after link down: 64 cycles");
+      $display("on the slot edge: %0d falling and %0d rising bitmap bits, %0d strands, %0d releases",
+               landed_fall, landed_rise, landed_strand, landed_clear);
       $display("queue full: %0d cycles stalled, %0d writes taken during the burst", queue_full_seen,
                accepted_during_burst);
       $display("random: %0d cycles, %0d fences released, %0d link drops", random_cycles,
