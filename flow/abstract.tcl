@@ -21,5 +21,7 @@ read_sdc $view_sdc
 estimate_parasitics -placement
 if {$::env(VIEW_CORNER) == "ss"} {
   write_abstract_lef -bloat_factor 10 -edge_detail 1.0 $build_dir/abstract.lef
+  source [file dirname [info script]]/abstract_edge.tcl
+  close_low_layers $build_dir/abstract.lef
 }
 write_timing_model -library_name d2d_link_$::env(VIEW_CORNER) $build_dir/d2d_link_$::env(VIEW_CORNER).lib

@@ -57,7 +57,7 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: build/%/place.odb
 
 # partition views for the top, each corner in a session of its own, from the
 # placed partition until it is routed
-build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib build/d2d_link/d2d_link_ff.lib &: build/d2d_link/place.odb flow/abstract.tcl
+build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib build/d2d_link/d2d_link_ff.lib &: build/d2d_link/place.odb flow/abstract.tcl flow/abstract_edge.tcl
 	$(call flow_env,d2d_link) LIB_CORNERS=SS VIEW_CORNER=ss $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract_ss.log 2>&1 || (tail -20 build/d2d_link/abstract_ss.log; exit 1)
 	$(call flow_env,d2d_link) LIB_CORNERS=FF VIEW_CORNER=ff $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract_ff.log 2>&1 || (tail -20 build/d2d_link/abstract_ff.log; exit 1)
 
@@ -123,7 +123,7 @@ $(addprefix gds-,$(FLOW_LEVELS)): gds-%: build/%/final.gds
 
 # hand-off views of the routed partition, each corner in a session of its own
 LINK_VIEW_FILES := $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib)
-$(LINK_VIEW_FILES) &: build/d2d_link/route.odb flow/views.tcl
+$(LINK_VIEW_FILES) &: build/d2d_link/route.odb flow/views.tcl flow/abstract_edge.tcl
 	$(call flow_env,d2d_link) VIEW_CORNER=ss $(PNR) -exit flow/views.tcl > build/d2d_link/views_ss.log 2>&1 || (tail -20 build/d2d_link/views_ss.log; exit 1)
 	$(call flow_env,d2d_link) VIEW_CORNER=tt $(PNR) -exit flow/views.tcl > build/d2d_link/views_tt.log 2>&1 || (tail -20 build/d2d_link/views_tt.log; exit 1)
 	$(call flow_env,d2d_link) VIEW_CORNER=ff $(PNR) -exit flow/views.tcl > build/d2d_link/views_ff.log 2>&1 || (tail -20 build/d2d_link/views_ff.log; exit 1)

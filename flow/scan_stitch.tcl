@@ -168,10 +168,15 @@ foreach domain $domains {
       puts $report "  [$flop getName]"
     }
 
-    # the scan output leaves its tie cell for the last flip-flop
+    # the scan output leaves its tie cell for the last flip-flop, through a
+    # port buffer of its own
     set old_net [$output_bterm getNet]
     $output_bterm disconnect
-    $output_bterm connect $previous
+    set port_net [odb::dbNet_create $block [$output_bterm getName]_port]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [$output_bterm getName]_buffer]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $output_bterm connect $port_net
     if {$old_net != "NULL"} {
       remove_unloaded $old_net
     }

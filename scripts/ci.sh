@@ -53,6 +53,8 @@ step "eqcheck-celle_d2d" make eqcheck-celle_d2d
 step "place-d2d_link" make place-d2d_link
 step "floorplan-check-d2d_link" make check-floorplan-d2d_link
 step "floorplan-check-rejects" make check-floorplan-selftest
+step "route-d2d_link" make route-d2d_link
+step "route-check-d2d_link" scripts/check_route.sh d2d_link
 step "place-celle_d2d" make place-celle_d2d
 step "floorplan-check-celle_d2d" make check-floorplan-celle_d2d
 for level in d2d_link celle_d2d; do
