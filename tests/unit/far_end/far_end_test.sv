@@ -615,7 +615,11 @@ module far_end_test #(
             break;
           pending_reads[id].valid = 1'b1;
           pending_reads[id].header = request.header;
-          pending_reads[id].expected = near_memory.exists(request.header[89:32]) ? near_memory[request.header[89:32]] : default_line(request.header[89:32]);
+          // if and else, because the simulator gives zero for a conditional on 512-bit operands
+          if (near_memory.exists(request.header[89:32]))
+            pending_reads[id].expected = near_memory[request.header[89:32]];
+          else
+            pending_reads[id].expected = default_line(request.header[89:32]);
           slots[count] = {request.header, 6'(id), 8'(near_epoch), 1'b1};
         end
         count++;
