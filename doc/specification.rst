@@ -325,26 +325,51 @@ not had returned is its outstanding count.
   cumulative credit count of the next header or credit flit it sends. Init
   flits read while the link is up are not counted.
 * A header flit is sent only when the outstanding count leaves room for the
-  flit itself, the data flits of its slots and, when it has data, one closing
-  flit: ``outstanding + 1 + data + (data > 0) <= D``. Slots are filled only with
-  headers whose data fits this rule, so a group is never stopped by credits
-  once it starts.
-* The closing flit uses the credit reserved for it. When no header is
-  waiting, a credit flit closes the group at once. A header counts as waiting
-  only when it could be sent now, so a header held back by credits or by a
-  full read table never holds back a credit flit.
+  flit itself and the data flits of its slots:
+  ``outstanding + 1 + data <= D``. Its data credits are spent with it, so a
+  group is never stopped by credits once it starts. When the waiting headers
+  do not all fit, the header flit carries the leading ones that do.
+* The closing flit takes a credit like any other flit. A header flit closes
+  the group when one fits. When no header is waiting, a credit flit closes it
+  as soon as ``outstanding < D``, or at ``outstanding = D`` when it returns at
+  least two credits. A header counts as waiting only when it could be sent
+  now, so a header held back by credits or by a full read table never holds
+  back a credit flit.
 * When no header is waiting and at least two credits are owed, a credit flit
   is sent. One owed credit waits for the next header, to avoid two quiet ends
   trading credit flits for ever.
 * A sender with no credit left may send one credit flit that returns at least
   two credits into the extra entry (``outstanding <= D`` before it), so its
-  outstanding count can reach D + 1.
+  outstanding count can reach D + 1. No other flit uses that entry.
+
+Both ends can be out of credits with a group open, each waiting to send its
+closing flit, but the link never stops there. A receiver reads its lane
+buffers without waiting for its own transmit side: the decoder waits only for
+staging room, which the top's response credits free, and for the completion
+queue, which drains without back-pressure. Once every flit in flight has been
+read, each end owes exactly the other end's outstanding count. An end at
+outstanding D therefore leaves the other end owing D credits, at least two,
+and the other end can send a credit flit, into its extra entry if need be,
+unless it already stands at D + 1. Both ends cannot stand at D + 1. Each
+would have got there with a credit flit sent at D, before reading the other
+end's. The other end's credit flit returned two or more credits that were
+still counted when this end sent its own, on top of the D flits that remain
+unreturned, so this end would have stood at D + 2. So at least one end
+sends a credit flit, which closes its own group and returns at least two
+credits, and the other end can then close its group too. A group is never
+stopped in mid-data, because its data credits were spent with its header flit.
+A receiver may hold a group's data in its staging until the closing flit finds
+a credit.
 
 The credit loop at depth 16 is 40.96 ns (16 flit slots of 2.56 ns). Its
 budget is 9 ns on the receive side (lane pin to slot read), 13 ns on the
 transmit side (slot read to transmit pin), 7.7 ns for three blocks of lane
-skew and 11 ns for the far end and channel, 40.7 ns in all. A longer loop
-lowers the rate in proportion.
+skew and 11 ns for the far end and channel, 40.7 ns in all. With a loop of L
+flit slots about L - 1 credits are outstanding when a header flit is due at
+full rate, so the header flit can carry D - L writes: three at a loop of 13
+slots (33.3 ns), one at 15 slots (38.4 ns). When fewer fit, it carries those
+that fit, so the write rate falls before the flit rate does. A loop longer
+than D + 1 slots lowers the flit rate in proportion.
 
 Link state
 ----------

@@ -125,8 +125,8 @@ module tx_scheduler
   end
 
   assign entry_present = (slot_count != 2'd3) && (5'(slot_count) < queue_count);
-  // room for the flit, the data of its slots and one closing flit
-  assign entry_credit = (6'(outstanding) + 6'(slot_writes) + 6'(entry_write) + 6'd2) <= 6'(CREDITS);
+  // room for the flit and the data flits of its slots
+  assign entry_credit = (6'(outstanding) + 6'(slot_writes) + 6'(entry_write) + 6'd1) <= 6'(CREDITS);
   assign entry_ready = link_up && entry_present && entry_credit && !alloc_pending && (entry_write || alloc_ready);
   // a flit chosen in the same cycle goes first, the claim is made again next cycle
   assign claim_write = entry_ready && entry_write && !issue_credit && !issue_header;
@@ -537,7 +537,7 @@ module tx_scheduler
     end
   end
 
-  header_within_credits: assert property (@(posedge clk) disable iff (reset) issue_header |-> (6'(outstanding) + 6'(slot_writes) + 6'd2 <= 6'(CREDITS)));
+  header_within_credits: assert property (@(posedge clk) disable iff (reset) issue_header |-> (6'(outstanding) + 6'(slot_writes) + 6'd1 <= 6'(CREDITS)));
   credit_flit_within_credits: assert property (@(posedge clk) disable iff (reset) issue_credit |-> credit_allowed);
   outstanding_bound: assert property (@(posedge clk) disable iff (reset) outstanding <= 5'(CREDITS + 1));
   one_choice: assert property (@(posedge clk) disable iff (reset) $onehot0({data_ready, header_ready, credit_ready, init_ready}));

@@ -400,7 +400,7 @@ module far_end
     end
     // a group with data keeps one credit for its closing flit; a group
     // without data needs no closing flit and takes effect at once
-    if (bound + 1 + data + (data > 0 ? 1 : 0) > DEPTH) begin
+    if (bound + 1 + data > DEPTH) begin
       protocol_error("header flit sent beyond its credits");
       return;
     end
@@ -731,10 +731,10 @@ module far_end
       bit completion_fits;
       read_fits = read_index < read_responses.size()
         && read_responses[read_index].ready <= now
-        && outstanding + 1 + data + 1 + 1 <= DEPTH;
+        && outstanding + 1 + data + 1 <= DEPTH;
       completion_fits = !completions_held && completion_index < completions.size()
         && completions[completion_index].ready <= now
-        && outstanding + 1 + data + 1 <= DEPTH;
+        && outstanding + 1 + data <= DEPTH;
       if (read_fits && completion_fits) begin
         if (completions[completion_index].ready < read_responses[read_index].ready)
           read_fits = 1'b0;
@@ -805,7 +805,7 @@ module far_end
         tx_vector = control_flit(TYPE_HEADER, tx_slots, slots_read, epoch, 1'b0);
         tx_group_open = tx_line_count > 0;
         tx_written = 1'b1;
-      end else if (tx_group_open || (owed >= 2 && outstanding <= DEPTH)) begin
+      end else if ((tx_group_open && outstanding < DEPTH) || (owed >= 2 && outstanding <= DEPTH)) begin
         tx_vector = control_flit(TYPE_CREDIT, tx_slots, slots_read, epoch, 1'b0);
         tx_group_open = 1'b0;
         tx_written = 1'b1;

@@ -536,7 +536,7 @@ module far_end_test #(
     end
     if (near_rx_count == 0)
       fail("far end header flit with no valid slot");
-    if (entry.bound + 1 + data + 1 > check_depth)
+    if (entry.bound + 1 + data > check_depth)
       fail($sformatf("far end header flit at %0d outstanding with %0d data flits", entry.bound, data));
     near_rx_open = 1'b1;
     near_data_due = data;
@@ -595,7 +595,7 @@ module far_end_test #(
         int id;
         request = requests[count];
         if (request.header[3:0] == OP_WRITE) begin
-          if (near_outstanding + 1 + data + 1 + 1 > DEPTH)
+          if (near_outstanding + 1 + data + 1 > DEPTH)
             break;
           near_memory[request.header[89:32]] = request.line;
           pending_writes.push_back(request.header);
@@ -603,7 +603,7 @@ module far_end_test #(
           data++;
           slots[count] = {request.header, 6'd0, 8'(near_epoch), 1'b1};
         end else begin
-          if (near_outstanding + 1 + data + 1 > DEPTH)
+          if (near_outstanding + 1 + data > DEPTH)
             break;
           id = -1;
           for (int i = 0; i < READ_IDS; i++)
@@ -633,7 +633,7 @@ module far_end_test #(
         near_group_open = data > 0;
         written = 1'b1;
         control = 1'b1;
-      end else if (near_group_open || (owed >= 2 && near_outstanding <= DEPTH)) begin
+      end else if ((near_group_open && near_outstanding < DEPTH) || (owed >= 2 && near_outstanding <= DEPTH)) begin
         vector = near_control(TYPE_CREDIT, slots, near_slots_read, near_epoch, 1'b0);
         near_group_open = 1'b0;
         written = 1'b1;
@@ -828,6 +828,19 @@ module far_end_test #(
       wait_drained("near end pause");
       expect_count("far end protocol errors after the pauses", u_far.protocol_errors, 0);
 
+      // far end a few credits short of a full group: its header flit takes
+      // only the read responses whose data fits
+      near_read_paused = 1'b1;
+      for (int i = 0; i < 20 && u_far.outstanding < DEPTH - 3; i++) begin
+        traffic(1, 0);
+        #100;
+      end
+      traffic(3, 0);
+      #600;
+      near_resume();
+      wait_drained("near end pause with a short group");
+      expect_count("far end protocol errors after a short group", u_far.protocol_errors, 0);
+
       // crc error from the far end, seen by the near end's check
       last_epoch = near_epoch;
       #200;
@@ -874,7 +887,7 @@ module far_end_test #(
       #100;
       stale_before = near_stale;
       u_far.set_read_pause(1'b1);
-      for (int i = 0; i < DEPTH - 2; i++)
+      for (int i = 0; i < DEPTH - 1; i++)
         raw_flits.push_back('{1, {random_header(1'b0), 6'(i), 8'(near_epoch), 1'b1}, '0});
       raw_flits.push_back('{1, {random_header(1'b1), 6'd0, 8'(near_epoch), 1'b1}, '0});
       raw_flits.push_back('{0, '0, '0});
@@ -885,7 +898,7 @@ module far_end_test #(
       expect_count("far end protocol errors after a header beyond credits", u_far.protocol_errors, 3);
       wait_up("after header beyond credits");
       #400;
-      expect_count("stale read responses of the broken epoch", near_stale - stale_before, DEPTH - 2);
+      expect_count("stale read responses of the broken epoch", near_stale - stale_before, DEPTH - 1);
 
       // completions held over a restart come back with the old epoch
       stale_before = near_stale;

@@ -104,7 +104,8 @@ scrambler_tap|history_bits\[57:19\] ^ history_bits\[38:0\]|history_bits[56:18] ^
 crc_order|for (int word = 15; word >= 0; word--)|for (int word = 0; word < 16; word++)
 idle_alternation|      idle_complement = !idle_complement;|      idle_complement = idle_complement;
 marker_interval|marker_count = (marker_count + 1) % marker_interval_slots;|marker_count = (marker_count + 1) % (marker_interval_slots + 1);
-closing_reserve|outstanding + 1 + data + 1 + 1 <= DEPTH|outstanding + 1 + data + 1 <= DEPTH
+data_reserve|outstanding + 1 + data + 1 <= DEPTH;|outstanding + data + 1 <= DEPTH;
+closing_credit|(tx_group_open \&\& outstanding < DEPTH)|(tx_group_open)
 owed_threshold|owed >= 2 \&\& outstanding <= DEPTH|owed >= 1 \&\& outstanding <= DEPTH
 extra_entry|owed >= 2 \&\& outstanding <= DEPTH|owed >= 2 \&\& outstanding < DEPTH
 response_status|    slot\[46:43\] = STATUS_GOOD;|    slot[46:43] = STATUS_LINK_DOWN;

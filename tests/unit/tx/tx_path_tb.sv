@@ -671,7 +671,7 @@ module tx_path_tb;
     if (link_up) begin
       int outstanding_before;
       outstanding_before = pin_flits_up - delivered;
-      if (flit_type == TYPE_HEADER && outstanding_before + 2 + writes > D) begin
+      if (flit_type == TYPE_HEADER && outstanding_before + 1 + writes > D) begin
         credit_violations++;
         fail($sformatf("header flit with %0d writes sent at outstanding %0d", writes, outstanding_before));
       end
