@@ -68,8 +68,14 @@ module tx_scheduler
   logic         claim_write;
   logic         start_alloc;
   logic         alloc_transfer;
+  logic [1:0]   prefix_writes [4];
+  logic [2:0]   prefix_fits;
+  logic [1:0]   send_count;
+  logic [1:0]   send_writes;
 
   logic [4:0]   outstanding;
+  logic [4:0]   outstanding_now;
+  logic [4:0]   sent;
   logic [4:0]   outstanding_next;
   logic [4:0]   returned;
   logic [7:0]   credit_sent;
@@ -80,6 +86,7 @@ module tx_scheduler
   logic [1:0]   lines_unread;
   logic         line_waiting;
   logic         line_request;
+  logic         line_pending;
   logic         needs_close;
   logic [TIMER_BITS-1:0] init_timer;
 
@@ -105,6 +112,10 @@ module tx_scheduler
   logic         flit_ack;
   logic [7:0]   flit_proposal;
   logic         flit_drop;
+  logic         flit_ready;
+  logic         crc_insert;
+  logic [31:0]  crc_field;
+  logic [511:0] flit_out;
 
   // next queue entry for the header flit being built
   always_comb begin
@@ -125,9 +136,33 @@ module tx_scheduler
   end
 
   assign entry_present = (slot_count != 2'd3) && (5'(slot_count) < queue_count);
-  // room for the flit and the data flits of its slots
-  assign entry_credit = (6'(outstanding) + 6'(slot_writes) + 6'(entry_write) + 6'd1) <= 6'(CREDITS);
+  // writes join whatever the credits, and the header flit takes as many as fit
+  // when it goes. A read joins only while the slots before it fit, so the
+  // slots left behind are always writes.
+  assign entry_credit = entry_write || ((6'(outstanding_now) + 6'(slot_writes) + 6'd1) <= 6'(CREDITS));
   assign entry_ready = link_up && entry_present && entry_credit && !alloc_pending && (entry_write || alloc_ready);
+
+  // leading slots that fit with their data flits
+  assign prefix_writes[0] = 2'd0;
+  for (genvar j = 0; j < 3; j++) begin : g_prefix
+    assign prefix_writes[j+1] = prefix_writes[j] + 2'(!slot_read[j]);
+    assign prefix_fits[j] = (slot_count > 2'(j)) && ((6'(outstanding_now) + 6'(prefix_writes[j+1]) + 6'd1) <= 6'(CREDITS));
+  end
+
+  always_comb begin
+    if (prefix_fits[2]) begin
+      send_count = 2'd3;
+    end else if (prefix_fits[1]) begin
+      send_count = 2'd2;
+    end else if (prefix_fits[0]) begin
+      send_count = 2'd1;
+    end else begin
+      send_count = 2'd0;
+    end
+  end
+
+  assign send_writes = prefix_writes[send_count];
+
   // a flit chosen in the same cycle goes first, the claim is made again next cycle
   assign claim_write = entry_ready && entry_write && !issue_credit && !issue_header;
   assign start_alloc = entry_ready && !entry_write && !issue_credit && !issue_header;
@@ -163,8 +198,8 @@ module tx_scheduler
       // no entry could be claimed, and nothing has happened that could let one
       claim_idle <= !entry_ready && !egress_arrival && !credit_count_valid && !issue_header;
       if (issue_header) begin
-        slot_count <= '0;
-        slot_writes <= '0;
+        slot_count <= slot_count - send_count;
+        slot_writes <= slot_writes - send_writes;
       end else if (claim_write) begin
         slot_count <= slot_count + 2'd1;
         slot_writes <= slot_writes + 2'd1;
@@ -176,7 +211,7 @@ module tx_scheduler
 
   for (genvar j = 0; j < 3; j++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset || issue_header) begin
         slot_read[j] <= 1'b0;
         slot_id[j] <= '0;
       end else if (slot_count == 2'(j)) begin
@@ -208,14 +243,16 @@ module tx_scheduler
     end
   end
 
-  // credits, counted modulo 32 since at most D + 1 are outstanding
-  logic [4:0] sent;
+  // credits, counted modulo 32 since at most D + 1 are outstanding. A count
+  // that arrives is used for the header flit in the same cycle.
+  assign outstanding_now = credit_count_valid ? (sent - credit_count[4:0]) : outstanding;
+
   logic [4:0] returned_next;
   logic [4:0] sent_header;
   logic [4:0] sent_credit;
 
   assign returned_next = credit_count_valid ? credit_count[4:0] : returned;
-  assign sent_header = sent + 5'd1 + 5'(slot_writes);
+  assign sent_header = sent + 5'd1 + 5'(send_writes);
   assign sent_credit = sent + 5'd1;
 
   always_comb begin
@@ -264,7 +301,9 @@ module tx_scheduler
   end
 
   // data flits of the open group, one line in the macro output at a time
-  assign line_request = link_up && line_available && (lines_unread != '0) && !line_read && (!line_waiting || issue_data);
+  // the first line of a group is read as its header flit goes
+  assign line_pending = (lines_unread != '0) || (issue_header && (send_writes != '0));
+  assign line_request = link_up && line_available && line_pending && !line_read && (!line_waiting || issue_data);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -285,8 +324,8 @@ module tx_scheduler
       line_read <= line_request;
       line_discard <= 1'b0;
       if (issue_header) begin
-        data_remaining <= slot_writes;
-        lines_unread <= slot_writes;
+        data_remaining <= send_writes;
+        lines_unread <= send_writes - 2'(line_request);
       end else begin
         data_remaining <= data_remaining - 2'(issue_data);
         lines_unread <= lines_unread - 2'(line_request);
@@ -312,8 +351,8 @@ module tx_scheduler
 
   // flit choice
   assign data_ready = link_up && (data_remaining != '0) && line_waiting;
-  assign header_ready = link_up && sealed && !alloc_pending && (data_remaining == '0);
-  assign credit_ready = link_up && (slot_count == '0) && !alloc_pending && claim_idle && !alloc_ready_rise && (data_remaining == '0) && (needs_close || owed_two) && credit_allowed;
+  assign header_ready = link_up && sealed && !alloc_pending && (data_remaining == '0) && (send_count != '0);
+  assign credit_ready = link_up && (send_count == '0) && !alloc_pending && claim_idle && !alloc_ready_rise && (data_remaining == '0) && (needs_close || owed_two) && credit_allowed;
   assign init_ready = !link_up && link_init && (init_timer == '0);
 
   // a local copy keeps the link state off the fifo write, which enables the
@@ -328,8 +367,10 @@ module tx_scheduler
     end
   end
 
-  assign fifo_write = flit_valid && flit_final && fifo_room && (link_up_local || flit_init);
-  assign flit_drop = flit_valid && flit_final && !link_up_local && !flit_init;
+  // a control flit goes in the cycle its crc is formed
+  assign flit_ready = flit_final || crc_insert;
+  assign fifo_write = flit_valid && flit_ready && fifo_room && (link_up_local || flit_init);
+  assign flit_drop = flit_valid && flit_ready && !link_up_local && !flit_init;
   assign flit_free = !flit_valid || fifo_write || flit_drop;
 
   assign issue_data = data_ready && flit_free;
@@ -337,7 +378,7 @@ module tx_scheduler
   assign issue_credit = credit_ready && flit_free;
   assign issue_init = init_ready && flit_free;
   assign issue = issue_data || issue_header || issue_credit || issue_init;
-  assign queue_pop = issue_header ? slot_count : 2'd0;
+  assign queue_pop = issue_header ? send_count : 2'd0;
 
   // control flit content
   logic [95:0]  slot_hdr [3];
@@ -353,7 +394,7 @@ module tx_scheduler
   always_comb begin
     content = '0;
     for (int j = 0; j < 3; j++) begin
-      if (2'(j) < slot_count) begin
+      if (2'(j) < send_count) begin
         content[SLOT_BITS*j] = 1'b1;
         content[SLOT_BITS*j+1 +: 8] = link_epoch;
         content[SLOT_BITS*j+9 +: 6] = slot_read[j] ? {1'b0, slot_id[j]} : 6'h0;
@@ -372,7 +413,7 @@ module tx_scheduler
   always_comb begin
     if (!link_up) begin
       flit_type = TYPE_INIT;
-    end else if (slot_count != '0) begin
+    end else if (send_count != '0) begin
       flit_type = TYPE_HEADER;
     end else begin
       flit_type = TYPE_CREDIT;
@@ -389,8 +430,6 @@ module tx_scheduler
   // flit register, the crc field is filled two cycles after a control flit
   logic        flit_body_clk;
   logic        flit_crc_clk;
-  logic        crc_insert;
-  logic [31:0] crc_field;
 
   clock_gate u_flit_body_gate (
     .clk(clk),
@@ -425,6 +464,7 @@ module tx_scheduler
   end
 
   assign flit = {flit_crc, flit_body};
+  assign flit_out = {crc_insert ? crc_field : flit_crc, flit_body};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -519,7 +559,7 @@ module tx_scheduler
       .clk(clk),
       .reset(fifo_reset),
       .enable(fifo_write),
-      .data_in(flit[64*k +: 64]),
+      .data_in(flit_out[64*k +: 64]),
       .data_out(scrambled)
     );
 
@@ -537,12 +577,12 @@ module tx_scheduler
     end
   end
 
-  header_within_credits: assert property (@(posedge clk) disable iff (reset) issue_header |-> (6'(outstanding) + 6'(slot_writes) + 6'd1 <= 6'(CREDITS)));
+  header_within_credits: assert property (@(posedge clk) disable iff (reset) issue_header |-> (6'(outstanding_now) + 6'(send_writes) + 6'd1 <= 6'(CREDITS)));
   credit_flit_within_credits: assert property (@(posedge clk) disable iff (reset) issue_credit |-> credit_allowed);
   outstanding_bound: assert property (@(posedge clk) disable iff (reset) outstanding <= 5'(CREDITS + 1));
   one_choice: assert property (@(posedge clk) disable iff (reset) $onehot0({data_ready, header_ready, credit_ready, init_ready}));
   sealed_with_slots: assert property (@(posedge clk) disable iff (reset) sealed |-> (slot_count != '0));
   init_chain_at_start: assert property (@(posedge clk) disable iff (reset) (crc_insert && flit_init) |-> (chain == CRC_INIT));
-  crc_for_held_flit: assert property (@(posedge clk) disable iff (reset) crc_insert |-> (flit_valid && !flit_final && !issue));
+  crc_for_held_flit: assert property (@(posedge clk) disable iff (reset) crc_insert |-> (flit_valid && !flit_final));
 
 endmodule
