@@ -63,6 +63,7 @@ module tx_scheduler
   logic [95:0]  entry_hdr;
   logic         entry_write;
   logic         entry_present;
+  logic         entry_spare;
   logic         entry_credit;
   logic         entry_ready;
   logic         claim_write;
@@ -136,11 +137,14 @@ module tx_scheduler
   end
 
   assign entry_present = (slot_count != 2'd3) && (5'(slot_count) < queue_count);
+  // past the first slot a write joins only while another entry stays queued,
+  // so a link short of writes sends smaller groups rather than idle slots
+  assign entry_spare = (slot_count == 2'd0) || !entry_write || (5'(slot_count) + 5'd2 <= queue_count);
   // writes join whatever the credits, and the header flit takes as many as fit
   // when it goes. A read joins only while the slots before it fit, so the
   // slots left behind are always writes.
   assign entry_credit = entry_write || ((6'(outstanding_now) + 6'(slot_writes) + 6'd1) <= 6'(CREDITS));
-  assign entry_ready = link_up && entry_present && entry_credit && !alloc_pending && (entry_write || alloc_ready);
+  assign entry_ready = link_up && entry_present && entry_spare && entry_credit && !alloc_pending && (entry_write || alloc_ready);
 
   // leading slots that fit with their data flits
   assign prefix_writes[0] = 2'd0;
