@@ -203,5 +203,7 @@ Found during the work
        outstanding <= 11 at depth 16, so full rate needs a loop under about
        28 ns, not the 41 ns of the budget.
      - serious
-     - open
+     - The closing-flit reservation is dropped (deadlock argument in the
+       specification, Credits), and header flits take the writes that fit;
+       the figures moved from 5.01 and 4.08 to 3.89 and 3.75, still over 3.72
      - bench runs ``workload`` and ``loop`` (fail)
