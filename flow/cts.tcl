@@ -87,8 +87,44 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 propagate_clocks
 estimate_parasitics -placement
 
+# a leaf whose sinks are spread along a pin edge can exceed the typical-corner
+# clock slew limit of 60 ps; 75 ps at the slow corner keeps it under, so such
+# drivers are upsized until they meet it
+set leaf_sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set slew_target 75.0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sink_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sink_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+  while {$size >= 0} {
+    set worst 0.0
+    foreach pin $sink_pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $slew_target || $size == [llength $leaf_sizes] - 1} {
+      break
+    }
+    incr size
+    replace_cell [get_cells [$inst getName]] [lindex $leaf_sizes $size]
+    estimate_parasitics -placement
+    puts "cts: [$inst getName] to [lindex $leaf_sizes $size], sinks at [format %.1f $worst] ps"
+  }
+}
+
 repair_timing -setup -repair_tns 100
+# hold repair may use the regular-Vt delay cells, which the general list bars
+# as weak drivers; one of them holds as much as three buffers
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 

@@ -29,7 +29,11 @@ global_route -guide_file $build_dir/route.guide \
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# hold repair may use the regular-Vt delay cells, which the general list bars
+# as weak drivers; one of them holds as much as three buffers
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
+set_dont_use $dont_use_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/route.guide
