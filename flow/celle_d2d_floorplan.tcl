@@ -20,7 +20,26 @@ set link_height [expr {[$link_master getHeight] / 1e3}]
 # channel is the widest whole number of sites within its limit
 set link_sites [expr {int(ceil($link_width / $site_width - 1e-6))}]
 set channel_sites [expr {int(floor($channel_width / $site_width + 1e-6))}]
-set margin_sites 20
+set margin_sites 24
+
+# the partition pins sit on its own M5 tracks, so each partition must start
+# on a whole number of M5 pitches as well as sites (8 sites, 0.432 um); the
+# channel gives up the sites that keep every origin on that grid
+set link_pin_pitch 0.048
+set site_nm [expr {round($site_width * 1000)}]
+set pitch_nm [expr {round($link_pin_pitch * 1000)}]
+set divisor $site_nm
+set remainder $pitch_nm
+while {$remainder != 0} {
+  lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+}
+set step_sites [expr {$pitch_nm / $divisor}]
+while {($link_sites + $channel_sites) % $step_sites != 0} {
+  incr channel_sites -1
+}
+if {$margin_sites % $step_sites != 0} {
+  error "floorplan: margin of $margin_sites sites is off the M5 grid"
+}
 # the PHY wires drop from the die edge to the partition pins in this gap,
 # which must hold a row of routing cells of its own
 set north_gap [expr {16 * $row_height}]
@@ -70,7 +89,15 @@ for {set index 0} {$index < 4} {incr index} {
 # pins
 source [file dirname [info script]]/celle_d2d_pins.tcl
 
-# rows, taps and grid
+# rows, taps and grid; the top's cells all stand in the strip, so rows beside
+# and above the partitions go, and with them the rails that the grid would
+# have to reach through the narrow channels
+set band_low [expr {round(($link_y - $row_height) * 1000)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $band_low} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
 source [file dirname [info script]]/scan_swap.tcl

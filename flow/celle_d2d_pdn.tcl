@@ -25,3 +25,39 @@ define_pdn_grid -name counter_grid -voltage_domains CORE -macro -cells fakeregfi
 add_pdn_connect -grid counter_grid -layers {M4 M5}
 
 pdngen
+
+# where an M7 strap meets the end of an M6 strap beside a partition, the
+# generator lays a narrow via array inside the full one, and the two break cut
+# spacing on V6; the inner arrays add nothing and are removed
+proc via_bottom_layer {box} {
+  set via [$box getTechVia]
+  if {$via == "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+set removed 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    set upper {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [via_bottom_layer $box] == "M6"} {
+        lappend upper $box
+      }
+    }
+    set inner {}
+    foreach a $upper {
+      foreach b $upper {
+        if {$a != $b && [lsearch -exact $inner $b] < 0 && [$a xMin] >= [$b xMin] && [$a xMax] <= [$b xMax] && [$a yMin] >= [$b yMin] && [$a yMax] <= [$b yMax]} {
+          lappend inner $a
+          break
+        }
+      }
+    }
+    foreach box $inner {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "pdn: removed $removed nested V6 via arrays"

@@ -31,9 +31,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# super-low-Vt buffers take about a third off each stage of the tree, which the
+# insertion budget needs; they are a few percent of the cells
 clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   -apply_ndr root_only
@@ -90,7 +92,7 @@ estimate_parasitics -placement
 # a leaf whose sinks are spread along a pin edge can exceed the typical-corner
 # clock slew limit of 60 ps; 75 ps at the slow corner keeps it under, so such
 # drivers are upsized until they meet it
-set leaf_sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set slew_target 75.0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {

@@ -11,8 +11,9 @@ FLOOR_SCRIPTS_d2d_link := flow/d2d_link_floorplan.tcl flow/d2d_link_pins.tcl flo
 FLOOR_SCRIPTS_celle_d2d := flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/summary.tcl
 
-LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef) EXTRA_LIBS=$(abspath build/d2d_link/d2d_link_ss.lib) \
-  EXTRA_FAST_LIBS=$(abspath build/d2d_link/d2d_link_ff.lib)
+LINK_VIEW_FILES := $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib)
+LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/views/d2d_link.lef) EXTRA_LIBS=$(abspath build/d2d_link/views/d2d_link_ss.lib) \
+  EXTRA_FAST_LIBS=$(abspath build/d2d_link/views/d2d_link_ff.lib)
 flow_env = LEVEL=$(1) BUILD_DIR=$(abspath build/$(1)) THREADS=$(FLOW_THREADS) \
   SDC=$(abspath constraints/$(1)_func.sdc) SHIFT_SDC=$(abspath constraints/$(1)_shift.sdc) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
   $(if $(filter celle_d2d,$(1)),$(LINK_VIEWS))
@@ -34,7 +35,7 @@ build/%/floorplan.inputs: build/%/synth.v constraints/%_func.sdc $(FLOW_SCRIPTS_
 	$(content_stamp)
 
 build/d2d_link/floorplan.inputs: $(FLOOR_SCRIPTS_d2d_link)
-build/celle_d2d/floorplan.inputs: $(FLOOR_SCRIPTS_celle_d2d) build/d2d_link/abstract.lef
+build/celle_d2d/floorplan.inputs: $(FLOOR_SCRIPTS_celle_d2d) $(LINK_VIEW_FILES)
 
 build/%/floorplan.odb: build/%/floorplan.inputs
 	$(call flow_env,$*) NETLIST=$(abspath build/$*/synth.v) $(PNR) -exit flow/$*_floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
@@ -55,17 +56,11 @@ $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: build/%/floorplan.odb
 $(addprefix place-,$(FLOW_LEVELS)): place-%: build/%/place.odb
 	@cat build/$*/reports/place_summary.txt
 
-# partition views for the top, each corner in a session of its own, from the
-# placed partition until it is routed
-build/d2d_link/abstract.lef build/d2d_link/d2d_link_ss.lib build/d2d_link/d2d_link_ff.lib &: build/d2d_link/place.odb flow/abstract.tcl flow/abstract_edge.tcl
-	$(call flow_env,d2d_link) LIB_CORNERS=SS VIEW_CORNER=ss $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract_ss.log 2>&1 || (tail -20 build/d2d_link/abstract_ss.log; exit 1)
-	$(call flow_env,d2d_link) LIB_CORNERS=FF VIEW_CORNER=ff $(PNR) -exit flow/abstract.tcl > build/d2d_link/abstract_ff.log 2>&1 || (tail -20 build/d2d_link/abstract_ff.log; exit 1)
-
 # floorplan and scan targets of a placed level
 .PHONY: check-floorplan-d2d_link check-floorplan-celle_d2d check-floorplan-selftest
 $(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: build/%/place.odb
 	LEVEL=$* BUILD_DIR=$(abspath build/$*) THREADS=1 DEF=$(abspath build/$*/place.def) \
-	  $(if $(filter celle_d2d,$*),EXTRA_LEFS=$(abspath build/d2d_link/abstract.lef)) \
+	  $(if $(filter celle_d2d,$*),EXTRA_LEFS=$(abspath build/d2d_link/views/d2d_link.lef)) \
 	  $(DRAW) scripts/check_floorplan.tcl
 
 # the check must reject a partition with a lane pin out of order and a memory
@@ -122,7 +117,6 @@ build/%/final.gds: build/%/route.odb flow/gds.py
 $(addprefix gds-,$(FLOW_LEVELS)): gds-%: build/%/final.gds
 
 # hand-off views of the routed partition, each corner in a session of its own
-LINK_VIEW_FILES := $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib)
 $(LINK_VIEW_FILES) &: build/d2d_link/route.odb flow/views.tcl flow/abstract_edge.tcl
 	$(call flow_env,d2d_link) VIEW_CORNER=ss $(PNR) -exit flow/views.tcl > build/d2d_link/views_ss.log 2>&1 || (tail -20 build/d2d_link/views_ss.log; exit 1)
 	$(call flow_env,d2d_link) VIEW_CORNER=tt $(PNR) -exit flow/views.tcl > build/d2d_link/views_tt.log 2>&1 || (tail -20 build/d2d_link/views_tt.log; exit 1)

@@ -20,7 +20,7 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "d2d_link"
-lef = "build/d2d_link/abstract.lef"
+lef = "build/d2d_link/views/d2d_link.lef"
 gds = "build/d2d_link/final.gds"
 lib = { slow = "build/d2d_link/views/d2d_link_ss.lib", typical = "build/d2d_link/views/d2d_link_tt.lib", fast = "build/d2d_link/views/d2d_link_ff.lib" }
 
