@@ -3,6 +3,7 @@
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include scripts/sim.mk
 
 .PHONY: help
 help:
