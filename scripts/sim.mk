@@ -1,4 +1,4 @@
-# gate-level scan shift of both levels
+# gate-level scan shift of both levels and the four-state reset run of the top
 
 SIM_DIR := build/sim
 SIM_LAYOUT ?= build
@@ -6,6 +6,7 @@ SIM_TIMEOUT_S ?= 600
 SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := $(SIM_DIR)/cells/cells.f
 SIM_MODELS := $(abspath models/fakeram7_64x256.sv models/fakeregfile_64x64.sv)
+SIM_RTL := $(abspath $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 # the routed netlist of a level when it was written after the level's chain
 # list, else the placed one; SIM_NETLIST_<level> overrides
@@ -17,11 +18,12 @@ sim_netlist = $(or $(SIM_NETLIST_$(1)),$(shell if [ -s $(SIM_LAYOUT)/$(1)/final.
 # run can rewrite it between two checks
 sim_inputs = for file in $(1); do echo "  $$file $$(date -u -r $$file '+%F %T') $$(sha256sum $$file | cut -c1-12)"; done
 
-.PHONY: sim sim-scan sim-scan-d2d_link sim-scan-celle_d2d sim-scan-bad sim-selftest sim-scan-selftest
+.PHONY: sim sim-scan sim-scan-d2d_link sim-scan-celle_d2d sim-scan-bad sim-reset sim-reset-rtl sim-reset-bad \
+  sim-selftest sim-scan-selftest sim-reset-selftest
 
-sim: sim-scan
+sim: sim-scan sim-reset sim-reset-rtl
 sim-scan: sim-scan-d2d_link sim-scan-celle_d2d
-sim-selftest: sim-scan-selftest
+sim-selftest: sim-scan-selftest sim-reset-selftest
 
 $(SIM_CELLS): scripts/sim_cells.sh
 	@scripts/sim_cells.sh $(SIM_KIT_CELLS) $(SIM_DIR)/cells
@@ -81,3 +83,44 @@ sim-scan-selftest: $(SIM_CELLS)
 	@! $(MAKE) --no-print-directory sim-scan-bad SIM_TIMEOUT_S=1 > $(SIM_SCAN_BAD)/timeout.log 2>&1
 	@grep -E 'simulation exited 124 .*|FAIL, the simulation did not finish' $(SIM_SCAN_BAD)/timeout.log
 	@echo "scan shift check rejects an open chain, a short chain, a list out of order, a missing netlist and a time-out"
+
+# four-state reset run of the top: folder, file with the top's ports, design
+define sim_reset
+	@rm -rf $(1) && mkdir -p $(1)
+	@for file in $(2) $(3); do test -s $$file || { echo "reset check: FAIL, $$file is missing"; exit 1; }; done
+	@echo "reset check of celle_d2d"
+	@$(call sim_inputs,$(filter-out $(SIM_RTL),$(3)))
+	@python3 scripts/reset_x.py --ports $(2) --out $(1)
+	@{ echo reset_x_tb.sv; realpath $(3); cat $(SIM_CELLS); printf '%s\n' $(SIM_MODELS); } > $(1)/reset.f
+	@start=$$(date +%s); cd $(1) && timeout $(SIM_TIMEOUT_S) $(call sim_gate_run,reset_x_tb,reset.f) > sim.log 2>&1; \
+	  status=$$?; echo "simulation exited $$status after $$(( $$(date +%s) - start )) s"; \
+	  grep -v '^ok ' sim.log | tail -40; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET CHECK PASS$$' sim.log; then echo "reset check: FAIL"; exit 1; fi
+endef
+
+sim-reset: $(SIM_CELLS)
+	$(call sim_reset,$(SIM_DIR)/reset,$(call sim_netlist,celle_d2d),$(SIM_TOP_NETLISTS))
+
+sim-reset-rtl: $(SIM_CELLS)
+	$(call sim_reset,$(SIM_DIR)/reset_rtl,rtl/celle_d2d.sv,$(SIM_RTL))
+
+# self-test: the register behind cfg_ack keeps its start value; then a run
+# without its netlist and one cut short by the time-out
+SIM_RESET_BAD := $(SIM_DIR)/reset_bad
+SIM_UNRESET_FLOP := u_cfg_port.cfg_ack$$_DFFE_PP_
+SIM_RESET_BAD_NETLIST ?= $(SIM_RESET_BAD)/celle_d2d.v
+
+sim-reset-bad: $(SIM_CELLS)
+	$(call sim_reset,$(SIM_RESET_BAD)/run,$(SIM_RESET_BAD_NETLIST),$(SIM_RESET_BAD_NETLIST) $(call sim_netlist,d2d_link))
+
+sim-reset-selftest: $(SIM_CELLS)
+	@rm -rf $(SIM_RESET_BAD) && mkdir -p $(SIM_RESET_BAD)
+	@scripts/unreset_flop.sh $(call sim_netlist,celle_d2d) '$(SIM_UNRESET_FLOP)' $(SIM_RESET_BAD)/celle_d2d.v
+	@! $(MAKE) --no-print-directory sim-reset-bad > $(SIM_RESET_BAD)/unreset.log 2>&1
+	@grep -E '^X +cfg_ack: first at' $(SIM_RESET_BAD)/unreset.log
+	@grep -E 'control outputs, [0-9]+ core samples after release, 1 with X or Z' $(SIM_RESET_BAD)/unreset.log
+	@! $(MAKE) --no-print-directory sim-reset-bad SIM_RESET_BAD_NETLIST=$(SIM_RESET_BAD)/none.v > $(SIM_RESET_BAD)/missing.log 2>&1
+	@grep 'none.v is missing' $(SIM_RESET_BAD)/missing.log
+	@! $(MAKE) --no-print-directory sim-reset-bad SIM_TIMEOUT_S=1 > $(SIM_RESET_BAD)/timeout.log 2>&1
+	@grep -E 'simulation exited 124 ' $(SIM_RESET_BAD)/timeout.log
+	@echo "reset check rejects a control output left unreset, a missing netlist and a time-out"
