@@ -57,6 +57,12 @@ step "route-d2d_link" make route-d2d_link
 step "route-check-d2d_link" scripts/check_route.sh d2d_link
 step "place-celle_d2d" make place-celle_d2d
 step "floorplan-check-celle_d2d" make check-floorplan-celle_d2d
+step "sim-scan-d2d_link" make sim-scan-d2d_link
+step "sim-scan-celle_d2d" make sim-scan-celle_d2d
+step "sim-scan-rejects" make sim-scan-selftest
+step "sim-reset" make sim-reset
+step "sim-reset-rtl" make sim-reset-rtl
+step "sim-reset-rejects" make sim-reset-selftest
 for level in d2d_link celle_d2d; do
   signoff_step "early-placed-${level}" "signoff/${level}.toml --early build/${level}/place.def --out build/ci/early-placed-${level}"
 done

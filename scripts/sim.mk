@@ -95,7 +95,8 @@ define sim_reset
 	@start=$$(date +%s); cd $(1) && timeout $(SIM_TIMEOUT_S) $(call sim_gate_run,reset_x_tb,reset.f) > sim.log 2>&1; \
 	  status=$$?; echo "simulation exited $$status after $$(( $$(date +%s) - start )) s"; \
 	  grep -v '^ok ' sim.log | tail -40; \
-	  if [ $$status -ne 0 ] || ! grep -q '^RESET CHECK PASS$$' sim.log; then echo "reset check: FAIL"; exit 1; fi
+	  if [ $$status -ne 0 ]; then echo "reset check: FAIL, the simulation exited $$status on an assertion or error above"; exit 1; fi; \
+	  if ! grep -q '^RESET CHECK PASS$$' sim.log; then echo "reset check: FAIL"; exit 1; fi
 endef
 
 sim-reset: $(SIM_CELLS)
