@@ -95,6 +95,7 @@ define sim_reset
 	@start=$$(date +%s); cd $(1) && timeout $(SIM_TIMEOUT_S) $(call sim_gate_run,reset_x_tb,reset.f) > sim.log 2>&1; \
 	  status=$$?; echo "simulation exited $$status after $$(( $$(date +%s) - start )) s"; \
 	  grep -v '^ok ' sim.log | tail -40; \
+	  if [ $$status -eq 124 ]; then echo "reset check: FAIL, the simulation timed out"; exit 1; fi; \
 	  if [ $$status -ne 0 ]; then echo "reset check: FAIL, the simulation exited $$status on an assertion or error above"; exit 1; fi; \
 	  if ! grep -q '^RESET CHECK PASS$$' sim.log; then echo "reset check: FAIL"; exit 1; fi
 endef
@@ -123,5 +124,5 @@ sim-reset-selftest: $(SIM_CELLS)
 	@! $(MAKE) --no-print-directory sim-reset-bad SIM_RESET_BAD_NETLIST=$(SIM_RESET_BAD)/none.v > $(SIM_RESET_BAD)/missing.log 2>&1
 	@grep 'none.v is missing' $(SIM_RESET_BAD)/missing.log
 	@! $(MAKE) --no-print-directory sim-reset-bad SIM_TIMEOUT_S=1 > $(SIM_RESET_BAD)/timeout.log 2>&1
-	@grep -E 'simulation exited 124 ' $(SIM_RESET_BAD)/timeout.log
+	@grep -E 'reset check: FAIL, the simulation timed out' $(SIM_RESET_BAD)/timeout.log
 	@echo "reset check rejects a control output left unreset, a missing netlist and a time-out"
