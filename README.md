@@ -39,6 +39,8 @@ named in it, on the commit given under Status.
 | Gray bus bit delay / skew | 480 ps / 200 ps | 480 ps is constrained; no report from the routed database yet | | open |
 | Static IR | 1.0% partition, 2.0% top | not run (power needs a passing bench) | | open |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, longest 895; 12 own chains at the top | link-2, top placement | met |
+| Scan shift, gate level | every chain shifts by its listed length | 32 of 32 partition chains, 140 of 140 top chains (128 through the partitions), routed netlists | sim-1 | met |
+| Control outputs after reset | no X or Z | 86 of 86 known on the routed netlists; the RTL run stops on assertions that see the partitions' reset still X | sim-1 | met at gate level, open on RTL |
 
 ## Status
 
@@ -75,6 +77,8 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
     make place-d2d_link     # floorplan and placement (also cts-, route-, gds-)
     make check-floorplan-d2d_link
     make model              # protocol model checks, outside CI
+    make sim                # scan shift of both levels, reset run of the top
+    make sim-selftest       # the same checks on broken inputs, which must fail
     signoff run signoff/d2d_link.toml
 
 `build/` is where every result goes; make it a link to a folder outside the
