@@ -83,5 +83,5 @@ PNR ?= laypnr
 # simulation (poppy) in four states; a netlist runs on the kit's cell models
 # without their specify blocks
 SIM_THREADS := 4
-sim_run = poppy sim --threads $(SIM_THREADS) --top $(1) -f $(2)
-sim_gate_run = poppy sim --threads $(SIM_THREADS) -nospecify --top $(1) -f $(2)
+sim_run = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) -f $(2)
+sim_gate_run = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --top $(1) -f $(2)
