@@ -28,6 +28,13 @@ Both routed netlists were written after their chain lists, so both checks
 took them. The simulator ran on 4 threads, and the wall times below include
 compilation.
 
+A rerun at 18:07, after the top had been placed again (``place.v`` at
+18:06:02, ``e0fcbaeb7190``, chain list at 18:05:35, ``ea9853f699f1``), took the
+placed top because its routed netlist was now older than the chain list. It
+gave the same verdicts: 140 of 140 top chains in 8.3 s, 86 of 86 control
+outputs known in 4.5 s, and both self-tests passed with the simulator's build
+held to 4 threads.
+
 .. list-table::
    :header-rows: 1
 
