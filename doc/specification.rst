@@ -660,8 +660,12 @@ them above the egress pins. ``core_clk`` is at the middle of the south edge.
 Signal routing uses M2 to M6, and the supply pins are on M6.
 
 The die is a long rectangle. The four partitions sit in a row on its north
-edge, in R0, with 12 um channels. A strip of 70 um below them holds the top
-logic. PHY pins stand on the die's north edge straight above the partition
+edge, in R0. Each partition pin lies on the partition's own M5 track, so
+every partition origin must fall on a whole number of M5 pitches (0.048 um)
+as well as sites (0.054 um), that is on a 0.432 um grid. The channels are
+the widest that keep this grid within 12 um, 11.826 um. A strip of 70 um
+below the partitions holds all of the top logic, and the rows beside and
+above the partitions are removed. PHY pins stand on the die's north edge straight above the partition
 pins they feed. The fabric ports are at the centre of the south edge, the
 register port on the west edge, ``core_clk`` and ``core_rst_n`` at the
 south-west corner and the test ports on the east edge. The four counter
@@ -694,8 +698,10 @@ Budgets
      - read, write and bitmap, drained flag, four-link AND
    * - ``core_clk`` insertion
      - 650 ps
-     - 360 ps from the pin to each partition pin, 200 ps inside, with
-       margin
+     - about 370 ps from the pin to each partition pin and 262 ps inside a
+       partition at SS (both measured on the routed layout, super-low-Vt tree
+       buffers); the top's sinks are balanced to the partitions' internal
+       arrival
    * - ``core_clk`` skew
      - 120 ps
      - over every core sink of all levels

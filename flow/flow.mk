@@ -108,8 +108,18 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/route.odb
 
 .PRECIOUS: build/%/route.inputs build/%/route.odb
 
-# layout stream: the routed DEF merged with the cell layouts by an open tool
-build/%/final.gds: build/%/route.odb flow/gds.py
+# repair of the routed layout, which writes the final netlist, DEF and parasitics
+build/%/eco.odb: build/%/route.odb flow/eco.tcl
+	$(call flow_env,$*) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
+
+.PHONY: $(addprefix eco-,$(FLOW_LEVELS))
+$(addprefix eco-,$(FLOW_LEVELS)): eco-%: build/%/eco.odb
+	@cat build/$*/reports/eco_summary.txt
+
+.PRECIOUS: build/%/eco.odb
+
+# layout stream: the repaired DEF merged with the cell layouts by an open tool
+build/%/final.gds: build/%/eco.odb flow/gds.py
 	$(call flow_env,$*) $(if $(filter celle_d2d,$*),EXTRA_GDS=$(abspath build/d2d_link/final.gds)) \
 	  klayout -zz -r flow/gds.py > build/$*/gds.log 2>&1 || (tail -20 build/$*/gds.log; exit 1)
 
@@ -117,7 +127,7 @@ build/%/final.gds: build/%/route.odb flow/gds.py
 $(addprefix gds-,$(FLOW_LEVELS)): gds-%: build/%/final.gds
 
 # hand-off views of the routed partition, each corner in a session of its own
-$(LINK_VIEW_FILES) &: build/d2d_link/route.odb flow/views.tcl flow/abstract_edge.tcl
+$(LINK_VIEW_FILES) &: build/d2d_link/eco.odb flow/views.tcl flow/abstract_edge.tcl
 	$(call flow_env,d2d_link) VIEW_CORNER=ss $(PNR) -exit flow/views.tcl > build/d2d_link/views_ss.log 2>&1 || (tail -20 build/d2d_link/views_ss.log; exit 1)
 	$(call flow_env,d2d_link) VIEW_CORNER=tt $(PNR) -exit flow/views.tcl > build/d2d_link/views_tt.log 2>&1 || (tail -20 build/d2d_link/views_tt.log; exit 1)
 	$(call flow_env,d2d_link) VIEW_CORNER=ff $(PNR) -exit flow/views.tcl > build/d2d_link/views_ff.log 2>&1 || (tail -20 build/d2d_link/views_ff.log; exit 1)

@@ -56,11 +56,9 @@ global_connect
 check_placement
 
 write_db $build_dir/route.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/route.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/route_hold.rpt
 set summary [open $build_dir/reports/route_summary.txt w]

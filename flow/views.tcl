@@ -11,7 +11,7 @@ foreach lib [corner_libs [string toupper $::env(VIEW_CORNER)]] {
 # timing view of the routed partition at one corner, from its extracted
 # parasitics and an SDC without the port driver, which would be counted
 # into every arc
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set sdc_lines {}
 set file [open $::env(SDC) r]
 foreach line [split [read $file] "\n"] {

@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
-# holds a routed level to no router violation and no negative slack in the
+# holds a routed and repaired level to no router violation and no negative slack in the
 # flow's own final report, unless signoff/pending lists the miss under the
 # project's own key route_<level>
 set -euo pipefail
 level="$1"
 log="build/${level}/route.log"
-summary="build/${level}/reports/route_summary.txt"
+summary="build/${level}/reports/eco_summary.txt"
+# the repair stage routes again only when it changed something
+if grep -q 'DRT-0199' "build/${level}/eco.log" 2>/dev/null; then
+  log="build/${level}/eco.log"
+fi
 for file in "$log" "$summary"; do
   if [ ! -s "$file" ]; then
     echo "route check: $file is missing"
