@@ -4,6 +4,7 @@
 -include tb/bench.mk
 -include model/model.mk
 -include scripts/sim.mk
+-include scripts/checks.mk
 
 .PHONY: help
 help:

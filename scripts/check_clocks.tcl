@@ -1,0 +1,108 @@
+source [file dirname [info script]]/read_routed.tcl
+
+set failures 0
+proc check {name ok detail} {
+  global failures
+  if {!$ok} {
+    say "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# latency of a rising edge at a pin, midway between the early and the late
+# arrival; the SDC's derates are symmetric, so this is the underated figure
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# register clock pins and memory clock pins of one clock
+proc clock_sinks {clock} {
+  set sinks [get_pins -quiet [all_registers -clock_pins -clock $clock -edge_triggered]]
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $pin is_register_clock] && [lsearch [lmap c [get_property $pin clocks] {get_name $c}] $clock] >= 0} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+proc measure {clock insertion_limit skew_limit} {
+  set sinks [clock_sinks $clock]
+  set low 1e9
+  set high -1e9
+  set late_pin ""
+  set early_pin ""
+  set unknown 0
+  foreach pin $sinks {
+    set time [latency $pin]
+    if {$time == ""} {
+      incr unknown
+      continue
+    }
+    if {$time > $high} {
+      set high $time
+      set late_pin [get_full_name $pin]
+    }
+    if {$time < $low} {
+      set low $time
+      set early_pin [get_full_name $pin]
+    }
+  }
+  set count [llength $sinks]
+  if {$count == 0 || $unknown > 0} {
+    check "$clock sinks" 0 "$count sinks, $unknown without a clock arrival"
+    return
+  }
+  set skew [expr {$high - $low}]
+  say [format "%-16s %7d %9.1f %9.1f %7.1f %9s %7s" $clock $count $low $high $skew $insertion_limit $skew_limit]
+  check "$clock insertion" [expr {$high <= $insertion_limit}] [format "%.1f ps at %s, limit %s ps" $high $late_pin $insertion_limit]
+  check "$clock skew" [expr {$skew <= $skew_limit}] [format "%.1f ps from %s to %s, limit %s ps" $skew $early_pin $late_pin $skew_limit]
+}
+
+say "clock tree of $level at $corner, mode $mode"
+say [format "%-16s %7s %9s %9s %7s %9s %7s" clock sinks "first ps" "last ps" "skew ps" "insertion" "skew"]
+if {$level == "d2d_link"} {
+  # core_clk here counts from the partition pin: 200 ps of the 650 ps insertion
+  measure core_clk 200 120
+  foreach lane {0 1 2 3 4 5 6 7} {
+    measure rx_clk$lane 380 60
+  }
+  measure tx_clk 380 60
+} else {
+  measure core_clk 650 120
+  foreach link {0 1 2 3} {
+    foreach lane {0 1 2 3 4 5 6 7} {
+      measure phy${link}_rx_clk$lane 380 60
+    }
+    measure phy${link}_tx_clk 380 60
+  }
+
+  # top share of the insertion: die pin to the first cell inside each partition
+  say [format "%-16s %9s %9s" "core_clk entry" "ps" "limit"]
+  foreach partition $partitions {
+    set entry -1e9
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $partition/core_clk] -filter "direction == input"]
+    foreach pin $loads {
+      set time [latency $pin]
+      if {$time != ""} {
+        set entry [expr {max($entry, $time)}]
+      }
+    }
+    if {$entry < 0} {
+      check "$partition core_clk entry" 0 "no clock arrival at the partition's core_clk pin"
+      continue
+    }
+    say [format "%-16s %9.1f %9s" $partition $entry 360]
+    check "$partition core_clk entry" [expr {$entry <= 360}] [format "%.1f ps, limit 360 ps" $entry]
+  }
+}
+
+say "clocks $level $corner: $failures failed"
+exit [expr {$failures > 0}]

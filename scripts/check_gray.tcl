@@ -1,0 +1,84 @@
+source [file dirname [info script]]/read_routed.tcl
+
+set failures 0
+proc check {name ok detail} {
+  global failures
+  if {!$ok} {
+    say "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# every gray-coded pointer of a partition, by its synchroniser
+set buses {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend buses "u_rx_path.g_lane\[$lane\].u_lane.u_buffer.u_write_sync"
+  lappend buses "u_rx_path.g_lane\[$lane\].u_lane.u_buffer.u_read_sync"
+}
+lappend buses u_tx_path.u_tx_fifo.u_write_pointer_sync u_tx_path.u_tx_fifo.u_read_pointer_sync
+set scopes [expr {$level == "d2d_link" ? [list ""] : [lmap partition $partitions {string cat $partition /}]}]
+
+say "gray pointers of $level at $corner, mode $mode"
+say [format "%-60s %4s %9s %9s %8s" bus bits "first ps" "last ps" "skew ps"]
+set worst_delay 0.0
+set worst_skew 0.0
+set count 0
+foreach scope $scopes {
+  foreach bus $buses {
+    set name $scope$bus
+    set flops [get_cells -quiet "$name.stage1\\\[*\\\]*"]
+    if {[llength $flops] == 0} {
+      check $name 0 "no first-stage flip-flop found"
+      continue
+    }
+    incr count
+    set low 1e9
+    set high -1e9
+    set unknown 0
+    foreach flop $flops {
+      set pin [get_pins -quiet [get_full_name $flop]/D]
+      set paths [find_timing_paths -to $pin -path_delay max]
+      if {[llength $pin] == 0 || [llength $paths] == 0} {
+        incr unknown
+        continue
+      }
+      # bit delay from the launching register's clock pin, as the bound
+      # counts it; the crossing bound ignores clock latency, and where a path
+      # still carries it, the launching clock pin's latency is taken off
+      set path [lindex $paths 0]
+      set points [get_property $path points]
+      set start [get_property [lindex $points 0] arrival]
+      set end [get_property [lindex $points end] arrival]
+      set launch_cell [get_cells -of_objects [get_property $path startpoint]]
+      set launch_latency 0.0
+      foreach clock_pin [get_pins -quiet -of_objects $launch_cell] {
+        if {[get_property $clock_pin is_register_clock]} {
+          set launch_latency [get_property $clock_pin arrival_max_rise]
+        }
+      }
+      set delay [expr {$start >= $launch_latency ? $end - $launch_latency : $end}]
+      set launch [get_name [get_property $path startpoint_clock]]
+      set capture [get_name [get_property $path endpoint_clock]]
+      if {$launch == $capture} {
+        check "[get_full_name $flop]" 0 "launched by its own clock $launch, not a crossing"
+      }
+      set low [expr {min($low, $delay)}]
+      set high [expr {max($high, $delay)}]
+    }
+    if {$unknown > 0} {
+      check $name 0 "$unknown of [llength $flops] bits have no timed path to the first stage"
+      continue
+    }
+    set skew [expr {$high - $low}]
+    set worst_delay [expr {max($worst_delay, $high)}]
+    set worst_skew [expr {max($worst_skew, $skew)}]
+    say [format "%-60s %4d %9.1f %9.1f %8.1f" $name [llength $flops] $low $high $skew]
+    check "$name delay" [expr {$high <= 480}] [format "%.1f ps, limit 480 ps" $high]
+    check "$name skew" [expr {$skew <= 200}] [format "%.1f ps, limit 200 ps" $skew]
+  }
+}
+set expected [expr {[llength $buses] * [llength $scopes]}]
+check "buses" [expr {$count == $expected}] "$count of $expected buses found"
+say [format "%d buses, worst bit %.1f ps (limit 480), worst skew %.1f ps (limit 200)" $count $worst_delay $worst_skew]
+say "gray $level $corner: $failures failed"
+exit [expr {$failures > 0}]

@@ -1,0 +1,73 @@
+source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/report.tcl
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set netlist $::env(NETLIST)
+set spef $::env(SPEF)
+set sdc $::env(CONSTRAINTS)/${level}_${mode}.sdc
+
+# a missing input fails the check before anything is timed
+set inputs [list $netlist $spef $sdc]
+if {$level == "celle_d2d"} {
+  lappend inputs $::env(LINK_NETLIST) $::env(LINK_SPEF)
+}
+foreach input $inputs {
+  if {![file exists $input] || [file size $input] == 0} {
+    say "FAIL input: $input is missing or empty"
+    exit 1
+  }
+}
+
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+if {$level == "celle_d2d"} {
+  read_verilog $::env(LINK_NETLIST)
+}
+read_verilog $netlist
+link_design $level
+
+# parasitics ahead of the SDC, so that its port budgets take their reference
+# pins from extracted clock arrivals
+read_spef $spef
+set partitions {}
+if {$level == "celle_d2d"} {
+  foreach cell [get_cells -quiet u_link*] {
+    if {[get_property $cell ref_name] == "d2d_link"} {
+      lappend partitions [get_full_name $cell]
+    }
+  }
+  if {[llength $partitions] != 4} {
+    say "FAIL input: [llength $partitions] partition instances in $netlist, 4 expected"
+    exit 1
+  }
+  foreach partition $partitions {
+    read_spef -path $partition $::env(LINK_SPEF)
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# partition crossings in the flat design
+# the top's SDC leaves every path inside a partition to the partition's own
+# SDC, so the partition's clock crossing bounds are applied here under the
+# top's clock names; without them the crossings are timed as synchronous paths
+if {$level == "celle_d2d" && $mode == "func"} {
+  foreach link {0 1 2 3} {
+    foreach lane {0 1 2 3 4 5 6 7} {
+      set lane_clock [get_clocks phy${link}_rx_clk$lane]
+      set_max_delay 480 -ignore_clock_latency -from $lane_clock -to [get_clocks core_clk]
+      set_false_path -hold -from $lane_clock -to [get_clocks core_clk]
+      set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clock
+      set_false_path -hold -from [get_clocks core_clk] -to $lane_clock
+    }
+    set transmit_clock [get_clocks phy${link}_tx_clk]
+    set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to $transmit_clock
+    set_false_path -hold -from [get_clocks core_clk] -to $transmit_clock
+    set_max_delay 480 -ignore_clock_latency -from $transmit_clock -to [get_clocks core_clk]
+    set_false_path -hold -from $transmit_clock -to [get_clocks core_clk]
+  }
+}
