@@ -42,21 +42,15 @@ foreach scope $scopes {
         incr unknown
         continue
       }
-      # bit delay from the launching register's clock pin, as the bound
-      # counts it; the crossing bound ignores clock latency, and where a path
-      # still carries it, the launching clock pin's latency is taken off
+      # the crossing bound ignores clock latency, so the arrival at the first
+      # stage counts from the launching register's clock pin; a path that is
+      # not held by that bound would carry the latency and is refused
       set path [lindex $paths 0]
-      set points [get_property $path points]
-      set start [get_property [lindex $points 0] arrival]
-      set end [get_property [lindex $points end] arrival]
-      set launch_cell [get_cells -of_objects [get_property $path startpoint]]
-      set launch_latency 0.0
-      foreach clock_pin [get_pins -quiet -of_objects $launch_cell] {
-        if {[get_property $clock_pin is_register_clock]} {
-          set launch_latency [get_property $clock_pin arrival_max_rise]
-        }
+      set delay [get_property [lindex [get_property $path points] end] arrival]
+      set required [expr {[get_property $path slack] + $delay}]
+      if {$required > 560.0 || $required < 380.0} {
+        check [get_full_name $flop] 0 [format "required time %.1f ps: not held by the 480 ps crossing bound" $required]
       }
-      set delay [expr {$start >= $launch_latency ? $end - $launch_latency : $end}]
       set launch [get_name [get_property $path startpoint_clock]]
       set capture [get_name [get_property $path endpoint_clock]]
       if {$launch == $capture} {

@@ -75,3 +75,33 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
+
+# every check must reject a bad input of its own: $(1) level, $(2) check,
+# $(3) settings, $(4) a line that its report must hold
+CHECK_BAD = $(CHECK_DIR)/bad
+define expect_failure
+	@report=$(abspath $(CHECK_BAD))/$(2).txt; rm -f $$report; \
+	if $(call check_env,$(1)) MODE=func CORNER=SS $(3) REPORT=$$report \
+	  $(PNR) -exit scripts/check_$(2).tcl > $(CHECK_BAD)/$(2).log 2>&1; then \
+	  echo "self-test: check_$(2) passed a bad input"; exit 1; \
+	fi; \
+	grep -F -- "$(4)" $$report || { echo "self-test: check_$(2) failed without \"$(4)\""; exit 1; }
+endef
+
+own-checks-selftest:
+	@rm -rf $(CHECK_BAD)
+	@mkdir -p $(CHECK_BAD)/period $(CHECK_BAD)/trees
+	@cp $(CHECK_CONSTRAINTS)/*.sdc $(CHECK_BAD)/period/
+	@sed -i 's/-period 689.655/-period 400/' $(CHECK_BAD)/period/d2d_link_func.sdc
+	@grep -q -- '-period 400 ' $(CHECK_BAD)/period/d2d_link_func.sdc
+	@cp $(CHECK_CONSTRAINTS)/*.sdc $(CHECK_BAD)/trees/
+	@cat scripts/checks_bad_input.sdc >> $(CHECK_BAD)/trees/d2d_link_func.sdc
+	@LEVEL=d2d_link BUILD_DIR=$(abspath $(CHECK_BAD)) THREADS=$(CHECK_THREADS) DATABASE=$(abspath $(CHECK_DATABASE_d2d_link)) \
+	  BAD_DATABASE=$(abspath $(CHECK_BAD))/route.odb $(PNR) -exit scripts/layout_bad_input.tcl > $(CHECK_BAD)/layout.log 2>&1
+	$(call expect_failure,d2d_link,timing,CONSTRAINTS=$(abspath $(CHECK_BAD))/period,FAIL setup core_clk)
+	$(call expect_failure,celle_d2d,timing,NETLIST=$(abspath $(CHECK_BAD))/missing.v,FAIL input)
+	$(call expect_failure,d2d_link,clocks,CONSTRAINTS=$(abspath $(CHECK_BAD))/trees,FAIL rx_clk0 insertion)
+	$(call expect_failure,d2d_link,gray,CONSTRAINTS=$(abspath $(CHECK_BAD))/trees,FAIL u_rx_path.g_lane[3].u_lane.u_buffer.u_write_sync skew)
+	$(call expect_failure,d2d_link,vt,DATABASE=$(abspath $(CHECK_BAD))/route.odb,FAIL SLVT share)
+	$(call expect_failure,d2d_link,utilization,DATABASE=$(abspath $(CHECK_BAD))/route.odb,FAIL placement)
+	@echo "own checks reject every bad input"
