@@ -55,6 +55,7 @@ step "floorplan-check-d2d_link" make check-floorplan-d2d_link
 step "floorplan-check-rejects" make check-floorplan-selftest
 step "route-d2d_link" make route-d2d_link
 step "route-check-d2d_link" scripts/check_route.sh d2d_link
+step "own-checks-rejects" make own-checks-selftest
 step "place-celle_d2d" make place-celle_d2d
 step "floorplan-check-celle_d2d" make check-floorplan-celle_d2d
 step "sim-scan-d2d_link" make sim-scan-d2d_link
