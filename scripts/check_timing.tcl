@@ -30,15 +30,25 @@ if {abs($setup) > 1e6 || abs($hold) > 1e6} {
   say "FAIL paths: no timed path"
   incr failures
 }
-if {$setup < 0} {
-  say "FAIL setup: worst $setup ps"
-  report_checks -path_delay max -fields {fanout cap slew}
-  incr failures
+foreach {kind delay slack} [list setup max $setup hold min $hold] {
+  if {$slack < 0} {
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+    say "FAIL $kind: worst $slack ps from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    report_checks -path_delay $delay -fields {fanout cap slew}
+    incr failures
+  }
 }
-if {$hold < 0} {
-  say "FAIL hold: worst $hold ps"
-  report_checks -path_delay min -fields {fanout cap slew}
-  incr failures
+
+# paths that start and end inside one partition, to set beside the
+# partition's own run; these are reported, and judged with the rest above
+if {$level == "celle_d2d"} {
+  set registers [all_registers -cells]
+  foreach partition $partitions {
+    set inside [get_cells [lsearch -all -inline -glob [lmap cell $registers {get_full_name $cell}] $partition/*]]
+    set setup [slack_of [find_timing_paths -path_delay max -from $inside -to $inside -sort_by_slack -group_path_count 1]]
+    set hold [slack_of [find_timing_paths -path_delay min -from $inside -to $inside -sort_by_slack -group_path_count 1]]
+    say [format "%-16s %10s %10s" "inside $partition" $setup $hold]
+  }
 }
 
 say "timing $level $mode $corner: $failures failed"
