@@ -34,6 +34,7 @@ proc clock_sinks {clock} {
 }
 
 proc measure {clock insertion_limit skew_limit} {
+  global latest
   set sinks [clock_sinks $clock]
   set low 1e9
   set high -1e9
@@ -45,6 +46,11 @@ proc measure {clock insertion_limit skew_limit} {
     if {$time == ""} {
       incr unknown
       continue
+    }
+    set path [split [get_full_name $pin] /]
+    set partition [lindex $path 0]
+    if {[llength $path] > 2 && (![info exists latest($clock,$partition)] || $time > $latest($clock,$partition))} {
+      set latest($clock,$partition) $time
     }
     if {$time > $high} {
       set high $time
@@ -84,8 +90,9 @@ if {$level == "d2d_link"} {
     measure phy${link}_tx_clk 380 60
   }
 
-  # top share of the insertion: die pin to the first cell inside each partition
-  say [format "%-16s %9s %9s" "core_clk entry" "ps" "limit"]
+  # the insertion split at each partition's core_clk pin, taken at the first
+  # cell inside it: 360 ps up to the pin and 200 ps inside
+  say [format "%-16s %9s %9s" "core_clk" "to pin ps" "inside ps"]
   foreach partition $partitions {
     set entry -1e9
     set loads [get_pins -quiet -of_objects [get_nets -quiet $partition/core_clk] -filter "direction == input"]
@@ -95,12 +102,14 @@ if {$level == "d2d_link"} {
         set entry [expr {max($entry, $time)}]
       }
     }
-    if {$entry < 0} {
-      check "$partition core_clk entry" 0 "no clock arrival at the partition's core_clk pin"
+    if {$entry < 0 || ![info exists latest(core_clk,$partition)]} {
+      check "$partition core_clk pin" 0 "no clock arrival at the partition's core_clk pin or its sinks"
       continue
     }
-    say [format "%-16s %9.1f %9s" $partition $entry 360]
-    check "$partition core_clk entry" [expr {$entry <= 360}] [format "%.1f ps, limit 360 ps" $entry]
+    set inside [expr {$latest(core_clk,$partition) - $entry}]
+    say [format "%-16s %9.1f %9.1f" $partition $entry $inside]
+    check "$partition core_clk to pin" [expr {$entry <= 360}] [format "%.1f ps, limit 360 ps" $entry]
+    check "$partition core_clk inside" [expr {$inside <= 200}] [format "%.1f ps, limit 200 ps" $inside]
   }
 }
 
