@@ -8,11 +8,12 @@ proc slack_of {paths} {
   return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
-say [format "%-16s %10s %10s" "clock" "setup ps" "hold ps"]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set setup [slack_of [find_timing_paths -path_delay max -path_group $name -group_path_count 1]]
-  set hold [slack_of [find_timing_paths -path_delay min -path_group $name -group_path_count 1]]
+say [format "%-16s %10s %10s" "group" "setup ps" "hold ps"]
+# a group name with a space must go as one list element: an unknown name
+# is passed over with a warning, and every group is reported instead
+foreach name [concat [lmap clock [all_clocks] {get_name $clock}] {asynchronous {path delay}}] {
+  set setup [slack_of [find_timing_paths -path_delay max -path_group [list $name] -group_path_count 1]]
+  set hold [slack_of [find_timing_paths -path_delay min -path_group [list $name] -group_path_count 1]]
   say [format "%-16s %10s %10s" $name $setup $hold]
   foreach {kind slack} [list setup $setup hold $hold] {
     if {$slack != "none" && $slack < 0} {
@@ -22,7 +23,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# path delay bounds, recovery and removal lie outside the clock groups
 set setup [format %.1f [sta::worst_slack -max]]
 set hold [format %.1f [sta::worst_slack -min]]
 say [format "%-16s %10s %10s" "all paths" $setup $hold]
