@@ -33,10 +33,10 @@ named in it, on the commit given under Status.
 | `tx_cycles_per_flit` | <= 3.72 | 3.89 | bench `workload` | open |
 | `rx_cycles_per_flit` | <= 3.72 | 3.75 | bench `workload` | open |
 | Fence release | <= 6 cycles | 4 | bench `fences` | met |
-| SLVT share | <= 35% | 5.0% partition, 15.1% top placed | link-4, top placement | met |
-| core_clk insertion / skew | 650 ps / 120 ps | not measured yet | | open |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 368 ps worst lane insertion at the tree, skew not measured | link-3 | open |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 480 ps is constrained; no report from the routed database yet | | open |
+| SLVT share | <= 35% | 8.1% partition routed, 15.1% top placed | checks-1, top placement | met |
+| core_clk insertion / skew | 650 ps / 120 ps, 200 ps inside a partition | partition 339 ps from its pin at SS, 31 ps skew; top not routed | checks-1 | open |
+| Lane and tx insertion / skew | 380 ps / 60 ps | partition 303 ps, 9 ps skew at SS; top not routed | checks-1 | open |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 265 ps / 43 ps at SS, 122 ps / 20 ps at FF, routed partition | checks-1 | met in the partition |
 | Static IR | 1.0% partition, 2.0% top | not run (power needs a passing bench) | | open |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, longest 895; 12 own chains at the top | link-2, top placement | met |
 | Scan shift, gate level | every chain shifts by its listed length | 32 of 32 partition chains, 140 of 140 top chains (128 through the partitions), routed netlists | sim-1 | met |
@@ -76,6 +76,8 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
     make synth              # both levels
     make place-d2d_link     # floorplan and placement (also cts-, route-, gds-)
     make check-floorplan-d2d_link
+    make own-checks         # flat timing, clock trees, Gray pointers, Vt, utilization
+    make own-checks-selftest
     make model              # protocol model checks, outside CI
     make sim                # scan shift of both levels, reset run of the top
     make sim-selftest       # the same checks on broken inputs, which must fail
