@@ -102,6 +102,12 @@ own-checks-selftest:
 	$(call expect_failure,celle_d2d,timing,NETLIST=$(abspath $(CHECK_BAD))/missing.v,FAIL input)
 	$(call expect_failure,d2d_link,clocks,CONSTRAINTS=$(abspath $(CHECK_BAD))/trees,FAIL rx_clk0 insertion)
 	$(call expect_failure,d2d_link,gray,CONSTRAINTS=$(abspath $(CHECK_BAD))/trees,FAIL u_rx_path.g_lane[3].u_lane.u_buffer.u_write_sync skew)
+	@awk '/^\*D_NET/ {nets++} nets < 2' $(CHECK_SPEF_d2d_link) > $(CHECK_BAD)/bare.spef
+	$(call expect_failure,d2d_link,gray,SPEF=$(abspath $(CHECK_BAD))/bare.spef,nets have no parasitics)
+	@head -c 100000 $(CHECK_SPEF_d2d_link) > $(CHECK_BAD)/cut.spef
+	$(call expect_failure,d2d_link,clocks,SPEF=$(abspath $(CHECK_BAD))/cut.spef,FAIL input: read_spef)
 	$(call expect_failure,d2d_link,vt,DATABASE=$(abspath $(CHECK_BAD))/route.odb,FAIL SLVT share)
 	$(call expect_failure,d2d_link,utilization,DATABASE=$(abspath $(CHECK_BAD))/route.odb,FAIL placement)
+	@head -c 5000000 $(CHECK_DATABASE_d2d_link) > $(CHECK_BAD)/cut.odb
+	$(call expect_failure,d2d_link,utilization,DATABASE=$(abspath $(CHECK_BAD))/cut.odb,FAIL input)
 	@echo "own checks reject every bad input"

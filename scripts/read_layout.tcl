@@ -8,17 +8,23 @@ if {![file exists $database] || [file size $database] == 0} {
 }
 
 # a DEF needs the views that the database carries itself
-if {[file extension $database] == ".def"} {
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
+set reading {
+  if {[file extension $database] == ".def"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+    foreach lef [split [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}]] {
+      read_lef $lef
+    }
+    read_def $database
+  } else {
+    read_db $database
   }
-  foreach lef [split [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}]] {
-    read_lef $lef
-  }
-  read_def $database
-} else {
-  read_db $database
+}
+if {[catch $reading message]} {
+  say "FAIL input: $database: [lindex [split $message \n] 0]"
+  exit 1
 }
 set block [ord::get_db_block]
 if {$block == "NULL" || [$block getName] != $level} {

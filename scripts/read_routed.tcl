@@ -19,18 +19,26 @@ foreach input $inputs {
   }
 }
 
+# an input that the timer refuses fails the check with the timer's reason
+proc load {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    say "FAIL input: [lindex $args 0] [lindex $args end]: [lindex [split $message \n] 0]"
+    exit 1
+  }
+}
+
 foreach lib [corner_libs $corner] {
-  read_liberty $lib
+  load read_liberty $lib
 }
 if {$level == "celle_d2d"} {
-  read_verilog $::env(LINK_NETLIST)
+  load read_verilog $::env(LINK_NETLIST)
 }
-read_verilog $netlist
-link_design $level
+load read_verilog $netlist
+load link_design $level
 
 # parasitics ahead of the SDC, so that its port budgets take their reference
 # pins from extracted clock arrivals
-read_spef $spef
+load read_spef $spef
 set partitions {}
 if {$level == "celle_d2d"} {
   foreach cell [get_cells -quiet u_link*] {
@@ -43,12 +51,25 @@ if {$level == "celle_d2d"} {
     exit 1
   }
   foreach partition $partitions {
-    read_spef -path $partition $::env(LINK_SPEF)
+    load read_spef -path $partition $::env(LINK_SPEF)
   }
 }
 
+# parasitics that belong to another netlist leave most drivers bare; a few
+# outputs without a load are never in the file
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation whole bare]} {
+  say "FAIL input: no parasitic annotation report"
+  exit 1
+}
+set nets [llength [get_nets -hierarchical *]]
+if {$bare > 0.1 * $nets} {
+  say "FAIL input: $bare of $nets nets have no parasitics"
+  exit 1
+}
+
 set ::clock_tree_built 1
-read_sdc $sdc
+load read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # partition crossings in the flat design
