@@ -3,6 +3,7 @@
 
 CHECK_LEVELS := d2d_link celle_d2d
 CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
 CHECK_CONSTRAINTS ?= constraints
 CHECK_DIR ?= build/checks
 CHECK_DATABASE_d2d_link ?= build/d2d_link/route.odb
@@ -28,8 +29,9 @@ define check_session
 	report=$(CHECK_DIR)/$(1)/$(2)_$(3).txt; \
 	rm -f $$report; \
 	$(call check_env,$(1)) $(4) REPORT=$(abspath $(CHECK_DIR)/$(1))/$(2)_$(3).txt \
-	  $(PNR) -exit scripts/check_$(2).tcl > $$log 2>&1; \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/check_$(2).tcl > $$log 2>&1; \
 	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(2) $(3): no verdict within $(CHECK_TIMEOUT) s"; fi; \
 	cat $$report 2>/dev/null; \
 	if ! tail -n 1 $$report 2>/dev/null | grep -qE ': 0 failed$$|: [1-9][0-9]* failed$$' && ! grep -q '^FAIL input' $$report 2>/dev/null; then \
 	  echo "FAIL $(2) $(3): the session ended without a verdict, see $$log"; status=1; \
@@ -110,4 +112,6 @@ own-checks-selftest:
 	$(call expect_failure,d2d_link,utilization,DATABASE=$(abspath $(CHECK_BAD))/route.odb,FAIL placement)
 	@head -c 5000000 $(CHECK_DATABASE_d2d_link) > $(CHECK_BAD)/cut.odb
 	$(call expect_failure,d2d_link,utilization,DATABASE=$(abspath $(CHECK_BAD))/cut.odb,FAIL input)
+	@! $(MAKE) --no-print-directory check-gray-d2d_link CHECK_DIR=$(CHECK_BAD)/timeout CHECK_TIMEOUT=1 > $(CHECK_BAD)/timeout.log 2>&1
+	grep -F "no verdict within 1 s" $(CHECK_BAD)/timeout.log
 	@echo "own checks reject every bad input"
