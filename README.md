@@ -33,10 +33,10 @@ named in it, on the commit given under Status.
 | `tx_cycles_per_flit` | <= 3.72 | 3.89 | bench `workload` | open |
 | `rx_cycles_per_flit` | <= 3.72 | 3.75 | bench `workload` | open |
 | Fence release | <= 6 cycles | 4 | bench `fences` | met |
-| SLVT share | <= 35% | 8.1% partition routed, 15.1% top placed | checks-1, top placement | met |
-| core_clk insertion / skew | 650 ps / 120 ps, 200 ps inside a partition | partition 339 ps from its pin at SS, 31 ps skew; top not routed | checks-1 | open |
-| Lane and tx insertion / skew | 380 ps / 60 ps | partition 303 ps, 9 ps skew at SS; top not routed | checks-1 | open |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 265 ps / 43 ps at SS, 122 ps / 20 ps at FF, routed partition | checks-1 | met in the partition |
+| SLVT share | <= 35% | 6.9% partition, 14.7% top, routed | checks-2 | met |
+| core_clk insertion / skew | 650 ps / 120 ps; 360 ps to and 200 ps inside a partition | 641.9 ps / 66.6 ps flat at SS; up to 380 ps to and 262 ps inside a partition | checks-2 | open |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 281.3 ps / 7.6 ps flat | checks-2 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 201.0 ps / 36.8 ps at SS, 94.6 ps / 17.1 ps at FF, all 72 buses flat | checks-2 | met |
 | Static IR | 1.0% partition, 2.0% top | not run (power needs a passing bench) | | open |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, longest 895; 12 own chains at the top | link-2, top placement | met |
 | Scan shift, gate level | every chain shifts by its listed length | 32 of 32 partition chains, 140 of 140 top chains (128 through the partitions), routed netlists | sim-1 | met |
@@ -57,9 +57,11 @@ tree, routing and GDS of the partition.
 
 Open, and listed in `signoff/pending`: the link rate figures and the `loop`
 run; the partition's last setup miss; the top's placed timing, which moves
-with the placement, and its routing; the whole sign-off at the top; clock
-insertion and skew, the Gray report, IR drop and the other own checks of the
-first full pass; coverage and mutants, which need every bench run to pass.
+with the placement, and its routing; the whole sign-off at the top; the
+flat timing and the core_clk shares of each level that the own checks report
+(run checks-2, where the Gray report, the lane and transmit trees and the
+Vt shares are met); IR drop; coverage and mutants, which need every bench
+run to pass.
 
 ## Tools
 
