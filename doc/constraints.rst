@@ -262,3 +262,11 @@ Open items
 At the top, the partition is a box without timing views until its layout
 writes them, so paths into and out of it are not timed yet. The physical
 layer resets are bounded only up to the partition's pins.
+
+The top's own timing of the flat design (``make check-timing-celle_d2d``)
+applies the partition's crossing bounds under the top's clock names, because
+the top's files leave every path inside a partition to the partition's
+files. The sign-off reads the top flat with the top's files alone, so they
+will need the same bounds. Timed flat, the 200 ps bound on the physical
+layer resets does not stop at the partition's pins and runs on to the reset
+synchronisers inside it (run checks-2).
