@@ -89,10 +89,33 @@ foreach link {0 1 2 3} {
   set_output_delay -clock phy${link}_tx_clk -min -150 [get_ports phy${link}_tx_data*]
 }
 
+# lane and transmit clocks: crossings with core_clk inside the partitions
+# sign-off times the layout flat, where these paths exist; they keep the partition's own gray pointer bound
+foreach link {0 1 2 3} {
+  foreach lane {0 1 2 3 4 5 6 7} {
+    # asynchronous clocks: the gray write pointer, block lock and lane buffer entries reach core_clk within the gray pointer bound
+    set_max_delay 480 -ignore_clock_latency -from [get_clocks phy${link}_rx_clk$lane] -to [get_clocks core_clk]
+    # asynchronous clocks: a hold check between them has no meaning
+    set_false_path -hold -from [get_clocks phy${link}_rx_clk$lane] -to [get_clocks core_clk]
+    # asynchronous clocks: the gray read pointer, the marker interval and core resets reach the lane within the gray pointer bound
+    set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy${link}_rx_clk$lane]
+    # asynchronous clocks: a hold check between them has no meaning
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy${link}_rx_clk$lane]
+  }
+  # asynchronous clocks: the gray write pointer, fifo words, the marker interval and core resets reach tx_clk within the gray pointer bound
+  set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy${link}_tx_clk]
+  # asynchronous clocks: a hold check between them has no meaning
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy${link}_tx_clk]
+  # asynchronous clocks: the gray read pointer and transmit resets reach core_clk within the gray pointer bound
+  set_max_delay 480 -ignore_clock_latency -from [get_clocks phy${link}_tx_clk] -to [get_clocks core_clk]
+  # asynchronous clocks: a hold check between them has no meaning
+  set_false_path -hold -from [get_clocks phy${link}_tx_clk] -to [get_clocks core_clk]
+}
+
 # physical layer resets
 foreach link {0 1 2 3} {
-  # asynchronous inputs: the resets pass straight to the partition, which bounds them again up to its reset synchronisers
-  set_max_delay 200 -ignore_clock_latency -from [get_ports "phy${link}_rx_rst_n phy${link}_tx_rst_n"]
+  # asynchronous inputs: the resets pass straight to the partition and on to its reset synchronisers; 200 ps to the pin and the partition's own 480 ps after it
+  set_max_delay 680 -ignore_clock_latency -from [get_ports "phy${link}_rx_rst_n phy${link}_tx_rst_n"]
   # asynchronous input: a hold check against a clock has no meaning
   set_false_path -hold -from [get_ports "phy${link}_rx_rst_n phy${link}_tx_rst_n"]
 }

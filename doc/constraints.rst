@@ -224,9 +224,10 @@ constraint of these tools and is measured on the routed database.
        synchronises ``cfg_ack``
    * - top
      - ``phy<n>_rx_rst_n``, ``phy<n>_tx_rst_n``
-     - partition pins
-     - 200 ps
-     - the partition bounds them again to its synchronisers
+     - reset synchronisers in the partitions
+     - 680 ps
+     - 200 ps to the partition pin and the partition's own 480 ps after it,
+       since the layout is timed flat
    * - partition
      - registers
      - ``scan_out`` (``func``)
@@ -256,17 +257,13 @@ scan inputs from every flop. The scan outputs get only a maximum delay in
 ``shift`` mode the reset synchronisers pass their inputs through, and the
 reset ports are timed as data against ``scan_clk``.
 
-Open items
-----------
+Flat timing
+-----------
 
-At the top, the partition is a box without timing views until its layout
-writes them, so paths into and out of it are not timed yet. The physical
-layer resets are bounded only up to the partition's pins.
-
-The top's own timing of the flat design (``make check-timing-celle_d2d``)
-applies the partition's crossing bounds under the top's clock names, because
-the top's files leave every path inside a partition to the partition's
-files. The sign-off reads the top flat with the top's files alone, so they
-will need the same bounds. Timed flat, the 200 ps bound on the physical
-layer resets does not stop at the partition's pins and runs on to the reset
-synchronisers inside it (run checks-2).
+The sign-off reads the top flat with the top's constraints alone, so the top
+repeats the partition's crossing bounds under its own clock names: 480 ps
+with the hold check cut between every ``phy<n>_rx_clk<k>`` or
+``phy<n>_tx_clk`` and ``core_clk``, in both directions. With the
+partition's views these clock pairs have no path at the top, and the
+bounds then constrain nothing. The physical layer resets are bounded to the
+synchronisers inside the partitions.

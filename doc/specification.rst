@@ -613,7 +613,12 @@ Clocks and modes
      - top east edge, partition south edge
 
 Every domain has a test clock mux (``clock_mux``) at its root, and
-``test_mode`` selects ``scan_clk``. Mode ``func`` has ``test_mode`` and
+``test_mode`` selects ``scan_clk``. At the top, ``scan_clk`` enters only the
+top's core mux, and each partition's ``scan_clk`` pin is driven from the
+top's core clock root beside its ``core_clk`` pin. In mode ``shift`` every
+scan flip-flop of the die is then clocked through one balanced tree; a
+separate scan clock net to the partitions reached them 124 ps before the
+top's registers at the slow corner (run checks-2). Mode ``func`` has ``test_mode`` and
 ``scan_en`` at 0 and creates the functional clocks. Mode ``shift`` has both at
 1 and creates ``scan_clk`` alone. All clocks are asynchronous to each other.
 

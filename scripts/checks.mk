@@ -6,10 +6,10 @@ CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
 CHECK_CONSTRAINTS ?= constraints
 CHECK_DIR ?= build/checks
-CHECK_DATABASE_d2d_link ?= build/d2d_link/route.odb
+CHECK_DATABASE_d2d_link ?= build/d2d_link/eco.odb
 CHECK_NETLIST_d2d_link ?= build/d2d_link/final.v
 CHECK_SPEF_d2d_link ?= build/d2d_link/final.spef
-CHECK_DATABASE_celle_d2d ?= build/celle_d2d/route.odb
+CHECK_DATABASE_celle_d2d ?= build/celle_d2d/eco.odb
 CHECK_NETLIST_celle_d2d ?= build/celle_d2d/final.v
 CHECK_SPEF_celle_d2d ?= build/celle_d2d/final.spef
 
