@@ -26,8 +26,13 @@ if {[llength $pass_nets] > 0} {
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source [file dirname [info script]]/scan_stitch.tcl
 
-# timing-driven placement with the chains in
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# timing-driven placement with the chains in; at the top, whose paths are
+# mostly wire, the buffers of the placer's own repair passes are not kept
+# (they were 3,800 of its cells), and repair after placement adds those that
+# the placed wires need
+set keep_resize [expr {$level == "celle_d2d" ? 0 : 1}]
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow $keep_resize \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 repair_design
 detailed_placement
