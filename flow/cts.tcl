@@ -31,6 +31,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a partition's lane and transmit clock pins take their clocks straight from
+# the PHY pins above them and need no tree at the top; its scan clock pin has
+# no timing of its own in the partition's views and joins its core clock pin
+# once the tree is built
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "d2d_link"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net == "NULL" || ![regexp {^(rx_clk[0-9]|tx_clk|scan_clk)$} $pin_name]} {
+      continue
+    }
+    lappend partition_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
 # super-low-Vt buffers take about a third off each stage of the tree, which the
 # insertion budget needs; they are a few percent of the cells
 clock_tree_synthesis \
@@ -80,6 +100,28 @@ foreach entry $memory_clocks {
   }
   $iterm connect $best
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+}
+
+# level's own steps before repair
+set level_steps [file dirname [info script]]/${level}_cts.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+
+foreach entry $partition_clock_pins {
+  lassign $entry iterm net_name
+  set net [$block findNet $net_name]
+  if {[[$iterm getMTerm] getName] == "scan_clk"} {
+    set net [[[$iterm getInst] findITerm core_clk] getNet]
+  }
+  $iterm connect $net
+}
+puts "cts: [llength $partition_clock_pins] partition clock pins joined after the tree"
+
+# level's own steps before repair
+set level_steps [file dirname [info script]]/${level}_cts.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
 }
 
 # port budgets follow the built tree
