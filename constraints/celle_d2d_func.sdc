@@ -74,7 +74,7 @@ set_max_delay 1379.3 -ignore_clock_latency -to [get_ports {cfg_ack cfg_rdata*}]
 set_false_path -hold -to [get_ports {cfg_ack cfg_rdata*}]
 
 # core_clk: core reset
-# asynchronous input: core_rst_n is asserted at any time and reaches only its reset synchroniser, which one period keeps close
+# asynchronous input: core_rst_n is asserted at any time and reaches only its two reset synchronisers (core and request port), which one period keeps close
 set_max_delay 689.655 -ignore_clock_latency -from [get_ports core_rst_n]
 # asynchronous input: a hold check against a clock has no meaning
 set_false_path -hold -from [get_ports core_rst_n]

@@ -208,7 +208,7 @@ constraint of these tools and is measured on the routed database.
      - asynchronous assertion
    * - top
      - ``cfg_req``, ``core_rst_n``
-     - synchroniser
+     - synchronisers
      - 689.655 ps
      - asynchronous input, one period
    * - top

@@ -2,7 +2,9 @@ Celle-D2D interface
 ===================
 
 All fabric and register ports are on ``core_clk``, sampled and driven on its
-rising edge, and every output is driven from a flip-flop. Header layout,
+rising edge, and every output but ``req_ready`` is driven from a flip-flop.
+``req_ready`` is a registered ready gated by the request port's reset
+synchroniser, so it is low from the moment ``core_rst_n`` falls. Header layout,
 opcodes, the register map and reset lengths are in the specification.
 
 Top ports
@@ -22,7 +24,8 @@ Top ports
    * - ``req_valid``, ``req_ready``
      - in, out
      - 1
-     - request handshake; a transfer happens when both are high
+     - request handshake; a transfer happens when both are high, and
+       ``req_ready`` is low while ``core_rst_n`` is low
    * - ``req_hdr``
      - in
      - 96

@@ -568,8 +568,9 @@ Resets
      - Synchronised once at the top and sent to every partition through equal
        register stages. All core logic, the core side of every crossing and,
        through their reset synchronisers, the lane and transmit sides of
-       every crossing reset. All links go down. The counters are cleared in
-       64 cycles after the reset ends, and the request port accepts nothing
+       every crossing reset. All links go down. ``req_ready`` is low from
+       the moment the reset is asserted. The counters are cleared in 64
+       cycles after the reset ends, and the request port accepts nothing
        until then.
    * - ``phy<n>_rx_rst_n``
      - 8 cycles of the slowest lane clock
@@ -581,7 +582,10 @@ Resets
        Link n goes down and initialises again.
 
 Assertion is asynchronous and reaches only reset synchronisers. Every other
-flip-flop takes a synchronous reset. A crossing is reset on both sides when
+flip-flop takes a synchronous reset. The core reset reaches the request port's
+registers through the register stages, so ``req_ready`` is also gated by a
+reset synchroniser of its own beside the fabric pins, whose asynchronous
+assertion closes the port whatever the port registers hold. A crossing is reset on both sides when
 either side's reset is asserted. In ``test_mode`` the reset synchronisers pass
 their input through, so that scan controls every flip-flop.
 

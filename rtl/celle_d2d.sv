@@ -228,7 +228,9 @@ module celle_d2d
   logic [3:0][15:0]        partition_sts_link_downs;
   logic [3:0][15:0]        partition_sts_dropped;
 
-  // request port
+  // request port, with a reset synchroniser of its own beside the fabric
+  // pins: the pin's asynchronous assertion lowers req_ready at once
+  logic         request_reset_sync_n;
   logic         head_valid;
   logic [95:0]  head_hdr;
   logic [511:0] head_data;
@@ -240,9 +242,17 @@ module celle_d2d
   logic         accept;
   logic         clearing;
 
+  reset_sync u_request_reset_sync (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(request_reset_sync_n)
+  );
+
   request_port u_request_port (
     .clk(clk),
     .reset(reset_request),
+    .reset_sync_n(request_reset_sync_n),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_ready(req_ready),

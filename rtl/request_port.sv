@@ -3,6 +3,7 @@ module request_port
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_sync_n,
   input  logic         scan_en,
 
   input  logic         req_valid,
@@ -45,6 +46,7 @@ module request_port
 
   // two-entry skid: the head takes the pins or the skid entry, and ready is
   // the registered emptiness of the skid entry
+  logic         ready_registered;
   logic         push;
   logic         head_free;
   logic         head_load;
@@ -56,6 +58,11 @@ module request_port
   logic [511:0] skid_data;
   logic         skid_valid_next;
 
+  // the synchronous reset reaches the ready register only edges after
+  // core_rst_n falls, so the port's own synchroniser, asserted at once,
+  // closes the port in the meantime
+  assign req_ready = ready_registered & reset_sync_n;
+
   assign push = req_valid & req_ready;
   assign head_free = !head_valid | accept;
   assign head_load = head_free & (skid_valid | push);
@@ -66,14 +73,14 @@ module request_port
     if (reset) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      req_ready <= 1'b0;
+      ready_registered <= 1'b0;
       head_link <= 2'b00;
       {head_other, head_fence, head_write, head_read} <= 4'b0000;
       skid_link <= 2'b00;
       skid_class <= 4'b0000;
     end else begin
       skid_valid <= skid_valid_next;
-      req_ready <= !skid_valid_next & !hold;
+      ready_registered <= !skid_valid_next & !hold;
       if (head_free) begin
         head_valid <= skid_valid | push;
         head_link <= skid_valid ? skid_link : port_link;
