@@ -477,10 +477,11 @@ pipeline. Every pending fence is evaluated each cycle, and the oldest ready
 one is released.
 
 Counted from the edge on which the top registers the last completion of a
-domain: edge 1 reads the counter, edge 2 writes it and the bitmap, edge 3
-registers the drained flag of each pending fence per link, and edge 4
-registers the four-link AND that drives ``fence_valid``. The bound is six
-cycles.
+domain: edge 1 reads the counter, edge 2 registers the read data, edge 3
+writes the counter and the bitmap, edge 4 registers the drained flag of each
+pending fence per link, and edge 5 registers the four-link AND that drives
+``fence_valid``. The bound is six cycles. The unit testbench of the counters
+and fences measures five cycles in each of its directed cases.
 
 Register port
 -------------
@@ -694,8 +695,9 @@ Budgets
      - 40.96 ns
      - 16 flit slots; budget 9 + 13 + 7.7 + 11 = 40.7 ns
    * - fence release
-     - 4 cycles of 6
-     - read, write and bitmap, drained flag, four-link AND
+     - 5 cycles of 6
+     - read, read data register, write and bitmap, drained flag, four-link
+       AND
    * - ``core_clk`` insertion
      - 650 ps
      - 360 ps from the pin to each partition pin, 200 ps inside, with

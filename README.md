@@ -32,7 +32,7 @@ named in it, on the commit given under Status.
 | Router violations, partition | 0 | 0 | link-4 | met |
 | `tx_cycles_per_flit` | <= 3.72 | 3.89 | bench `workload` | open |
 | `rx_cycles_per_flit` | <= 3.72 | 3.75 | bench `workload` | open |
-| Fence release | <= 6 cycles | 4 | bench `fences` | met |
+| Fence release | <= 6 cycles | 5 from the registered completion; the bench prints 3 from its own estimate of that edge | top unit bench `counter_fence_tb`, bench `fences` | met |
 | SLVT share | <= 35% | 5.0% partition, 15.1% top placed | link-4, top placement | met |
 | core_clk insertion / skew | 650 ps / 120 ps | not measured yet | | open |
 | Lane and tx insertion / skew | 380 ps / 60 ps | 368 ps worst lane insertion at the tree, skew not measured | link-3 | open |
