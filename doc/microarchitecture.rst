@@ -16,8 +16,9 @@ Partition units
      - Holds
    * - ``rx_lane`` (eight)
      - ``rx_clk<k>`` and core
-     - input register, 66-way aligner, block lock, idle and marker detection,
-       descrambler, lane buffer with its Gray pointers
+     - input register, 66-way aligner over the pins and the input register,
+       block lock, idle and marker detection, descrambler, lane buffer with
+       its Gray pointers
    * - ``deskew``
      - core
      - lane alignment on the marker, lockstep read, marker lockstep check

@@ -429,9 +429,11 @@ the flag.
 Receive path
 ------------
 
-Per lane, on the lane clock: the PHY word is registered, aligned by a 66-way
-selection from the last two words, checked for idle and marker, descrambled
-and written into the lane buffer.
+Per lane, on the lane clock: the block is aligned by a 66-way selection from
+the word on the pins and the registered word before it, checked for idle and
+marker, descrambled and written into the lane buffer on the edge that
+registers the word. The selection reads the pins, so the receive side of the
+credit loop holds one lane cycle less than with a second input register.
 
 Per link, on ``core_clk``: deskew drops entries from each lane until every
 lane's head carries the marker flag, then reads all eight lanes in lockstep,

@@ -22,7 +22,6 @@ module rx_lane
   localparam logic [6:0] LAST_OFFSET = 7'd65;
 
   logic [65:0]  word;
-  logic [65:0]  word_previous;
   logic [131:0] window;
   logic [6:0]   offset;
   logic [65:0]  block;
@@ -52,18 +51,19 @@ module rx_lane
   logic [1:0]   status_core;
   logic         overflow_seen;
 
-  // input register and aligner
+  // input register and aligner. The block is taken from the word on the
+  // pins and the registered one before it, so it is written into the lane
+  // buffer on the edge that would otherwise register the word, one lane cycle
+  // earlier in the credit loop.
   always_ff @(posedge lane_clk) begin
     if (lane_reset) begin
       word <= '0;
-      word_previous <= '0;
     end else begin
       word <= lane_data;
-      word_previous <= word;
     end
   end
 
-  assign window = {word, word_previous};
+  assign window = {lane_data, word};
   assign block = 66'(window >> offset);
 
   // block classes
