@@ -207,3 +207,18 @@ Found during the work
        specification, Credits), and header flits take the writes that fit;
        the figures moved from 5.01 and 4.08 to 3.89 and 3.75, still over 3.72
      - bench runs ``workload`` and ``loop`` (fail)
+   * - W4
+     - Two staging entries a link, whose credit comes back seven cycles after
+       the write is sent, stop the in-order request port on one link's
+       writes while the other links run dry: 0.553 writes accepted per cycle
+       in the transmit window, and links 0 and 1 idle 25 and 17 slots with an
+       empty header queue. In the receive window the far ends had responses
+       ready but waited for credits in 327 to 553 of 2000 cycles.
+     - moderate
+     - ``STAGE_CREDITS`` is 4, and the lane buffer is written from the pins
+       and the registered word, one lane cycle earlier. Receive moved from
+       3.75 to 3.72 and transmit from 3.89 to 3.81. The transmit remainder
+       is the request port stalling on the header credits of a link whose
+       queue is full (557 of 2000 cycles), which still starves another link.
+     - bench runs ``workload`` (receive passes, transmit fails) and ``loop``
+       (fails)

@@ -55,7 +55,7 @@ Constants
      - 64
      - line store entries of a partition
    * - ``STAGE_CREDITS``
-     - 2
+     - 4
      - write staging entries of a partition
    * - ``RSP_CREDITS``
      - 4
@@ -447,7 +447,7 @@ Transmit path
 -------------
 
 The egress stage takes requests from the top's broadcast bus into the header
-queue (flip-flops) and write lines into a two-entry staging buffer. Staged
+queue (flip-flops) and write lines into a four-entry staging buffer. Staged
 lines move into the line store (two ``fakeram7_64x256`` used in lockstep as
 one 64 x 512 store, a circular buffer) when no line is being read. The
 scheduler builds a header flit from up to three headers in queue order, then

@@ -7,7 +7,7 @@ package d2d_pkg;
   // credits between top and partition
   localparam int HDR_CREDITS = 16;
   localparam int LINE_CREDITS = 64;
-  localparam int STAGE_CREDITS = 2;
+  localparam int STAGE_CREDITS = 4;
   localparam int RSP_CREDITS = 4;
 
   // link protocol

@@ -79,6 +79,7 @@ module d2d_link
     logic [95:0]  hdr;
     logic [511:0] data;
     int           due;
+    int           downs;
   } request_t;
 
   assign tx_data0 = '0;
@@ -203,7 +204,7 @@ module d2d_link
       end
 
       if (in_valid) begin
-        header_queue.push_back('{hdr: in_hdr, data: in_data, due: 0});
+        header_queue.push_back('{hdr: in_hdr, data: in_data, due: 0, downs: link_downs});
         if (in_hdr[3:0] == OP_WRITE) begin
           stage_returns.push_back(cycle + 2);
         end
@@ -218,7 +219,9 @@ module d2d_link
         if (request.hdr[3:0] == OP_WRITE) begin
           line_returns.push_back(cycle + 3);
         end
-        if (!sts_link_up) begin
+        // a request queued before the link last went down is answered with an
+        // error, as a partition answers its whole header queue at link down
+        if (!sts_link_up || request.downs != link_downs) begin
           if (request.hdr[3:0] == OP_WRITE) begin
             answers.push_back({request.hdr[95:32], STATUS_LINK_DOWN, request.hdr[27:4], OP_WRITE_RSP});
           end else begin
