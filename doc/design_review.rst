@@ -216,9 +216,10 @@ Found during the work
        ready but waited for credits in 327 to 553 of 2000 cycles.
      - moderate
      - ``STAGE_CREDITS`` is 4, and the lane buffer is written from the pins
-       and the registered word, one lane cycle earlier. Receive moved from
-       3.75 to 3.72 and transmit from 3.89 to 3.81. The transmit remainder
+       and the registered word, one lane cycle earlier. Under make bench
+       receive moved from 3.75 to 3.7189 and transmit from 3.89 to 3.81; the
+       signoff bench run, from another random start, gives 3.7327 and
+       3.7259. The transmit remainder
        is the request port stalling on the header credits of a link whose
        queue is full (557 of 2000 cycles), which still starves another link.
-     - bench runs ``workload`` (receive passes, transmit fails) and ``loop``
-       (fails)
+     - bench runs ``workload`` and ``loop`` (fail)

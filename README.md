@@ -30,9 +30,9 @@ named in it, on the commit given under Status.
 | core_clk hold, partition (FF) | >= 0 | +5.0 ps routed | link-4 | met in the flow |
 | core_clk setup, top, placed | within 5% (-35 ps) | +23.1 ps to -287.6 ps between placements | top-3, top-5 | open |
 | Router violations, partition | 0 | 0 | link-4 | met |
-| `tx_cycles_per_flit` | <= 3.72 | 3.8114 | bench `workload` | open |
-| `rx_cycles_per_flit` | <= 3.72 | 3.7189 | bench `workload` | met |
-| Fence release | <= 6 cycles | 5 from the registered completion; the bench prints 0 from its own estimate of that edge, which assumes the 9 ns receive budget | top unit bench `counter_fence_tb`, bench `fences` | met |
+| `tx_cycles_per_flit` | <= 3.72 | 3.8114 (make bench), 3.7259 (signoff bench run) | bench `workload` | open |
+| `rx_cycles_per_flit` | <= 3.72 | 3.7189 (make bench), 3.7327 (signoff bench run) | bench `workload` | open |
+| Fence release | <= 6 cycles | 5 from the registered completion; the bench prints 0 (make bench) and -1 (signoff bench run) from its own estimate of that edge, which assumes the 9 ns receive budget | top unit bench `counter_fence_tb`, bench `fences` | met |
 | SLVT share | <= 35% | 5.0% partition, 15.1% top placed | link-4, top placement | met |
 | core_clk insertion / skew | 650 ps / 120 ps | not measured yet | | open |
 | Lane and tx insertion / skew | 380 ps / 60 ps | 368 ps worst lane insertion at the tree, skew not measured | link-3 | open |
