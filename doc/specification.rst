@@ -55,7 +55,7 @@ Constants
      - 64
      - line store entries of a partition
    * - ``STAGE_CREDITS``
-     - 2
+     - 4
      - write staging entries of a partition
    * - ``RSP_CREDITS``
      - 4
@@ -429,9 +429,11 @@ the flag.
 Receive path
 ------------
 
-Per lane, on the lane clock: the PHY word is registered, aligned by a 66-way
-selection from the last two words, checked for idle and marker, descrambled
-and written into the lane buffer.
+Per lane, on the lane clock: the block is aligned by a 66-way selection from
+the word on the pins and the registered word before it, checked for idle and
+marker, descrambled and written into the lane buffer on the edge that
+registers the word. The selection reads the pins, so the receive side of the
+credit loop holds one lane cycle less than with a second input register.
 
 Per link, on ``core_clk``: deskew drops entries from each lane until every
 lane's head carries the marker flag, then reads all eight lanes in lockstep,
@@ -445,7 +447,7 @@ Transmit path
 -------------
 
 The egress stage takes requests from the top's broadcast bus into the header
-queue (flip-flops) and write lines into a two-entry staging buffer. Staged
+queue (flip-flops) and write lines into a four-entry staging buffer. Staged
 lines move into the line store (two ``fakeram7_64x256`` used in lockstep as
 one 64 x 512 store, a circular buffer) when no line is being read. The
 scheduler builds a header flit from up to three headers in queue order, then
@@ -477,10 +479,11 @@ pipeline. Every pending fence is evaluated each cycle, and the oldest ready
 one is released.
 
 Counted from the edge on which the top registers the last completion of a
-domain: edge 1 reads the counter, edge 2 writes it and the bitmap, edge 3
-registers the drained flag of each pending fence per link, and edge 4
-registers the four-link AND that drives ``fence_valid``. The bound is six
-cycles.
+domain: edge 1 reads the counter, edge 2 registers the read data, edge 3
+writes the counter and the bitmap, edge 4 registers the drained flag of each
+pending fence per link, and edge 5 registers the four-link AND that drives
+``fence_valid``. The bound is six cycles. The unit testbench of the counters
+and fences measures five cycles in each of its directed cases.
 
 Register port
 -------------
@@ -568,8 +571,9 @@ Resets
      - Synchronised once at the top and sent to every partition through equal
        register stages. All core logic, the core side of every crossing and,
        through their reset synchronisers, the lane and transmit sides of
-       every crossing reset. All links go down. The counters are cleared in
-       64 cycles after the reset ends, and the request port accepts nothing
+       every crossing reset. All links go down. ``req_ready`` is low from
+       the moment the reset is asserted. The counters are cleared in 64
+       cycles after the reset ends, and the request port accepts nothing
        until then.
    * - ``phy<n>_rx_rst_n``
      - 8 cycles of the slowest lane clock
@@ -581,7 +585,10 @@ Resets
        Link n goes down and initialises again.
 
 Assertion is asynchronous and reaches only reset synchronisers. Every other
-flip-flop takes a synchronous reset. A crossing is reset on both sides when
+flip-flop takes a synchronous reset. The core reset reaches the request port's
+registers through the register stages, so ``req_ready`` is also gated by a
+reset synchroniser of its own beside the fabric pins, whose asynchronous
+assertion closes the port whatever the port registers hold. A crossing is reset on both sides when
 either side's reset is asserted. In ``test_mode`` the reset synchronisers pass
 their input through, so that scan controls every flip-flop.
 
@@ -699,8 +706,9 @@ Budgets
      - 40.96 ns
      - 16 flit slots; budget 9 + 13 + 7.7 + 11 = 40.7 ns
    * - fence release
-     - 4 cycles of 6
-     - read, write and bitmap, drained flag, four-link AND
+     - 5 cycles of 6
+     - read, read data register, write and bitmap, drained flag, four-link
+       AND
    * - ``core_clk`` insertion
      - 650 ps
      - about 370 ps from the pin to each partition pin and 262 ps inside a
