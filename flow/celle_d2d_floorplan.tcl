@@ -100,44 +100,9 @@ foreach row [$block getRows] {
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
-# core clock mux in the row beside the core_clk pin, clear of the taps, so
-# that the tree starts at the south-west corner as planned
-set pin_row [expr {int(2.0 / $row_height)}]
-set row_y [expr {round(($core_low + $pin_row * $row_height) * 1000)}]
-set occupied {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isPlaced] && [$box yMin] == $row_y} {
-    lappend occupied [list [$box xMin] [$box xMax]]
-  }
-}
-set site_dbu [expr {round($site_width * 1000)}]
-set x [expr {round($core_low * 1000) + 20 * $site_dbu}]
-set row_orient R0
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] == $row_y} {
-    set row_orient [$row getOrient]
-  }
-}
-foreach name {u_core_clock_mux.u_select u_core_clock_mux.u_mux} {
-  set inst [$block findInst $name]
-  set width [[$inst getMaster] getWidth]
-  set clear 0
-  while {!$clear} {
-    set clear 1
-    foreach span $occupied {
-      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-        set x [lindex $span 1]
-        set clear 0
-      }
-    }
-  }
-  $inst setOrient $row_orient
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus FIRM
-  lappend occupied [list $x [expr {$x + $width}]]
-  set x [expr {$x + $width}]
-}
+# core clock mux beside its pin at the south-west corner
+source [file dirname [info script]]/clock_mux_place.tcl
+place_clock_mux u_core_clock_mux. core_clk
 
 source [file dirname [info script]]/scan_swap.tcl
 

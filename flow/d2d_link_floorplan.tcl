@@ -67,6 +67,14 @@ source [file dirname [info script]]/d2d_link_pins.tcl
 # rows, taps and grid
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# test clock muxes beside their clock pins
+source [file dirname [info script]]/clock_mux_place.tcl
+place_clock_mux u_core_clock_mux. core_clk
+place_clock_mux u_tx_clock_mux. tx_clk
+for {set lane 0} {$lane < 8} {incr lane} {
+  place_clock_mux g_lane_clock\[$lane\].u_lane_clock_mux. rx_clk$lane
+}
+
 # scan flops
 source [file dirname [info script]]/scan_swap.tcl
 

@@ -7,8 +7,8 @@ PLACE_DENSITY_celle_d2d ?= 0.60
 DRAW ?= openroad -exit
 
 FLOW_SCRIPTS_COMMON := flow/settings.tcl flow/read_design.tcl flow/scenes.tcl
-FLOOR_SCRIPTS_d2d_link := flow/d2d_link_floorplan.tcl flow/d2d_link_pins.tcl flow/d2d_link_pdn.tcl flow/scan_swap.tcl
-FLOOR_SCRIPTS_celle_d2d := flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
+FLOOR_SCRIPTS_d2d_link := flow/clock_mux_place.tcl flow/d2d_link_floorplan.tcl flow/d2d_link_pins.tcl flow/d2d_link_pdn.tcl flow/scan_swap.tcl
+FLOOR_SCRIPTS_celle_d2d := flow/clock_mux_place.tcl flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/summary.tcl
 
 LINK_VIEW_FILES := $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib)

@@ -132,6 +132,7 @@ proc by_location {a b} {
 
 set report [open $build_dir/scan_chains.txt w]
 set chain 0
+set scan_links 0
 foreach domain $domains {
   set flops [lsort -command by_location $domain_flops($domain)]
   set count [llength $flops]
@@ -162,18 +163,20 @@ foreach domain $domains {
       $si connect $previous
       set previous [[$flop findITerm QN] getNet]
       if {$previous == "NULL"} {
-        set previous [odb::dbNet_create $block [$flop getName]_scan]
+        set previous [odb::dbNet_create $block scan_link_[incr scan_links]]
         [$flop findITerm QN] connect $previous
       }
       puts $report "  [$flop getName]"
     }
 
     # the scan output leaves its tie cell for the last flip-flop, through a
-    # port buffer of its own
+    # port buffer of its own; new nets get plain names, since a name such as
+    # scan_out[0]_port reads back from the parasitics as a bus bit and was
+    # left without them
     set old_net [$output_bterm getNet]
     $output_bterm disconnect
-    set port_net [odb::dbNet_create $block [$output_bterm getName]_port]
-    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [$output_bterm getName]_buffer]
+    set port_net [odb::dbNet_create $block scan_port_$chain]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_port_buffer_$chain]
     [$port_buffer findITerm A] connect $previous
     [$port_buffer findITerm Y] connect $port_net
     $output_bterm connect $port_net
