@@ -165,6 +165,6 @@ module lane_buffer
     end
   end
 
-  read_needs_head : assert property (@(posedge core_clk) disable iff (core_reset) read |-> head_valid);
+  read_needs_head : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) read |-> head_valid);
 
 endmodule

@@ -177,11 +177,11 @@ module read_table
     end
   end
 
-  free_of_committed : assert property (@(posedge clk) disable iff (reset) free_valid |-> committed[free_id]);
-  claim0_of_known : assert property (@(posedge clk) disable iff (reset) claim_valid[0] |-> known_ids[claim_id[4:0]]);
-  claim1_of_known : assert property (@(posedge clk) disable iff (reset) claim_valid[1] |-> known_ids[claim_id[9:5]]);
-  claim2_of_known : assert property (@(posedge clk) disable iff (reset) claim_valid[2] |-> known_ids[claim_id[14:10]]);
-  alloc_of_free : assert property (@(posedge clk) disable iff (reset) alloc_take |-> !occupied[alloc_id]);
+  free_of_committed : assert property (@(posedge clk) disable iff (reset !== 1'b0) free_valid |-> committed[free_id]);
+  claim0_of_known : assert property (@(posedge clk) disable iff (reset !== 1'b0) claim_valid[0] |-> known_ids[claim_id[4:0]]);
+  claim1_of_known : assert property (@(posedge clk) disable iff (reset !== 1'b0) claim_valid[1] |-> known_ids[claim_id[9:5]]);
+  claim2_of_known : assert property (@(posedge clk) disable iff (reset !== 1'b0) claim_valid[2] |-> known_ids[claim_id[14:10]]);
+  alloc_of_free : assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc_take |-> !occupied[alloc_id]);
 
   // next free identifier, lowest first
   always_ff @(posedge clk) begin

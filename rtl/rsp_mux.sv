@@ -94,6 +94,6 @@ module rsp_mux
     end
   end
 
-  credits_bounded : assert property (@(posedge clk) disable iff (reset) credits <= 3'(RSP_CREDITS));
+  credits_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'(RSP_CREDITS));
 
 endmodule

@@ -619,7 +619,7 @@ module rx_decode
     end
   end
 
-  completions_bounded : assert property (@(posedge clk) disable iff (reset) cpl_count <= 3'(CPL_ENTRIES));
-  staging_bounded : assert property (@(posedge clk) disable iff (reset) {1'b0, stage_committed} + {1'b0, stage_closing} + {1'b0, stage_open} <= 3'(STAGE_ENTRIES));
+  completions_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) cpl_count <= 3'(CPL_ENTRIES));
+  staging_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) {1'b0, stage_committed} + {1'b0, stage_closing} + {1'b0, stage_open} <= 3'(STAGE_ENTRIES));
 
 endmodule

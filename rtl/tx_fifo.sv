@@ -116,7 +116,7 @@ module tx_fifo
     end
   end
 
-  write_within_room: assert property (@(posedge core_clk) disable iff (core_reset) write |-> write_room);
-  read_when_valid: assert property (@(posedge tx_clk) disable iff (tx_reset) read |-> read_valid);
+  write_within_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) write |-> write_room);
+  read_when_valid: assert property (@(posedge tx_clk) disable iff (tx_reset !== 1'b0) read |-> read_valid);
 
 endmodule

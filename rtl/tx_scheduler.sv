@@ -581,12 +581,12 @@ module tx_scheduler
     end
   end
 
-  header_within_credits: assert property (@(posedge clk) disable iff (reset) issue_header |-> (6'(outstanding_now) + 6'(send_writes) + 6'd1 <= 6'(CREDITS)));
-  credit_flit_within_credits: assert property (@(posedge clk) disable iff (reset) issue_credit |-> credit_allowed);
-  outstanding_bound: assert property (@(posedge clk) disable iff (reset) outstanding <= 5'(CREDITS + 1));
-  one_choice: assert property (@(posedge clk) disable iff (reset) $onehot0({data_ready, header_ready, credit_ready, init_ready}));
-  sealed_with_slots: assert property (@(posedge clk) disable iff (reset) sealed |-> (slot_count != '0));
-  init_chain_at_start: assert property (@(posedge clk) disable iff (reset) (crc_insert && flit_init) |-> (chain == CRC_INIT));
-  crc_for_held_flit: assert property (@(posedge clk) disable iff (reset) crc_insert |-> (flit_valid && !flit_final));
+  header_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_header |-> (6'(outstanding_now) + 6'(send_writes) + 6'd1 <= 6'(CREDITS)));
+  credit_flit_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_credit |-> credit_allowed);
+  outstanding_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0) outstanding <= 5'(CREDITS + 1));
+  one_choice: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({data_ready, header_ready, credit_ready, init_ready}));
+  sealed_with_slots: assert property (@(posedge clk) disable iff (reset !== 1'b0) sealed |-> (slot_count != '0));
+  init_chain_at_start: assert property (@(posedge clk) disable iff (reset !== 1'b0) (crc_insert && flit_init) |-> (chain == CRC_INIT));
+  crc_for_held_flit: assert property (@(posedge clk) disable iff (reset !== 1'b0) crc_insert |-> (flit_valid && !flit_final));
 
 endmodule
