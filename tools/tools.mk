@@ -85,3 +85,89 @@ PNR ?= laypnr
 SIM_THREADS := 4
 sim_run = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) -f $(2)
 sim_gate_run = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --top $(1) -f $(2)
+
+# the routed netlist against the RTL in mode func: scan_en and test_mode held
+# at 0, scan_in and scan_clk free. The RTL ties scan_out to 0 and the chains
+# drive it only in shift, so it is taken off the reference and made internal
+# in a copy of the netlist.
+EQCHECK_LAYOUT ?= build
+EQCHECK_FINAL_THREADS ?= 6
+EQCHECK_FINAL_LEVELS := d2d_link celle_d2d
+EQCHECK_FINAL_REMOVED := scan_out
+
+.PHONY: $(addprefix eqcheck-final-,$(EQCHECK_FINAL_LEVELS)) eqcheck-final-selftest
+
+$(addprefix eqcheck-final-,$(EQCHECK_FINAL_LEVELS)): eqcheck-final-%: build/%/final_eqcheck/pass
+
+# layout files: level, file
+eqcheck_layout = $(EQCHECK_LAYOUT)/$(1)/$(2)
+
+define eqcheck_final_inputs
+	@for file in $(call eqcheck_layout,$(1),final.v) $(call eqcheck_layout,$(1),synth_liberty.txt); do \
+	  test -s $$file || { echo "eqcheck of the routed $(1): $$file is missing, not proved"; exit 1; }; done
+	@test -d $(call eqcheck_layout,$(1),synth_eqcheck/in/stages) \
+	  || { echo "eqcheck of the routed $(1): no synthesis stages, not proved"; exit 1; }
+endef
+
+# proof folder: level, folder, netlist copy recipe
+define eqcheck_final
+	@rm -f $(2)/pass $(2)/report.json
+	$(call eqcheck_final_inputs,$(1))
+	@rm -rf $(2)/in && mkdir -p $(2)/in
+	@cp -r $(call eqcheck_layout,$(1),synth_eqcheck/in/stages) $(2)/in/stages
+	@$(3) > $(2)/netlist.log || { cat $(2)/netlist.log; exit 1; }
+	@head -2 $(2)/netlist.log
+	@echo "reference of $(1) without $(EQCHECK_FINAL_REMOVED), log in $(2)/ref.log"
+	@gatesyn ref --top $(1) $(EQCHECK_BOXES_$(1)) $(addprefix --lib ,$(file < $(call eqcheck_layout,$(1),synth_liberty.txt))) \
+	  $(addprefix --remove-port ,$(EQCHECK_FINAL_REMOVED)) \
+	  --threads $(EQCHECK_FINAL_THREADS) --findings $(2)/in/ref.findings \
+	  -o $(2)/in/ref.v $(SYNTH_RTL) > $(2)/ref.log 2>&1 \
+	  || { tail -20 $(2)/ref.log; exit 1; }
+	@touch $(2)/in/ref.v.boxes
+	@sed -e 's|@TOP@|$(1)|g' \
+	  -e 's|@CLOCKS@|$(call tools_list,$(EQCHECK_CLOCKS_$(1)))|' \
+	  -e 's|@LIBERTY@|$(call tools_list,$(file < $(call eqcheck_layout,$(1),synth_liberty.txt)))|' \
+	  -e 's|@THREADS@|$(EQCHECK_FINAL_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	  tools/eqcheck/final_job.yaml.in > $(2)/job.yaml
+	@echo "eqcheck of the routed $(1), log in $(2)/eqcheck.log"
+	@cd $$(realpath $(2)) && { start=$$(date +%s); eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  echo "exit $$status after $$(( $$(date +%s) - start )) s" > eqcheck.status; }; \
+	  grep -E 'Verdict|error' eqcheck.log | tail -5; cat eqcheck.status; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck of the routed $(1) exited $$status: not proved"; exit 1; fi
+endef
+
+.PRECIOUS: build/%/final_eqcheck/inputs.sum
+
+build/%/final_eqcheck/inputs.sum: tools-always
+	$(call eqcheck_final_inputs,$*)
+	$(call tools_stamp,$(call eqcheck_layout,$*,final.v) $(call eqcheck_layout,$*,synth_liberty.txt) \
+	  tools/eqcheck/final_job.yaml.in scripts/netlist_copy.py $(SYNTH_RTL),gatesyn eqcheck)
+
+build/%/final_eqcheck/pass: build/%/final_eqcheck/inputs.sum
+	$(call eqcheck_final,$*,build/$*/final_eqcheck,python3 scripts/netlist_copy.py functional \
+	  $(call eqcheck_layout,$*,final.v) build/$*/final_eqcheck/in/final.v $(addprefix --remove-output ,$(EQCHECK_FINAL_REMOVED)))
+	@cp build/$*/final_eqcheck/inputs.sum $@
+
+# self-test: the partition with inputs A1 and B1 swapped on the first OAI22xp33
+# that feeds only the line store memories must end not equivalent (exit 1).
+# No answer or a pass fails the target. A fault in the cone of a register ends
+# as no answer instead, so the damage is put where a memory pin sees it.
+EQCHECK_BAD := build/d2d_link/final_eqcheck_bad
+EQCHECK_BAD_CELL := OAI22xp33_ASAP7_75t_R
+
+$(EQCHECK_BAD)/pass: tools-always
+	$(call eqcheck_final_inputs,d2d_link)
+	@mkdir -p $(EQCHECK_BAD)
+	@python3 scripts/netlist_copy.py functional $(call eqcheck_layout,d2d_link,final.v) $(EQCHECK_BAD)/good.v \
+	  $(addprefix --remove-output ,$(EQCHECK_FINAL_REMOVED)) > /dev/null
+	$(call eqcheck_final,d2d_link,$(EQCHECK_BAD),python3 scripts/netlist_copy.py swap $(EQCHECK_BAD)/good.v \
+	  $(EQCHECK_BAD)/in/final.v --cell $(EQCHECK_BAD_CELL) --reaching fakeram7_64x256 --first A1 --second B1)
+	@touch $@
+
+eqcheck-final-selftest:
+	@rm -f $(EQCHECK_BAD)/eqcheck.status $(EQCHECK_BAD)/eqcheck.log
+	@$(MAKE) --no-print-directory $(EQCHECK_BAD)/pass || true
+	@status=$$(sed -n 's/^exit \([0-9]*\) .*/\1/p' $(EQCHECK_BAD)/eqcheck.status 2>/dev/null); \
+	  if grep -q 'NOT-EQUIVALENT' $(EQCHECK_BAD)/eqcheck.log 2>/dev/null && [ "$$status" = 1 ]; then \
+	    echo "eqcheck self-test: the damaged partition ends not equivalent, exit 1"; \
+	  else echo "eqcheck self-test: FAIL, the damaged partition was not found unequal (exit $${status:-none})"; exit 1; fi
