@@ -39,6 +39,7 @@ named in it, on the commit given under Status.
 | Gray bus bit delay / skew | 480 ps / 200 ps | 201.0 ps / 36.8 ps at SS, 94.6 ps / 17.1 ps at FF, all 72 buses flat | checks-2 | met |
 | Static IR | 1.0% partition, 2.0% top | not run (power needs a passing bench) | | open |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, longest 895; 12 own chains at the top | link-2, top placement | met |
+| Routed netlists equal to the RTL | proved in mode func, scan outputs excluded | both levels proved (24 s and 7 s); a damaged partition copy is found unequal | eq-1 | met |
 | Scan shift, gate level | every chain shifts by its listed length | 32 of 32 partition chains, 140 of 140 top chains (128 through the partitions), routed netlists | sim-1 | met |
 | Control outputs after reset | no X or Z | 86 of 86 known on the routed netlists; the RTL run stops on assertions that see the partitions' reset still X | sim-1 | met at gate level, open on RTL |
 
@@ -51,7 +52,8 @@ count and area, and `runs/*.rst` records each run that decided something.
 Closed: specification and interfaces (`doc/`), full-size RTL of both levels,
 unit benches of every unit, the self-checking top-level testbench with a
 far-end link model and a reference model (ten of twelve runs pass),
-synthesis of both levels proved equal to the RTL, constraints of both modes,
+synthesis of both levels proved equal to the RTL, and their routed netlists
+in mode func (run eq-1), constraints of both modes,
 floorplans, grids, scan swap and stitching, placement of both levels, clock
 tree, routing and GDS of the partition.
 
@@ -84,6 +86,9 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
     make sim                # scan shift of both levels, reset run of the top
     make sim-selftest       # the same checks on broken inputs, which must fail
     signoff run signoff/d2d_link.toml
+
+The equivalence targets of both levels' synthesized and routed netlists, and
+the routed proof's self-test, are listed in `tools/README.rst`.
 
 `build/` is where every result goes; make it a link to a folder outside the
 checkout if the checkout is small. A stage is redone only when the content of
