@@ -55,11 +55,14 @@ step "floorplan-check-d2d_link" make check-floorplan-d2d_link
 step "floorplan-check-rejects" make check-floorplan-selftest
 step "route-d2d_link" make eco-d2d_link gds-d2d_link views-d2d_link
 step "route-check-d2d_link" scripts/check_route.sh d2d_link
+step "eqcheck-final-d2d_link" make eqcheck-final-d2d_link
+step "eqcheck-final-rejects" make eqcheck-final-selftest
 step "own-checks-rejects" make own-checks-selftest
 step "place-celle_d2d" make place-celle_d2d
 step "floorplan-check-celle_d2d" make check-floorplan-celle_d2d
 step "route-celle_d2d" make eco-celle_d2d gds-celle_d2d
 step "route-check-celle_d2d" scripts/check_route.sh celle_d2d
+step "eqcheck-final-celle_d2d" make eqcheck-final-celle_d2d
 step "sim-scan-d2d_link" make sim-scan-d2d_link
 step "sim-scan-celle_d2d" make sim-scan-celle_d2d
 step "sim-scan-rejects" make sim-scan-selftest
