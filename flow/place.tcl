@@ -18,6 +18,9 @@ if {$level == "celle_d2d"} {
   set_dont_touch $pass_nets
 }
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+# later repair may take a port buffer out where it gains time, which leaves
+# the port on logic; the buffers stay
+set_dont_touch [get_cells -quiet {input* output*}]
 if {[llength $pass_nets] > 0} {
   unset_dont_touch $pass_nets
 }

@@ -151,11 +151,17 @@ foreach domain $domains {
 
     set input_bterm [lindex [lindex $scan_inputs $chain] 1]
     set output_bterm [lindex [lindex $scan_outputs $chain] 1]
-    set previous [$input_bterm getNet]
-    if {$previous == "NULL"} {
-      set previous [odb::dbNet_create $block [$input_bterm getName]]
-      $input_bterm connect $previous
+    set port_net [$input_bterm getNet]
+    if {$port_net == "NULL"} {
+      set port_net [odb::dbNet_create $block [$input_bterm getName]]
+      $input_bterm connect $port_net
     }
+
+    # the scan input reaches its first flip-flop through a port buffer
+    set previous [odb::dbNet_create $block scan_in_net_$chain]
+    set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$chain]
+    [$input_buffer findITerm A] connect $port_net
+    [$input_buffer findITerm Y] connect $previous
     puts $report "chain $chain [$input_bterm getName] [$output_bterm getName] $domain [llength $members]"
     foreach flop $members {
       set si [$flop findITerm SI]
