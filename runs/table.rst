@@ -99,3 +99,43 @@ router's count at the end, area the core area in um2.
      - not run
      - 142,407
      - `top-4: partition pins without access <top-4.rst>`_
+   * - link-6
+     - partition
+     - GDS, sign-off
+     - +35.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 22,639
+     - `link-6: clock slew, hold cells and the partition's insertion <link-6.rst>`_
+   * - top-5
+     - top
+     - GDS
+     - -136.5
+     - not kept
+     - -9.0
+     - 5,976 before repair
+     - 0
+     - 163,215
+     - `top-5: the top routes without violations <top-5.rst>`_
+   * - link-7
+     - partition
+     - GDS, sign-off
+     - +16.6
+     - 0
+     - +4.4
+     - 782 before repair
+     - 0
+     - 22,639
+     - `link-7: the rate changes routed and signed off <link-7.rst>`_
+   * - top-6
+     - top
+     - GDS, sign-off
+     - -108.8
+     - -2,198.5
+     - +3.4
+     - 351 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 163,215
+     - `top-6: the top's clock root, and the request port's input paths <top-6.rst>`_
