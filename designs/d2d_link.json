@@ -79,7 +79,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 0.689655,
       "target_ns": 10.0
     }
   ],
