@@ -79,7 +79,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 0.689655,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],

@@ -620,12 +620,16 @@ Clocks and modes
      - top east edge, partition south edge
 
 Every domain has a test clock mux (``clock_mux``) at its root, and
-``test_mode`` selects ``scan_clk``. At the top, ``scan_clk`` enters only the
-top's core mux, and each partition's ``scan_clk`` pin is driven from the
-top's core clock root beside its ``core_clk`` pin. In mode ``shift`` every
-scan flip-flop of the die is then clocked through one balanced tree; a
-separate scan clock net to the partitions reached them 124 ps before the
-top's registers at the slow corner (run checks-2). Mode ``func`` has ``test_mode`` and
+``test_mode`` selects ``scan_clk``. At the top, ``scan_clk`` runs from its
+pin to the top's core mux and to each partition's ``scan_clk`` pin. In mode
+``shift`` the partitions' scan flip-flops are therefore clocked ahead of the
+top's, which reach ``scan_clk`` through the core mux at the south-west corner
+and the core tree (124 ps of hold missed flat at the slow corner, run
+checks-2). Driving the partitions' ``scan_clk`` pins from the top's core clock
+root was tried and taken back: in mode ``func`` the core clock then passes
+the partitions' lane and transmit muxes, whose scan arm case analysis does not
+block, and clocks their registers twice (own flat clock check, run
+checks-3). Mode ``func`` has ``test_mode`` and
 ``scan_en`` at 0 and creates the functional clocks. Mode ``shift`` has both at
 1 and creates ``scan_clk`` alone. All clocks are asynchronous to each other.
 

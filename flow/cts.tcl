@@ -32,9 +32,9 @@ foreach inst [$block getInsts] {
 }
 
 # a partition's lane and transmit clock pins take their clocks straight from
-# the PHY pins above them and need no tree at the top; its scan clock pin has
-# no timing of its own in the partition's views and joins its core clock pin
-# once the tree is built
+# the PHY pins above them and need no tree at the top, and its scan clock pin
+# has no timing of its own in the partition's views; all of them join their
+# nets again once the tree is built
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] != "d2d_link"} {
@@ -110,11 +110,7 @@ if {[file exists $level_steps]} {
 
 foreach entry $partition_clock_pins {
   lassign $entry iterm net_name
-  set net [$block findNet $net_name]
-  if {[[$iterm getMTerm] getName] == "scan_clk"} {
-    set net [[[$iterm getInst] findITerm core_clk] getNet]
-  }
-  $iterm connect $net
+  $iterm connect [$block findNet $net_name]
 }
 puts "cts: [llength $partition_clock_pins] partition clock pins joined after the tree"
 
