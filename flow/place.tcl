@@ -19,8 +19,11 @@ if {$level == "celle_d2d"} {
 }
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 # later repair may take a port buffer out where it gains time, which leaves
-# the port on logic; the buffers stay
-set_dont_touch [get_cells -quiet {input* output*}]
+# the port on logic, so the partition's buffers stay; at the top the same
+# hold left the 800 um scan output wires without repeaters (-1,321 ps)
+if {$level == "d2d_link"} {
+  set_dont_touch [get_cells -quiet {input* output*}]
+}
 if {[llength $pass_nets] > 0} {
   unset_dont_touch $pass_nets
 }

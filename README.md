@@ -13,35 +13,39 @@ domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
 ![Placed top: four partitions on the north edge, top logic in the strip below](doc/layout_celle_d2d.png)
 
-The design is **not signed off**. Both levels are at full size on their
-designed floorplans; the partition routes with no router violation and
-reaches GDS; the top is placed, and its routing is the open work. The table
-below says what is met and what is not, and the figures come from the runs
-named in it, on the commit given under Status.
+The design is **not signed off**. Both levels are routed to GDS with no
+router violation. The partition's whole sign-off run (link-7) passes
+placement, grid, size, structure, design, crossings, equivalence, LVS, DRC,
+routing, RTL, slack (45 of 45 items, both modes, SS and FF), corners,
+constraints and exceptions; the link rate, and with it coverage, mutants,
+power and IR, is still open. The top routes cleanly but misses setup on the
+fabric inputs of its request port and is over its cell limit. The table
+below says what is met and what is not; each figure names the run that made
+it, and the runs are at the commit given under Status.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Partition size | about 76,000 placed instances | 75,932 placed (before clock tree), 94,847 routed | link-2, link-4 | met at placement |
-| Top size | about 30,000 placed instances | 48,651 placed | top placement after port buffers | over: repeaters on the 450 um buses |
+| Partition size | about 76,000 placed instances | 80,358 placed (before the clock tree), 90,350 routed | link-7 | met at placement |
+| Top size | about 30,000 placed instances; 60,000 cells locked | 43,820 placed, 61,065 routed | top-6 | over: hold repair on the fabric inputs |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup, partition (SS, 5% OCV, 20 ps) | >= 0 | -2.3 ps routed | link-4 | open |
-| core_clk hold, partition (FF) | >= 0 | +5.0 ps routed | link-4 | met in the flow |
-| core_clk setup, top, placed | within 5% (-35 ps) | +23.1 ps to -287.6 ps between placements | top-3, top-5 | open |
-| Router violations, partition | 0 | 0 | link-4 | met |
-| `tx_cycles_per_flit` | <= 3.72 | 3.8114 (make bench), 3.7259 (signoff bench run) | bench `workload` | open |
-| `rx_cycles_per_flit` | <= 3.72 | 3.7189 (make bench), 3.7327 (signoff bench run) | bench `workload` | open |
-| Fence release | <= 6 cycles | 5 from the registered completion; the bench prints 0 (make bench) and -1 (signoff bench run) from its own estimate of that edge, which assumes the 9 ns receive budget | top unit bench `counter_fence_tb`, bench `fences` | met |
-| SLVT share | <= 35% | 6.9% partition, 14.7% top, routed | checks-2 | met |
-| core_clk insertion / skew | 650 ps / 120 ps; 360 ps to and 200 ps inside a partition | 641.9 ps / 66.6 ps flat at SS; up to 380 ps to and 262 ps inside a partition | checks-2 | open |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 281.3 ps / 7.6 ps flat | checks-2 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 201.0 ps / 36.8 ps at SS, 94.6 ps / 17.1 ps at FF, all 72 buses flat | checks-2 | met |
-| Static IR | 1.0% partition, 2.0% top | not run (power needs a passing bench) | | open |
-| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, longest 895; 12 own chains at the top | link-2, top placement | met |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items of the sign-off pass; flow's own +16.6 ps setup, +4.4 ps hold | link-7 | met |
+| core_clk setup, top, routed | >= 0 | -108.8 ps (fabric inputs into the request port) | top-6 | open |
+| Router violations | 0 | 0 at both levels | link-7, top-6 | met |
+| `tx_cycles_per_flit` | <= 3.72 | 3.8114 (make bench), 3.7259 (sign-off bench run) | bench `workload`, link-7 | open |
+| `rx_cycles_per_flit` | <= 3.72 | 3.7189 (make bench), 3.7327 (sign-off bench run) | bench `workload`, link-7 | open |
+| Fence release | <= 6 cycles | 5 from the registered completion (top unit bench); the top testbench prints 0 and -1 from its own estimate of that edge | `counter_fence_tb`, bench `fences` | met in the unit bench; the testbench's figure is open |
+| SLVT share | <= 35% | 7.5% partition, 16.0% top, routed | checks-3 | met |
+| core_clk insertion / skew | 650 ps / 120 ps | 641.9 ps / 66.6 ps flat at SS on the top of run top-4's build; not valid on the later top (run checks-3) | checks-2, checks-3 | open |
+| core_clk inside a partition | 200 ps (plan) | 269.4 ps at SS | checks-3 | open |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 269.9 ps / 10.4 ps flat | checks-3 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 230.4 ps / 47.7 ps at SS, 105.7 ps / 21.8 ps at FF, all 72 buses flat | checks-3 | met |
+| Static IR | 1.0% partition, 2.0% top | not run (power needs a passing workload run) | | open |
+| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, longest 895; 140 at the top | link-2, sim-1 | met |
 | Routed netlists equal to the RTL | proved in mode func, scan outputs excluded | both levels proved (24 s and 7 s); a damaged partition copy is found unequal | eq-1 | met |
-| Scan shift, gate level | every chain shifts by its listed length | 32 of 32 partition chains, 140 of 140 top chains (128 through the partitions), routed netlists | sim-1 | met |
-| Control outputs after reset | no X or Z | 86 of 86 known on the routed netlists; the RTL run stops on assertions that see the partitions' reset still X | sim-1 | met at gate level, open on RTL |
+| Scan shift, gate level | every chain shifts by its listed length | 32 of 32 partition chains, 140 of 140 top chains | sim-1 | met |
+| Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | sim-1, make sim-reset-rtl | met |
 
 ## Status
 
