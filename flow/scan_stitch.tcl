@@ -162,7 +162,9 @@ foreach domain $domains {
     set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$chain]
     [$input_buffer findITerm A] connect $port_net
     [$input_buffer findITerm Y] connect $previous
-    $input_buffer setDoNotTouch 1
+    if {$level == "d2d_link"} {
+      $input_buffer setDoNotTouch 1
+    }
     puts $report "chain $chain [$input_bterm getName] [$output_bterm getName] $domain [llength $members]"
     foreach flop $members {
       set si [$flop findITerm SI]
@@ -187,7 +189,9 @@ foreach domain $domains {
     [$port_buffer findITerm A] connect $previous
     [$port_buffer findITerm Y] connect $port_net
     $output_bterm connect $port_net
-    $port_buffer setDoNotTouch 1
+    if {$level == "d2d_link"} {
+      $port_buffer setDoNotTouch 1
+    }
     if {$old_net != "NULL"} {
       remove_unloaded $old_net
     }
