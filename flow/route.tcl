@@ -29,9 +29,12 @@ global_route -guide_file $build_dir/route.guide \
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-# setup repair strings buffers along long routes, some past the Liberty's slew
-# limit at the slow corner
-repair_design
+# setup repair strings buffers along long routes in the partition, some past
+# the Liberty's slew limit at the slow corner; at the top the same step
+# buffered 6,175 wires as too long and cost 680 ps, so it runs only here
+if {$level == "d2d_link"} {
+  repair_design
+}
 # hold repair may use the regular-Vt delay cells, which the general list bars
 # as weak drivers; one of them holds as much as three buffers
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
