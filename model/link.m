@@ -1,0 +1,1136 @@
+const
+  DEPTH: 4;
+  ENTRIES: DEPTH + 1;
+  SLOTS: 3;
+  ADDRESSES: 2;
+  DOMAINS: 2;
+  QUEUE: 3;
+  READ_IDS: 2;
+  TAGS: 2;
+  WRITES: 2;
+  REQUESTS: 2;
+  FAR_QUEUE: 4;
+  EPOCHS: 8;
+  FAULTS: 0;
+
+type
+  side_t: enum { NEAR, FAR };
+  state_t: enum { INITIALISING, UP };
+  kind_t: enum { HEADER, CREDIT, DATA, INIT };
+  opcode_t: enum { READ, WRITE, READ_RSP, WRITE_CPL };
+  address_t: scalarset(ADDRESSES);
+  domain_t: scalarset(DOMAINS);
+  rid_t: 0 .. READ_IDS - 1;
+  tag_t: scalarset(TAGS);
+  epoch_t: 0 .. EPOCHS - 1;
+  session_t: 0 .. 3 * FAULTS + 1;
+  value_t: 0 .. 1;
+  count_t: 0 .. ENTRIES;
+  slot_count_t: 0 .. SLOTS;
+  slot_index_t: 0 .. SLOTS - 1;
+  entry_index_t: 0 .. ENTRIES - 1;
+
+  -- session is not in the flit: it numbers the link-ups of the sending end,
+  -- so that the checks can tell an old slot from a current one
+  slot_t: record
+    opcode: opcode_t;
+    address: address_t;
+    domain: domain_t;
+    rid: rid_t;
+    epoch: epoch_t;
+    session: session_t;
+  end;
+
+  slots_t: array [slot_index_t] of slot_t;
+
+  flit_t: record
+    kind: kind_t;
+    used: slot_count_t;
+    slot: slots_t;
+    credits: count_t;
+    proposal: epoch_t;
+    ack: boolean;
+    fresh: boolean;
+    value: value_t;
+    bad: boolean;
+  end;
+
+  lane_t: record
+    count: count_t;
+    entry: array [entry_index_t] of flit_t;
+  end;
+
+  link_t: record
+    state: state_t;
+    epoch: epoch_t;
+    last: epoch_t;
+    proposal: epoch_t;
+    got_init: boolean;
+    got_ack: boolean;
+    sent_ack: boolean;
+    window: boolean;
+    session: session_t;
+  end;
+
+  transmit_t: record
+    outstanding: count_t;
+    owed: count_t;
+    due: slot_count_t;
+    closing: boolean;
+    value: array [slot_index_t] of value_t;
+  end;
+
+  receive_t: record
+    open: boolean;
+    used: slot_count_t;
+    slot: slots_t;
+    expected: slot_count_t;
+    staged: slot_count_t;
+    value: array [slot_index_t] of value_t;
+    bad: boolean;
+  end;
+
+  request_t: record
+    opcode: opcode_t;
+    address: address_t;
+    domain: domain_t;
+    value: value_t;
+    tag: tag_t;
+  end;
+
+  read_entry_t: record
+    busy: boolean;
+    tag: tag_t;
+  end;
+
+  far_entry_t: record
+    done: boolean;
+    opcode: opcode_t;
+    address: address_t;
+    domain: domain_t;
+    rid: rid_t;
+    epoch: epoch_t;
+    session: session_t;
+    value: value_t;
+  end;
+
+var
+  link: array [side_t] of link_t;
+  transmit: array [side_t] of transmit_t;
+  receive: array [side_t] of receive_t;
+  lane: array [side_t] of lane_t;
+
+  -- near end and top
+  queue_count: 0 .. QUEUE;
+  queue: array [0 .. QUEUE - 1] of request_t;
+  read_table: array [rid_t] of read_entry_t;
+  rsp_ready: boolean;
+  counter: array [domain_t] of 0 .. WRITES;
+  lost: array [domain_t] of boolean;
+  other_write: boolean;
+  fence_pending: boolean;
+  fence_domain: domain_t;
+
+  -- far end
+  far_count: 0 .. FAR_QUEUE;
+  far_queue: array [0 .. FAR_QUEUE - 1] of far_entry_t;
+  memory: array [address_t] of value_t;
+
+  -- reference state of the checks
+  pending: array [tag_t] of boolean;
+  expected: array [tag_t] of value_t;
+  last_value: array [address_t] of value_t;
+  known: array [address_t] of boolean;
+  live: array [domain_t] of 0 .. WRITES;
+  lost_write: array [domain_t] of boolean;
+  faults: 0 .. FAULTS;
+  far_heard: boolean;
+
+function writes(): 0 .. WRITES;
+var n: 0 .. WRITES;
+begin
+  n := 0;
+  for d: domain_t do
+    n := n + live[d];
+  end;
+  return n;
+end;
+
+function requests(): 0 .. TAGS + WRITES;
+var n: 0 .. TAGS + WRITES;
+begin
+  n := writes();
+  for t: tag_t do
+    if pending[t] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function peer(s: side_t): side_t;
+begin
+  if s = NEAR then
+    return FAR;
+  end;
+  return NEAR;
+end;
+
+function has_data(o: opcode_t): boolean;
+begin
+  return o = WRITE | o = READ_RSP;
+end;
+
+function data_count(f: flit_t): slot_count_t;
+var n: slot_count_t;
+begin
+  n := 0;
+  for i := 0 to SLOTS - 1 do
+    if i < f.used then
+      if has_data(f.slot[i].opcode) then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function free_rids(): 0 .. READ_IDS;
+var n: 0 .. READ_IDS;
+begin
+  n := 0;
+  for r: rid_t do
+    if !read_table[r].busy then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- headers that fit the next header flit, in queue order
+function near_take(): slot_count_t;
+var n: slot_count_t; data: slot_count_t; reads: 0 .. READ_IDS; fits: boolean;
+begin
+  n := 0;
+  data := 0;
+  reads := 0;
+  fits := true;
+  for i := 0 to QUEUE - 1 do
+    if fits & i < queue_count & n < SLOTS then
+      if queue[i].opcode = READ then
+        if reads < free_rids() then
+          reads := reads + 1;
+          n := n + 1;
+        else
+          fits := false;
+        end;
+      elsif transmit[NEAR].outstanding + 1 + data + 1 + 1 <= DEPTH then
+        data := data + 1;
+        n := n + 1;
+      else
+        fits := false;
+      end;
+    end;
+  end;
+  if transmit[NEAR].outstanding + 1 + data + 1 > DEPTH then
+    return 0;
+  end;
+  return n;
+end;
+
+function far_take(): slot_count_t;
+var n: slot_count_t; data: slot_count_t; fits: boolean;
+begin
+  n := 0;
+  data := 0;
+  fits := true;
+  for i := 0 to FAR_QUEUE - 1 do
+    if fits & i < far_count & n < SLOTS then
+      if !far_queue[i].done then
+        fits := false;
+      elsif far_queue[i].opcode = WRITE_CPL then
+        n := n + 1;
+      elsif transmit[FAR].outstanding + 1 + data + 1 + 1 <= DEPTH then
+        data := data + 1;
+        n := n + 1;
+      else
+        fits := false;
+      end;
+    end;
+  end;
+  if transmit[FAR].outstanding + 1 + data + 1 > DEPTH then
+    return 0;
+  end;
+  return n;
+end;
+
+function take(s: side_t): slot_count_t;
+begin
+  if s = NEAR then
+    return near_take();
+  end;
+  return far_take();
+end;
+
+function init_in_flight(s: side_t): boolean;
+begin
+  return exists i: entry_index_t do
+    i < lane[peer(s)].count & lane[peer(s)].entry[i].kind = INIT
+  end;
+end;
+
+-- flits that the sender does not count (init flits, and every flit that
+-- reaches an end that is not up) are read before the next flit arrives,
+-- because the decoder never holds them back
+function sending(s: side_t): boolean;
+begin
+  if link[s].state != UP then
+    return false;
+  end;
+  alias p: peer(s) do
+    return !(lane[p].count > 0 & (link[p].state != UP | lane[p].entry[0].kind = INIT));
+  end;
+end;
+
+procedure answer(t: tag_t; good: boolean; v: value_t);
+begin
+  assert pending[t] "read answered twice";
+  if good & !isundefined(expected[t]) then
+    assert v = expected[t] "read returned a value other than the last write before it";
+  end;
+  pending[t] := false;
+  undefine expected[t];
+end;
+
+procedure release_fence();
+begin
+  alias d: fence_domain do
+    assert live[d] = 0 & !other_write "fence released while a write of its domain is outstanding";
+    assert lost[d] = lost_write[d] "fence_error differs from a lost write";
+    lost[d] := false;
+    lost_write[d] := false;
+  end;
+  fence_pending := false;
+  undefine fence_domain;
+end;
+
+procedure clear_receive(s: side_t);
+begin
+  undefine receive[s];
+  receive[s].open := false;
+  receive[s].used := 0;
+  receive[s].expected := 0;
+  receive[s].staged := 0;
+  receive[s].bad := false;
+end;
+
+procedure clear_transmit(s: side_t);
+begin
+  undefine transmit[s];
+  transmit[s].outstanding := 0;
+  transmit[s].owed := 0;
+  transmit[s].due := 0;
+  transmit[s].closing := false;
+end;
+
+procedure lose_writes(used: slot_count_t; slot: slots_t);
+begin
+  for i := 0 to SLOTS - 1 do
+    if i < used then
+      if slot[i].opcode = WRITE then
+        known[slot[i].address] := false;
+      end;
+    end;
+  end;
+end;
+
+procedure start_init(s: side_t);
+begin
+  link[s].state := INITIALISING;
+  undefine link[s].epoch;
+  link[s].proposal := link[s].last + 1;
+  link[s].got_init := false;
+  link[s].got_ack := false;
+  link[s].sent_ack := false;
+end;
+
+-- link down at the near end, with the top's part
+procedure near_down();
+begin
+  -- a write that has left the near end may yet be lost, or be performed after
+  -- requests of the next link
+  for i: entry_index_t do
+    if i < lane[FAR].count then
+      if lane[FAR].entry[i].kind = HEADER then
+        lose_writes(lane[FAR].entry[i].used, lane[FAR].entry[i].slot);
+      end;
+    end;
+  end;
+  lose_writes(receive[FAR].used, receive[FAR].slot);
+  for i := 0 to FAR_QUEUE - 1 do
+    if i < far_count then
+      if far_queue[i].opcode = WRITE then
+        known[far_queue[i].address] := false;
+      end;
+    end;
+  end;
+  for i := 0 to QUEUE - 1 do
+    if i < queue_count then
+      if queue[i].opcode = READ then
+        answer(queue[i].tag, false, 0);
+      else
+        known[queue[i].address] := false;
+      end;
+    end;
+  end;
+  queue_count := 0;
+  undefine queue;
+  for r: rid_t do
+    if read_table[r].busy then
+      answer(read_table[r].tag, false, 0);
+    end;
+    read_table[r].busy := false;
+    undefine read_table[r].tag;
+  end;
+  for d: domain_t do
+    if counter[d] > 0 then
+      lost[d] := true;
+    end;
+    counter[d] := 0;
+    if live[d] > 0 then
+      lost_write[d] := true;
+    end;
+    live[d] := 0;
+  end;
+end;
+
+procedure go_down(s: side_t);
+begin
+  if s = FAR then
+    lose_writes(receive[s].used, receive[s].slot);
+  end;
+  clear_receive(s);
+  clear_transmit(s);
+  start_init(s);
+  if s = NEAR then
+    near_down();
+  end;
+end;
+
+procedure come_up(s: side_t);
+begin
+  link[s].state := UP;
+  link[s].epoch := link[s].proposal;
+  link[s].last := link[s].proposal;
+  undefine link[s].proposal;
+  undefine link[s].got_init;
+  undefine link[s].got_ack;
+  undefine link[s].sent_ack;
+  link[s].session := link[s].session + 1;
+  clear_transmit(s);
+  clear_receive(s);
+end;
+
+procedure take_init(s: side_t; f: flit_t);
+begin
+  if link[s].window then
+    return;
+  end;
+  if f.proposal > link[s].proposal then
+    link[s].proposal := f.proposal;
+    link[s].got_ack := false;
+    link[s].sent_ack := false;
+  end;
+  link[s].got_init := true;
+  if f.ack & f.proposal = link[s].proposal then
+    link[s].got_ack := true;
+  end;
+  if link[s].got_ack & link[s].sent_ack then
+    come_up(s);
+  end;
+end;
+
+procedure put_flit(s: side_t; f: flit_t);
+var p: side_t;
+begin
+  p := peer(s);
+  if lane[p].count = ENTRIES then
+    assert f.kind = INIT "lane buffer overflow";
+    -- init flits are sent without credit: an overflow takes the receiving end down
+    if link[p].state = UP then
+      go_down(p);
+    end;
+  else
+    lane[p].entry[lane[p].count] := f;
+    lane[p].count := lane[p].count + 1;
+  end;
+end;
+
+procedure send_credited(s: side_t; f: flit_t);
+begin
+  assert transmit[s].outstanding <= DEPTH "flit sent without credit";
+  if transmit[s].outstanding = DEPTH then
+    assert f.kind = CREDIT & f.credits >= 2 "extra entry taken by a flit other than a credit flit returning two or more";
+  end;
+  transmit[s].outstanding := transmit[s].outstanding + 1;
+  put_flit(s, f);
+end;
+
+-- group delivery
+procedure far_deliver();
+var data: slot_count_t; e: far_entry_t;
+begin
+  data := 0;
+  for i := 0 to SLOTS - 1 do
+    if i < receive[FAR].used then
+      alias slot: receive[FAR].slot[i] do
+        assert slot.opcode = READ | slot.opcode = WRITE "response slot at the far end";
+        assert slot.epoch = link[FAR].epoch "request of another epoch at the far end";
+        assert far_count < FAR_QUEUE "far end queue overflow";
+        undefine e;
+        e.done := false;
+        e.opcode := slot.opcode;
+        e.address := slot.address;
+        e.epoch := slot.epoch;
+        e.session := slot.session;
+        if slot.opcode = READ then
+          e.rid := slot.rid;
+        else
+          e.domain := slot.domain;
+          e.value := receive[FAR].value[data];
+          data := data + 1;
+        end;
+        far_queue[far_count] := e;
+        far_count := far_count + 1;
+      end;
+    end;
+  end;
+end;
+
+procedure near_deliver();
+var data: slot_count_t;
+begin
+  data := 0;
+  for i := 0 to SLOTS - 1 do
+    if i < receive[NEAR].used then
+      alias slot: receive[NEAR].slot[i] do
+        assert slot.opcode = READ_RSP | slot.opcode = WRITE_CPL "request slot at the near end";
+        if slot.epoch = link[NEAR].epoch then
+          assert slot.session = link[NEAR].session "completion of an old link accepted";
+          if slot.opcode = READ_RSP then
+            assert read_table[slot.rid].busy "unknown read identifier";
+            answer(read_table[slot.rid].tag, true, receive[NEAR].value[data]);
+            read_table[slot.rid].busy := false;
+            undefine read_table[slot.rid].tag;
+          else
+            assert counter[slot.domain] > 0 "counter underflow";
+            counter[slot.domain] := counter[slot.domain] - 1;
+            assert live[slot.domain] > 0 "completion without a write";
+            live[slot.domain] := live[slot.domain] - 1;
+          end;
+        end;
+        if slot.opcode = READ_RSP then
+          data := data + 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure deliver(s: side_t);
+begin
+  if s = FAR then
+    far_deliver();
+  else
+    near_deliver();
+  end;
+  clear_receive(s);
+end;
+
+function response_group(): boolean;
+begin
+  return receive[NEAR].open & exists i: slot_index_t do
+    i < receive[NEAR].used & receive[NEAR].slot[i].opcode = READ_RSP
+  end;
+end;
+
+-- the far end's queue has room for every request in flight, so only the
+-- near end holds back its lane buffers, while the response port stalls
+function can_read(s: side_t; ready: boolean): boolean;
+begin
+  if lane[s].count = 0 then
+    return false;
+  end;
+  if s = FAR | link[s].state != UP | lane[s].entry[0].kind = DATA then
+    return true;
+  end;
+  return ready | !response_group();
+end;
+
+procedure read_flit(s: side_t);
+var f: flit_t;
+begin
+  f := lane[s].entry[0];
+  for i := 0 to ENTRIES - 2 do
+    lane[s].entry[i] := lane[s].entry[i + 1];
+  end;
+  undefine lane[s].entry[ENTRIES - 1];
+  lane[s].count := lane[s].count - 1;
+
+  if s = FAR & f.kind = INIT then
+    if f.fresh then
+      far_heard := true;
+    end;
+  end;
+
+  if link[s].state != UP then
+    if f.kind = HEADER & s = FAR then
+      lose_writes(f.used, f.slot);
+    end;
+    -- traffic after the acknowledge of this end's proposal means that the
+    -- other end came up without this end: restart, so that the next init flit
+    -- has no acknowledge and takes the other end down
+    if f.bad & f.kind != DATA | f.kind != INIT & link[s].got_ack then
+      go_down(s);
+    elsif f.kind = INIT then
+      take_init(s, f);
+    end;
+    return;
+  end;
+
+  if f.kind = INIT then
+    -- the tail of the exchange
+    if !f.bad & f.ack & f.proposal = link[s].epoch then
+      return;
+    end;
+    go_down(s);
+    if !f.bad then
+      take_init(s, f);
+    end;
+    return;
+  end;
+
+  transmit[s].owed := transmit[s].owed + 1;
+
+  if f.kind = DATA then
+    assert receive[s].expected > 0 "data flit that no slot announced";
+    receive[s].value[receive[s].staged] := f.value;
+    receive[s].staged := receive[s].staged + 1;
+    receive[s].expected := receive[s].expected - 1;
+    if f.bad then
+      receive[s].bad := true;
+    end;
+    return;
+  end;
+
+  -- crc check of the chain
+  if f.bad | receive[s].bad then
+    if s = FAR & f.kind = HEADER then
+      lose_writes(f.used, f.slot);
+    end;
+    go_down(s);
+    return;
+  end;
+  assert receive[s].expected = 0 "control flit where a data flit is due";
+  if receive[s].open then
+    deliver(s);
+  end;
+  assert transmit[s].outstanding >= f.credits "more credits returned than spent";
+  transmit[s].outstanding := transmit[s].outstanding - f.credits;
+  if f.kind = HEADER then
+    receive[s].used := f.used;
+    receive[s].slot := f.slot;
+    receive[s].expected := data_count(f);
+    if receive[s].expected = 0 then
+      deliver(s);
+    else
+      receive[s].open := true;
+    end;
+  end;
+end;
+
+-- rule conditions, shared with the progress check
+
+function data_ready(s: side_t): boolean;
+begin
+  return sending(s) & transmit[s].due > 0 & transmit[s].outstanding < DEPTH;
+end;
+
+function header_ready(s: side_t): boolean;
+begin
+  return sending(s) & transmit[s].due = 0 & take(s) > 0;
+end;
+
+function closing_ready(s: side_t): boolean;
+begin
+  return sending(s) & transmit[s].due = 0 & transmit[s].closing & take(s) = 0
+    & (transmit[s].outstanding < DEPTH | transmit[s].outstanding = DEPTH & transmit[s].owed >= 2);
+end;
+
+function credit_ready(s: side_t): boolean;
+begin
+  return sending(s) & transmit[s].due = 0 & !transmit[s].closing & take(s) = 0
+    & transmit[s].owed >= 2 & transmit[s].outstanding <= DEPTH;
+end;
+
+function init_ready(s: side_t): boolean;
+begin
+  return link[s].state = INITIALISING & !init_in_flight(s);
+end;
+
+function perform_ready(): boolean;
+begin
+  return exists i: 0 .. FAR_QUEUE - 1 do i < far_count & !far_queue[i].done end;
+end;
+
+function release_ready(): boolean;
+begin
+  return fence_pending & counter[fence_domain] = 0 & !other_write;
+end;
+
+-- the window after a core reset lasts longer than the credit loop, so that
+-- every far end init flit sent before the far end heard the reset has arrived
+function window_ready(): boolean;
+begin
+  return link[NEAR].window & far_heard
+    & !exists i: entry_index_t do
+      i < lane[NEAR].count & lane[NEAR].entry[i].kind = INIT & !lane[NEAR].entry[i].fresh
+    end;
+end;
+
+-- a stalled response port counts as released
+function progress(): boolean;
+begin
+  return perform_ready() | release_ready() | other_write | window_ready()
+    | exists s: side_t do
+      data_ready(s) | header_ready(s) | closing_ready(s) | credit_ready(s)
+      | init_ready(s) | can_read(s, true)
+    end;
+end;
+
+function idle(): boolean;
+begin
+  return queue_count = 0 & far_count = 0 & !fence_pending
+    & forall t: tag_t do !pending[t] end
+    & forall d: domain_t do live[d] = 0 end
+    & forall s: side_t do
+      link[s].state = UP & lane[s].count = 0 & transmit[s].due = 0 & !transmit[s].closing
+    end;
+end;
+
+startstate
+begin
+  for s: side_t do
+    undefine link[s];
+    link[s].last := 0;
+    link[s].window := false;
+    link[s].session := 0;
+    start_init(s);
+    clear_transmit(s);
+    clear_receive(s);
+    undefine lane[s];
+    lane[s].count := 0;
+  end;
+  queue_count := 0;
+  undefine queue;
+  for r: rid_t do
+    read_table[r].busy := false;
+    undefine read_table[r].tag;
+  end;
+  rsp_ready := true;
+  for d: domain_t do
+    counter[d] := 0;
+    lost[d] := false;
+    live[d] := 0;
+    lost_write[d] := false;
+  end;
+  fence_pending := false;
+  undefine fence_domain;
+  other_write := false;
+  far_count := 0;
+  undefine far_queue;
+  for a: address_t do
+    memory[a] := 0;
+    last_value[a] := 0;
+    known[a] := true;
+  end;
+  for t: tag_t do
+    pending[t] := false;
+    undefine expected[t];
+  end;
+  faults := FAULTS;
+  far_heard := true;
+end;
+
+-- fabric and top
+
+ruleset a: address_t; t: tag_t do
+  rule "fabric read"
+    link[NEAR].state = UP & queue_count < QUEUE & !pending[t] & requests() < REQUESTS
+  ==>
+  begin
+    pending[t] := true;
+    if known[a] then
+      expected[t] := last_value[a];
+    end;
+    undefine queue[queue_count];
+    queue[queue_count].opcode := READ;
+    queue[queue_count].address := a;
+    queue[queue_count].tag := t;
+    queue_count := queue_count + 1;
+  end;
+end;
+
+ruleset a: address_t; d: domain_t do
+  rule "fabric write"
+    link[NEAR].state = UP & queue_count < QUEUE & writes() < WRITES & requests() < REQUESTS
+    & !(fence_pending & fence_domain = d)
+  ==>
+  begin
+    last_value[a] := 1 - last_value[a];
+    known[a] := true;
+    counter[d] := counter[d] + 1;
+    live[d] := live[d] + 1;
+    undefine queue[queue_count];
+    queue[queue_count].opcode := WRITE;
+    queue[queue_count].address := a;
+    queue[queue_count].domain := d;
+    queue[queue_count].value := last_value[a];
+    queue_count := queue_count + 1;
+  end;
+end;
+
+ruleset d: domain_t do
+  -- a fence on a domain with nothing outstanding and no lost write is
+  -- released at once, and is left out
+  rule "fabric fence"
+    !fence_pending & (live[d] > 0 | lost[d])
+  ==>
+  begin
+    fence_pending := true;
+    fence_domain := d;
+  end;
+
+  -- the other links are reduced to one write of the fence's domain, accepted
+  -- on another link just before the fence
+  rule "fabric fence after a write on another link"
+    !fence_pending & live[d] > 0
+  ==>
+  begin
+    fence_pending := true;
+    fence_domain := d;
+    other_write := true;
+  end;
+
+  rule "fence release"
+    release_ready() & fence_domain = d
+  ==>
+  begin
+    release_fence();
+  end;
+
+end;
+
+rule "completion on another link"
+  other_write
+==>
+begin
+  other_write := false;
+end;
+
+rule "response port stalls"
+  rsp_ready & response_group()
+==>
+begin
+  rsp_ready := false;
+end;
+
+rule "response port released"
+  !rsp_ready
+==>
+begin
+  rsp_ready := true;
+end;
+
+-- near end transmit
+
+rule "near sends header flit"
+  header_ready(NEAR)
+==>
+var f: flit_t; n: slot_count_t; data: slot_count_t; r: rid_t;
+begin
+  n := near_take();
+  undefine f;
+  f.kind := HEADER;
+  f.used := n;
+  f.credits := transmit[NEAR].owed;
+  f.bad := false;
+  data := 0;
+  for i := 0 to SLOTS - 1 do
+    if i < n then
+      f.slot[i].opcode := queue[0].opcode;
+      f.slot[i].address := queue[0].address;
+      f.slot[i].epoch := link[NEAR].epoch;
+      f.slot[i].session := link[NEAR].session;
+      if queue[0].opcode = READ then
+        r := 0;
+        while read_table[r].busy do
+          r := r + 1;
+        end;
+        read_table[r].busy := true;
+        read_table[r].tag := queue[0].tag;
+        f.slot[i].rid := r;
+      else
+        f.slot[i].domain := queue[0].domain;
+        transmit[NEAR].value[data] := queue[0].value;
+        data := data + 1;
+      end;
+      for j := 0 to QUEUE - 2 do
+        queue[j] := queue[j + 1];
+      end;
+      undefine queue[QUEUE - 1];
+      queue_count := queue_count - 1;
+    end;
+  end;
+  transmit[NEAR].owed := 0;
+  transmit[NEAR].due := data;
+  transmit[NEAR].closing := data > 0;
+  send_credited(NEAR, f);
+end;
+
+-- far end
+
+rule "far end performs a request"
+  perform_ready()
+==>
+var i: 0 .. FAR_QUEUE - 1;
+begin
+  i := 0;
+  while far_queue[i].done do
+    i := i + 1;
+  end;
+  alias e: far_queue[i] do
+    if e.opcode = WRITE then
+      memory[e.address] := e.value;
+      e.opcode := WRITE_CPL;
+      undefine e.value;
+    else
+      e.value := memory[e.address];
+      e.opcode := READ_RSP;
+    end;
+    undefine e.address;
+    e.done := true;
+  end;
+end;
+
+rule "far sends header flit"
+  header_ready(FAR)
+==>
+var f: flit_t; n: slot_count_t; data: slot_count_t;
+begin
+  n := far_take();
+  undefine f;
+  f.kind := HEADER;
+  f.used := n;
+  f.credits := transmit[FAR].owed;
+  f.bad := false;
+  data := 0;
+  for i := 0 to SLOTS - 1 do
+    if i < n then
+      f.slot[i].opcode := far_queue[0].opcode;
+      f.slot[i].epoch := far_queue[0].epoch;
+      f.slot[i].session := far_queue[0].session;
+      if far_queue[0].opcode = READ_RSP then
+        f.slot[i].rid := far_queue[0].rid;
+        transmit[FAR].value[data] := far_queue[0].value;
+        data := data + 1;
+      else
+        f.slot[i].domain := far_queue[0].domain;
+      end;
+      for j := 0 to FAR_QUEUE - 2 do
+        far_queue[j] := far_queue[j + 1];
+      end;
+      undefine far_queue[FAR_QUEUE - 1];
+      far_count := far_count - 1;
+    end;
+  end;
+  transmit[FAR].owed := 0;
+  transmit[FAR].due := data;
+  transmit[FAR].closing := data > 0;
+  send_credited(FAR, f);
+end;
+
+-- both ends
+
+ruleset s: side_t do
+  rule "send data flit"
+    data_ready(s)
+  ==>
+  var f: flit_t;
+  begin
+    undefine f;
+    f.kind := DATA;
+    f.value := transmit[s].value[0];
+    f.bad := false;
+    for i := 0 to SLOTS - 2 do
+      if isundefined(transmit[s].value[i + 1]) then
+        undefine transmit[s].value[i];
+      else
+        transmit[s].value[i] := transmit[s].value[i + 1];
+      end;
+    end;
+    undefine transmit[s].value[SLOTS - 1];
+    transmit[s].due := transmit[s].due - 1;
+    send_credited(s, f);
+  end;
+
+  rule "send closing credit flit"
+    closing_ready(s)
+  ==>
+  var f: flit_t;
+  begin
+    undefine f;
+    f.kind := CREDIT;
+    f.used := 0;
+    f.credits := transmit[s].owed;
+    f.bad := false;
+    transmit[s].owed := 0;
+    transmit[s].closing := false;
+    send_credited(s, f);
+  end;
+
+  rule "send credit flit"
+    credit_ready(s)
+  ==>
+  var f: flit_t;
+  begin
+    undefine f;
+    f.kind := CREDIT;
+    f.used := 0;
+    f.credits := transmit[s].owed;
+    f.bad := false;
+    transmit[s].owed := 0;
+    send_credited(s, f);
+  end;
+
+  rule "send init flit"
+    init_ready(s)
+  ==>
+  var f: flit_t;
+  begin
+    undefine f;
+    f.kind := INIT;
+    f.proposal := link[s].proposal;
+    f.ack := link[s].got_init;
+    f.fresh := s = NEAR | far_heard;
+    f.bad := false;
+    if link[s].got_init then
+      link[s].sent_ack := true;
+    end;
+    put_flit(s, f);
+    if link[s].got_ack & link[s].sent_ack then
+      come_up(s);
+    end;
+  end;
+
+  rule "read flit"
+    can_read(s, rsp_ready)
+  ==>
+  begin
+    read_flit(s);
+  end;
+
+  rule "corrupt the newest flit"
+    faults > 0 & lane[s].count > 0 & !lane[s].entry[lane[s].count - 1].bad
+  ==>
+  begin
+    faults := faults - 1;
+    lane[s].entry[lane[s].count - 1].bad := true;
+  end;
+end;
+
+-- faults
+
+rule "near core reset"
+  faults > 0
+==>
+begin
+  faults := faults - 1;
+  link[NEAR].last := 0;
+  link[NEAR].window := true;
+  far_heard := false;
+  for i: entry_index_t do
+    if i < lane[FAR].count then
+      if lane[FAR].entry[i].kind = INIT then
+        lane[FAR].entry[i].fresh := false;
+      end;
+    end;
+  end;
+  start_init(NEAR);
+  clear_transmit(NEAR);
+  clear_receive(NEAR);
+  undefine lane[NEAR];
+  lane[NEAR].count := 0;
+  queue_count := 0;
+  undefine queue;
+  for r: rid_t do
+    read_table[r].busy := false;
+    undefine read_table[r].tag;
+  end;
+  for d: domain_t do
+    counter[d] := 0;
+    lost[d] := false;
+    live[d] := 0;
+    lost_write[d] := false;
+  end;
+  fence_pending := false;
+  undefine fence_domain;
+  other_write := false;
+  for t: tag_t do
+    pending[t] := false;
+    undefine expected[t];
+  end;
+  for a: address_t do
+    known[a] := false;
+  end;
+end;
+
+rule "reset window ends"
+  window_ready()
+==>
+begin
+  link[NEAR].window := false;
+end;
+
+rule "another link goes down"
+  faults > 0 & other_write
+==>
+begin
+  faults := faults - 1;
+  lost[fence_domain] := true;
+  lost_write[fence_domain] := true;
+  other_write := false;
+end;
+
+rule "no more faults"
+  faults > 0
+==>
+begin
+  faults := 0;
+end;
+
+-- properties
+
+invariant "some progress is possible"
+  idle() | progress();
+
+invariant "counters equal the writes outstanding"
+  forall d: domain_t do counter[d] = live[d] end;
+
+invariant "both ends up agree on the epoch"
+  link[NEAR].state = UP & link[FAR].state = UP -> link[NEAR].epoch = link[FAR].epoch;
+
+liveness "traffic drains"
+  link[NEAR].state = UP & link[FAR].state = UP & queue_count = 0 & !fence_pending
+  & forall t: tag_t do !pending[t] end
+  & forall d: domain_t do counter[d] = 0 end;
