@@ -1,21 +1,22 @@
 const
-  DEPTH: 4;
+  DEPTH: 3;
   ENTRIES: DEPTH + 1;
   SLOTS: 3;
   ADDRESSES: 2;
   DOMAINS: 2;
-  QUEUE: 3;
+  QUEUE: 2;
   READ_IDS: 2;
   TAGS: 2;
   WRITES: 2;
   REQUESTS: 2;
-  FAR_QUEUE: 4;
-  EPOCHS: 8;
-  FAULTS: 0;
+  FAULTS: 1;
+  FAR_QUEUE: REQUESTS * (FAULTS + 1);
+  EPOCHS: 16;
+  LIVES: 2 * FAULTS + 1;
 
 type
   side_t: enum { NEAR, FAR };
-  state_t: enum { INITIALISING, UP };
+  state_t: enum { DOWN, INITIALISING, UP };
   kind_t: enum { HEADER, CREDIT, DATA, INIT };
   opcode_t: enum { READ, WRITE, READ_RSP, WRITE_CPL };
   address_t: scalarset(ADDRESSES);
@@ -23,26 +24,29 @@ type
   rid_t: 0 .. READ_IDS - 1;
   tag_t: scalarset(TAGS);
   epoch_t: 0 .. EPOCHS - 1;
-  session_t: 0 .. 3 * FAULTS + 1;
+  life_t: 0 .. LIVES;
   value_t: 0 .. 1;
   count_t: 0 .. ENTRIES;
   slot_count_t: 0 .. SLOTS;
   slot_index_t: 0 .. SLOTS - 1;
   entry_index_t: 0 .. ENTRIES - 1;
 
-  -- session is not in the flit: it numbers the link-ups of the sending end,
-  -- so that the checks can tell an old slot from a current one
+  -- life is not in the flit: it numbers the near end's link lives, so that
+  -- the checks can tell an old slot from a current one
   slot_t: record
     opcode: opcode_t;
     address: address_t;
     domain: domain_t;
     rid: rid_t;
     epoch: epoch_t;
-    session: session_t;
+    life: life_t;
   end;
 
   slots_t: array [slot_index_t] of slot_t;
 
+  -- credits is the count returned by this flit; the cumulative count modulo
+  -- 256 of the flit carries the same information while no flit is lost.
+  -- proposal is the epoch field of every control flit
   flit_t: record
     kind: kind_t;
     used: slot_count_t;
@@ -50,7 +54,6 @@ type
     credits: count_t;
     proposal: epoch_t;
     ack: boolean;
-    fresh: boolean;
     value: value_t;
     bad: boolean;
   end;
@@ -68,8 +71,7 @@ type
     got_init: boolean;
     got_ack: boolean;
     sent_ack: boolean;
-    window: boolean;
-    session: session_t;
+    deskewed: boolean;
   end;
 
   transmit_t: record
@@ -110,7 +112,7 @@ type
     domain: domain_t;
     rid: rid_t;
     epoch: epoch_t;
-    session: session_t;
+    life: life_t;
     value: value_t;
   end;
 
@@ -137,14 +139,15 @@ var
   memory: array [address_t] of value_t;
 
   -- reference state of the checks
+  life: life_t;
   pending: array [tag_t] of boolean;
   expected: array [tag_t] of value_t;
   last_value: array [address_t] of value_t;
   known: array [address_t] of boolean;
   live: array [domain_t] of 0 .. WRITES;
+  unperformed: array [domain_t] of 0 .. WRITES;
   lost_write: array [domain_t] of boolean;
   faults: 0 .. FAULTS;
-  far_heard: boolean;
 
 function writes(): 0 .. WRITES;
 var n: 0 .. WRITES;
@@ -207,59 +210,59 @@ begin
   return n;
 end;
 
--- headers that fit the next header flit, in queue order
+-- credit rule of a header flit: the flit and its data flits
+function fits(s: side_t; data: slot_count_t): boolean;
+begin
+  return transmit[s].outstanding + 1 + data <= DEPTH;
+end;
+
+-- leading headers that fit the next header flit
 function near_take(): slot_count_t;
-var n: slot_count_t; data: slot_count_t; reads: 0 .. READ_IDS; fits: boolean;
+var n: slot_count_t; data: slot_count_t; reads: 0 .. READ_IDS; stop: boolean;
 begin
   n := 0;
   data := 0;
   reads := 0;
-  fits := true;
+  stop := false;
   for i := 0 to QUEUE - 1 do
-    if fits & i < queue_count & n < SLOTS then
+    if !stop & i < queue_count & n < SLOTS then
       if queue[i].opcode = READ then
-        if reads < free_rids() then
+        if reads < free_rids() & fits(NEAR, data) then
           reads := reads + 1;
           n := n + 1;
         else
-          fits := false;
+          stop := true;
         end;
-      elsif transmit[NEAR].outstanding + 1 + data + 1 + 1 <= DEPTH then
+      elsif fits(NEAR, data + 1) then
         data := data + 1;
         n := n + 1;
       else
-        fits := false;
+        stop := true;
       end;
     end;
-  end;
-  if transmit[NEAR].outstanding + 1 + data + 1 > DEPTH then
-    return 0;
   end;
   return n;
 end;
 
 function far_take(): slot_count_t;
-var n: slot_count_t; data: slot_count_t; fits: boolean;
+var n: slot_count_t; data: slot_count_t; stop: boolean;
 begin
   n := 0;
   data := 0;
-  fits := true;
+  stop := false;
   for i := 0 to FAR_QUEUE - 1 do
-    if fits & i < far_count & n < SLOTS then
+    if !stop & i < far_count & n < SLOTS then
       if !far_queue[i].done then
-        fits := false;
-      elsif far_queue[i].opcode = WRITE_CPL then
+        stop := true;
+      elsif far_queue[i].opcode = WRITE_CPL & fits(FAR, data) then
         n := n + 1;
-      elsif transmit[FAR].outstanding + 1 + data + 1 + 1 <= DEPTH then
+      elsif far_queue[i].opcode = READ_RSP & fits(FAR, data + 1) then
         data := data + 1;
         n := n + 1;
       else
-        fits := false;
+        stop := true;
       end;
     end;
-  end;
-  if transmit[FAR].outstanding + 1 + data + 1 > DEPTH then
-    return 0;
   end;
   return n;
 end;
@@ -279,16 +282,17 @@ begin
   end;
 end;
 
--- flits that the sender does not count (init flits, and every flit that
--- reaches an end that is not up) are read before the next flit arrives,
--- because the decoder never holds them back
+-- an end reads flits that it does not count (init flits, and every flit
+-- while it is not up or not deskewed) without holding them back, faster
+-- than the other end can send, so the other end waits for that read
 function sending(s: side_t): boolean;
 begin
   if link[s].state != UP then
     return false;
   end;
   alias p: peer(s) do
-    return !(lane[p].count > 0 & (link[p].state != UP | lane[p].entry[0].kind = INIT));
+    return !(lane[p].count > 0
+             & (link[p].state != UP | !link[p].deskewed | lane[p].entry[0].kind = INIT));
   end;
 end;
 
@@ -307,6 +311,9 @@ begin
   alias d: fence_domain do
     assert live[d] = 0 & !other_write "fence released while a write of its domain is outstanding";
     assert lost[d] = lost_write[d] "fence_error differs from a lost write";
+    if !lost[d] then
+      assert unperformed[d] = 0 "fence released without error before a write of its domain was performed";
+    end;
     lost[d] := false;
     lost_write[d] := false;
   end;
@@ -344,6 +351,21 @@ begin
   end;
 end;
 
+procedure clear_lane(s: side_t);
+begin
+  if s = FAR then
+    for i: entry_index_t do
+      if i < lane[FAR].count then
+        if lane[FAR].entry[i].kind = HEADER then
+          lose_writes(lane[FAR].entry[i].used, lane[FAR].entry[i].slot);
+        end;
+      end;
+    end;
+  end;
+  undefine lane[s];
+  lane[s].count := 0;
+end;
+
 procedure start_init(s: side_t);
 begin
   link[s].state := INITIALISING;
@@ -354,11 +376,10 @@ begin
   link[s].sent_ack := false;
 end;
 
--- link down at the near end, with the top's part
+-- the top's part of a link down at the near end
 procedure near_down();
 begin
-  -- a write that has left the near end may yet be lost, or be performed after
-  -- requests of the next link
+  -- a write that has left the near end may yet be lost
   for i: entry_index_t do
     if i < lane[FAR].count then
       if lane[FAR].entry[i].kind = HEADER then
@@ -401,6 +422,10 @@ begin
       lost_write[d] := true;
     end;
     live[d] := 0;
+    unperformed[d] := 0;
+  end;
+  if link[NEAR].state = UP then
+    life := life + 1;
   end;
 end;
 
@@ -411,14 +436,15 @@ begin
   end;
   clear_receive(s);
   clear_transmit(s);
-  start_init(s);
   if s = NEAR then
     near_down();
   end;
+  start_init(s);
 end;
 
 procedure come_up(s: side_t);
 begin
+  assert link[s].deskewed "link up without deskew";
   link[s].state := UP;
   link[s].epoch := link[s].proposal;
   link[s].last := link[s].proposal;
@@ -426,16 +452,12 @@ begin
   undefine link[s].got_init;
   undefine link[s].got_ack;
   undefine link[s].sent_ack;
-  link[s].session := link[s].session + 1;
   clear_transmit(s);
   clear_receive(s);
 end;
 
 procedure take_init(s: side_t; f: flit_t);
 begin
-  if link[s].window then
-    return;
-  end;
   if f.proposal > link[s].proposal then
     link[s].proposal := f.proposal;
     link[s].got_ack := false;
@@ -455,8 +477,8 @@ var p: side_t;
 begin
   p := peer(s);
   if lane[p].count = ENTRIES then
+    -- init flits take no credit: an overflow takes the receiving end down
     assert f.kind = INIT "lane buffer overflow";
-    -- init flits are sent without credit: an overflow takes the receiving end down
     if link[p].state = UP then
       go_down(p);
     end;
@@ -492,7 +514,7 @@ begin
         e.opcode := slot.opcode;
         e.address := slot.address;
         e.epoch := slot.epoch;
-        e.session := slot.session;
+        e.life := slot.life;
         if slot.opcode = READ then
           e.rid := slot.rid;
         else
@@ -516,7 +538,7 @@ begin
       alias slot: receive[NEAR].slot[i] do
         assert slot.opcode = READ_RSP | slot.opcode = WRITE_CPL "request slot at the near end";
         if slot.epoch = link[NEAR].epoch then
-          assert slot.session = link[NEAR].session "completion of an old link accepted";
+          assert slot.life = life "slot of an old link life accepted";
           if slot.opcode = READ_RSP then
             assert read_table[slot.rid].busy "unknown read identifier";
             answer(read_table[slot.rid].tag, true, receive[NEAR].value[data]);
@@ -554,11 +576,11 @@ begin
   end;
 end;
 
--- the far end's queue has room for every request in flight, so only the
--- near end holds back its lane buffers, while the response port stalls
+-- the far end takes every request in flight, so only the near end holds its
+-- lane buffers back, when the top's response credits run out
 function can_read(s: side_t; ready: boolean): boolean;
 begin
-  if lane[s].count = 0 then
+  if lane[s].count = 0 | !link[s].deskewed then
     return false;
   end;
   if s = FAR | link[s].state != UP | lane[s].entry[0].kind = DATA then
@@ -567,33 +589,36 @@ begin
   return ready | !response_group();
 end;
 
-procedure read_flit(s: side_t);
-var f: flit_t;
+procedure pop_flit(s: side_t);
 begin
-  f := lane[s].entry[0];
   for i := 0 to ENTRIES - 2 do
     lane[s].entry[i] := lane[s].entry[i + 1];
   end;
   undefine lane[s].entry[ENTRIES - 1];
   lane[s].count := lane[s].count - 1;
+end;
 
-  if s = FAR & f.kind = INIT then
-    if f.fresh then
-      far_heard := true;
-    end;
+procedure read_flit(s: side_t);
+var f: flit_t;
+begin
+  f := lane[s].entry[0];
+  pop_flit(s);
+
+  if link[s].state = DOWN then
+    return;
   end;
 
-  if link[s].state != UP then
+  -- a header or credit flit of this end's proposal comes from an end that
+  -- came up on an acknowledge sent before this end restarted: restart, so
+  -- that the next init flit carries no acknowledge and takes that end down
+  if link[s].state = INITIALISING then
     if f.kind = HEADER & s = FAR then
       lose_writes(f.used, f.slot);
     end;
-    -- traffic after the acknowledge of this end's proposal means that the
-    -- other end came up without this end: restart, so that the next init flit
-    -- has no acknowledge and takes the other end down
-    if f.bad & f.kind != DATA | f.kind != INIT & link[s].got_ack then
-      go_down(s);
-    elsif f.kind = INIT then
+    if f.kind = INIT & !f.bad then
       take_init(s, f);
+    elsif f.kind != DATA & (f.bad | f.proposal = link[s].proposal) then
+      go_down(s);
     end;
     return;
   end;
@@ -611,6 +636,9 @@ begin
   end;
 
   transmit[s].owed := transmit[s].owed + 1;
+  if f.kind != DATA & !f.bad then
+    assert f.proposal = link[s].epoch "control flit of another epoch while up";
+  end;
 
   if f.kind = DATA then
     assert receive[s].expected > 0 "data flit that no slot announced";
@@ -623,7 +651,7 @@ begin
     return;
   end;
 
-  -- crc check of the chain
+  -- crc of the chain
   if f.bad | receive[s].bad then
     if s = FAR & f.kind = HEADER then
       lose_writes(f.used, f.slot);
@@ -649,11 +677,11 @@ begin
   end;
 end;
 
--- rule conditions, shared with the progress check
+-- transmit conditions
 
 function data_ready(s: side_t): boolean;
 begin
-  return sending(s) & transmit[s].due > 0 & transmit[s].outstanding < DEPTH;
+  return sending(s) & transmit[s].due > 0;
 end;
 
 function header_ready(s: side_t): boolean;
@@ -673,41 +701,6 @@ begin
     & transmit[s].owed >= 2 & transmit[s].outstanding <= DEPTH;
 end;
 
-function init_ready(s: side_t): boolean;
-begin
-  return link[s].state = INITIALISING & !init_in_flight(s);
-end;
-
-function perform_ready(): boolean;
-begin
-  return exists i: 0 .. FAR_QUEUE - 1 do i < far_count & !far_queue[i].done end;
-end;
-
-function release_ready(): boolean;
-begin
-  return fence_pending & counter[fence_domain] = 0 & !other_write;
-end;
-
--- the window after a core reset lasts longer than the credit loop, so that
--- every far end init flit sent before the far end heard the reset has arrived
-function window_ready(): boolean;
-begin
-  return link[NEAR].window & far_heard
-    & !exists i: entry_index_t do
-      i < lane[NEAR].count & lane[NEAR].entry[i].kind = INIT & !lane[NEAR].entry[i].fresh
-    end;
-end;
-
--- a stalled response port counts as released
-function progress(): boolean;
-begin
-  return perform_ready() | release_ready() | other_write | window_ready()
-    | exists s: side_t do
-      data_ready(s) | header_ready(s) | closing_ready(s) | credit_ready(s)
-      | init_ready(s) | can_read(s, true)
-    end;
-end;
-
 function idle(): boolean;
 begin
   return queue_count = 0 & far_count = 0 & !fence_pending
@@ -718,13 +711,41 @@ begin
     end;
 end;
 
+-- credits in flight towards s and their own flits in flight away from it
+function credits_back(s: side_t): 0 .. ENTRIES * ENTRIES;
+var n: 0 .. ENTRIES * ENTRIES;
+begin
+  n := 0;
+  for i: entry_index_t do
+    if i < lane[s].count then
+      if lane[s].entry[i].kind = HEADER | lane[s].entry[i].kind = CREDIT then
+        n := n + lane[s].entry[i].credits;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function flits_out(s: side_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: entry_index_t do
+    if i < lane[peer(s)].count then
+      if lane[peer(s)].entry[i].kind != INIT then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 startstate
 begin
   for s: side_t do
     undefine link[s];
     link[s].last := 0;
-    link[s].window := false;
-    link[s].session := 0;
+    link[s].deskewed := false;
     start_init(s);
     clear_transmit(s);
     clear_receive(s);
@@ -742,6 +763,7 @@ begin
     counter[d] := 0;
     lost[d] := false;
     live[d] := 0;
+    unperformed[d] := 0;
     lost_write[d] := false;
   end;
   fence_pending := false;
@@ -758,8 +780,8 @@ begin
     pending[t] := false;
     undefine expected[t];
   end;
+  life := 0;
   faults := FAULTS;
-  far_heard := true;
 end;
 
 -- fabric and top
@@ -791,6 +813,7 @@ ruleset a: address_t; d: domain_t do
     known[a] := true;
     counter[d] := counter[d] + 1;
     live[d] := live[d] + 1;
+    unperformed[d] := unperformed[d] + 1;
     undefine queue[queue_count];
     queue[queue_count].opcode := WRITE;
     queue[queue_count].address := a;
@@ -823,12 +846,11 @@ ruleset d: domain_t do
   end;
 
   rule "fence release"
-    release_ready() & fence_domain = d
+    fence_pending & fence_domain = d & counter[d] = 0 & !other_write
   ==>
   begin
     release_fence();
   end;
-
 end;
 
 rule "completion on another link"
@@ -863,6 +885,7 @@ begin
   undefine f;
   f.kind := HEADER;
   f.used := n;
+  f.proposal := link[NEAR].epoch;
   f.credits := transmit[NEAR].owed;
   f.bad := false;
   data := 0;
@@ -871,7 +894,7 @@ begin
       f.slot[i].opcode := queue[0].opcode;
       f.slot[i].address := queue[0].address;
       f.slot[i].epoch := link[NEAR].epoch;
-      f.slot[i].session := link[NEAR].session;
+      f.slot[i].life := life;
       if queue[0].opcode = READ then
         r := 0;
         while read_table[r].busy do
@@ -901,7 +924,7 @@ end;
 -- far end
 
 rule "far end performs a request"
-  perform_ready()
+  exists i: 0 .. FAR_QUEUE - 1 do i < far_count & !far_queue[i].done end
 ==>
 var i: 0 .. FAR_QUEUE - 1;
 begin
@@ -912,6 +935,10 @@ begin
   alias e: far_queue[i] do
     if e.opcode = WRITE then
       memory[e.address] := e.value;
+      if e.life = life then
+        assert unperformed[e.domain] > 0 "write performed twice";
+        unperformed[e.domain] := unperformed[e.domain] - 1;
+      end;
       e.opcode := WRITE_CPL;
       undefine e.value;
     else
@@ -932,6 +959,7 @@ begin
   undefine f;
   f.kind := HEADER;
   f.used := n;
+  f.proposal := link[FAR].epoch;
   f.credits := transmit[FAR].owed;
   f.bad := false;
   data := 0;
@@ -939,7 +967,7 @@ begin
     if i < n then
       f.slot[i].opcode := far_queue[0].opcode;
       f.slot[i].epoch := far_queue[0].epoch;
-      f.slot[i].session := far_queue[0].session;
+      f.slot[i].life := far_queue[0].life;
       if far_queue[0].opcode = READ_RSP then
         f.slot[i].rid := far_queue[0].rid;
         transmit[FAR].value[data] := far_queue[0].value;
@@ -992,6 +1020,7 @@ ruleset s: side_t do
     undefine f;
     f.kind := CREDIT;
     f.used := 0;
+    f.proposal := link[s].epoch;
     f.credits := transmit[s].owed;
     f.bad := false;
     transmit[s].owed := 0;
@@ -1007,14 +1036,17 @@ ruleset s: side_t do
     undefine f;
     f.kind := CREDIT;
     f.used := 0;
+    f.proposal := link[s].epoch;
     f.credits := transmit[s].owed;
     f.bad := false;
     transmit[s].owed := 0;
     send_credited(s, f);
   end;
 
+  -- one init flit in flight stands for the init spacing, which is longer
+  -- than the credit loop
   rule "send init flit"
-    init_ready(s)
+    link[s].state = INITIALISING & !init_in_flight(s)
   ==>
   var f: flit_t;
   begin
@@ -1022,15 +1054,32 @@ ruleset s: side_t do
     f.kind := INIT;
     f.proposal := link[s].proposal;
     f.ack := link[s].got_init;
-    f.fresh := s = NEAR | far_heard;
     f.bad := false;
     if link[s].got_init then
       link[s].sent_ack := true;
     end;
     put_flit(s, f);
-    if link[s].got_ack & link[s].sent_ack then
+    if link[s].got_ack & link[s].sent_ack & link[s].deskewed then
       come_up(s);
     end;
+  end;
+
+  -- any written flit can be the first after a marker
+  rule "deskew finds the marker"
+    !link[s].deskewed & lane[s].count > 0
+  ==>
+  begin
+    link[s].deskewed := true;
+  end;
+
+  rule "deskew drops a flit"
+    !link[s].deskewed & lane[s].count > 0
+  ==>
+  begin
+    if s = FAR & lane[s].entry[0].kind = HEADER then
+      lose_writes(lane[s].entry[0].used, lane[s].entry[0].slot);
+    end;
+    pop_flit(s);
   end;
 
   rule "read flit"
@@ -1047,9 +1096,49 @@ ruleset s: side_t do
     faults := faults - 1;
     lane[s].entry[lane[s].count - 1].bad := true;
   end;
+
+  rule "lane reset"
+    faults > 0
+  ==>
+  begin
+    faults := faults - 1;
+    clear_lane(s);
+    link[s].deskewed := false;
+    if link[s].state != DOWN then
+      go_down(s);
+    end;
+  end;
 end;
 
--- faults
+-- faults at the near end and the top
+
+rule "near link reset"
+  faults > 0 & link[NEAR].state != DOWN
+==>
+begin
+  faults := faults - 1;
+  go_down(NEAR);
+end;
+
+rule "near link disabled"
+  faults > 0 & link[NEAR].state != DOWN
+==>
+begin
+  faults := faults - 1;
+  go_down(NEAR);
+  link[NEAR].state := DOWN;
+  undefine link[NEAR].proposal;
+  undefine link[NEAR].got_init;
+  undefine link[NEAR].got_ack;
+  undefine link[NEAR].sent_ack;
+end;
+
+rule "near link enabled"
+  link[NEAR].state = DOWN
+==>
+begin
+  start_init(NEAR);
+end;
 
 rule "near core reset"
   faults > 0
@@ -1057,30 +1146,23 @@ rule "near core reset"
 begin
   faults := faults - 1;
   link[NEAR].last := 0;
-  link[NEAR].window := true;
-  far_heard := false;
-  for i: entry_index_t do
-    if i < lane[FAR].count then
-      if lane[FAR].entry[i].kind = INIT then
-        lane[FAR].entry[i].fresh := false;
-      end;
-    end;
-  end;
+  link[NEAR].deskewed := false;
   start_init(NEAR);
   clear_transmit(NEAR);
   clear_receive(NEAR);
-  undefine lane[NEAR];
-  lane[NEAR].count := 0;
+  clear_lane(NEAR);
   queue_count := 0;
   undefine queue;
   for r: rid_t do
     read_table[r].busy := false;
     undefine read_table[r].tag;
   end;
+  rsp_ready := true;
   for d: domain_t do
     counter[d] := 0;
     lost[d] := false;
     live[d] := 0;
+    unperformed[d] := 0;
     lost_write[d] := false;
   end;
   fence_pending := false;
@@ -1093,13 +1175,7 @@ begin
   for a: address_t do
     known[a] := false;
   end;
-end;
-
-rule "reset window ends"
-  window_ready()
-==>
-begin
-  link[NEAR].window := false;
+  life := life + 1;
 end;
 
 rule "another link goes down"
@@ -1121,16 +1197,21 @@ end;
 
 -- properties
 
-invariant "some progress is possible"
-  idle() | progress();
-
 invariant "counters equal the writes outstanding"
   forall d: domain_t do counter[d] = live[d] end;
 
 invariant "both ends up agree on the epoch"
   link[NEAR].state = UP & link[FAR].state = UP -> link[NEAR].epoch = link[FAR].epoch;
 
+invariant "credits are conserved"
+  link[NEAR].state = UP & link[FAR].state = UP ->
+  forall s: side_t do
+    transmit[s].outstanding = flits_out(s) + transmit[peer(s)].owed + credits_back(s)
+  end;
+
+invariant "both ends at the extra entry only with credits in flight"
+  transmit[NEAR].outstanding = ENTRIES & transmit[FAR].outstanding = ENTRIES
+  -> credits_back(NEAR) + credits_back(FAR) > 0;
+
 liveness "traffic drains"
-  link[NEAR].state = UP & link[FAR].state = UP & queue_count = 0 & !fence_pending
-  & forall t: tag_t do !pending[t] end
-  & forall d: domain_t do counter[d] = 0 end;
+  idle();
