@@ -54,7 +54,7 @@ Findings
      - serious
      - Completions first, a four-entry increment queue, same-word merge,
        forwarding, fences after earlier increments.
-     - counter model (see model/README.rst), bench run ``counters`` (passes)
+     - counter model (``make model``), bench run ``counters`` (passes)
    * - R6
      - Two-entry write staging overflows under a write every cycle while
        lines are read for data flits.
@@ -223,3 +223,35 @@ Found during the work
        is the request port stalling on the header credits of a link whose
        queue is full (557 of 2000 cycles), which still starves another link.
      - bench runs ``workload`` and ``loop`` (fail)
+   * - W5
+     - A far end restarts after acknowledging a proposal, the near end comes
+       up on that acknowledge, and its first header flit is dropped by the
+       initialising far end, which then comes up too: a read and a credit
+       are lost for good (link model, one lane reset).
+     - serious
+     - An initialising end restarts on a header or credit flit of its own
+       proposal, and a restart counts the proposal as used. Not in the RTL
+       yet.
+     - link model (passes with one fault); top-level test not written
+   * - W6
+     - A completion read on the edge that writes the increment of its
+       counter gets the old word from the macro, and the increment is lost
+       (counter model, with only the bypass the specification stated).
+     - serious
+     - The read-edge bypass, which the RTL has, is stated in the
+       specification.
+     - counter model, top unit bench ``counter_fence_tb`` gap sweep
+   * - W7
+     - Two fences of one domain ready on one edge: the second is released
+       seven cycles after the last completion, over the stated six.
+     - minor
+     - The bound is five cycles plus one per fence released ahead of it.
+     - counter model, top unit bench ``counter_fence_tb``
+   * - W8
+     - At D = 2 one owed credit waits for a header while the other end needs
+       two credits for a ``READ_RSP``, and both ends can stand at D + 1 at
+       once, which the deadlock argument ruled out.
+     - minor
+     - D of at least 3 is stated (the range is 4 to 16), and the argument
+       is corrected; the link does not stop.
+     - link model at D = 3

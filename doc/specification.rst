@@ -350,16 +350,21 @@ queue, which drains without back-pressure. Once every flit in flight has been
 read, each end owes exactly the other end's outstanding count. An end at
 outstanding D therefore leaves the other end owing D credits, at least two,
 and the other end can send a credit flit, into its extra entry if need be,
-unless it already stands at D + 1. Both ends cannot stand at D + 1. Each
-would have got there with a credit flit sent at D, before reading the other
-end's. The other end's credit flit returned two or more credits that were
-still counted when this end sent its own, on top of the D flits that remain
-unreturned, so this end would have stood at D + 2. So at least one end
+unless it already stands at D + 1. Both ends can stand at D + 1 at the same
+time, each having sent a credit flit at D before reading the other's, but
+only while one of those credit flits is still in flight: reading it brings
+that end back below D. With every flit read, at most one end stands at
+D + 1. So at least one end
 sends a credit flit, which closes its own group and returns at least two
 credits, and the other end can then close its group too. A group is never
 stopped in mid-data, because its data credits were spent with its header flit.
 A receiver may hold a group's data in its staging until the closing flit finds
 a credit.
+
+The argument needs D of at least 3. At D = 2 an end at outstanding 1 with a
+``READ_RSP`` to send needs two credits for the header flit and its data flit,
+while the other end, owing the one credit, waits for a header of its own that
+never comes.
 
 The credit loop at depth 16 is 40.96 ns (16 flit slots of 2.56 ns). Its
 budget is 9 ns on the receive side (lane pin to slot read), 13 ns on the
@@ -397,6 +402,20 @@ acknowledge set and its own proposal, and has itself sent one with
 acknowledge set and that proposal. The proposal becomes the link epoch and
 the last epoch. Credits restart at D, credit counts at zero and the CRC chain
 anew.
+
+An acknowledge can outlive the attempt that sent it. When one end restarts
+after it has acknowledged a proposal, the other end can still come up on that
+acknowledge and send header flits that the restarted end does not expect.
+Two rules cover this:
+
+* A restart counts the proposal as used. The last epoch takes the proposal,
+  so the next proposal is one more, and an epoch that the other end may have
+  used alone is not proposed again by this end.
+* An initialising end that receives a header or credit flit whose epoch is
+  its own proposal restarts, so that its next init flit carries no
+  acknowledge and takes the other end down. A control flit that fails its CRC
+  while initialising also restarts the exchange. Header and credit flits of
+  other epochs are old traffic and are dropped.
 
 After ``core_rst_n`` the near end's last epoch is zero, but it takes the far
 end's larger proposal, so no epoch of before the reset is used again. The
@@ -467,8 +486,11 @@ word d / 4 at bits [16(d mod 4)+15 : 16(d mod 4)]. One read-modify-write per
 cycle updates them with a 16-bit mask. Completions go first. An accepted write
 queues an increment (four entries per link); a write to a link whose queue is
 full stalls the request port. An increment and a completion on one word merge
-into one write, and the write stage forwards to a read of the same word in
-the next cycle. A bitmap of 256 flip-flops per link shows which counters are
+into one write. Two bypasses keep back-to-back updates of one word exact.
+The write stage forwards its new word to the operation one cycle behind it,
+whose read came before the write. A read on the edge that writes the same
+word gets the old word from the macro, so the word written on that edge is
+registered in place of the read data. A bitmap of 256 flip-flops per link shows which counters are
 not zero.
 
 A ``FENCE`` request is not sent to a link. It joins the fence queue (four
@@ -482,8 +504,13 @@ Counted from the edge on which the top registers the last completion of a
 domain: edge 1 reads the counter, edge 2 registers the read data, edge 3
 writes the counter and the bitmap, edge 4 registers the drained flag of each
 pending fence per link, and edge 5 registers the four-link AND that drives
-``fence_valid``. The bound is six cycles. The unit testbench of the counters
-and fences measures five cycles in each of its directed cases.
+``fence_valid``. Only one fence is released per cycle, so a fence that is
+ready together with older fences waits one more cycle for each of them. The
+bound is five cycles plus one for every fence released ahead of it while it
+was ready, and six cycles for a fence with at most one such fence. The unit
+testbench of the counters and fences measures five cycles in each of its
+directed cases, and checks that the second of two fences of one domain
+ready on the same edge follows one cycle later.
 
 Register port
 -------------
@@ -733,3 +760,164 @@ Budgets
    * - scan chains
      - at most 1,000 flip-flops of one clock
      - 32 chains a partition, 140 at the top
+
+Protocol model
+--------------
+
+Two Murphi models, checked with rumur by ``make model`` outside CI, hold the
+link messages and the counter pipeline to the rules above. ``make
+model-selftest`` runs each model with one rule broken and expects the
+violation it causes. A run that cannot translate, compile or finish within
+five minutes fails the target.
+
+The link model (``model/link.m``) has one near end with the top's counters
+and one fence, and one far end that performs requests in order on a memory.
+Flits travel through the lane buffers in order, and each end reads them
+with the deskew, decoder and credit rules of this specification. A message
+that the receiving state does not expect is an assertion. The counter model
+(``model/counter.m``) steps one link's counter pipeline one ``core_clk`` edge
+at a time, with a completion and a request chosen freely in each cycle, and
+the stalls and bypasses given under Counters and fences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Link model
+     - Counter model
+   * - credits (D)
+     - 3, lane buffers of 4 entries
+     -
+   * - addresses, domains
+     - 2, 2
+     - 3 domains, two in one word
+   * - requests in flight
+     - 2 (1 in the fault run), read identifiers 2, header queue 2
+     - 2 writes in the link
+   * - slots a header flit
+     - 3
+     -
+   * - queues
+     -
+     - increment queue 2, fence queue 2
+   * - faults
+     - none (1 in the fault run)
+     -
+
+The properties checked are:
+
+* data and order: a read returns the last write to its address before it,
+  unless a write to that address may have been lost;
+* ownership: no credited flit finds a full lane buffer, the extra entry is
+  taken only by a credit flit returning two or more, credits are conserved
+  between two ends up on one epoch, a read identifier is answered once, and
+  both ends stand at D + 1 together only with credits in flight;
+* epochs: no slot of an earlier link life is accepted, and two ends up
+  agree on the epoch once no init flit is in flight;
+* fences: a fence is released only when every write of its domain has
+  completed, with ``fence_error`` exactly when one was lost, and without an
+  error only when every such write was performed at the far end;
+* counters: the counters equal the writes accepted less the completions
+  once the pipeline is empty, the bitmap equals the counters that are not
+  zero, and a ready fence is released within the bound above;
+* progress: from every state the traffic can drain (link model) and every
+  fence can be released (counter model), and no state has no successor.
+
+The fault run allows one fault, at any point and of any of these kinds: a
+flit failing its CRC in
+either direction, a lane reset at either end, ``LINK_RESET``, ``LINK_ENABLE``
+cleared and set again, a core reset of the near end, and another link going
+down with a write of the fence's domain.
+
+The figures below are from the last ``make model`` run, four threads, on
+the tree of the commit that adds them. Every run reported no error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+   * - link
+     - 214,610
+     - 766,538
+     - 9 s
+   * - link with faults
+     - 248,150
+     - 816,896
+     - 11 s
+   * - counter
+     - 459,265
+     - 2,998,079
+     - 30 s
+
+The link model leaves out the flit contents below the slot (CRC bits,
+scrambling, lane coding and block lock), the cumulative credit count modulo
+256 (a flit carries the credits it returns), the 8-bit epoch wrap, the
+egress bus credits and the line store, the response merge and the far end's
+own flow control. ``INIT_SPACING`` is one init flit in flight in each
+direction, and any written flit may carry the marker that deskew finds. An
+end that does not count the flits it reads (not up, not deskewed, or an
+init flit at the head) reads them before the other end sends again. Requests
+are issued only while the link is up, and the top's answers to requests while
+it is down are not modelled. The other three links are one write of the
+fence's domain. The counter model has one link, so the four-link AND is one
+register, and leaves out link down, stranded writes, the lost-write flags
+and the counter clear.
+
+Both models were cut down to finish within five minutes: the link model at
+full size takes more than 25 million states with one fault and was stopped,
+so faults run with one request in flight, and the counter model has queues
+of two entries, not four. Two faults together were not checked. Runs with two
+faults found two more cases that are not settled: after a near restart and
+a core reset close together the two ends can come up on different epochs,
+each on an acknowledge sent before the other restarted, and a header flit of
+the old epoch can then be performed by the far end before both go down
+again.
+
+What the models found, and what was decided:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Counterexample
+     - Decision
+     - Test
+   * - At D = 2, an end at outstanding 1 holding a ``READ_RSP`` needs two
+       credits, and the other end owes one and waits for a header.
+     - D must be at least 3 (Credits); the specification's range of 4 to 16
+       holds. The model runs at D = 3.
+     - none needed within the range
+   * - Both ends reach D + 1, each with a credit flit sent at D before
+       reading the other's.
+     - The argument under Credits is corrected; the link does not stop.
+     - model invariant; a top-level test is listed as open
+   * - A far end restarts after acknowledging; the near end comes up on that
+       acknowledge, and its ``READ`` is dropped by the initialising far end,
+       which then comes up too: the read and a credit are lost for good.
+     - A header or credit flit of the own proposal restarts an initialising
+       end.
+     - listed for the top-level testbench
+   * - With two faults (a far lane reset during the exchange, then a near
+       core reset), the near end proposes epoch 1 again after it had come up
+       on it alone, the far end comes up on it, and an old header of that
+       epoch is taken as current.
+     - A restart counts the proposal as used.
+     - listed for the top-level testbench
+   * - A completion read on the edge that writes the increment of its
+       counter gets the old word, and the increment is lost.
+     - The read-edge bypass is stated under Counters and fences.
+     - counter unit testbench, gap sweep of increment and completion
+   * - Two fences of one domain ready on one edge: the second leaves at
+       seven cycles from the last completion, over the six-cycle bound.
+     - The bound is five cycles plus one per fence released ahead.
+     - counter unit testbench, two fences of one domain
+
+The RTL was read against these rules. The counter pipeline already has the
+read-edge bypass and releases one fence per cycle as modelled. The link
+control restarts on a CRC failure while initialising, but the decoder ignores
+header and credit flits while the link is not up, and a restart proposes the
+last epoch plus one without counting the proposal as used, so both new
+rules under Link state are not in the RTL yet.

@@ -81,6 +81,7 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
     make own-checks         # flat timing, clock trees, Gray pointers, Vt, utilization
     make own-checks-selftest
     make model              # protocol model checks, outside CI
+    make model-selftest     # the models with one rule broken, which must fail
     make sim                # scan shift of both levels, reset run of the top
     make sim-selftest       # the same checks on broken inputs, which must fail
     signoff run signoff/d2d_link.toml
