@@ -451,6 +451,33 @@ module counter_fence_tb;
     wait_cycles(4);
     compare_all("back-to-back completions");
 
+    // a completion read on the edge that writes the increment of its counter;
+    // the gap sweep puts the two updates zero to four cycles apart
+    for (int gap = 0; gap < 5; gap++) begin
+      drive_write(1, 8'd12);
+      wait_cycles(gap);
+      drive_completion(1, 8'd12);
+      tick();
+      wait_cycles(6);
+      check(sram_counter(1, 12) == 0, $sformatf("gap %0d left counter %0d", gap, sram_counter(1, 12)));
+      compare_all($sformatf("increment and completion %0d cycles apart", gap));
+    end
+
+    // two fences of one domain drained on one edge leave one cycle apart
+    drive_write(2, 8'd31);
+    wait_cycles(10);
+    drive_fence(8'd31);
+    tick();
+    drive_fence(8'd31);
+    wait_cycles(10);
+    check(fence_pending == 3'd2, "two fences of domain 31 not pending");
+    measure_release(2, 8'd31, cycles);
+    check(cycles >= 1 && cycles <= 5, $sformatf("first fence of domain 31 after %0d cycles", cycles));
+    start = releases;
+    wait_cycles(2);
+    check(releases == start + 1 && fence_pending == 3'd0,
+          $sformatf("second fence of domain 31: %0d releases, %0d pending", releases - start, fence_pending));
+
     // fence release timing
     drive_write(2, 8'd30);
     wait_cycles(10);
