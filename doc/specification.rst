@@ -770,14 +770,14 @@ model-selftest`` runs each model with one rule broken and expects the
 violation it causes. A run that cannot translate, compile or finish within
 five minutes fails the target.
 
-The link model has one near end with the top's counters
-and one fence, and one far end that performs requests in order on a memory.
-Flits travel through the lane buffers in order, and each end reads them
-with the deskew, decoder and credit rules of this specification. A message
-that the receiving state does not expect is an assertion. The counter model
-steps one link's counter pipeline one ``core_clk`` edge at a time, with a
-completion and a request chosen freely in each cycle, and the stalls and
-bypasses given under Counters and fences.
+The link model has one near end with the top's counters and one fence, and one
+far end that performs requests in order on a memory. Flits travel through the
+lane buffers in order, and each end reads them with the deskew, decoder and
+credit rules of this specification. A message that the receiving state does
+not expect is an assertion. The counter model steps one link's counter
+pipeline one ``core_clk`` edge at a time, with a completion and a request
+chosen freely in each cycle, and the stalls and bypasses given under Counters
+and fences.
 
 .. list-table::
    :header-rows: 1
