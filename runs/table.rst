@@ -139,3 +139,13 @@ router's count at the end, area the core area in um2.
      - 0
      - 163,215
      - `top-6: the top's clock root, and the request port's input paths <top-6.rst>`_
+   * - top-7
+     - top
+     - GDS, sign-off
+     - -117.9
+     - -18,622.5
+     - +8.8
+     - not recorded
+     - 0
+     - 163,215
+     - `top-7: the top laid out for its first whole sign-off <top-7.rst>`_
