@@ -73,13 +73,13 @@ Findings
        ``sts_*`` miss setup and ``ctl_*`` miss hold.
      - serious
      - Top sinks balanced to the partitions' internal arrival.
-     - flat timing and own insertion report (not run yet)
+     - flat timing and own clock check (runs checks-2 and checks-3): the top's registers arrive within the whole tree's 66.6 ps skew (checks-2); flat setup misses remain on the fabric inputs, not at the partition ports; not repeated on the final top
    * - R9
      - 250 ps from the corner pin to a partition pin is not reachable over
        845 um.
      - moderate
      - 360 ps to the pins and at most 200 ps inside.
-     - own insertion report at SS (not run yet)
+     - own clock check at SS (checks-2, checks-3): 352 to 400 ps to the pins and 262 to 273 ps inside, both over their shares; 641.9 ps in all against 650 ps (checks-2); open
    * - R10
      - Gray pointers of a depth that is not a power of two change several
        bits at the wrap.
@@ -90,7 +90,7 @@ Findings
      - One flit every 3.7 core cycles is below the link's own 3.712.
      - moderate
      - Held at 3.72 or less.
-     - bench figures ``tx_cycles_per_flit``, ``rx_cycles_per_flit``: 4.70 and 3.99, not met (listed in signoff/pending)
+     - bench figures ``tx_cycles_per_flit``, ``rx_cycles_per_flit``: 3.7259 and 3.7327 in the sign-off bench run of link-7, not met (listed in signoff/pending)
    * - R12
      - Only the head fence was evaluated, so a drained fence waited behind
        another.
