@@ -49,25 +49,46 @@ it, and the runs are at the commit given under Status.
 
 ## Status
 
-Figures are from the working tree at the commit that adds this table's last
-change; `runs/table.rst` lists every run with its stage, slack, overflow, DRC
-count and area, and `runs/*.rst` records each run that decided something.
+The figures are from the layouts of runs link-7 and top-7, built from the
+commit that adds this table; `runs/table.rst` lists every run with its
+stage, slack, overflow, router violations and area, and `runs/*.rst`
+records each run that decided something. The partition's whole sign-off
+of run link-7 is recorded in `runs/signoff.csv`; the top's whole sign-off
+follows it on the same partition.
 
-Closed: specification and interfaces (`doc/`), full-size RTL of both levels,
-unit benches of every unit, the self-checking top-level testbench with a
-far-end link model and a reference model (ten of twelve runs pass),
-synthesis of both levels proved equal to the RTL, and their routed netlists
-in mode func (run eq-1), constraints of both modes,
-floorplans, grids, scan swap and stitching, placement of both levels, clock
-tree, routing and GDS of the partition.
+Closed: specification, interfaces and the review table (`doc/`); protocol
+models of the link and the write counters (`make model`, cut down as the
+specification says); full-size RTL of both levels; unit benches of every
+unit; the self-checking top-level testbench (ten of twelve runs pass);
+synthesis and the routed netlists of both levels proved equal to the RTL;
+constraints of both modes; floorplans, grids, scan, clock trees, routing,
+repair and GDS of both levels with no router violation; the partition's
+timing at sign-off; the Gray pointers, lane and transmit trees and Vt
+shares (own checks); scan shift and four-state reset simulations.
 
-Open, and listed in `signoff/pending`: the link rate figures and the `loop`
-run; the partition's last setup miss; the top's placed timing, which moves
-with the placement, and its routing; the whole sign-off at the top; the
-flat timing and the core_clk shares of each level that the own checks report
-(run checks-2, where the Gray report, the lane and transmit trees and the
-Vt shares are met); IR drop; coverage and mutants, which need every bench
-run to pass.
+Open, and listed in `signoff/pending`:
+
+- The link rate: the request port stalls on a full header queue of one
+  link while the others run dry (`workload` and `loop` runs); coverage,
+  mutants, power and IR wait for these runs to pass.
+- The top's setup on its fabric inputs (-117.9 ps): the request port puts
+  the address hash and the ready logic between the pins and its registers,
+  which the port budgets, counted from a 640 ps mean clock arrival with 5%
+  derates, cannot carry. An input stage in the request port is the cure.
+- The core clock's share inside a partition (269 ps against the plan's
+  200 ps) and to the partition pins (up to 400 ps against 360 ps); the whole
+  insertion last measured 641.9 ps (checks-2) against 650 ps.
+- Shift-mode hold of the flat top, where the partitions take `scan_clk`
+  ahead of the top's registers (checks-2).
+- Two init-exchange rules that the protocol model added to the
+  specification are not in the RTL yet (review row W5), and the model with
+  two faults at once leaves two cases open.
+- The testbench's `fence_release_cycles` counts from an estimate of the
+  completion edge and prints 0; the unit bench measures 5. Counting from the
+  partitions' completion ports would reach inside the design, which the
+  sign-off's bench rules forbid.
+- The locked cell limits are twice the specification's estimates
+  (`limits_cells`).
 
 ## Tools
 
