@@ -1,7 +1,7 @@
 checks-3: own checks on the routed partition of run link-7 and the top of run top-6
 ====================================================================================
 
-``make -k own-checks`` on the layouts of commit 338334f (the partition of
+``make -k own-checks`` on the layouts of commit 338334f and its build (the partition of
 run link-7, the top of run top-6, whose partitions' ``scan_clk`` pins hung
 on the top's core clock root). Three of the ten checks failed:
 

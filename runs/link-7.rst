@@ -1,7 +1,7 @@
 link-7: the rate changes routed and signed off
 ==============================================
 
-The partition was built again from the RTL with the earlier lane buffer
+The partition was built again at commit 267d5c4 from the RTL with the earlier lane buffer
 write, four staging credits and the request port's reset fix, with every
 test clock mux fixed beside its pin and the scan nets renamed. It routes
 with no violation (90,350 cells; +16.6 ps setup and +4.4 ps hold in the
