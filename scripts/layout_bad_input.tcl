@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
-  if {$twin != "NULL" && [$inst swapMaster $twin]} {
+  if {$twin != "NULL" && ![$inst isDoNotTouch] && [$inst swapMaster $twin]} {
     incr swapped
   }
 }
