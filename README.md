@@ -11,7 +11,9 @@ of two 64x256 SRAMs. The top (`celle_d2d`) holds the fabric ports, the
 broadcast egress bus, the response merge, write counters for 256 ordering
 domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
-![Placed top: four partitions on the north edge, top logic in the strip below](doc/layout_celle_d2d.png)
+![Routed top (run top-7): four partitions on the north edge, top logic in the strip below](doc/layout_celle_d2d.png)
+
+![Routed partition (run link-7): lane slices in the north band, the line store memories in the south-east](doc/layout_d2d_link.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violation. The partition's whole sign-off run (link-7) passes
