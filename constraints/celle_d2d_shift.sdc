@@ -5,6 +5,10 @@ set_case_analysis 1 [get_ports scan_en]
 # shift mode: the tester holds every reset inactive while the chains shift, so
 # no reset synchroniser sees an edge and their removal checks have no meaning
 set_case_analysis 1 [get_ports {core_rst_n phy*_rx_rst_n phy*_tx_rst_n}]
+# shift mode: the tester holds the functional clocks low; the partitions'
+# views take their lane and transmit clock pins for register clock pins,
+# which would otherwise switch with no clock
+set_case_analysis 0 [get_ports {core_clk phy*_rx_clk* phy*_tx_clk}]
 
 # scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
