@@ -49,3 +49,19 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 reason = "core_rst_n is asserted asynchronously and released through its reset synchroniser, then sent to the partitions through equal register stages"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every register field of the map lies in bits 11:0, so the upper write data bits reach no register and synthesis drops them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["phy*_rx_rst_n", "phy*_tx_rst_n"]
+reason = "the physical layer's resets are asserted asynchronously and pass straight to each partition's pins, where the partition's own reset synchronisers release them on the lane, transmit and core clocks"
+
+# supply feed points, written by scripts/power_sources.py
+[power]
+sources.VDD = [["M7", 2.272, 20.0], ["M7", 2.272, 60.0], ["M7", 2.272, 100.0], ["M7", 2.272, 140.0], ["M7", 2.272, 180.0], ["M7", 45.472, 20.0], ["M7", 45.472, 60.0], ["M7", 45.472, 100.0], ["M7", 45.472, 140.0], ["M7", 45.472, 180.0], ["M7", 88.672, 20.0], ["M7", 88.672, 60.0], ["M7", 88.672, 100.0], ["M7", 88.672, 140.0], ["M7", 88.672, 180.0], ["M7", 131.872, 20.0], ["M7", 131.872, 60.0], ["M7", 131.872, 100.0], ["M7", 131.872, 140.0], ["M7", 131.872, 180.0], ["M7", 175.072, 20.0], ["M7", 175.072, 60.0], ["M7", 175.072, 100.0], ["M7", 175.072, 140.0], ["M7", 175.072, 180.0], ["M7", 218.272, 20.0], ["M7", 218.272, 60.0], ["M7", 218.272, 100.0], ["M7", 218.272, 140.0], ["M7", 218.272, 180.0], ["M7", 261.472, 20.0], ["M7", 261.472, 60.0], ["M7", 261.472, 100.0], ["M7", 261.472, 140.0], ["M7", 261.472, 180.0], ["M7", 304.672, 20.0], ["M7", 304.672, 60.0], ["M7", 304.672, 100.0], ["M7", 304.672, 140.0], ["M7", 304.672, 180.0], ["M7", 347.872, 20.0], ["M7", 347.872, 60.0], ["M7", 347.872, 100.0], ["M7", 347.872, 140.0], ["M7", 347.872, 180.0], ["M7", 391.072, 20.0], ["M7", 391.072, 60.0], ["M7", 391.072, 100.0], ["M7", 391.072, 140.0], ["M7", 391.072, 180.0], ["M7", 434.272, 20.0], ["M7", 434.272, 60.0], ["M7", 434.272, 100.0], ["M7", 434.272, 140.0], ["M7", 434.272, 180.0], ["M7", 477.472, 20.0], ["M7", 477.472, 60.0], ["M7", 477.472, 100.0], ["M7", 477.472, 140.0], ["M7", 477.472, 180.0], ["M7", 520.672, 20.0], ["M7", 520.672, 60.0], ["M7", 520.672, 100.0], ["M7", 520.672, 140.0], ["M7", 520.672, 180.0], ["M7", 563.872, 20.0], ["M7", 563.872, 60.0], ["M7", 563.872, 100.0], ["M7", 563.872, 140.0], ["M7", 563.872, 180.0], ["M7", 607.072, 20.0], ["M7", 607.072, 60.0], ["M7", 607.072, 100.0], ["M7", 607.072, 140.0], ["M7", 607.072, 180.0], ["M7", 650.272, 20.0], ["M7", 650.272, 60.0], ["M7", 650.272, 100.0], ["M7", 650.272, 140.0], ["M7", 650.272, 180.0], ["M7", 693.472, 20.0], ["M7", 693.472, 60.0], ["M7", 693.472, 100.0], ["M7", 693.472, 140.0], ["M7", 693.472, 180.0], ["M7", 736.672, 20.0], ["M7", 736.672, 60.0], ["M7", 736.672, 100.0], ["M7", 736.672, 140.0], ["M7", 736.672, 180.0], ["M7", 779.872, 20.0], ["M7", 779.872, 60.0], ["M7", 779.872, 100.0], ["M7", 779.872, 140.0], ["M7", 779.872, 180.0], ["M7", 823.072, 20.0], ["M7", 823.072, 60.0], ["M7", 823.072, 100.0], ["M7", 823.072, 140.0], ["M7", 823.072, 180.0], ["M7", 866.272, 20.0], ["M7", 866.272, 60.0], ["M7", 866.272, 100.0], ["M7", 866.272, 140.0], ["M7", 866.272, 180.0]]
+sources.VSS = [["M7", 2.944, 20.0], ["M7", 2.944, 60.0], ["M7", 2.944, 100.0], ["M7", 2.944, 140.0], ["M7", 2.944, 180.0], ["M7", 46.144, 20.0], ["M7", 46.144, 60.0], ["M7", 46.144, 100.0], ["M7", 46.144, 140.0], ["M7", 46.144, 180.0], ["M7", 89.344, 20.0], ["M7", 89.344, 60.0], ["M7", 89.344, 100.0], ["M7", 89.344, 140.0], ["M7", 89.344, 180.0], ["M7", 132.544, 20.0], ["M7", 132.544, 60.0], ["M7", 132.544, 100.0], ["M7", 132.544, 140.0], ["M7", 132.544, 180.0], ["M7", 175.744, 20.0], ["M7", 175.744, 60.0], ["M7", 175.744, 100.0], ["M7", 175.744, 140.0], ["M7", 175.744, 180.0], ["M7", 218.944, 20.0], ["M7", 218.944, 60.0], ["M7", 218.944, 100.0], ["M7", 218.944, 140.0], ["M7", 218.944, 180.0], ["M7", 262.144, 20.0], ["M7", 262.144, 60.0], ["M7", 262.144, 100.0], ["M7", 262.144, 140.0], ["M7", 262.144, 180.0], ["M7", 305.344, 20.0], ["M7", 305.344, 60.0], ["M7", 305.344, 100.0], ["M7", 305.344, 140.0], ["M7", 305.344, 180.0], ["M7", 348.544, 20.0], ["M7", 348.544, 60.0], ["M7", 348.544, 100.0], ["M7", 348.544, 140.0], ["M7", 348.544, 180.0], ["M7", 391.744, 20.0], ["M7", 391.744, 60.0], ["M7", 391.744, 100.0], ["M7", 391.744, 140.0], ["M7", 391.744, 180.0], ["M7", 434.944, 20.0], ["M7", 434.944, 60.0], ["M7", 434.944, 100.0], ["M7", 434.944, 140.0], ["M7", 434.944, 180.0], ["M7", 478.144, 20.0], ["M7", 478.144, 60.0], ["M7", 478.144, 100.0], ["M7", 478.144, 140.0], ["M7", 478.144, 180.0], ["M7", 521.344, 20.0], ["M7", 521.344, 60.0], ["M7", 521.344, 100.0], ["M7", 521.344, 140.0], ["M7", 521.344, 180.0], ["M7", 564.544, 20.0], ["M7", 564.544, 60.0], ["M7", 564.544, 100.0], ["M7", 564.544, 140.0], ["M7", 564.544, 180.0], ["M7", 607.744, 20.0], ["M7", 607.744, 60.0], ["M7", 607.744, 100.0], ["M7", 607.744, 140.0], ["M7", 607.744, 180.0], ["M7", 650.944, 20.0], ["M7", 650.944, 60.0], ["M7", 650.944, 100.0], ["M7", 650.944, 140.0], ["M7", 650.944, 180.0], ["M7", 694.144, 20.0], ["M7", 694.144, 60.0], ["M7", 694.144, 100.0], ["M7", 694.144, 140.0], ["M7", 694.144, 180.0], ["M7", 737.344, 20.0], ["M7", 737.344, 60.0], ["M7", 737.344, 100.0], ["M7", 737.344, 140.0], ["M7", 737.344, 180.0], ["M7", 780.544, 20.0], ["M7", 780.544, 60.0], ["M7", 780.544, 100.0], ["M7", 780.544, 140.0], ["M7", 780.544, 180.0], ["M7", 823.744, 20.0], ["M7", 823.744, 60.0], ["M7", 823.744, 100.0], ["M7", 823.744, 140.0], ["M7", 823.744, 180.0], ["M7", 866.944, 20.0], ["M7", 866.944, 60.0], ["M7", 866.944, 100.0], ["M7", 866.944, 140.0], ["M7", 866.944, 180.0]]
