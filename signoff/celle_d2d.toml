@@ -56,10 +56,10 @@ names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cf
 reason = "every register field of the map lies in bits 11:0, so the upper write data bits reach no register and synthesis drops them"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes = ["func"]
 from = ["phy*_rx_rst_n", "phy*_tx_rst_n"]
-reason = "the physical layer's resets are asserted asynchronously and pass straight to each partition's pins, where the partition's own reset synchronisers release them on the lane, transmit and core clocks"
+reason = "the physical layer's resets pass straight to each partition's pins, with no flip-flop at the top; the partition's reset synchronisers release them, which the partition's own sign-off checks as reset crossings"
 
 # supply feed points, written by scripts/power_sources.py
 [power]
