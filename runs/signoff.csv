@@ -1,4 +1,13 @@
 name,figure,value
+celle_d2d,bench_fence_release_cycles,-1
+celle_d2d,cell_area_um2,9179.44
+celle_d2d,core_area_um2,62834.4
+celle_d2d,die_area_um2,166942
+celle_d2d,hold_slack_ns,0.002858
+celle_d2d,period_ns,0.689655
+celle_d2d,setup_slack_ns,-0.122219
+celle_d2d,synth_cells,30387
+celle_d2d,wire_length_um,1.42985e+06
 d2d_link,bench_fence_release_cycles,-1
 d2d_link,cell_area_um2,15438.7
 d2d_link,core_area_um2,23101.1

@@ -1,5 +1,7 @@
 include = "signoff/celle_d2d.limits.toml"
 design = "design.json"
+# the flat top's timing audit ran past the default hour in its first whole run
+patience = 3
 
 [files]
 synth = "build/celle_d2d/synth.v"

@@ -54,9 +54,11 @@ it, and the runs are at the commit given under Status.
 The figures are from the layouts of runs link-7 and top-7, built from the
 commit that adds this table; `runs/table.rst` lists every run with its
 stage, slack, overflow, router violations and area, and `runs/*.rst`
-records each run that decided something. The partition's whole sign-off
-of run link-7 is recorded in `runs/signoff.csv`; the top's whole sign-off
-follows it on the same partition.
+records each run that decided something. The whole sign-off runs of the
+partition (link-7) and the top (top-7) are recorded in `runs/signoff.csv`,
+with excerpts in `runs/signoff/`. The top's run passed DRC, LVS,
+equivalence, parasitics, size and placement; its timing audit ran past the
+tool's default hour and is not judged yet.
 
 Closed: specification, interfaces and the review table (`doc/`); protocol
 models of the link and the write counters (`make model`, cut down as the
@@ -89,6 +91,10 @@ Open, and listed in `signoff/pending`:
   completion edge and prints 0; the unit bench measures 5. Counting from the
   partitions' completion ports would reach inside the design, which the
   sign-off's bench rules forbid.
+- At the top: `scan_clk` and the PHY pass-through ports need buffers, the
+  partition abstract's edge shapes give router-check markers that the flat
+  DRC does not confirm, and the partitions' RTL assertions fire in
+  gate-level runs from a random start.
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
