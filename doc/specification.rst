@@ -500,6 +500,14 @@ every write accepted before it has left the increment queue and the counter
 pipeline. Every pending fence is evaluated each cycle, and the oldest ready
 one is released.
 
+A completion reaches the top with a fixed latency. The top registers it on
+the ninth ``core_clk`` edge after the first ``core_clk`` edge that follows the
+lane clock edge on which the last of the link's eight lanes writes the flit's
+last block into its lane buffer. Each earlier completion in the same control
+flit adds one edge, since the completion channel carries one a cycle. These
+counts were read from an RTL simulation of the fences run (five trials, all
+at nine edges for a flit's first completion, ten for its second).
+
 Counted from the edge on which the top registers the last completion of a
 domain: edge 1 reads the counter, edge 2 registers the read data, edge 3
 writes the counter and the bitmap, edge 4 registers the drained flag of each
