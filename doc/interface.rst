@@ -88,7 +88,7 @@ Top ports
      - test clock, shift enable, test clock select
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 140
+     - 144
      - scan chains; chain 32n + c is chain c of link n
 
 Partition ports

@@ -670,8 +670,8 @@ checks-3). Mode ``func`` has ``test_mode`` and
 
 Scan chains hold at most 1,000 flip-flops of one clock. The partition has 32
 chains (``scan_in[31:0]``, ``scan_out[31:0]``): two for each lane clock, one
-for ``tx_clk`` and fifteen for ``core_clk``. The top has 140: chain 32n + c is
-chain c of link n, and chains 128 to 139 are the top's own. The RTL declares
+for ``tx_clk`` and fifteen for ``core_clk``. The top has 144: chain 32n + c is
+chain c of link n, and chains 128 to 143 are the top's own. The RTL declares
 the scan ports with outputs at zero; chains are stitched after placement.
 
 Wrappers
@@ -771,7 +771,7 @@ Budgets
      - where the compute die's upper grid lands on the block
    * - scan chains
      - at most 1,000 flip-flops of one clock
-     - 32 chains a partition, 140 at the top
+     - 32 chains a partition, 144 at the top
 
 Protocol model
 --------------

@@ -102,22 +102,16 @@ foreach entry $memory_clocks {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
-# level's own steps before repair
-set level_steps [file dirname [info script]]/${level}_cts.tcl
-if {[file exists $level_steps]} {
-  source $level_steps
-}
-
 foreach entry $partition_clock_pins {
   lassign $entry iterm net_name
   $iterm connect [$block findNet $net_name]
 }
 puts "cts: [llength $partition_clock_pins] partition clock pins joined after the tree"
 
-# level's own steps before repair
-set level_steps [file dirname [info script]]/${level}_cts.tcl
-if {[file exists $level_steps]} {
-  source $level_steps
+# scan_clk runs from its east pin across the die to the four partitions and
+# to the test mux at the south-west corner with no tree of its own
+if {$level == "celle_d2d"} {
+  repair_clock_nets -max_wire_length 150
 }
 
 # port budgets follow the built tree

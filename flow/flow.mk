@@ -79,7 +79,7 @@ check-floorplan-selftest: build/d2d_link/place.odb
 .PRECIOUS: build/%/floorplan.inputs build/%/floorplan.odb build/%/place.inputs build/%/place.odb
 
 # clock trees and post-tree repair
-CTS_SCRIPTS := flow/cts.tcl flow/clock_root.tcl flow/summary.tcl $(wildcard flow/celle_d2d_cts.tcl)
+CTS_SCRIPTS := flow/cts.tcl flow/clock_root.tcl flow/summary.tcl
 
 build/%/cts.inputs: constraints/%_func.sdc constraints/%_shift.sdc $(FLOW_SCRIPTS_COMMON) $(CTS_SCRIPTS) FORCE
 	$(content_stamp)

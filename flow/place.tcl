@@ -10,22 +10,23 @@ set_thread_count $threads
 set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# every port that meets logic gets its own buffer; the top's PHY ports run
-# straight to a partition pin, which has its own port buffer behind it
-set pass_nets {}
-if {$level == "celle_d2d"} {
-  set pass_nets [get_nets -of_objects [get_ports phy*]]
-  set_dont_touch $pass_nets
-}
+# every port that meets logic gets its own buffer, the top's PHY ports ahead
+# of the partition pins below them too
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 # later repair may take a port buffer out where it gains time, which leaves
 # the port on logic, so the partition's buffers stay; at the top the same
 # hold left the 800 um scan output wires without repeaters (-1,321 ps)
 if {$level == "d2d_link"} {
   set_dont_touch [get_cells -quiet {input* output*}]
-}
-if {[llength $pass_nets] > 0} {
-  unset_dont_touch $pass_nets
+} else {
+  set phy_buffers {}
+  foreach cell [get_cells -quiet -of_objects [get_nets -of_objects [get_ports phy*]]] {
+    if {[string match input* [get_name $cell]] || [string match output* [get_name $cell]]} {
+      lappend phy_buffers $cell
+    }
+  }
+  set_dont_touch $phy_buffers
+  puts "place: [llength $phy_buffers] PHY port buffers kept"
 }
 
 # first placement, then chains by location

@@ -140,8 +140,8 @@ module celle_d2d
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [139:0] scan_in,
-  output logic [139:0] scan_out
+  input  logic [143:0] scan_in,
+  output logic [143:0] scan_out
 );
 
   // core clock root
@@ -915,7 +915,7 @@ module celle_d2d
   // the top's own chains are stitched after placement
   logic unused_scan_in;
 
-  assign unused_scan_in = ^scan_in[139:128];
-  assign scan_out[139:128] = '0;
+  assign unused_scan_in = ^scan_in[143:128];
+  assign scan_out[143:128] = '0;
 
 endmodule

@@ -21,7 +21,7 @@ package d2d_pkg;
   localparam int FENCE_SLOTS = 4;
   localparam int INCREMENT_SLOTS = 4;
   localparam int LINK_SCAN_CHAINS = 32;
-  localparam int TOP_SCAN_CHAINS = 140;
+  localparam int TOP_SCAN_CHAINS = 144;
 
   // header fields
   localparam int HDR_BITS = 96;

@@ -24,53 +24,79 @@ module request_port
   output logic         head_other
 );
 
-  // address hash and opcode class of the request on the pins: a short tree
-  // into the port registers, so that the issue decision reads registers only
-  logic [1:0] port_link;
-  logic [3:0] port_opcode;
-  logic [3:0] port_class;
-
-  assign port_opcode = req_hdr[3:0];
-
-  always_comb begin
-    port_link = 2'b00;
-    for (int pair = 0; pair < 29; pair++) begin
-      port_link = port_link ^ req_hdr[32 + 2*pair +: 2];
-    end
-  end
-
-  assign port_class[0] = (port_opcode == OP_READ);
-  assign port_class[1] = (port_opcode == OP_WRITE);
-  assign port_class[2] = (port_opcode == OP_FENCE);
-  assign port_class[3] = !(port_class[0] | port_class[1] | port_class[2]);
-
-  // two-entry skid: the head takes the pins or the skid entry, and ready is
-  // the registered emptiness of the skid entry
+  // input stage: the fabric pins meet nothing but these registers, so that
+  // the address hash and the issue logic start from a register. The stage
+  // takes a new request only when its entry has moved on, so its enable reads
+  // no pin.
   logic         ready_registered;
   logic         push;
-  logic         head_free;
-  logic         head_load;
-  logic         skid_valid;
-  logic         skid_load;
-  logic [1:0]   skid_link;
-  logic [3:0]   skid_class;
-  logic [95:0]  skid_hdr;
-  logic [511:0] skid_data;
-  logic         skid_valid_next;
+  logic         input_valid;
+  logic         input_free;
+  logic [95:0]  input_hdr;
+  logic [511:0] input_data;
 
   // the synchronous reset reaches the ready register only edges after
   // core_rst_n falls, so the port's own synchroniser, asserted at once,
   // closes the port in the meantime
   assign req_ready = ready_registered & reset_sync_n;
-
   assign push = req_valid & req_ready;
+
+  top_data_register #(
+    .WIDTH(608)
+  ) u_input (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(input_free),
+    .d({req_hdr, req_data}),
+    .q({input_hdr, input_data})
+  );
+
+  // address hash and opcode class of the registered request
+  logic [1:0] input_link;
+  logic [3:0] input_opcode;
+  logic [3:0] input_class;
+
+  assign input_opcode = input_hdr[3:0];
+
+  always_comb begin
+    input_link = 2'b00;
+    for (int pair = 0; pair < 29; pair++) begin
+      input_link = input_link ^ input_hdr[32 + 2*pair +: 2];
+    end
+  end
+
+  assign input_class[0] = (input_opcode == OP_READ);
+  assign input_class[1] = (input_opcode == OP_WRITE);
+  assign input_class[2] = (input_opcode == OP_FENCE);
+  assign input_class[3] = !(input_class[0] | input_class[1] | input_class[2]);
+
+  // head and one skid entry behind the input stage. The skid entry is always
+  // older than the input stage. Ready is registered and counts a request as
+  // taken whenever ready was high, which two entries besides the head allow
+  // at one request a cycle.
+  logic         head_free;
+  logic         take_skid;
+  logic         take_input;
+  logic         skid_valid;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         input_stays;
+  logic [1:0]   skid_link;
+  logic [3:0]   skid_class;
+  logic [95:0]  skid_hdr;
+  logic [511:0] skid_data;
+
   assign head_free = !head_valid | accept;
-  assign head_load = head_free & (skid_valid | push);
-  assign skid_load = !head_free & push;
-  assign skid_valid_next = !head_free & (skid_valid | push);
+  assign take_skid = head_free & skid_valid;
+  assign take_input = head_free & !skid_valid & input_valid;
+  assign skid_load = input_valid & !take_input & (!skid_valid | take_skid);
+  assign skid_valid_next = (skid_valid & !take_skid) | skid_load;
+  assign input_stays = input_valid & !take_input & !skid_load;
+  assign input_free = !input_stays;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      input_valid <= 1'b0;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_registered <= 1'b0;
@@ -79,16 +105,17 @@ module request_port
       skid_link <= 2'b00;
       skid_class <= 4'b0000;
     end else begin
+      input_valid <= input_stays | push;
       skid_valid <= skid_valid_next;
-      ready_registered <= !skid_valid_next & !hold;
+      ready_registered <= !hold & ({1'b0, input_stays} + {1'b0, skid_valid_next} + {1'b0, ready_registered} < 2'd2);
       if (head_free) begin
-        head_valid <= skid_valid | push;
-        head_link <= skid_valid ? skid_link : port_link;
-        {head_other, head_fence, head_write, head_read} <= skid_valid ? skid_class : port_class;
+        head_valid <= skid_valid | input_valid;
+        head_link <= skid_valid ? skid_link : input_link;
+        {head_other, head_fence, head_write, head_read} <= skid_valid ? skid_class : input_class;
       end
       if (skid_load) begin
-        skid_link <= port_link;
-        skid_class <= port_class;
+        skid_link <= input_link;
+        skid_class <= input_class;
       end
     end
   end
@@ -99,8 +126,8 @@ module request_port
   ) u_head (
     .clk(clk),
     .scan_en(scan_en),
-    .load(head_load),
-    .d(skid_valid ? {skid_hdr, skid_data} : {req_hdr, req_data}),
+    .load(head_free & (skid_valid | input_valid)),
+    .d(skid_valid ? {skid_hdr, skid_data} : {input_hdr, input_data}),
     .q({head_hdr, head_data})
   );
 
@@ -110,8 +137,11 @@ module request_port
     .clk(clk),
     .scan_en(scan_en),
     .load(skid_load),
-    .d({req_hdr, req_data}),
+    .d({input_hdr, input_data}),
     .q({skid_hdr, skid_data})
   );
+
+  // a request is never taken into an occupied input stage
+  input_not_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> input_free);
 
 endmodule

@@ -31,8 +31,8 @@ module celle_d2d_tb;
   logic scan_clk = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [139:0] scan_in = '0;
-  wire [139:0] scan_out;
+  logic [143:0] scan_in = '0;
+  wire [143:0] scan_out;
 
   wire [7:0] lane_clock [4];
   wire [527:0] lane_data [4];

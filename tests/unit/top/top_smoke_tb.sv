@@ -22,7 +22,7 @@ module top_smoke_tb;
   logic [11:0]  cfg_addr = '0;
   logic [31:0]  cfg_wdata = '0;
   logic [31:0]  cfg_rdata;
-  logic [139:0] scan_out;
+  logic [143:0] scan_out;
 
   celle_d2d dut (
     .phy0_rx_clk0(1'b0), .phy0_rx_clk1(1'b0), .phy0_rx_clk2(1'b0), .phy0_rx_clk3(1'b0),
