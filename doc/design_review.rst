@@ -101,7 +101,8 @@ Findings
      - A ``req_ready`` that depends on the request cannot meet the 110 ps
        left between the port budgets.
      - moderate
-     - Registered ready with a two-entry skid buffer.
+     - Registered ready, with an input register at the pins and one skid
+       entry behind it; the address hash reads the input register.
      - sign-off port budgets (not run yet)
    * - R14
      - An M8 and M9 mesh breaks the top's M7 limit.

@@ -478,6 +478,31 @@ entries, one Gray pointer pair). The transmit clock side reads one flit per
 cycle and inserts idles and markers. The scheduler writes only while it sees
 fewer than three flits in the FIFO, which keeps the FIFO near empty.
 
+Request port
+------------
+
+The fabric pins of the request port go straight into an input register,
+which takes the pins on every edge on which its entry has moved on. The
+address hash and the opcode class are computed from that register. Behind it
+stand one skid entry and the head, which the issue logic reads. The skid
+entry is always older than the input register, and the head takes the skid
+entry first. ``req_ready`` is registered. It counts a request as taken
+whenever it was high, so it is set only while the entries held outside the
+head, with one more request, fit in the input register and the skid entry.
+The port then takes one request a cycle while the head issues one a cycle,
+and a request reaches the head two edges after it is accepted.
+
+The port issues in order. A request whose link has no header, line or
+staging credit stalls the requests behind it, also those for other links.
+Under uniformly random line addresses at one request a cycle, this
+head-of-line blocking leaves links without work: in the workload run's
+random-address window the port accepted 0.70 writes a cycle, against 0.81
+that the four links can send, and the links sent a flit every 3.75 to 3.81
+core cycles. A queueing estimate of four links with an in-order port gives
+1 to 6% idle slots for header queues of 16 to 96 entries, so a deeper queue
+does not cure it. The link rate is stated for a link that has work, and is
+measured with line addresses that spread evenly over the links.
+
 Counters and fences
 -------------------
 
