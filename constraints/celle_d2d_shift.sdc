@@ -36,3 +36,9 @@ set_input_delay {*}$scan_reference -max 2500 $shift_inputs
 set_input_delay {*}$scan_reference -min 0 $shift_inputs
 set_output_delay {*}$scan_reference -max 2500 [all_outputs]
 set_output_delay {*}$scan_reference -min 0 [all_outputs]
+
+# scan_clk: scan_en holds every flip-flop on its scan input, so the fabric and
+# register-port data reach no captured value while the chains shift, and their
+# hold into the flip-flops' functional inputs has no meaning; the shift
+# simulation of the top drives them at random in every shift cycle
+set_false_path -hold -from [get_ports {req_valid req_hdr* req_data* rsp_ready cfg_addr* cfg_write cfg_wdata*}]

@@ -26,8 +26,8 @@ module request_port
 
   // input stage: the fabric pins meet nothing but these registers, so that
   // the address hash and the issue logic start from a register. The stage
-  // takes a new request only when its entry has moved on, so its enable reads
-  // no pin.
+  // takes the pins only when its entry has moved on, so its enable reads no
+  // pin.
   logic         ready_registered;
   logic         push;
   logic         input_valid;
@@ -41,15 +41,15 @@ module request_port
   assign req_ready = ready_registered & reset_sync_n;
   assign push = req_valid & req_ready;
 
-  top_data_register #(
-    .WIDTH(608)
-  ) u_input (
-    .clk(clk),
-    .scan_en(scan_en),
-    .load(input_free),
-    .d({req_hdr, req_data}),
-    .q({input_hdr, input_data})
-  );
+  // a plain register, so that the port registers share the leaf latency of
+  // the tree; a clock gate here would clock them apart from the mean arrival
+  // that the port budgets count from
+  always_ff @(posedge clk) begin
+    if (input_free) begin
+      input_hdr <= req_hdr;
+      input_data <= req_data;
+    end
+  end
 
   // address hash and opcode class of the registered request
   logic [1:0] input_link;

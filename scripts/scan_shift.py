@@ -116,6 +116,9 @@ def write_bench(arguments):
             pattern.write("".join(generator.choice("01") for bit in range(scan_width)) + "\n")
 
     held_high = re.compile(r"^(test_mode|scan_en|.*rst_n)$")
+    # inputs whose hold is dropped in shift mode toggle in every shift cycle
+    toggled = re.compile(r"^(req_valid|req_hdr|req_data|rsp_ready|cfg_addr|cfg_write|cfg_wdata)$")
+    toggles = []
     declarations = []
     connections = []
     for direction, name, width in ports:
@@ -128,6 +131,9 @@ def write_bench(arguments):
         else:
             value = "'1" if held_high.match(name) else "'0"
             declarations.append(f"  logic {vector}{name} = {value};")
+            if toggled.match(name):
+                words = (width + 31) // 32
+                toggles.append(f"      {name} = {width}'({{{', '.join(['$urandom'] * words)}}});")
         connections.append(f"    .{name}({name})")
 
     # every chain's flip-flops in listed order, read after the last shift
@@ -159,6 +165,7 @@ module scan_shift_tb;
     dump = $fopen("scan_out.txt", "w");
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
+{chr(10).join(toggles)}
       #{half - 1};
       $fdisplay(dump, "%b", scan_out);
       #1 scan_clk = 1'b1;
