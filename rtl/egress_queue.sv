@@ -308,12 +308,25 @@ module egress_queue
     end
   end
 
-  queue_not_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) egress_valid |-> (count != (QUEUE_BITS + 1)'(HDR_CREDITS)) || (pop_total != '0));
-  stage_not_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_write |-> (stage_count != (STAGE_BITS + 1)'(STAGE_CREDITS)) || stage_move);
-  store_not_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_move |-> (store_count != (STORE_BITS + 1)'(LINE_CREDITS)) || store_take);
-  read_only_stored: assert property (@(posedge clk) disable iff (reset !== 1'b0) line_read |-> (store_count != '0));
-  pop_within_count: assert property (@(posedge clk) disable iff (reset !== 1'b0) (pop_total != '0) |-> ((QUEUE_BITS + 1)'(pop_total) <= count));
-  down_within_count: assert property (@(posedge clk) disable iff (reset !== 1'b0) down_count <= count);
-  one_pop_source: assert property (@(posedge clk) disable iff (reset !== 1'b0) !((queue_pop != '0) && answer_pop));
+  // assertions hold once their reset has been seen at a clock edge. The
+  // flag starts from its declared value, not a random one, and synthesis
+  // drops it with the assertions, its only readers.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_not_overrun: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) egress_valid |-> (count != (QUEUE_BITS + 1)'(HDR_CREDITS)) || (pop_total != '0));
+  stage_not_overrun: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) stage_write |-> (stage_count != (STAGE_BITS + 1)'(STAGE_CREDITS)) || stage_move);
+  store_not_overrun: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) stage_move |-> (store_count != (STORE_BITS + 1)'(LINE_CREDITS)) || store_take);
+  read_only_stored: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) line_read |-> (store_count != '0));
+  pop_within_count: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) (pop_total != '0) |-> ((QUEUE_BITS + 1)'(pop_total) <= count));
+  down_within_count: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) down_count <= count);
+  one_pop_source: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) !((queue_pop != '0) && answer_pop));
 
 endmodule

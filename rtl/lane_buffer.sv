@@ -165,6 +165,19 @@ module lane_buffer
     end
   end
 
-  read_needs_head : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) read |-> head_valid);
+  // assertions hold once their reset has been seen at a clock edge. The
+  // flag starts from its declared value, not a random one, and synthesis
+  // drops it with the assertions, its only readers.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_needs_head : assert property (@(posedge core_clk) disable iff (!reset_seen || (core_reset !== 1'b0)) read |-> head_valid);
 
 endmodule

@@ -177,11 +177,24 @@ module read_table
     end
   end
 
-  free_of_committed : assert property (@(posedge clk) disable iff (reset !== 1'b0) free_valid |-> committed[free_id]);
-  claim0_of_known : assert property (@(posedge clk) disable iff (reset !== 1'b0) claim_valid[0] |-> known_ids[claim_id[4:0]]);
-  claim1_of_known : assert property (@(posedge clk) disable iff (reset !== 1'b0) claim_valid[1] |-> known_ids[claim_id[9:5]]);
-  claim2_of_known : assert property (@(posedge clk) disable iff (reset !== 1'b0) claim_valid[2] |-> known_ids[claim_id[14:10]]);
-  alloc_of_free : assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc_take |-> !occupied[alloc_id]);
+  // assertions hold once their reset has been seen at a clock edge. The
+  // flag starts from its declared value, not a random one, and synthesis
+  // drops it with the assertions, its only readers.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  free_of_committed : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) free_valid |-> committed[free_id]);
+  claim0_of_known : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) claim_valid[0] |-> known_ids[claim_id[4:0]]);
+  claim1_of_known : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) claim_valid[1] |-> known_ids[claim_id[9:5]]);
+  claim2_of_known : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) claim_valid[2] |-> known_ids[claim_id[14:10]]);
+  alloc_of_free : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) alloc_take |-> !occupied[alloc_id]);
 
   // next free identifier, lowest first
   always_ff @(posedge clk) begin

@@ -94,6 +94,19 @@ module rsp_mux
     end
   end
 
-  credits_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'(RSP_CREDITS));
+  // assertions hold once their reset has been seen at a clock edge. The
+  // flag starts from its declared value, not a random one, and synthesis
+  // drops it with the assertions, its only readers.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credits_bounded : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) credits <= 3'(RSP_CREDITS));
 
 endmodule

@@ -619,7 +619,20 @@ module rx_decode
     end
   end
 
-  completions_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) cpl_count <= 3'(CPL_ENTRIES));
-  staging_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) {1'b0, stage_committed} + {1'b0, stage_closing} + {1'b0, stage_open} <= 3'(STAGE_ENTRIES));
+  // assertions hold once their reset has been seen at a clock edge. The
+  // flag starts from its declared value, not a random one, and synthesis
+  // drops it with the assertions, its only readers.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  completions_bounded : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) cpl_count <= 3'(CPL_ENTRIES));
+  staging_bounded : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) {1'b0, stage_committed} + {1'b0, stage_closing} + {1'b0, stage_open} <= 3'(STAGE_ENTRIES));
 
 endmodule

@@ -116,7 +116,30 @@ module tx_fifo
     end
   end
 
-  write_within_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) write |-> write_room);
-  read_when_valid: assert property (@(posedge tx_clk) disable iff (tx_reset !== 1'b0) read |-> read_valid);
+  // assertions hold once their reset has been seen at a clock edge. The
+  // flag starts from its declared value, not a random one, and synthesis
+  // drops it with the assertions, its only readers.
+  // verilator lint_off PROCASSINIT
+  logic core_reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // verilator lint_off PROCASSINIT
+  logic tx_reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_reset) begin
+      tx_reset_seen <= 1'b1;
+    end
+  end
+
+  write_within_room: assert property (@(posedge core_clk) disable iff (!core_reset_seen || (core_reset !== 1'b0)) write |-> write_room);
+  read_when_valid: assert property (@(posedge tx_clk) disable iff (!tx_reset_seen || (tx_reset !== 1'b0)) read |-> read_valid);
 
 endmodule

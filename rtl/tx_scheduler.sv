@@ -581,12 +581,25 @@ module tx_scheduler
     end
   end
 
-  header_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_header |-> (6'(outstanding_now) + 6'(send_writes) + 6'd1 <= 6'(CREDITS)));
-  credit_flit_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_credit |-> credit_allowed);
-  outstanding_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0) outstanding <= 5'(CREDITS + 1));
-  one_choice: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({data_ready, header_ready, credit_ready, init_ready}));
-  sealed_with_slots: assert property (@(posedge clk) disable iff (reset !== 1'b0) sealed |-> (slot_count != '0));
-  init_chain_at_start: assert property (@(posedge clk) disable iff (reset !== 1'b0) (crc_insert && flit_init) |-> (chain == CRC_INIT));
-  crc_for_held_flit: assert property (@(posedge clk) disable iff (reset !== 1'b0) crc_insert |-> (flit_valid && !flit_final));
+  // assertions hold once their reset has been seen at a clock edge. The
+  // flag starts from its declared value, not a random one, and synthesis
+  // drops it with the assertions, its only readers.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  header_within_credits: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue_header |-> (6'(outstanding_now) + 6'(send_writes) + 6'd1 <= 6'(CREDITS)));
+  credit_flit_within_credits: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue_credit |-> credit_allowed);
+  outstanding_bound: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) outstanding <= 5'(CREDITS + 1));
+  one_choice: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) $onehot0({data_ready, header_ready, credit_ready, init_ready}));
+  sealed_with_slots: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) sealed |-> (slot_count != '0));
+  init_chain_at_start: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) (crc_insert && flit_init) |-> (chain == CRC_INIT));
+  crc_for_held_flit: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) crc_insert |-> (flit_valid && !flit_final));
 
 endmodule
