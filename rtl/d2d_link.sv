@@ -227,6 +227,7 @@ module d2d_link
   logic [7:0]  init_epoch;
   logic        init_ack;
   logic        flit_error;
+  logic        init_restart;
   logic [1:0]  stale_slots;
   logic [15:0] crc_errors;
   logic [15:0] link_downs;
@@ -243,6 +244,7 @@ module d2d_link
     .lane_reset(rx_core_reset),
     .tx_reset(fifo_core_reset),
     .flit_error(flit_error),
+    .init_restart(init_restart),
     .init_received(init_received),
     .init_epoch(init_epoch),
     .init_ack(init_ack),
@@ -292,11 +294,14 @@ module d2d_link
     .flit_data(flit_data),
     .flit_ready(flit_ready),
     .link_up(link_up),
+    .link_init(link_init),
     .link_epoch(link_epoch),
+    .proposal(proposal),
     .init_received(init_received),
     .init_epoch(init_epoch),
     .init_ack(init_ack),
     .flit_error(flit_error),
+    .init_restart(init_restart),
     .stale_slots(stale_slots),
     .credit_count_valid(credit_count_valid),
     .credit_count(credit_count),

@@ -13,6 +13,7 @@ module link_ctrl
   input  logic        tx_reset,
 
   input  logic        flit_error,
+  input  logic        init_restart,
   input  logic        init_received,
   input  logic [7:0]  init_epoch,
   input  logic        init_ack,
@@ -39,7 +40,6 @@ module link_ctrl
   // init_sent within this time of reading proposal and proposal_ack.
   localparam int SENT_GUARD_CYCLES = 32;
 
-  logic [7:0] last_epoch;
   logic       received;
   logic       received_match;
   logic       sent_match;
@@ -63,7 +63,7 @@ module link_ctrl
   assign tail_init = init_received && init_ack && (init_epoch == link_epoch);
 
   always_comb begin
-    go_down = !init_allowed || ctl_link_reset || lane_fault || flit_error || (link_up && !receive_ready);
+    go_down = !init_allowed || ctl_link_reset || lane_fault || flit_error || init_restart || (link_up && !receive_ready);
     if (link_up && init_received && !tail_init) begin
       go_down = 1'b1;
     end
@@ -92,12 +92,14 @@ module link_ctrl
 
   assign go_up = link_init && !go_down && receive_ready && received_match_next && sent_match_next;
 
+  // the proposal register also holds the last epoch. It becomes the link
+  // epoch on coming up and is kept through a restart, which counts it as
+  // used, so every new attempt proposes one more.
   always_ff @(posedge clk) begin
     if (reset) begin
       link_up <= 1'b0;
       link_init <= 1'b0;
       link_epoch <= '0;
-      last_epoch <= '0;
       proposal <= '0;
       received <= 1'b0;
       received_match <= 1'b0;
@@ -114,7 +116,7 @@ module link_ctrl
         link_init <= 1'b0;
       end else if (enter_init) begin
         link_init <= 1'b1;
-        proposal <= last_epoch + 8'd1;
+        proposal <= proposal + 8'd1;
         received <= 1'b0;
         received_match <= 1'b0;
         sent_match <= 1'b0;
@@ -123,7 +125,6 @@ module link_ctrl
         link_init <= 1'b0;
         link_up <= 1'b1;
         link_epoch <= proposal;
-        last_epoch <= proposal;
       end else if (link_init) begin
         received_match <= received_match_next;
         sent_match <= sent_match_next;

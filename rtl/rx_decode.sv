@@ -11,12 +11,15 @@ module rx_decode
   output logic                flit_ready,
 
   input  logic                link_up,
+  input  logic                link_init,
   input  logic [7:0]          link_epoch,
+  input  logic [7:0]          proposal,
 
   output logic                init_received,
   output logic [7:0]          init_epoch,
   output logic                init_ack,
   output logic                flit_error,
+  output logic                init_restart,
   output logic [1:0]          stale_slots,
 
   output logic                credit_count_valid,
@@ -266,6 +269,22 @@ module rx_decode
     end
   end
 
+  // While initialising the chain is not followed, so a header or credit
+  // flit is checked only when it comes straight after another control
+  // flit, whose chain starts from the start value. One that follows data
+  // flits may close a group sent before this end went down.
+  logic chain_fresh;
+
+  always_ff @(posedge clk) begin
+    if (reset || (!link_up && !link_init)) begin
+      chain_fresh <= 1'b0;
+    end else if (control_leave) begin
+      chain_fresh <= 1'b1;
+    end else if (data_leave) begin
+      chain_fresh <= 1'b0;
+    end
+  end
+
   // slot checks
   logic [2:0] slot_valid;
   logic [2:0] slot_current;
@@ -327,6 +346,8 @@ module rx_decode
   logic       verdict_protocol_ok;
   logic       verdict_closes;
   logic       verdict_init;
+  logic       verdict_checked;
+  logic       verdict_own;
   logic [7:0] verdict_credit;
   logic [2:0] verdict_claim;
   logic [2:0] verdict_cpl;
@@ -344,6 +365,8 @@ module rx_decode
       verdict_protocol_ok <= 1'b0;
       verdict_closes <= 1'b0;
       verdict_init <= 1'b0;
+      verdict_checked <= 1'b0;
+      verdict_own <= 1'b0;
       verdict_credit <= '0;
       init_epoch <= '0;
       init_ack <= 1'b0;
@@ -356,12 +379,14 @@ module rx_decode
       end
     end else begin
       verdict_valid <= control_leave;
+      verdict_own <= control_leave && link_init && held_all_control && (type_header || type_credit) && (content[CONTENT_EPOCH_LSB +: 8] == proposal);
       if (control_leave) begin
         verdict_active <= active;
         verdict_crc_ok <= crc_ok;
         verdict_protocol_ok <= protocol_ok;
         verdict_closes <= type_header || type_credit;
         verdict_init <= type_init;
+        verdict_checked <= link_init && (held_init_kind || chain_fresh);
         verdict_credit <= content[CONTENT_CREDIT_LSB +: 8];
         init_epoch <= content[CONTENT_EPOCH_LSB +: 8];
         init_ack <= content[CONTENT_ACK_BIT];
@@ -377,10 +402,14 @@ module rx_decode
   end
 
   assign verdict_good = verdict_valid && verdict_crc_ok && verdict_protocol_ok;
-  assign verdict_error = verdict_valid && verdict_active && !(verdict_crc_ok && verdict_protocol_ok);
+  assign verdict_error = verdict_valid && ((verdict_active && !(verdict_crc_ok && verdict_protocol_ok)) || (verdict_checked && !verdict_crc_ok));
   assign verdict_act = verdict_good && verdict_active && active;
 
   assign init_received = verdict_good && verdict_init;
+
+  // a header or credit flit of the own proposal while initialising comes
+  // from an end that came up on an acknowledge of an earlier attempt
+  assign init_restart = verdict_own;
   assign credit_count_valid = verdict_act && verdict_closes;
   assign credit_count = verdict_credit;
   assign commit = verdict_act && verdict_closes;

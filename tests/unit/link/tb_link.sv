@@ -38,6 +38,7 @@ module tb_link;
   logic [7:0]   init_epoch;
   logic         init_ack;
   logic         flit_error;
+  logic         init_restart;
   logic [1:0]   stale_slots;
   logic [15:0]  crc_errors;
   logic [15:0]  link_downs;
@@ -85,7 +86,8 @@ module tb_link;
     .ctl_enable(ctl_enable), .ctl_link_reset(ctl_link_reset),
     .deskewed(deskewed), .lanes_locked(lanes_locked), .lane_fault(lane_fault),
     .lane_reset(1'b0), .tx_reset(1'b0),
-    .flit_error(flit_error), .init_received(init_received), .init_epoch(init_epoch), .init_ack(init_ack),
+    .flit_error(flit_error), .init_restart(init_restart),
+    .init_received(init_received), .init_epoch(init_epoch), .init_ack(init_ack),
     .init_sent(init_sent), .init_sent_ack(init_sent_ack), .stale_slots(stale_slots),
     .link_up(link_up), .link_init(link_init), .link_epoch(link_epoch),
     .proposal(proposal), .proposal_ack(proposal_ack), .link_down_event(link_down_event),
@@ -95,9 +97,9 @@ module tb_link;
   rx_decode u_rx_decode (
     .clk(clk), .reset(reset), .scan_en(1'b0),
     .flit_valid(flit_valid), .flit_control(flit_control), .flit_data(flit_data), .flit_ready(flit_ready),
-    .link_up(link_up), .link_epoch(link_epoch),
+    .link_up(link_up), .link_init(link_init), .link_epoch(link_epoch), .proposal(proposal),
     .init_received(init_received), .init_epoch(init_epoch), .init_ack(init_ack),
-    .flit_error(flit_error), .stale_slots(stale_slots),
+    .flit_error(flit_error), .init_restart(init_restart), .stale_slots(stale_slots),
     .credit_count_valid(credit_count_valid), .credit_count(credit_count), .slots_read(slots_read),
     .cpl_valid(cpl_valid), .cpl_domain(cpl_domain),
     .known_ids(known_ids), .claim_valid(claim_valid), .claim_id(claim_id), .commit(commit), .flush(flush),
@@ -655,7 +657,11 @@ module tb_link;
     int          start_reads;
     int          start_slots;
     int          baseline;
+    int          start_errors;
     logic [95:0] answer;
+    logic [7:0]  old_epoch;
+    logic [7:0]  own;
+    logic [332:0] slots;
 
     alloc_valid = 1'b0;
     alloc_hdr = '0;
@@ -874,7 +880,97 @@ module tb_link;
     far_enter_init();
     wait_both_up("exchange after unknown identifier");
 
-    // 10. read rate with flits offered one a cycle
+    // 10. restarts while initialising; the far end stays silent and its
+    //     flits are sent by hand
+    $display("restarts while initialising");
+    far_state = FAR_DOWN;
+    old_epoch = link_epoch;
+    @(negedge clk);
+    ctl_link_reset = 1'b1;
+    @(negedge clk);
+    ctl_link_reset = 1'b0;
+    wait_idle();
+    expect_equal("link_init", int'(link_init), 1);
+    expect_equal("proposal", int'(proposal), int'(old_epoch) + 1);
+    baseline = int'(link_downs);
+    start_errors = int'(crc_errors);
+
+    // old traffic is dropped, and a bad crc after data flits is not
+    // checked, since its chain may have begun before this end went down
+    send_control(TYPE_CREDIT, '0, old_epoch, 1'b0);
+    void'(expected_credits.pop_back());
+    send_data({16{32'h0BAD_0003}});
+    send_control(TYPE_CREDIT, '0, old_epoch, 1'b0, 1'b1);
+    void'(expected_credits.pop_back());
+    wait_idle();
+    expect_equal("restarts on old traffic", int'(link_downs) - baseline, 0);
+    expect_equal("proposal after old traffic", int'(proposal), int'(old_epoch) + 1);
+
+    // a bad crc straight after a control flit restarts, and the restart
+    // counts the proposal as used
+    send_control(TYPE_CREDIT, '0, old_epoch, 1'b0);
+    void'(expected_credits.pop_back());
+    send_control(TYPE_CREDIT, '0, old_epoch, 1'b0, 1'b1);
+    void'(expected_credits.pop_back());
+    wait_idle();
+    expect_equal("restarts on a bad credit flit", int'(link_downs) - baseline, 1);
+    expect_equal("crc_errors on a bad credit flit", int'(crc_errors) - start_errors, 1);
+    expect_equal("proposal after the restart", int'(proposal), int'(old_epoch) + 2);
+    expect_equal("link_init after the restart", int'(link_init), 1);
+
+    // so does an init flit with a bad crc
+    send_control(TYPE_INIT, '0, 8'd1, 1'b0, 1'b1);
+    wait_idle();
+    expect_equal("restarts on a bad init flit", int'(link_downs) - baseline, 2);
+    expect_equal("crc_errors on a bad init flit", int'(crc_errors) - start_errors, 2);
+    expect_equal("proposal after a bad init flit", int'(proposal), int'(old_epoch) + 3);
+
+    // a credit flit of the own proposal restarts after an init flit has set
+    // the acknowledge, and the next init flit goes out without it
+    send_control(TYPE_INIT, '0, 8'd1, 1'b0);
+    wait_idle();
+    while (!proposal_ack) begin
+      @(posedge clk);
+    end
+    own = proposal;
+    send_control(TYPE_CREDIT, '0, own, 1'b0);
+    void'(expected_credits.pop_back());
+    start_cycle = cycle;
+    while (!init_restart && (cycle - start_cycle < 400)) begin
+      @(posedge clk);
+    end
+    if (!init_restart) begin
+      fail("no restart on a credit flit of the own proposal");
+    end
+    wait_cycles(3);
+    repeat (our_init_period + scheduler_latency) begin
+      @(negedge clk);
+      if (proposal_ack) begin
+        fail("acknowledge offered again after the restart");
+      end
+    end
+    expect_equal("restarts on an own credit flit", int'(link_downs) - baseline, 3);
+    expect_equal("proposal after an own credit flit", int'(proposal), int'(own) + 1);
+
+    // and so does a header flit of the own proposal
+    own = proposal;
+    slots = '0;
+    slots[110:0] = make_slot(own, 6'd0, request_hdr(OP_WRITE_CPL, 16'h0, 8'h77));
+    send_control(TYPE_HEADER, slots, own, 1'b0);
+    void'(expected_credits.pop_back());
+    wait_idle();
+    expect_equal("restarts on an own header flit", int'(link_downs) - baseline, 4);
+    expect_equal("proposal after an own header flit", int'(proposal), int'(own) + 1);
+    expect_equal("crc_errors after the own flits", int'(crc_errors) - start_errors, 2);
+
+    // the exchange ends on this end's proposal
+    own = proposal;
+    far_last = 8'd0;
+    far_enter_init();
+    wait_both_up("exchange after the restarts");
+    expect_equal("link_epoch", int'(link_epoch), int'(own));
+
+    // 11. read rate with flits offered one a cycle
     $display("read rate");
     responses_seen = 0;
     credit_delay = 2;
