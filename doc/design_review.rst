@@ -230,9 +230,10 @@ Found during the work
        are lost for good (link model, one lane reset).
      - serious
      - An initialising end restarts on a header or credit flit of its own
-       proposal, and a restart counts the proposal as used. Not in the RTL
-       yet.
-     - link model (passes with one fault); top-level test not written
+       proposal, and a restart counts the proposal as used. Both are in the
+       RTL, with the CRC check while initialising given under Link state.
+     - link model (passes with one fault), link unit bench restarts while
+       initialising (passes); top-level test not written
    * - W6
      - A completion read on the edge that writes the increment of its
        counter gets the old word from the macro, and the increment is lost

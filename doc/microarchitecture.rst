@@ -112,6 +112,10 @@ Decoder to link control and scheduler
      - decoder out
      - 1
      - pulse: CRC failure or protocol error
+   * - ``init_restart``
+     - decoder out
+     - 1
+     - pulse: a header or credit flit of the own proposal while initialising
    * - ``credit_count_valid``
      - decoder out
      - 1

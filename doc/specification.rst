@@ -417,6 +417,13 @@ Two rules cover this:
   while initialising also restarts the exchange. Header and credit flits of
   other epochs are old traffic and are dropped.
 
+An initialising end follows no CRC chain. It checks the CRC of every init
+flit, and of a header or credit flit only when that flit directly follows
+another control flit, whose chain starts from the start value. A header or
+credit flit after data flits may close a group sent before this end went down,
+so it is dropped unchecked unless it carries the own proposal. A CRC failure
+while initialising counts in ``CRC_ERRORS`` like one while up.
+
 After ``core_rst_n`` the near end's last epoch is zero, but it takes the far
 end's larger proposal, so no epoch of before the reset is used again. The
 epoch wraps after 255 restarts.
@@ -919,9 +926,14 @@ What the models found, and what was decided:
      - The bound is five cycles plus one per fence released ahead.
      - counter unit testbench, two fences of one domain
 
-The RTL was read against these rules. The counter pipeline already has the
+The RTL was read against these rules. The counter pipeline has the
 read-edge bypass and releases one fence per cycle as modelled. The link
-control restarts on a CRC failure while initialising, but the decoder ignores
-header and credit flits while the link is not up, and a restart proposes the
-last epoch plus one without counting the proposal as used, so both new
-rules under Link state are not in the RTL yet.
+control counts the proposal as used on a restart: the proposal register holds
+the last epoch, and each new attempt proposes one more. While the link
+initialises, the decoder restarts it on a header or credit flit of the own
+proposal and on a control flit whose CRC it can check and finds wrong, and
+drops other header and credit flits. The link unit bench sends each kind of
+flit to an initialising end and checks the restarts, the proposals, the
+CRC failures counted and the acknowledge withdrawn after a restart. With any
+one of these rules taken out of the RTL, the bench fails. The top-level
+testbench has no run that replays the model's failing sequences.
