@@ -384,6 +384,33 @@ module celle_d2d_tb;
     endcase
   endtask
 
+  task automatic far_restart_after_ack(int link);
+    case (link)
+      0: u_far0.restart_after_ack();
+      1: u_far1.restart_after_ack();
+      2: u_far2.restart_after_ack();
+      default: u_far3.restart_after_ack();
+    endcase
+  endtask
+
+  function automatic int far_abandoned_flits(int link);
+    case (link)
+      0: return u_far0.abandoned_flits;
+      1: return u_far1.abandoned_flits;
+      2: return u_far2.abandoned_flits;
+      default: return u_far3.abandoned_flits;
+    endcase
+  endfunction
+
+  function automatic int far_owed(int link);
+    case (link)
+      0: return u_far0.credits_owed();
+      1: return u_far1.credits_owed();
+      2: return u_far2.credits_owed();
+      default: return u_far3.credits_owed();
+    endcase
+  endfunction
+
   task automatic wait_lane_edge(int link, bit receive);
     if (receive) begin
       case (link)
@@ -1557,6 +1584,46 @@ module celle_d2d_tb;
     strict_access(link, 120);
   endtask
 
+  // The far end restarts right after acknowledging while reads are offered to the link, so the
+  // block comes up on that acknowledge and sends reads that the initialising far end drops. The
+  // block must then go down on the far end's next init flit, answer those reads and take back
+  // their credits. A try in which no read left in that epoch is repeated.
+  task automatic restart_after_ack_case(int link);
+    logic [31:0] downs, now, status;
+    int protocol_before = far_protocol_errors(link);
+    int tries = 0;
+    step($sformatf("far end %0d restarts after acknowledging", link), 30000.0);
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs);
+    do begin
+      tries++;
+      downs_mark[link] = far_downs[link];
+      down_allowed[link] = 1'b1;
+      model.link_failure(link, 1'b0);
+      far_restart_after_ack(link);
+      traffic(100, 0, 0, 0, 0.25, 4'(1 << link));
+      far_restart(link);
+      wait_down(link, 2000.0);
+      wait_far(link, 1'b1);
+      traffic_on = 1'b0;
+      wait_links_up(4'(1 << link));
+      quiesce();
+      recover_links(4'(1 << link));
+      $display("far end %0d restart after acknowledging, try %0d: %0d flits of the abandoned epoch dropped", link, tries, far_abandoned_flits(link));
+    end while (far_abandoned_flits(link) == 0 && tries < 4);
+    if (far_abandoned_flits(link) == 0) fail($sformatf("in %0d tries the block never sent a flit in the epoch that far end %0d abandoned", tries, link));
+    if (far_protocol_errors(link) != protocol_before) fail($sformatf("far end %0d counted %0d protocol errors", link, far_protocol_errors(link) - protocol_before));
+    read_link_register(LINK_DOWNS_ADDRESS, link, now);
+    if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count the restart", link));
+
+    // quiet and up: each end owes what the other has outstanding, and a lost flit shows as a credit never returned
+    read_link_register(LINK_STATUS_ADDRESS, link, status);
+    if (LANE_BUFFER_DEPTH - int'(status[23:19]) != far_owed(link))
+      fail($sformatf("link %0d: %0d flits outstanding at the block, while far end %0d owes %0d credits", link,
+                     LANE_BUFFER_DEPTH - int'(status[23:19]), link, far_owed(link)));
+    if (far_credits(link) < LANE_BUFFER_DEPTH - 1) fail($sformatf("far end %0d holds %0d credits on a quiet link", link, far_credits(link)));
+    strict_access(link, 120 + link);
+  endtask
+
   task automatic run_errors();
     step("bring-up", 6000.0);
     bring_up(4'hF);
@@ -1566,6 +1633,7 @@ module celle_d2d_tb;
     lost_write_case(2);
     two_link_case();
     restart_case(3);
+    restart_after_ack_case($urandom_range(3));
   endtask
 
   task automatic run_reset_core(bit all);
@@ -1763,7 +1831,7 @@ module celle_d2d_tb;
   //   fences     R2 (fence after a single write), R12 (second fence drained first), fence release bound
   //   credits    R1 (fifteen reads then silence), R2 (single write, single read, bursts), R3 (both ends out of credits)
   //   counters   R5 (write and completion on one link in one cycle), R6 (64-line burst during saturated transmit)
-  //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart)
+  //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5
   //   reset_core R7 (core reset with writes outstanding, access in the first cycle accepted)
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
   //   reset_tx   R7 (transmit reset likewise)

@@ -69,6 +69,9 @@ module far_end
   bit read_paused = 1'b0;
   bit completions_held = 1'b0;
   bit crc_inject_pending = 1'b0;
+  bit restart_armed = 1'b0;
+  int abandoned_epoch = -1;
+  int abandoned_flits = 0;
 
   // init exchange
   int proposal = (START_EPOCH + 1) % 256;
@@ -215,6 +218,8 @@ module far_end
     tx_group_open = 1'b0;
     tx_line_count = 0;
     tx_line_index = 0;
+    // a restart counts the proposal as used
+    epoch = proposal;
     proposal = (epoch + 1) % 256;
     proposal_ack = 1'b0;
     received_match = 1'b0;
@@ -318,6 +323,17 @@ module far_end
     if (enabled)
       link_down();
   endtask
+
+  // restart once, right after the next init flit that acknowledges a proposal
+  task automatic restart_after_ack();
+    restart_armed = 1'b1;
+    abandoned_epoch = -1;
+    abandoned_flits = 0;
+  endtask
+
+  function automatic int credits_owed();
+    return link_up ? slots_read - credit_count_sent : 0;
+  endfunction
 
   // receive buffer reads
 
@@ -686,8 +702,8 @@ module far_end
     end
   endtask
 
-  // a header or credit flit that follows the dut's own init flit was sent before the
-  // dut came up, because a dut that is up has already made this end come up
+  // The chain over data flits is not followed while down, so a header flit after data fails its
+  // check here and is ignored, where the dut would restart the exchange.
   task automatic receive_while_down(bit control);
     logic [7:0] kind;
     logic [511:0] zeroed;
@@ -705,9 +721,17 @@ module far_end
     content = unpack_control(rx_vector);
     if (kind == TYPE_INIT) begin
       accept_init(int'(content[CONTENT_EPOCH_LSB +: 8]), content[CONTENT_ACK_BIT]);
-    end else if ((kind == TYPE_HEADER || kind == TYPE_CREDIT) && proposal_ack) begin
-      protocol_errors++;
-      $display("%t far_end %0d: protocol error: header or credit flit before the link is up", $realtime, LINK);
+    end else if (kind == TYPE_HEADER || kind == TYPE_CREDIT) begin
+      // A flit of the own proposal restarts this end, and other epochs are old traffic. Unless an init
+      // flit was lost, the dut's acknowledge arrives ahead of such a flit and brings this end up, so
+      // the bench also counts it as an error.
+      if (int'(content[CONTENT_EPOCH_LSB +: 8]) == proposal) begin
+        protocol_errors++;
+        $display("%t far_end %0d: protocol error: header or credit flit of the own proposal %0d while initialising", $realtime, LINK, proposal);
+        link_down();
+      end else if (int'(content[CONTENT_EPOCH_LSB +: 8]) == abandoned_epoch) begin
+        abandoned_flits++;
+      end
     end
   endtask
 
@@ -849,8 +873,16 @@ module far_end
         init_wait = 0;
         if (proposal_ack)
           sent_match = 1'b1;
-        if (received_match && sent_match)
+        if (proposal_ack && restart_armed) begin
+          // the next init flit keeps its spacing, which gives the dut time to come up on this one
+          restart_armed = 1'b0;
+          abandoned_epoch = proposal;
+          $display("%t far_end %0d: restart after acknowledging proposal %0d", $realtime, LINK, proposal);
+          link_down();
+          init_wait = 0;
+        end else if (received_match && sent_match) begin
           come_up();
+        end
       end
     end
 
