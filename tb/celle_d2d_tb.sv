@@ -4,7 +4,6 @@ module celle_d2d_tb;
   import reference_model::*;
 
   localparam real LANE_PERIOD_NS = 2.56;
-  localparam real RECEIVE_BUDGET_NS = 9.0;
   localparam real FULL_RATE_CYCLES = 3.72;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -411,6 +410,24 @@ module celle_d2d_tb;
     endcase
   endfunction
 
+  task automatic far_log_completions(int link, bit on);
+    case (link)
+      0: u_far0.log_completion_flits(on);
+      1: u_far1.log_completion_flits(on);
+      2: u_far2.log_completion_flits(on);
+      default: u_far3.log_completion_flits(on);
+    endcase
+  endtask
+
+  function automatic bit far_last_completion(int link, int domain, output longint edge_ps, output int ahead);
+    case (link)
+      0: return u_far0.last_completion(domain, edge_ps, ahead);
+      1: return u_far1.last_completion(domain, edge_ps, ahead);
+      2: return u_far2.last_completion(domain, edge_ps, ahead);
+      default: return u_far3.last_completion(domain, edge_ps, ahead);
+    endcase
+  endfunction
+
   task automatic wait_lane_edge(int link, bit receive);
     if (receive) begin
       case (link)
@@ -506,9 +523,9 @@ module celle_d2d_tb;
   real last_received [4];
   real first_sent [4];
   real last_sent [4];
-  bit log_sent = 1'b0;
-  real sent_times [4][$];
-  real pin_arrival [4];
+  bit log_edges = 1'b0;
+  longint edge_cycles [$];
+  real edge_times [$];
   bit sample_far_credits = 1'b0;
   real far_outstanding_sum [4];
   longint far_credit_samples = 0;
@@ -572,10 +589,6 @@ module celle_d2d_tb;
     phase_name = name;
     deadline_ns = $realtime + budget_ns;
   endtask
-
-  function automatic longint cycle_at_or_after(real time_ns);
-    return longint'($ceil(time_ns / period_ns + 0.5 - 0.0001));
-  endfunction
 
   // requests
   function automatic item_t make_item(logic [3:0] opcode, logic [57:0] line, int domain);
@@ -789,6 +802,20 @@ module celle_d2d_tb;
     end
   end
 
+  // core edges during a fence trial
+  always @(posedge core_clk) begin
+    if (log_edges) begin
+      edge_cycles.push_back(cycle);
+      edge_times.push_back($realtime);
+    end
+  end
+
+  function automatic longint first_edge_after(real time_ns);
+    foreach (edge_times[i]) if (edge_times[i] > time_ns) return edge_cycles[i];
+    fail($sformatf("no core edge was logged after %0.3f ns", time_ns));
+    return 0;
+  endfunction
+
   // written flits at the far ends
   function automatic void flit_received(int link);
     if (!window_open) return;
@@ -798,7 +825,6 @@ module celle_d2d_tb;
   endfunction
 
   function automatic void flit_sent(int link);
-    if (log_sent) sent_times[link].push_back($realtime);
     if (!window_open) return;
     if (window_sent[link] == 0) first_sent[link] = $realtime;
     last_sent[link] = $realtime;
@@ -909,12 +935,6 @@ module celle_d2d_tb;
       lane_skew[n][late] = 3;
     end
   endtask
-
-  function automatic real skew_ns(int link);
-    int most = 0;
-    for (int k = 0; k < 8; k++) if (lane_skew[link][k] > most) most = lane_skew[link][k];
-    return most * lane_period_ns(link);
-  endfunction
 
   // link bring-up
   task automatic wait_links_up(bit [3:0] links);
@@ -1151,56 +1171,20 @@ module celle_d2d_tb;
     if (rx_worst > FULL_RATE_CYCLES) fail($sformatf("receive takes %0.4f core cycles per flit, over %0.2f", rx_worst, FULL_RATE_CYCLES));
   endtask
 
-  // time at which lane 0 (no skew) of a link leaves the idle pattern, whose words repeat every two lane cycles
-  task automatic watch_pins(int link);
-    logic [65:0] word = '0;
-    logic [65:0] previous = '0;
-    logic [65:0] older = '0;
-    int seen = 0;
-    pin_arrival[link] = 0.0;
-    while (pin_arrival[link] == 0.0) begin
-      case (link)
-        0: @(lane_data[0][65:0]);
-        1: @(lane_data[1][65:0]);
-        2: @(lane_data[2][65:0]);
-        default: @(lane_data[3][65:0]);
-      endcase
-      case (link)
-        0: word = lane_data[0][65:0];
-        1: word = lane_data[1][65:0];
-        2: word = lane_data[2][65:0];
-        default: word = lane_data[3][65:0];
-      endcase
-      // an alignment marker also breaks the pattern, but only a block sent after the flit counts
-      if (seen >= 2 && word != older) begin
-        if (sent_times[link].size() > 0) pin_arrival[link] = $realtime;
-        else seen = 0;
-      end
-      older = previous;
-      previous = word;
-      seen++;
-    end
-  endtask
-
   // One uncontended fence. Completions are held at the far ends until the fence is pending and then
-  // let go together, so the first written flit that each far end sends afterwards carries them. The
-  // specification counts the bound from the edge on which the top registers the last completion,
-  // which the bench cannot see. That edge is taken as the first core edge after the flit has wholly
-  // reached the pins of the link's latest lane and passed the receive budget of 9 ns to the slot
-  // read, plus two edges for the partition's output register and the top's input register. The flit
-  // reaches the pins when lane 0, which has no skew, leaves the idle pattern; a block at a nonzero
-  // offset ends one word later, and the latest lane is later by its skew. The figure is the number
-  // of the edge that registers fence_valid, counted from there.
+  // let go together. The top registers a completion on the ninth core edge after the first one that
+  // follows the lane clock edge on which the last lane writes its flit, one edge later for each
+  // completion ahead of it in that flit. The figure counts from that edge for the domain's last
+  // completion to the edge that registers fence_valid, the one before the edge that samples it.
   task automatic fence_trial(int domain, int count, bit every_link, output int measured);
     logic [57:0] lines [$];
     logic [511:0] values [$];
     int links [$];
     bit used [4];
-    real let_go;
-    real sent_at = 0.0;
     int last_link = 0;
+    real last_write_ns = 0.0;
     int count_before = release_count[domain];
-    longint top_edge;
+    longint top_edge = 0;
     for (int n = 0; n < 4; n++) begin
       used[n] = 1'b0;
       far_hold(n, 1'b1);
@@ -1221,35 +1205,35 @@ module celle_d2d_tb;
     #60;
     if (release_count[domain] != count_before) fail($sformatf("the fence of domain %0d was released while its completions were held", domain));
 
-    for (int n = 0; n < 4; n++) begin
-      automatic int link = n;
-      sent_times[n].delete();
-      pin_arrival[n] = 0.0;
-      if (used[n]) fork watch_pins(link); join_none
-    end
-    log_sent = 1'b1;
-    #10;
-    let_go = $realtime;
+    for (int n = 0; n < 4; n++) far_log_completions(n, 1'b1);
+    edge_cycles.delete();
+    edge_times.delete();
+    log_edges = 1'b1;
     for (int n = 0; n < 4; n++) far_hold(n, 1'b0);
     wait_release(domain, count_before);
     for (int n = 0; n < 4; n++) begin
-      real complete;
+      longint write_ps;
+      int ahead;
+      real write_ns;
+      longint registered;
       if (!used[n]) continue;
-      while (sent_times[n].size() == 0 || pin_arrival[n] == 0.0) @(posedge core_clk);
-      if (release_time[domain] < sent_times[n][0])
+      if (!far_last_completion(n, domain, write_ps, ahead))
         fail($sformatf("the fence of domain %0d was released before far end %0d sent its completion", domain, n));
-      complete = pin_arrival[n] + (lane_offset[n][0] != 0 ? lane_period_ns(n) : 0.0) + skew_ns(n);
-      if (complete > sent_at) begin
-        sent_at = complete;
+      write_ns = real'(write_ps) / 1000.0;
+      if (release_time[domain] < write_ns)
+        fail($sformatf("the fence of domain %0d was released before the completion reached the lane buffers of link %0d", domain, n));
+      registered = first_edge_after(write_ns) + 9 + ahead;
+      if (registered > top_edge) begin
+        top_edge = registered;
         last_link = n;
+        last_write_ns = write_ns;
       end
     end
-    log_sent = 1'b0;
-    top_edge = cycle_at_or_after(sent_at + RECEIVE_BUDGET_NS) + 2;
+    log_edges = 1'b0;
+    for (int n = 0; n < 4; n++) far_log_completions(n, 1'b0);
     measured = int'(release_cycle[domain] - 1 - top_edge);
-    $display("fence of domain %0d after %0d writes: the last completion reached the pins of link %0d %0.2f ns after the far end sent it, the fence was released %0.2f ns after it was whole on every lane, edge %0d from the completion at the top",
-             domain, count, last_link, pin_arrival[last_link] - sent_times[last_link][0], release_time[domain] - sent_at, measured);
-
+    $display("fence of domain %0d after %0d writes: the last completion was written into the lane buffers of link %0d at %0.3f ns, which puts it in the top's register on edge %0d, and fence_valid was registered %0d edges later",
+             domain, count, last_link, last_write_ns, top_edge, measured);
   endtask
 
   task automatic run_fences();
@@ -1854,7 +1838,6 @@ module celle_d2d_tb;
     for (int n = 0; n < 4; n++) begin
       far_downs[n] = 0;
       downs_mark[n] = 0;
-      sent_times[n].delete();
     end
     case (test_name)
       "workload", "loop": marker_interval = 1024;

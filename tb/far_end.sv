@@ -18,6 +18,7 @@ module far_end
   localparam int DEPTH = LANE_BUFFER_DEPTH;
   localparam int ENTRIES = LANE_BUFFER_ENTRIES;
   localparam real NOMINAL_PERIOD_PS = 2560.0;
+  localparam real LANE_PERIOD_PS = NOMINAL_PERIOD_PS / (1.0 + PPM / 1.0e6);
 
   // the dut's marker interval is not known here, so confirming waits for the largest one
   localparam int CONFIRM_LIMIT = 2 * 4095 + 64;
@@ -36,6 +37,12 @@ module far_end
     logic [110:0] slot;
     logic [511:0] line;
   } response_t;
+
+  typedef struct {
+    longint slot;
+    int index;
+    int domain;
+  } completion_sent_t;
 
   typedef struct {
     longint arrival;
@@ -70,6 +77,8 @@ module far_end
   bit completions_held = 1'b0;
   bit crc_inject_pending = 1'b0;
   bit restart_armed = 1'b0;
+  bit log_completions = 1'b0;
+  completion_sent_t completions_sent [$];
   int abandoned_epoch = -1;
   int abandoned_flits = 0;
 
@@ -82,6 +91,7 @@ module far_end
 
   // transmit
   longint slot_number = 0;
+  longint lane_phase [LANES];
   int marker_count = 0;
   bit idle_complement = 1'b0;
   logic [57:0] scrambler_state [LANES] = '{default: '1};
@@ -773,6 +783,8 @@ module far_end
         count++;
       end else if (completion_fits) begin
         slots[count] = completions[completion_index].slot;
+        if (log_completions)
+          completions_sent.push_back('{slot_number, completion_index, int'(slots[count][26:19])});
         completion_index++;
         count++;
       end else begin
@@ -903,6 +915,44 @@ module far_end
     end
   endtask
 
+  function automatic longint slot_start_ps(longint slot);
+    return longint'(real'(slot) * LANE_PERIOD_PS);
+  endfunction
+
+  // A lane registers the word of a slot at its rising edge in the next slot, and a block at a
+  // nonzero offset ends in the word after its own.
+  function automatic longint write_edge_ps(longint slot);
+    longint latest = 0;
+    for (int k = 0; k < LANES; k++) begin
+      longint word_slot = slot + longint'(skew[k]) + (offset[k] != 0 ? 1 : 0);
+      longint edge_time = slot_start_ps(word_slot + 1) + lane_phase[k];
+      if (edge_time > latest)
+        latest = edge_time;
+    end
+    return latest;
+  endfunction
+
+  // the lane write edge of the last completion of a domain sent since the log was cleared, and
+  // the number of completions ahead of it in its flit
+  function automatic bit last_completion(int domain, output longint edge_ps, output int ahead);
+    bit found = 1'b0;
+    edge_ps = 0;
+    ahead = 0;
+    foreach (completions_sent[i]) begin
+      if (completions_sent[i].domain == domain) begin
+        edge_ps = write_edge_ps(completions_sent[i].slot);
+        ahead = completions_sent[i].index;
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic log_completion_flits(bit on);
+    completions_sent.delete();
+    log_completions = on;
+  endtask
+
   function automatic logic [65:0] lane_word(int k, longint slot);
     logic [2:0] block;
     block = 3'(slot - longint'(skew[k]));
@@ -917,16 +967,13 @@ module far_end
   endtask
 
   initial begin : lane_clocks
-    real period;
     longint base;
     longint half;
-    longint phase [LANES];
     int order [LANES];
     logic [31:0] random_state;
     logic [31:0] phase_step;
 
-    period = NOMINAL_PERIOD_PS / (1.0 + PPM / 1.0e6);
-    half = longint'(period / 2.0);
+    half = longint'(LANE_PERIOD_PS / 2.0);
     random_state = SEED_HASH | 32'h1;
 
     // phases stay below half a period, so every rise comes before every fall
@@ -935,11 +982,11 @@ module far_end
       random_state = random_state ^ (random_state >> 17);
       random_state = random_state ^ (random_state << 5);
       phase_step = random_state % 32'd900;
-      phase[k] = 50 + longint'(phase_step);
+      lane_phase[k] = 50 + longint'(phase_step);
       order[k] = k;
     end
     for (int i = 1; i < LANES; i++)
-      for (int j = i; j > 0 && phase[order[j]] < phase[order[j-1]]; j--) begin
+      for (int j = i; j > 0 && lane_phase[order[j]] < lane_phase[order[j-1]]; j--) begin
         int swap;
         swap = order[j];
         order[j] = order[j-1];
@@ -955,15 +1002,15 @@ module far_end
     lane_clk = '0;
     lane_data = '0;
     forever begin
-      base = longint'(real'(slot_number) * period);
-      wait_until(base + phase[order[0]]);
+      base = slot_start_ps(slot_number);
+      wait_until(base + lane_phase[order[0]]);
       transmit_slot($time);
       for (int i = 0; i < LANES; i++) begin
-        wait_until(base + phase[order[i]]);
+        wait_until(base + lane_phase[order[i]]);
         lane_clk[order[i]] = 1'b1;
       end
       for (int i = 0; i < LANES; i++) begin
-        wait_until(base + phase[order[i]] + half);
+        wait_until(base + lane_phase[order[i]] + half);
         lane_clk[order[i]] = 1'b0;
         lane_data[66*order[i] +: 66] = lane_word(order[i], slot_number);
       end
