@@ -533,12 +533,13 @@ pipeline. Every pending fence is evaluated each cycle, and the oldest ready
 one is released.
 
 A completion reaches the top with a fixed latency. The top registers it on
-the ninth ``core_clk`` edge after the first ``core_clk`` edge that follows the
-lane clock edge on which the last of the link's eight lanes writes the flit's
-last block into its lane buffer. Each earlier completion in the same control
+the seventh ``core_clk`` edge after the first ``core_clk`` edge that follows
+the lane clock edge on which the last of the link's eight lanes writes the
+flit's last block into its lane buffer (the edge that registers the word
+holding the block's last bit). Each earlier completion in the same control
 flit adds one edge, since the completion channel carries one a cycle. These
-counts were read from an RTL simulation of the fences run (five trials, all
-at nine edges for a flit's first completion, ten for its second).
+counts were read from an RTL simulation of the fences run, with the lane
+buffer writes and the top's completion register printed side by side.
 
 Counted from the edge on which the top registers the last completion of a
 domain: edge 1 reads the counter, edge 2 registers the read data, edge 3

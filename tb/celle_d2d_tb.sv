@@ -1172,7 +1172,7 @@ module celle_d2d_tb;
   endtask
 
   // One uncontended fence. Completions are held at the far ends until the fence is pending and then
-  // let go together. The top registers a completion on the ninth core edge after the first one that
+  // let go together. The top registers a completion on the seventh core edge after the first one that
   // follows the lane clock edge on which the last lane writes its flit, one edge later for each
   // completion ahead of it in that flit. The figure counts from that edge for the domain's last
   // completion to the edge that registers fence_valid, the one before the edge that samples it.
@@ -1222,7 +1222,7 @@ module celle_d2d_tb;
       write_ns = real'(write_ps) / 1000.0;
       if (release_time[domain] < write_ns)
         fail($sformatf("the fence of domain %0d was released before the completion reached the lane buffers of link %0d", domain, n));
-      registered = first_edge_after(write_ns) + 9 + ahead;
+      registered = first_edge_after(write_ns) + 7 + ahead;
       if (registered > top_edge) begin
         top_edge = registered;
         last_link = n;
