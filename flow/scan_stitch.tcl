@@ -130,11 +130,56 @@ proc by_location {a b} {
   return [expr {$x_a - $x_b}]
 }
 
+# at the top, neighbours in a chain share a clock gate where they can: the
+# tree leaves up to 90 ps between gated branches there, and chains that
+# crossed them at every step took over 6,000 hold cells in mode shift (run
+# top-9); the gates' groups follow each other in serpentine order of their
+# centres
+proc band_key {x y} {
+  set band [expr {int($y / 10000)}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+proc by_key {a b} {
+  foreach part_a [lindex $a 0] part_b [lindex $b 0] {
+    if {$part_a != $part_b} {
+      return [expr {$part_a < $part_b ? -1 : 1}]
+    }
+  }
+  return 0
+}
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    lappend keyed [list [band_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [lsort -command by_location $members]]
+  }
+  set ordered {}
+  foreach entry [lsort -command by_key $keyed] {
+    lappend ordered {*}[lindex $entry 1]
+  }
+  return $ordered
+}
+
 set report [open $build_dir/scan_chains.txt w]
 set chain 0
 set scan_links 0
 foreach domain $domains {
-  set flops [lsort -command by_location $domain_flops($domain)]
+  if {$level == "celle_d2d"} {
+    set flops [gate_order $domain_flops($domain)]
+  } else {
+    set flops [lsort -command by_location $domain_flops($domain)]
+  }
   set count [llength $flops]
   set per_chain [expr {($count + $chains($domain) - 1) / $chains($domain)}]
   for {set part 0} {$part < $chains($domain)} {incr part} {
