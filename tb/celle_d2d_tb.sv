@@ -428,6 +428,15 @@ module celle_d2d_tb;
     endcase
   endfunction
 
+  function automatic int far_marker_gap(int link);
+    case (link)
+      0: return u_far0.marker_gap;
+      1: return u_far1.marker_gap;
+      2: return u_far2.marker_gap;
+      default: return u_far3.marker_gap;
+    endcase
+  endfunction
+
   task automatic wait_lane_edge(int link, bit receive);
     if (receive) begin
       case (link)
@@ -1689,6 +1698,29 @@ module celle_d2d_tb;
       read_link_register(LINK_DOWNS_ADDRESS, link, now);
       if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count the reset", link));
     end
+    if (!receive) link_reset_case(3);
+  endtask
+
+  // LINK_RESET in mid-traffic takes the link down at both ends, and it comes up again
+  task automatic link_reset_case(int link);
+    logic [31:0] downs, now;
+    step($sformatf("LINK_RESET of link %0d", link), 8000.0);
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs);
+    traffic(45, 45, 5, 5, 0.5, 4'hF);
+    wait_cycles(100 + $urandom_range(100));
+    expect_failure(link, 1'b0);
+    register_write(LINK_RESET_ADDRESS, 32'(1 << link));
+    wait_down(link, 2000.0);
+    traffic_on = 1'b0;
+    wait_far(link, 1'b1);
+    wait_port_idle();
+    wait_links_up(4'(1 << link));
+    quiesce();
+    fence_open_domains();
+    recover_links(4'(1 << link));
+    strict_access(link, 36 + link);
+    read_link_register(LINK_DOWNS_ADDRESS, link, now);
+    if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count LINK_RESET", link));
   endtask
 
   task automatic run_lock();
@@ -1699,7 +1731,8 @@ module celle_d2d_tb;
                lane_offset[n][3], lane_offset[n][4], lane_offset[n][5], lane_offset[n][6], lane_offset[n][7]);
     end
     register_write(LINK_ENABLE_ADDRESS, 32'h0);
-    register_write(MARKER_INTERVAL_ADDRESS, 32'(marker_interval));
+    // a value below the minimum is taken as 16, which the far ends see as the spacing of the markers
+    register_write(MARKER_INTERVAL_ADDRESS, 32'($urandom_range(15)));
     for (int n = 0; n < 4; n++) begin
       do read_link_register(LINK_STATUS_ADDRESS, n, status); while (status[17:10] != 8'hFF);
     end
@@ -1707,8 +1740,11 @@ module celle_d2d_tb;
     for (int n = 0; n < 4; n++) begin
       read_link_register(LINK_STATUS_ADDRESS, n, status);
       if (status[17:10] != 8'hFF) fail($sformatf("link %0d lost block lock on idles: %b", n, status[17:10]));
+      if (far_marker_gap(n) < MARKER_INTERVAL_MIN || far_marker_gap(n) > MARKER_INTERVAL_MIN + 1)
+        fail($sformatf("link %0d sends a marker every %0d slots after a MARKER_INTERVAL below %0d", n, far_marker_gap(n), MARKER_INTERVAL_MIN));
     end
-    $display("every lane locked at %0.1f ns", $realtime);
+    $display("every lane locked at %0.1f ns, markers every %0d %0d %0d %0d slots", $realtime, far_marker_gap(0), far_marker_gap(1),
+             far_marker_gap(2), far_marker_gap(3));
 
     step("bring-up", 6000.0);
     bring_up(4'hF);
@@ -1818,9 +1854,9 @@ module celle_d2d_tb;
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5
   //   reset_core R7 (core reset with writes outstanding, access in the first cycle accepted)
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
-  //   reset_tx   R7 (transmit reset likewise)
+  //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
   //   reset_all  R7 (every reset together from a random start)
-  //   lock       block lock at random offsets on idles
+  //   lock       block lock at random offsets on idles, MARKER_INTERVAL below its minimum
   //   loop       R15 (full rate at depth LANE_BUFFER_DEPTH, rate falls beyond it)
   //   random     mixed traffic with back-pressure
   //   R10 is checked by the RTL's own pointer assertions in every run.

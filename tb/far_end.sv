@@ -749,6 +749,20 @@ module far_end
     if (enabled)
       receive_slot($time);
 
+  // marker spacing of the dut, also while this end is disabled
+  longint receive_slots = 0;
+  longint last_marker_slot = -1;
+  int marker_gap = 0;
+
+  always @(negedge tx_clk) begin
+    receive_slots++;
+    if (tx_data == ALL_MARKER) begin
+      if (last_marker_slot >= 0)
+        marker_gap = int'(receive_slots - last_marker_slot);
+      last_marker_slot = receive_slots;
+    end
+  end
+
   // transmit side
 
   task automatic choose_responses(longint now, output logic [110:0] slots [3], output int count);
