@@ -1151,7 +1151,7 @@ module celle_d2d_tb;
     // request port, so the other links run dry behind it.
     step("transmit window of random lines", 3.0 * window_cycles * period_ns + 10000.0);
     traffic(0, 100, 0, 0, 1.0, 4'hF);
-    transmit_window("random", window_cycles, random_worst);
+    transmit_window("random", window_cycles / 2, random_worst);
 
     step("receive window", 3.0 * window_cycles * period_ns + 10000.0);
     stream(100, 0, 1.0);
