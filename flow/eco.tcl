@@ -94,6 +94,27 @@ if {[llength $removed] > 0} {
   check_placement
 }
 
+# kept port buffers that drive their port wires past the slew limit take the
+# super-low-Vt cell of the same size, which needs no new wiring (two scan
+# output buffers of the partition were at 386 ps against 320 in run link-8)
+set slew_limit 300.0
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] || ![regexp {^(BUF[^_]+)_ASAP7_75t_R$} [[$inst getMaster] getName] whole base]} {
+    continue
+  }
+  set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+  if {$slew > $slew_limit} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    $inst setDoNotTouch 1
+    set after [get_property [get_pins [$inst getName]/Y] slew_max]
+    puts "eco: [$inst getName] at [format %.1f $slew] ps takes ${base}_ASAP7_75t_SL, [format %.1f $after] ps"
+    incr swapped
+  }
+}
+puts "eco: $swapped kept port buffers swapped"
+
 write_db $build_dir/eco.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v

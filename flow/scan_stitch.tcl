@@ -171,6 +171,11 @@ proc gate_order {flops} {
   return $ordered
 }
 
+# the partition's scan outputs drive the top's wires to its scan_out pins,
+# up to 650 ps of slew behind the small buffer (run top-11), and repair may
+# not touch them there
+set output_buffer_cell [expr {$level == "d2d_link" ? "BUFx6f_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+
 set report [open $build_dir/scan_chains.txt w]
 set chain 0
 set scan_links 0
@@ -230,7 +235,7 @@ foreach domain $domains {
     set old_net [$output_bterm getNet]
     $output_bterm disconnect
     set port_net [odb::dbNet_create $block scan_port_$chain]
-    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_port_buffer_$chain]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $output_buffer_cell] scan_port_buffer_$chain]
     [$port_buffer findITerm A] connect $previous
     [$port_buffer findITerm Y] connect $port_net
     $output_bterm connect $port_net
