@@ -149,3 +149,53 @@ router's count at the end, area the core area in um2.
      - 0
      - 163,215
      - `top-7: the top laid out for its first whole sign-off <top-7.rst>`_
+   * - top-8
+     - top
+     - GDS
+     - -32.0
+     - -10,744.3
+     - +5.2
+     - not recorded
+     - 0
+     - 163,215
+     - `top-8: the request port's input register, and PHY port buffers at the top <top-8.rst>`_
+   * - link-8
+     - partition
+     - GDS, sign-off
+     - +29.7
+     - 0
+     - +5.6
+     - not recorded
+     - 0
+     - 23,101
+     - `link-8: the init-exchange rules and a passing bench <link-8.rst>`_
+   * - top-9
+     - top
+     - GDS
+     - +5.0
+     - 0
+     - +7.9
+     - not recorded
+     - 0
+     - 163,215
+     - `top-9: timing met at the top, over the cell limit by hold cells <top-9.rst>`_
+   * - top-10
+     - top
+     - GDS
+     - -17.8
+     - -27.5
+     - +5.1
+     - not recorded
+     - 0
+     - 163,215
+     - `top-9: timing met at the top, over the cell limit by hold cells <top-9.rst>`_ (the skew bound tried there)
+   * - top-11
+     - top
+     - GDS, partial sign-off
+     - +10.2
+     - 0
+     - +3.5
+     - not recorded
+     - 0
+     - 163,215
+     - `top-11: chains along the clock gates, the top under its cell limit <top-11.rst>`_
