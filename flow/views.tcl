@@ -31,7 +31,9 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 write_timing_model -library_name d2d_link_$::env(VIEW_CORNER) $build_dir/views/d2d_link_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) == "ss"} {
-  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $build_dir/views/d2d_link.lef
+  set edge_detail 1.0
+  write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $build_dir/views/d2d_link.lef
   source [file dirname [info script]]/abstract_edge.tcl
   close_low_layers $build_dir/views/d2d_link.lef
+  move_pin_net_shapes $build_dir/views/d2d_link.lef [ord::get_db_block] $edge_detail
 }
