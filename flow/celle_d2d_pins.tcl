@@ -8,6 +8,28 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
+# the partition's port holds its own wiring of the net in the edge band as
+# well, so a pin's place is taken from its shape on the pin layer at the
+# partition's north edge, not from the whole port
+proc edge_pin_x {iterm layer} {
+  set inst [$iterm getInst]
+  set edge [[$inst getBBox] yMax]
+  set transform [$inst getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] != $layer} {
+        continue
+      }
+      set rect [$box getBox]
+      $transform apply $rect
+      if {[$rect yMax] == $edge} {
+        return [expr {([$rect xMin] + [$rect xMax]) / 2000.0}]
+      }
+    }
+  }
+  error "pins: [$inst getName]/[[$iterm getMTerm] getName] has no $layer shape on the partition's north edge"
+}
+
 # PHY pins straight above the partition pin they feed, on the same layer
 set placed 0
 for {set link 0} {$link < 4} {incr link} {
@@ -26,8 +48,7 @@ for {set link 0} {$link < 4} {incr link} {
     if {![string match phy* $port_name]} {
       continue
     }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set x [edge_pin_x $iterm $pin_layer]
     place_pin -pin_name $port_name -layer $pin_layer -location [list $x $die_height] -force_to_die_boundary
     incr placed
   }
