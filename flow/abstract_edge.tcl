@@ -34,20 +34,29 @@ proc close_low_layers {lef_file} {
 # the band also holds each pin's own wiring, which the abstract writes as
 # obstruction, so the top's router saw a foreign shape at the end of every
 # wire that reached a pin (end-of-line keep-out on M5); each band
-# obstruction that one pin's net covers moves into that pin's port
+# obstruction that the pin's own wiring covers moves into that pin's port.
+# Only wiring joined to the pin within the band is taken: a net that crosses
+# the band again elsewhere would stretch the pin across the partition, and
+# the top's placement and routing take a pin's place from all its shapes.
 proc move_pin_net_shapes {lef_file block band} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set inner [list [expr {[$die xMin] + round($band * $dbu)}] [expr {[$die yMin] + round($band * $dbu)}] \
     [expr {[$die xMax] - round($band * $dbu)}] [expr {[$die yMax] - round($band * $dbu)}]]
+  set strips [list \
+    [list [$die xMin] [$die yMin] [$die xMax] [lindex $inner 1]] \
+    [list [$die xMin] [lindex $inner 3] [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] [lindex $inner 0] [$die yMax]] \
+    [list [lindex $inner 2] [$die yMin] [$die xMax] [$die yMax]]]
 
-  # signal nets' shapes in the band, bucketed by layer and grid cell; the
-  # supply straps stay obstruction, since the top's grid joins the supply
-  # pins on M6 alone
+  # signal nets' shapes in the band, bucketed by layer and grid cell, those
+  # apart from the pin under ~PIN; the supply straps stay obstruction, since
+  # the top's grid joins the supply pins on M6 alone
   set bucket [expr {2 * $dbu}]
   set index [dict create]
   set itr [odb::dbWireShapeItr]
   set shape [odb::dbShape]
+  set vias 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -57,7 +66,7 @@ proc move_pin_net_shapes {lef_file block band} {
     set rects {}
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin]
       }
     }
     set wire [$net getWire]
@@ -65,26 +74,40 @@ proc move_pin_net_shapes {lef_file block band} {
       $itr begin $wire
       while {[$itr next $shape]} {
         if {![$shape isVia]} {
-          lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] ""]
           continue
         }
         lassign [$shape getViaXY] x y
         set via [$shape getTechVia]
         set boxes [expr {$via != "NULL" ? [$via getBoxes] : [[$shape getVia] getBoxes]}]
+        incr vias
         foreach box $boxes {
           lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] "via $vias"]
         }
       }
     }
+    set pieces {}
     foreach rect $rects {
-      lassign $rect layer x0 y0 x1 y1
-      if {$x0 >= [lindex $inner 0] && $y0 >= [lindex $inner 1] && $x1 <= [lindex $inner 2] && $y1 <= [lindex $inner 3]} {
-        continue
+      lassign $rect layer x0 y0 x1 y1 group
+      foreach strip $strips {
+        lassign $strip s0 t0 s1 t1
+        set c0 [expr {max($x0, $s0)}]
+        set d0 [expr {max($y0, $t0)}]
+        set c1 [expr {min($x1, $s1)}]
+        set d1 [expr {min($y1, $t1)}]
+        if {$c0 < $c1 && $d0 < $d1} {
+          lappend pieces [list $layer $c0 $d0 $c1 $d1 $group]
+        }
       }
+    }
+    set attached [attached_pieces $pieces]
+    for {set number 0} {$number < [llength $pieces]} {incr number} {
+      lassign [lindex $pieces $number] layer x0 y0 x1 y1
+      set owner [expr {[dict exists $attached $number] ? $pin : "~$pin"}]
       for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
         for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-          dict lappend index "$layer $i $j" [list $x0 $y0 $x1 $y1 $pin]
+          dict lappend index "$layer $i $j" [list $x0 $y0 $x1 $y1 $owner]
         }
       }
     }
@@ -210,7 +233,8 @@ proc move_pin_net_shapes {lef_file block band} {
 
 # the pin whose shapes cover the rectangle; "" where no pin's net overlaps
 # it, "- partial" or "- mixed" where one pin's net or several overlap it
-# without one covering it
+# without one covering it, "- apart" where only a pin's wiring apart from
+# the pin does
 proc covering_pin {index bucket layer x0 y0 x1 y1} {
   set pieces [dict create]
   for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
@@ -237,6 +261,9 @@ proc covering_pin {index bucket layer x0 y0 x1 y1} {
     return "- mixed"
   }
   set pin [lindex [dict keys $pieces] 0]
+  if {[string match "~*" $pin]} {
+    return "- apart"
+  }
   set rects [lsort -unique [dict get $pieces $pin]]
   set xs [lsort -integer -unique [concat [lmap r $rects {lindex $r 0}] [lmap r $rects {lindex $r 2}]]]
   set ys [lsort -integer -unique [concat [lmap r $rects {lindex $r 1}] [lmap r $rects {lindex $r 3}]]]
@@ -261,4 +288,33 @@ proc covering_pin {index bucket layer x0 y0 x1 y1} {
     }
   }
   return $pin
+}
+
+# numbers of the pieces that the pin's own shapes reach through touching
+# shapes on a layer and through vias, as a dict
+proc attached_pieces {pieces} {
+  set count [llength $pieces]
+  set reached [dict create]
+  set queue {}
+  for {set number 0} {$number < $count} {incr number} {
+    if {[lindex $pieces $number 5] == "pin"} {
+      dict set reached $number 1
+      lappend queue $number
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue number]
+    lassign [lindex $pieces $number] layer a0 b0 a1 b1 group
+    for {set other 0} {$other < $count} {incr other} {
+      if {[dict exists $reached $other]} {
+        continue
+      }
+      lassign [lindex $pieces $other] next c0 d0 c1 d1 link
+      if {($group != "" && $group == $link) || ($next == $layer && $a0 <= $c1 && $c0 <= $a1 && $b0 <= $d1 && $d0 <= $b1)} {
+        dict set reached $other 1
+        lappend queue $other
+      }
+    }
+  }
+  return $reached
 }
