@@ -1,6 +1,8 @@
 # the open band inside the partition edge stays open only on the pin layer
 # and above it; M1 to M4 are closed to the edge, so the top reaches each pin
 # on M5 alone and never routes beside the partition's own edge wiring
+set closed_layers {M1 M2 M3 M4}
+
 proc close_low_layers {lef_file} {
   set file [open $lef_file r]
   set lines [split [read $file] "\n"]
@@ -16,7 +18,7 @@ proc close_low_layers {lef_file} {
       lappend out $line
       continue
     }
-    if {[regexp {^\s*RECT\s} $line] && [lsearch {M1 M2 M3 M4} $layer] >= 0 && [llength $size] == 2 && $layer != ""} {
+    if {[regexp {^\s*RECT\s} $line] && $layer in $::closed_layers && [llength $size] == 2} {
       if {[regexp {^\s*RECT\s+1 1 } $line]} {
         set line "     RECT  0 0 [lindex $size 0] [lindex $size 1] ;"
       }
@@ -35,9 +37,12 @@ proc close_low_layers {lef_file} {
 # obstruction, so the top's router saw a foreign shape at the end of every
 # wire that reached a pin (end-of-line keep-out on M5); each band
 # obstruction that the pin's own wiring covers moves into that pin's port.
-# Only wiring joined to the pin within the band is taken: a net that crosses
-# the band again elsewhere would stretch the pin across the partition, and
-# the top's placement and routing take a pin's place from all its shapes.
+# Only wiring joined to the pin on the open layers within the band is taken:
+# a net that runs on along the band would stretch the pin across the
+# partition, and the top's placement and routing take a pin's place from all
+# its shapes. The closed layers keep their shapes under the closure, because
+# port shapes there gave the top's router access points that no wire can
+# reach.
 proc move_pin_net_shapes {lef_file block band} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -49,8 +54,8 @@ proc move_pin_net_shapes {lef_file block band} {
     [list [$die xMin] [$die yMin] [lindex $inner 0] [$die yMax]] \
     [list [lindex $inner 2] [$die yMin] [$die xMax] [$die yMax]]]
 
-  # signal nets' shapes in the band, bucketed by layer and grid cell, those
-  # apart from the pin under ~PIN; the supply straps stay obstruction, since
+  # signal nets' shapes on the open layers in the band, bucketed by layer and
+  # grid cell, those apart from the pin under ~PIN; the supply straps stay obstruction, since
   # the top's grid joins the supply pins on M6 alone
   set bucket [expr {2 * $dbu}]
   set index [dict create]
@@ -90,6 +95,9 @@ proc move_pin_net_shapes {lef_file block band} {
     set pieces {}
     foreach rect $rects {
       lassign $rect layer x0 y0 x1 y1 group
+      if {$layer in $::closed_layers} {
+        continue
+      }
       foreach strip $strips {
         lassign $strip s0 t0 s1 t1
         set c0 [expr {max($x0, $s0)}]
@@ -151,6 +159,9 @@ proc move_pin_net_shapes {lef_file block band} {
       if {$pin != ""} {
         dict set own "$pin $layer $x0 $y0 $x1 $y1" 1
       }
+      continue
+    }
+    if {$layer in $::closed_layers} {
       continue
     }
     if {$x1 > [lindex $inner 0] && $y1 > [lindex $inner 1] && $x0 < [lindex $inner 2] && $y0 < [lindex $inner 3]} {
