@@ -37,12 +37,12 @@ proc close_low_layers {lef_file} {
 # obstruction, so the top's router saw a foreign shape at the end of every
 # wire that reached a pin (end-of-line keep-out on M5); each band
 # obstruction that the pin's own wiring covers moves into that pin's port.
-# Only wiring joined to the pin on the open layers within the band is taken:
-# a net that runs on along the band would stretch the pin across the
+# Only wiring on the pin's own layer that touches the pin within the band is
+# taken. A net that runs on along the band would stretch the pin across the
 # partition, and the top's placement and routing take a pin's place from all
-# its shapes. The closed layers keep their shapes under the closure, because
-# port shapes there gave the top's router access points that no wire can
-# reach.
+# its shapes. Port shapes on the closed layers gave the top's router access
+# points that no wire can reach, and on M6 they drew the top's wires to the
+# south pins along M6 beside the partitions.
 proc move_pin_net_shapes {lef_file block band} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -54,7 +54,7 @@ proc move_pin_net_shapes {lef_file block band} {
     [list [$die xMin] [$die yMin] [lindex $inner 0] [$die yMax]] \
     [list [lindex $inner 2] [$die yMin] [$die xMax] [$die yMax]]]
 
-  # signal nets' shapes on the open layers in the band, bucketed by layer and
+  # signal nets' shapes on the pin layer in the band, bucketed by layer and
   # grid cell, those apart from the pin under ~PIN; the supply straps stay obstruction, since
   # the top's grid joins the supply pins on M6 alone
   set bucket [expr {2 * $dbu}]
@@ -69,8 +69,10 @@ proc move_pin_net_shapes {lef_file block band} {
     }
     set pin [$bterm getName]
     set rects {}
+    set pin_layers {}
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
+        lappend pin_layers [[$box getTechLayer] getName]
         lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin]
       }
     }
@@ -95,7 +97,7 @@ proc move_pin_net_shapes {lef_file block band} {
     set pieces {}
     foreach rect $rects {
       lassign $rect layer x0 y0 x1 y1 group
-      if {$layer in $::closed_layers} {
+      if {$layer ni $pin_layers} {
         continue
       }
       foreach strip $strips {
@@ -169,7 +171,7 @@ proc move_pin_net_shapes {lef_file block band} {
     }
     set owner [covering_pin $index $bucket $layer $x0 $y0 $x1 $y1]
     if {$owner == ""} {
-      dict incr tally other
+      dict incr tally "other $layer"
     } elseif {[string match "- *" $owner]} {
       dict incr tally [lindex $owner 1]
     } else {
