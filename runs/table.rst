@@ -149,3 +149,13 @@ router's count at the end, area the core area in um2.
      - 0
      - 163,215
      - `top-7: the top laid out for its first whole sign-off <top-7.rst>`_
+   * - pins-1
+     - top
+     - repair stage, routing check
+     - +11.1
+     - 0
+     - +8.5
+     - 40 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 163,215
+     - `pins-1: partition pins carry their own edge wiring <pins-1.rst>`_

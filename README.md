@@ -91,10 +91,11 @@ Open, and listed in `signoff/pending`:
   completion edge and prints 0; the unit bench measures 5. Counting from the
   partitions' completion ports would reach inside the design, which the
   sign-off's bench rules forbid.
-- At the top: `scan_clk` and the PHY pass-through ports need buffers, the
-  partition abstract's edge shapes give router-check markers that the flat
-  DRC does not confirm, and the partitions' RTL assertions fire in
-  gate-level runs from a random start.
+- At the top: `scan_clk` and the PHY pass-through ports need buffers, and
+  the partitions' RTL assertions fire in gate-level runs from a random
+  start. The router-check markers at the partition pins are gone since the
+  pins carry their own edge wiring (pins-1), which a whole sign-off run has
+  not confirmed yet.
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
