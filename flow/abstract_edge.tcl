@@ -35,14 +35,13 @@ proc close_low_layers {lef_file} {
 
 # the band also holds each pin's own wiring, which the abstract writes as
 # obstruction, so the top's router saw a foreign shape at the end of every
-# wire that reached a pin (end-of-line keep-out on M5); each band
-# obstruction that the pin's own wiring covers moves into that pin's port.
-# Only wiring on the pin's own layer that touches the pin within the band is
-# taken. A net that runs on along the band would stretch the pin across the
-# partition, and the top's placement and routing take a pin's place from all
-# its shapes. Port shapes on the closed layers gave the top's router access
-# points that no wire can reach, and on M6 they drew the top's wires to the
-# south pins along M6 beside the partitions.
+# wire that reached a pin (end-of-line keep-out on M5). Each band
+# obstruction on the pin layer that the wiring touching the pin covers moves
+# into the pin's port. Wiring further along the band stays out, because the
+# top's placement and routing take a pin's place from all its shapes, and so
+# do the other layers: port shapes under the closed M1 to M4 gave the top's
+# router access points that no wire reaches, and on M6 they left the top
+# with M6 shorts beside the partitions.
 proc move_pin_net_shapes {lef_file block band} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -55,8 +54,8 @@ proc move_pin_net_shapes {lef_file block band} {
     [list [lindex $inner 2] [$die yMin] [$die xMax] [$die yMax]]]
 
   # signal nets' shapes on the pin layer in the band, bucketed by layer and
-  # grid cell, those apart from the pin under ~PIN; the supply straps stay obstruction, since
-  # the top's grid joins the supply pins on M6 alone
+  # grid cell, those apart from the pin under ~PIN; the supply straps stay
+  # obstruction, since the top's grid joins the supply pins on M6 alone
   set bucket [expr {2 * $dbu}]
   set index [dict create]
   set itr [odb::dbWireShapeItr]
