@@ -90,17 +90,15 @@ Open, and listed in `signoff/pending`:
 - Two init-exchange rules that the protocol model added to the
   specification are not in the RTL yet (review row W5), and the model with
   two faults at once leaves two cases open.
-- The testbench's `fence_release_cycles` counts from the edge that the
-  specification's receive latency gives (the ninth core edge after the lane
-  write) and prints 3, where the unit bench measures 5 from the registered
-  completion. A probe of the block's signals in a debug build of the fences
-  run saw the top register the completion on the seventh edge in the two
-  trials it printed, which gives 5; the specification and the block differ
-  by two edges.
-- At the top: `scan_clk` and the PHY pass-through ports need buffers, the
-  partition abstract's edge shapes give router-check markers that the flat
-  DRC does not confirm, and the partitions' RTL assertions fire in
-  gate-level runs from a random start.
+- The testbench's `fence_release_cycles` counts from an estimate of the
+  completion edge and prints 0; the unit bench measures 5. Counting from the
+  partitions' completion ports would reach inside the design, which the
+  sign-off's bench rules forbid.
+- At the top: `scan_clk` and the PHY pass-through ports need buffers, and
+  the partitions' RTL assertions fire in gate-level runs from a random
+  start. The router-check markers at the partition pins are gone since the
+  pins carry their own edge wiring (pins-1), which a whole sign-off run has
+  not confirmed yet.
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
