@@ -331,10 +331,13 @@ module counter_link
     end
   end
 
-  // the stranded sum is split over two edges: the low half and its carry on
-  // the strand edge, both halves written together on the next
+  // the stranded sum is split over three edges: the low half and its carry
+  // on the strand edge, the third byte on the next and the top byte on the
+  // one after, so that no carry runs over more than a byte in one cycle
   logic [16:0] strand_low;
   logic [15:0] strand_high;
+  logic [8:0]  strand_third;
+  logic        strand_late;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -344,9 +347,12 @@ module counter_link
       stranded <= 32'd0;
       strand_low <= 17'd0;
       strand_high <= 16'd0;
+      strand_third <= 9'd0;
+      strand_late <= 1'b0;
     end else begin
       push_seen <= push;
       completion_seen <= completion;
+      strand_late <= strand_seen;
       if (strand_now) begin
         outstanding <= 32'd0;
         strand_low <= {1'b0, stranded[15:0]} + {1'b0, outstanding[15:0]};
@@ -355,7 +361,11 @@ module counter_link
         outstanding <= outstanding ^ count_toggle;
       end
       if (strand_seen) begin
-        stranded <= {stranded[31:16] + strand_high + {15'd0, strand_low[16]}, strand_low[15:0]};
+        stranded[15:0] <= strand_low[15:0];
+        strand_third <= {1'b0, stranded[23:16]} + {1'b0, strand_high[7:0]} + {8'd0, strand_low[16]};
+      end
+      if (strand_late) begin
+        stranded[31:16] <= {stranded[31:24] + strand_high[15:8] + {7'd0, strand_third[8]}, strand_third[7:0]};
       end
     end
   end
