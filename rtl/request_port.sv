@@ -92,7 +92,11 @@ module request_port
   assign skid_load = input_valid & !take_input & (!skid_valid | take_skid);
   assign skid_valid_next = (skid_valid & !take_skid) | skid_load;
   assign input_stays = input_valid & !take_input & !skid_load;
-  assign input_free = !input_stays;
+  // ready is low in every cycle that finds both the input register and the
+  // skid entry full, so the input register can take the pins whenever that
+  // is not the case; its enable then reads registers only, not the issue
+  // decision (-2.9 ps through the fence slots in run top-13)
+  assign input_free = !(input_valid & skid_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,5 +147,7 @@ module request_port
 
   // a request is never taken into an occupied input stage
   input_not_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> input_free);
+  // an entry that has to stay is never overwritten
+  input_kept : assert property (@(posedge clk) disable iff (reset !== 1'b0) input_stays |-> !input_free);
 
 endmodule
