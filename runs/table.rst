@@ -209,3 +209,43 @@ router's count at the end, area the core area in um2.
      - 0
      - 163,215
      - `pins-1: partition pins carry their own edge wiring <pins-1.rst>`_
+   * - link-9
+     - partition
+     - GDS
+     - +9.2
+     - 0
+     - +1.8
+     - not recorded
+     - 0
+     - 23,101
+     - `top-14: the top on the partition of run link-9 <top-14.rst>`_ (partition built for it)
+   * - top-12
+     - top
+     - GDS
+     - -29.3
+     - -224.0
+     - +7.6
+     - not recorded
+     - 0
+     - 163,215
+     - `top-14: the top on the partition of run link-9 <top-14.rst>`_
+   * - top-13
+     - top
+     - GDS
+     - -2.9
+     - -2.9
+     - +8.0
+     - not recorded
+     - 0
+     - 163,215
+     - `top-14: the top on the partition of run link-9 <top-14.rst>`_
+   * - top-14
+     - top
+     - GDS, sign-off
+     - -4.5
+     - -19.1
+     - +8.4
+     - not recorded
+     - 0
+     - 163,215
+     - `top-14: the top on the partition of run link-9 <top-14.rst>`_
