@@ -13,7 +13,7 @@ foreach lef [split [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) :
 read_def $::env(DEF)
 
 # placement view: cells and macros, no supply straps
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M5 false} \

@@ -11,94 +11,85 @@ of two 64x256 SRAMs. The top (`celle_d2d`) holds the fabric ports, the
 broadcast egress bus, the response merge, write counters for 256 ordering
 domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
-![Routed top (run top-7): four partitions on the north edge, top logic in the strip below](doc/layout_celle_d2d.png)
+![Routed top (run top-14): four partitions on the north edge, top logic in the strip below](doc/layout_celle_d2d.png)
 
-![Routed partition (run link-7): lane slices in the north band, the line store memories in the south-east](doc/layout_d2d_link.png)
+![Routed partition (run link-9): lane slices in the north band, the line store memories in the south-east](doc/layout_d2d_link.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router violation. The partition's whole sign-off run (link-7) passes
-placement, grid, size, structure, design, crossings, equivalence, LVS, DRC,
-routing, RTL, slack (45 of 45 items, both modes, SS and FF), corners,
-constraints and exceptions; the link rate, and with it coverage, mutants,
-power and IR, is still open. The top routes cleanly but misses setup on the
-fabric inputs of its request port and is over its cell limit. The table
-below says what is met and what is not; each figure names the run that made
-it, and the runs are at the commit given under Status.
+router violation, every testbench run passes at RTL and on both levels'
+netlists, and the link rate and fence bound are met in the testbench. The
+partition's last whole sign-off run (link-8) passed 21 checks, among them
+slack, bench, gate-level simulation, coverage, power and IR in substance;
+it missed on two scan port buffers (fixed in the layout of run link-9, not
+yet run whole) and on mutants. The top's whole run of layout top-14 misses
+setup by 8.0 ps on fabric data inputs and the slew and port-buffer rules at
+its PHY and scan ports. The table gives each figure with the run behind it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Partition size | about 76,000 placed instances | 80,358 placed (before the clock tree), 90,350 routed | link-7 | met at placement |
-| Top size | about 30,000 placed instances; 60,000 cells locked | 43,820 placed, 61,065 routed | top-6 | over: hold repair on the fabric inputs |
+| Partition size | about 76,000 placed instances; 152,000 cells locked | 81,189 placed, 90,759 routed | link-9 | near the estimate |
+| Top size | about 30,000 placed instances; 60,000 cells locked | 45,110 placed, 58,472 routed | top-14 | under the limit |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items of the sign-off pass; flow's own +16.6 ps setup, +4.4 ps hold | link-7 | met |
-| core_clk setup, top, routed | >= 0 | -108.8 ps (fabric inputs into the request port) | top-6 | open |
-| Router violations | 0 | 0 at both levels | link-7, top-6 | met |
-| `tx_cycles_per_flit` | <= 3.72 | 3.7120 on every link with streaming writes (make bench and the top's sign-off bench run); 3.71 to 3.86 with random addresses, printed only | bench `workload` | met |
-| `rx_cycles_per_flit` | <= 3.72 | 3.7193 with streaming reads (make bench and the top's sign-off bench run) | bench `workload` | met |
-| Fence release | <= 6 cycles | 5 from the registered completion (top unit bench); 3 in the testbench, counted from the edge that the specification's receive latency gives | `counter_fence_tb`, bench `fences` | met; the receive latency is open (see below) |
-| SLVT share | <= 35% | 7.5% partition, 16.0% top, routed | checks-3 | met |
-| core_clk insertion / skew | 650 ps / 120 ps | 641.9 ps / 66.6 ps flat at SS on the top of run top-4's build; not valid on the later top (run checks-3) | checks-2, checks-3 | open |
-| core_clk inside a partition | 200 ps (plan) | 269.4 ps at SS | checks-3 | open |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 269.9 ps / 10.4 ps flat | checks-3 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 230.4 ps / 47.7 ps at SS, 105.7 ps / 21.8 ps at FF, all 72 buses flat | checks-3 | met |
-| Static IR | 1.0% partition, 2.0% top | not run (power needs a passing workload run) | | open |
-| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, longest 895; 140 at the top | link-2, sim-1 | met |
-| Routed netlists equal to the RTL | proved in mode func, scan outputs excluded | both levels proved (24 s and 7 s); a damaged partition copy is found unequal | eq-1 | met |
-| Scan shift, gate level | every chain shifts by its listed length | 32 of 32 partition chains, 140 of 140 top chains | sim-1 | met |
-| Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | sim-1, make sim-reset-rtl | met |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items of the sign-off pass (setup +35.1 ps, hold +4.4 ps) | link-8 | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | setup -8.0 ps at SS on 18 fabric data inputs, hold -5.3 ps on one scan input in mode shift | top-14 sign-off | open |
+| Router violations | 0 | 0 at both levels | link-9, top-14 | met |
+| `tx_cycles_per_flit` | <= 3.72 | 3.7120 on every link with streaming writes; 3.71 to 3.86 with random addresses, printed only | bench `workload`, link-8 and top-14 sign-off | met |
+| `rx_cycles_per_flit` | <= 3.72 | 3.7193 with streaming reads | bench `workload`, link-8 and top-14 sign-off | met |
+| Fence release | <= 6 cycles | 5 in every trial, counted from the completion's receive latency | bench `fences`, link-8 sign-off | met |
+| Coverage | 90% of lines and branches | passes at both levels (about 99% of lines, 98% of branches) | link-8, top-14 sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | 20 of 30, 11 of 20 (partition) | link-8 | open |
+| SLVT share | <= 35% | 5.9% partition, 15.4% top | checks-4 | met |
+| core_clk insertion / skew | 650 ps / 120 ps | 668.6 ps / 70.0 ps flat at SS | checks-4 | insertion open |
+| core_clk inside a partition | 200 ps (plan) | 289.5 ps at SS | checks-4 | open |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 237.4 ps / 7.0 ps flat | checks-4 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 210.5 ps / 58.2 ps at SS, 101.3 ps / 26.6 ps at FF, all 72 buses flat | checks-4 | met |
+| Static IR | 1.0% partition, 2.0% top | 0.18% partition | link-8 | met in the partition |
+| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top | link-9, top-14 | met |
+| Routed netlists equal to the RTL | proved | equiv check of both sign-off runs | link-8, top-14 sign-off | met |
+| Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | sim-1, make sim-reset-rtl | met (not rerun on the new layouts) |
 
 ## Status
 
-The figures are from the layouts of runs link-7 and top-7, built from the
-commit that adds this table; `runs/table.rst` lists every run with its
-stage, slack, overflow, router violations and area, and `runs/*.rst`
-records each run that decided something. The whole sign-off runs of the
-partition (link-7) and the top (top-7) are recorded in `runs/signoff.csv`,
-with excerpts in `runs/signoff/`. The top's run passed DRC, LVS,
-equivalence, parasitics, size and placement; its timing audit ran past the
-tool's default hour and is not judged yet.
+Layouts: partition run link-9 and top run top-14, from commit b6acf71 and
+the commits before it named in their records; `runs/table.rst` lists every
+run, and `runs/*.rst` records each run that decided something. Whole
+sign-off runs: partition link-8 and top-14, in `runs/signoff.csv` with
+excerpts in `runs/signoff/`. Own checks of these layouts: run checks-4.
 
 Closed: specification, interfaces and the review table (`doc/`); protocol
-models of the link and the write counters (`make model`, cut down as the
-specification says); full-size RTL of both levels; unit benches of every
-unit; the self-checking top-level testbench (all twelve runs pass);
-synthesis and the routed netlists of both levels proved equal to the RTL;
-constraints of both modes; floorplans, grids, scan, clock trees, routing,
-repair and GDS of both levels with no router violation; the partition's
-timing at sign-off; the Gray pointers, lane and transmit trees and Vt
-shares (own checks); scan shift and four-state reset simulations.
+models of the link and the write counters (`make model`); full-size RTL of
+both levels with the init-exchange rules of review row W5 and the request
+port's input register; unit benches; the self-checking top-level testbench
+(twelve runs, link rate on streaming traffic, the fence figure from the
+completion's receive latency); synthesis and equivalence; constraints of
+both modes; floorplans, grids, scan, clock trees, routing, repair and GDS
+of both levels; the partition's timing, power and IR at sign-off; coverage
+at both levels; Gray pointers, lane and transmit trees and Vt shares.
 
 Open, and listed in `signoff/pending`:
 
-- Mutants, power and IR have not run since every testbench run passes.
-  Coverage passes at both levels in sign-off runs of the coverage check
-  alone: 99.1% of lines and 98.3% of branches at the top, 99.1% and 98.0%
-  in the partition. The twelve runs take 43 to 60 s together in the
-  sign-off bench runs, with the machine's load, over the 40 s that the
-  sign-off asks for.
-- The top's setup on its fabric inputs (-117.9 ps): the request port puts
-  the address hash and the ready logic between the pins and its registers,
-  which the port budgets, counted from a 640 ps mean clock arrival with 5%
-  derates, cannot carry. An input stage in the request port is the cure.
-- The core clock's share inside a partition (269 ps against the plan's
-  200 ps) and to the partition pins (up to 400 ps against 360 ps); the whole
-  insertion last measured 641.9 ps (checks-2) against 650 ps.
-- Shift-mode hold of the flat top, where the partitions take `scan_clk`
-  ahead of the top's registers (checks-2).
-- Two init-exchange rules that the protocol model added to the
-  specification are not in the RTL yet (review row W5), and the model with
-  two faults at once leaves two cases open.
-- The testbench's `fence_release_cycles` counts from an estimate of the
-  completion edge and prints 0; the unit bench measures 5. Counting from the
-  partitions' completion ports would reach inside the design, which the
-  sign-off's bench rules forbid.
-- At the top: `scan_clk` and the PHY pass-through ports need buffers, and
-  the partitions' RTL assertions fire in gate-level runs from a random
-  start. The router-check markers at the partition pins are gone since the
-  pins carry their own edge wiring (pins-1), which a whole sign-off run has
-  not confirmed yet.
+- Mutants: the testbench catches 20 of 30 drawn mutants and 11 of 20 in
+  control logic in the partition; checks for protocol errors, block lock
+  and link control are being added.
+- The top's fabric data inputs: the request port's input register is
+  clocked before the mean arrival of the port registers at SS and after it
+  at FF, so the hold cells that FF needs cost setup at SS (-8.0 ps at
+  sign-off, run top-14).
+- The top's electrical rules: 3,836 PHY pass-through ports reach a
+  partition pin with no buffer at the top (buffers there took the layout
+  over its cell limit, run top-8), and the partitions' scan outputs reach
+  up to 514 ps of slew on the top's wires against 320 ps.
+- The core clock's insertion (668.6 ps against 650 ps at the top, 289.5 ps
+  inside a partition against the plan's 200 ps), and the flat top's hold
+  in mode shift on functional data pins (checks-4).
+- With uniformly random line addresses the in-order request port leaves
+  links without work (head-of-line blocking, 0.70 writes a cycle against
+  0.81), which the specification states; the rate figure is measured on
+  streaming traffic.
+- The twelve testbench runs take about 56 s together, over the 40 s that
+  the sign-off suggests for its gate-level and mutant runs.
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
