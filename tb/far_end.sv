@@ -23,6 +23,12 @@ module far_end
   // the dut's marker interval is not known here, so confirming waits for the largest one
   localparam int CONFIRM_LIMIT = 2 * 4095 + 64;
 
+  // rule breaks that the testbench can ask for
+  localparam int VIOLATION_NONE = 0;
+  localparam int VIOLATION_DATA = 1;
+  localparam int VIOLATION_EARLY_CLOSE = 2;
+  localparam int VIOLATION_TYPES = 3;
+
   localparam int HUNTING = 0;
   localparam int CONFIRMING = 1;
   localparam int LOCKED = 2;
@@ -78,6 +84,11 @@ module far_end
   bit crc_inject_pending = 1'b0;
   bit restart_armed = 1'b0;
   bit log_completions = 1'b0;
+  int violation = VIOLATION_NONE;
+  int stray_lane = 0;
+  int stray_blocks = 0;
+  int bad_sync_blocks = 0;
+  bit late_acknowledge = 1'b0;
   completion_sent_t completions_sent [$];
   int abandoned_epoch = -1;
   int abandoned_flits = 0;
@@ -327,6 +338,28 @@ module far_end
 
   task automatic inject_crc_error();
     crc_inject_pending = 1'b1;
+  endtask
+
+  // the next chance to break the given rule is taken once
+  task automatic inject_violation(int kind);
+    violation = kind;
+  endtask
+
+  // written blocks on one lane alone, in slots that would carry idles
+  task automatic send_stray_blocks(int lane, int count);
+    stray_lane = lane;
+    stray_blocks = count;
+  endtask
+
+  // Acknowledge only once acknowledged, so that the dut has sent its acknowledge before it
+  // receives this end's, the reverse of the usual order.
+  task automatic set_late_acknowledge(bit on);
+    late_acknowledge = on;
+  endtask
+
+  // idles with an invalid sync header on every lane
+  task automatic send_bad_sync(int count);
+    bad_sync_blocks = count;
   endtask
 
   task automatic restart();
@@ -844,7 +877,26 @@ module far_end
     int owed;
     owed = slots_read - credit_count_sent;
 
-    if (tx_line_index < tx_line_count) begin
+    if (violation == VIOLATION_DATA && tx_line_index >= tx_line_count && outstanding < DEPTH) begin
+      violation = VIOLATION_NONE;
+      for (int i = 0; i < 16; i++)
+        tx_vector[32*i +: 32] = $urandom;
+      tx_crc = crc_flit(tx_crc, tx_vector);
+      tx_written = 1'b1;
+      $display("%t far_end %0d: data flit that no slot announced", $realtime, LINK);
+    end else if (violation == VIOLATION_EARLY_CLOSE && tx_line_index == 0 && tx_line_count > 0) begin
+      violation = VIOLATION_NONE;
+      tx_slots = '{default: '0};
+      tx_vector = control_flit(TYPE_CREDIT, tx_slots, slots_read, epoch, 1'b0);
+      tx_line_count = 0;
+      tx_group_open = 1'b0;
+      tx_control = 1'b1;
+      tx_written = 1'b1;
+      seal_control(tx_vector, tx_crc);
+      tx_crc = CRC_INIT;
+      credit_count_sent = slots_read;
+      $display("%t far_end %0d: credit flit where a data flit is due", $realtime, LINK);
+    end else if (tx_line_index < tx_line_count) begin
       tx_vector = tx_lines[tx_line_index];
       tx_line_index++;
       tx_crc = crc_flit(tx_crc, tx_vector);
@@ -859,6 +911,12 @@ module far_end
         tx_vector = control_flit(TYPE_CREDIT, tx_slots, slots_read, epoch, 1'b0);
         tx_group_open = 1'b0;
         tx_written = 1'b1;
+      end
+      // the CRC covers the changed type byte, so only the type check can find it
+      if (tx_written && violation == VIOLATION_TYPES) begin
+        violation = VIOLATION_NONE;
+        tx_vector[64*5 +: 8] = tx_vector[7:0] == TYPE_HEADER ? TYPE_CREDIT : TYPE_HEADER;
+        $display("%t far_end %0d: type byte of lane 5 differs", $realtime, LINK);
       end
       if (tx_written) begin
         tx_control = 1'b1;
@@ -891,15 +949,17 @@ module far_end
       if (link_up) begin
         schedule_up(now);
       end else if (init_wait >= INIT_SPACING && rx_locked) begin
+        bit ack;
+        ack = proposal_ack && (received_match || !late_acknowledge);
         tx_slots = '{default: '0};
-        tx_vector = control_flit(TYPE_INIT, tx_slots, 0, proposal, proposal_ack);
+        tx_vector = control_flit(TYPE_INIT, tx_slots, 0, proposal, ack);
         seal_control(tx_vector, CRC_INIT);
         tx_written = 1'b1;
         tx_control = 1'b1;
         init_wait = 0;
-        if (proposal_ack)
+        if (ack)
           sent_match = 1'b1;
-        if (proposal_ack && restart_armed) begin
+        if (ack && restart_armed) begin
           // the next init flit keeps its spacing, which gives the dut time to come up on this one
           restart_armed = 1'b0;
           abandoned_epoch = proposal;
@@ -919,6 +979,18 @@ module far_end
       for (int k = 0; k < LANES; k++)
         history[k][slot_number[2:0]] = {idle_complement ? ~IDLE_PAYLOAD : IDLE_PAYLOAD, SYNC_CONTROL};
       idle_complement = !idle_complement;
+      if (bad_sync_blocks > 0) begin
+        for (int k = 0; k < LANES; k++)
+          history[k][slot_number[2:0]][1:0] = 2'b11;
+        bad_sync_blocks--;
+      end
+      if (stray_blocks > 0 && link_up) begin
+        logic [57:0] state;
+        state = scrambler_state[stray_lane];
+        history[stray_lane][slot_number[2:0]] = {scramble({$urandom, $urandom}, state), SYNC_DATA};
+        scrambler_state[stray_lane] = state;
+        stray_blocks--;
+      end
     end else begin
       for (int k = 0; k < LANES; k++) begin
         logic [57:0] state;
