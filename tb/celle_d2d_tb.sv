@@ -383,6 +383,42 @@ module celle_d2d_tb;
     endcase
   endtask
 
+  task automatic far_violation(int link, int kind);
+    case (link)
+      0: u_far0.inject_violation(kind);
+      1: u_far1.inject_violation(kind);
+      2: u_far2.inject_violation(kind);
+      default: u_far3.inject_violation(kind);
+    endcase
+  endtask
+
+  task automatic far_stray_blocks(int link, int lane, int count);
+    case (link)
+      0: u_far0.send_stray_blocks(lane, count);
+      1: u_far1.send_stray_blocks(lane, count);
+      2: u_far2.send_stray_blocks(lane, count);
+      default: u_far3.send_stray_blocks(lane, count);
+    endcase
+  endtask
+
+  task automatic far_late_acknowledge(int link, bit on);
+    case (link)
+      0: u_far0.set_late_acknowledge(on);
+      1: u_far1.set_late_acknowledge(on);
+      2: u_far2.set_late_acknowledge(on);
+      default: u_far3.set_late_acknowledge(on);
+    endcase
+  endtask
+
+  task automatic far_bad_sync(int link, int count);
+    case (link)
+      0: u_far0.send_bad_sync(count);
+      1: u_far1.send_bad_sync(count);
+      2: u_far2.send_bad_sync(count);
+      default: u_far3.send_bad_sync(count);
+    endcase
+  endtask
+
   task automatic far_restart_after_ack(int link);
     case (link)
       0: u_far0.restart_after_ack();
@@ -520,6 +556,7 @@ module celle_d2d_tb;
   bit [3:0] down_allowed = 4'h0;
   bit [3:0] protocol_allowed = 4'h0;
   bit [3:0] far_was_up = 4'h0;
+  real far_up_time [4];
   int far_downs [4];
   logic [31:0] last_status [4];
   int downs_mark [4];
@@ -803,6 +840,7 @@ module celle_d2d_tb;
         far_downs[n]++;
         if (!down_allowed[n]) fail($sformatf("link %0d went down at the far end", n));
       end
+      if (!far_was_up[n] && up) far_up_time[n] = $realtime;
       far_was_up[n] = up;
     end
     if (sample_far_credits) begin
@@ -945,24 +983,69 @@ module celle_d2d_tb;
     end
   endtask
 
-  // link bring-up
-  task automatic wait_links_up(bit [3:0] links);
+  // A lane needs 64 valid sync headers before it confirms, so none reports lock sooner after its
+  // reset. A read that ends after the limit is not judged, since it may have sampled later.
+  task automatic expect_no_lock(bit [3:0] links, real released_ns);
+    logic [31:0] status;
+    real limit = released_ns + 64.0 * lane_period_ns(0);
+    while ($realtime < limit) begin
+      for (int n = 0; n < 4; n++) begin
+        if (!links[n] || $realtime >= limit) continue;
+        read_link_register(LINK_STATUS_ADDRESS, n, status);
+        if ($realtime <= limit && status[17:10] != 8'h00)
+          fail($sformatf("link %0d reports lanes %b locked %0.1f ns after the lane reset ended", n, status[17:10], $realtime - released_ns));
+      end
+    end
+  endtask
+
+  // Lock is lost at 16 invalid sync headers within one window of 64 blocks, and the first window
+  // starts at lock. Fifteen in a row, sent as soon as every lane shows lock, fall in that window.
+  task automatic keep_lock_through_bad_sync();
     logic [31:0] status;
     for (int n = 0; n < 4; n++) begin
-      if (!links[n]) continue;
-      do begin
-        logic [31:0] previous = status;
+      do read_link_register(LINK_STATUS_ADDRESS, n, status); while (status[17:10] != 8'hFF);
+    end
+    for (int n = 0; n < 4; n++) far_bad_sync(n, 15);
+    #(40.0 * LANE_PERIOD_NS);
+    for (int n = 0; n < 4; n++) begin
+      read_link_register(LINK_STATUS_ADDRESS, n, status);
+      if (status[17:10] != 8'hFF) fail($sformatf("link %0d lost block lock on lanes %b after 15 invalid sync headers", n, ~status[17:10]));
+    end
+  endtask
+
+  // link bring-up
+  // Links are polled in turn. On a first bring-up the far end is up only once its acknowledge is
+  // on the way and the block has sent its own, so the block comes up on receipt, within a few slots.
+  // Waiting for its own next init flit would take up to 32 slots. Recoveries are not timed, since
+  // an acknowledge of an abandoned attempt can bring the far end up alone for a while.
+  task automatic wait_links_up(bit [3:0] links, bit timed = 1'b0);
+    logic [31:0] status;
+    bit [3:0] waiting = links;
+    real since = $realtime;
+    while (waiting != 4'h0) begin
+      for (int n = 0; n < 4; n++) begin
+        logic [31:0] previous;
+        if (!waiting[n]) continue;
+        previous = last_status[n];
         register_read(link_register(LINK_STATUS_ADDRESS, n), status);
         last_status[n] = status;
         if (verbose && status != previous) $display("%0.3f link %0d status %h, far end up %b", $realtime, n, status, far_up(n));
-      end while (!(status[0] && far_up(n)));
-      if (status[17:10] != 8'hFF || !status[18]) fail($sformatf("link %0d is up with lanes locked %b and deskewed %b", n, status[17:10], status[18]));
-      if (int'(status[9:2]) != far_epoch(n)) fail($sformatf("link %0d is up in epoch %0d, the far end in %0d", n, status[9:2], far_epoch(n)));
+        // the status is sampled some cycles before the access ends
+        if (timed && !status[0] && far_up(n) && far_up_time[n] >= since && $realtime - 16.0 * period_ns - far_up_time[n] > 20.0 * LANE_PERIOD_NS)
+          fail($sformatf("link %0d is still not up %0.1f ns after its far end came up", n, $realtime - far_up_time[n]));
+        if (status[0] && far_up(n)) begin
+          waiting[n] = 1'b0;
+          if (status[17:10] != 8'hFF || !status[18]) fail($sformatf("link %0d is up with lanes locked %b and deskewed %b", n, status[17:10], status[18]));
+          if (int'(status[9:2]) != far_epoch(n)) fail($sformatf("link %0d is up in epoch %0d, the far end in %0d", n, status[9:2], far_epoch(n)));
+        end
+      end
     end
   endtask
 
   task automatic bring_up(bit [3:0] links);
     logic [31:0] data;
+    bit first = 1'b1;
+    for (int n = 0; n < 4; n++) if (far_up(n)) first = 1'b0;
     register_write(LINK_ENABLE_ADDRESS, 32'h0);
     register_write(MARKER_INTERVAL_ADDRESS, 32'(marker_interval));
     register_read(MARKER_INTERVAL_ADDRESS, data);
@@ -971,7 +1054,7 @@ module celle_d2d_tb;
     register_write(LINK_ENABLE_ADDRESS, 32'(links));
     register_read(LINK_ENABLE_ADDRESS, data);
     if (data[3:0] != links) fail($sformatf("LINK_ENABLE reads %h after writing %h", data[3:0], links));
-    wait_links_up(links);
+    wait_links_up(links, first);
     recover_links(links);
   endtask
 
@@ -1378,6 +1461,8 @@ module celle_d2d_tb;
     void'(push(OP_READ, pick_line(4'hF), 0));
     wait_answers();
 
+    stale_read_case($urandom_range(3));
+
     step("bursts that end in silence", 8000.0);
     for (int burst = 1; burst <= 5; burst++) begin
       link = $urandom_range(3);
@@ -1558,6 +1643,99 @@ module celle_d2d_tb;
     recover_links(4'h1);
   endtask
 
+  // The far end breaks one flit rule, which the block must count as a protocol error in
+  // CRC_ERRORS and answer by going down.
+  task automatic violation_case(int link, int kind);
+    logic [31:0] downs, errors, now;
+    string rule;
+    case (kind)
+      1: rule = "a data flit that no slot announced";
+      2: rule = "a credit flit where a data flit is due";
+      default: rule = "type bytes that differ between lanes";
+    endcase
+    step($sformatf("far end %0d sends %s", link, rule), 8000.0);
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs);
+    read_link_register(CRC_ERRORS_ADDRESS, link, errors);
+    expect_failure(link, 1'b0);
+    far_violation(link, kind);
+    // the far end needs a response to break the group rules
+    if (kind != 1) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+    wait_down(link, 2000.0);
+    wait_far(link, 1'b1);
+    wait_port_idle();
+    wait_links_up(4'(1 << link));
+    quiesce();
+    recover_links(4'(1 << link));
+    read_link_register(CRC_ERRORS_ADDRESS, link, now);
+    if (now[15:0] <= errors[15:0]) fail($sformatf("CRC_ERRORS of link %0d did not count %s", link, rule));
+    read_link_register(LINK_DOWNS_ADDRESS, link, now);
+    if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count %s", link, rule));
+  endtask
+
+  // responses held at a stalled response port stop the block reading the link, so its lane buffers fill
+  task automatic fill_lane_buffers(int link);
+    real limit;
+    rsp_mode = 2;
+    for (int i = 0; i < 30; i++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+    wait_port_idle();
+    limit = $realtime + 2000.0;
+    while (far_credits(link) > 0 && $realtime < limit) @(posedge core_clk);
+    wait_cycles(100);
+    if (far_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low", link, far_credits(link)));
+  endtask
+
+  // Written blocks on one lane alone overflow that lane's full buffer, which must take the link
+  // down while the port is still stalled.
+  task automatic overflow_case(int link, int lane);
+    logic [31:0] downs, now;
+    step($sformatf("lane buffer overflow on lane %0d of link %0d", lane, link), 8000.0);
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs);
+    fill_lane_buffers(link);
+    expect_failure(link, 1'b0);
+    far_stray_blocks(link, lane, 3);
+    wait_down(link, 1000.0);
+    rsp_mode = 0;
+    wait_far(link, 1'b1);
+    wait_port_idle();
+    wait_links_up(4'(1 << link));
+    quiesce();
+    recover_links(4'(1 << link));
+    read_link_register(LINK_DOWNS_ADDRESS, link, now);
+    if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count the overflow", link));
+  endtask
+
+  // Reads in flight when the far end restarts are answered by the block with status 1, and their
+  // far-end answers come back in the old epoch and are dropped. The reads are spaced so that each
+  // answer travels alone in slot 0, and every read identifier is then used again in the new epoch.
+  task automatic stale_read_case(int link);
+    logic [31:0] dropped, now;
+    real limit;
+    step($sformatf("old-epoch read answers on link %0d", link), 12000.0);
+    read_link_register(DROPPED_RESPONSES_ADDRESS, link, dropped);
+    far_latency(link, 2000);
+    for (int i = 0; i < READ_IDS; i++) begin
+      void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+      wait_cycles(24);
+    end
+    wait_port_idle();
+    expect_failure(link, 1'b0);
+    far_restart(link);
+    wait_down(link, 2000.0);
+    wait_far(link, 1'b1);
+    wait_links_up(4'(1 << link));
+    wait_answers();
+    // an answer that arrives before the block is up again is dropped without being counted
+    limit = $realtime + 3000.0;
+    do read_link_register(DROPPED_RESPONSES_ADDRESS, link, now); while (now[15:0] < dropped[15:0] + READ_IDS && $realtime < limit);
+    if (now[15:0] - dropped[15:0] < READ_IDS / 2 || now[15:0] - dropped[15:0] > READ_IDS)
+      fail($sformatf("DROPPED_RESPONSES of link %0d counts %0d old-epoch answers of %0d", link, now[15:0] - dropped[15:0], READ_IDS));
+    far_latency(link, 20);
+    quiesce();
+    recover_links(4'(1 << link));
+    for (int i = 0; i < READ_IDS; i++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+    wait_answers();
+  endtask
+
   // reads outstanding when the far end restarts are each answered once
   task automatic restart_case(int link);
     step($sformatf("far end %0d restarts", link), 8000.0);
@@ -1627,6 +1805,10 @@ module celle_d2d_tb;
     two_link_case();
     restart_case(3);
     restart_after_ack_case($urandom_range(3));
+    violation_case(0, 1);
+    violation_case(0, 2);
+    violation_case(0, 3);
+    overflow_case(3, 2);
   endtask
 
   task automatic run_reset_core(bit all);
@@ -1685,6 +1867,7 @@ module celle_d2d_tb;
       wait_lane_edge(link, receive);
       #(0.05 + sweep * LANE_PERIOD_NS / 3.0);
       pulse_resets(1'b0, receive ? 4'(1 << link) : 4'h0, receive ? 4'h0 : 4'(1 << link), 1'b1);
+      if (receive) expect_no_lock(4'(1 << link), $realtime);
       wait_down(link, 2000.0);
       traffic_on = 1'b0;
       wait_far(link, 1'b1);
@@ -1849,9 +2032,14 @@ module celle_d2d_tb;
   // Runs and the review findings that each covers:
   //   workload   R4 (tx_clk drifting against core_clk), R11 (cycles per flit), R15 (credit loop measured)
   //   fences     R2 (fence after a single write), R12 (second fence drained first), fence release bound
-  //   credits    R1 (fifteen reads then silence), R2 (single write, single read, bursts), R3 (both ends out of credits)
+  //   credits    R1 (fifteen reads then silence), R2 (single write, single read, bursts), R3 (both ends out of credits),
+  //              old-epoch answers for every read identifier
   //   counters   R5 (write and completion on one link in one cycle), R6 (64-line burst during saturated transmit)
-  //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5
+  //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
+  //              far-end protocol errors, a lane buffer overflow
+  //   fences, counters and random bring the links up with a far end that acknowledges late
+  //   Every run checks the link counters and the lock hold-off after reset, and every run but lock
+  //   keeps block lock through 15 invalid sync headers.
   //   reset_core R7 (core reset with writes outstanding, access in the first cycle accepted)
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
   //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
@@ -1861,6 +2049,7 @@ module celle_d2d_tb;
   //   random     mixed traffic with back-pressure
   //   R10 is checked by the RTL's own pointer assertions in every run.
   initial begin
+    real released_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     verbose = $test$plusargs("verbose");
@@ -1888,13 +2077,23 @@ module celle_d2d_tb;
     choose_lanes(test_name == "lock");
     #0.1;
     for (int n = 0; n < 4; n++) far_configure(n, marker_interval, lane_skew[n], lane_offset[n]);
+    if (test_name == "fences" || test_name == "counters" || test_name == "random")
+      for (int n = 0; n < 4; n++) far_late_acknowledge(n, 1'b1);
 
     if (test_name == "reset_all") #($urandom_range(9000) / 1000.0 + 1.0);
     pulse_resets(1'b1, 4'hF, 4'hF, test_name == "reset_all");
+    released_ns = $realtime;
     wait_cycles(4);
     checking = 1'b1;
+    expect_no_lock(4'hF, released_ns);
     expect_register(ID_ADDRESS, 32'hFFFF_FFFF, 32'hD2D0_0001, "ID");
     expect_register(12'h7F0, 32'hFFFF_FFFF, 32'h0, "an unmapped address");
+    // the links have not been up since the reset
+    for (int n = 0; n < 4; n++) begin
+      expect_register(link_register(LINK_DOWNS_ADDRESS, n), 32'hFFFF, 32'h0, "LINK_DOWNS after reset");
+      expect_register(link_register(CRC_ERRORS_ADDRESS, n), 32'hFFFF, 32'h0, "CRC_ERRORS after reset");
+    end
+    if (test_name != "lock") keep_lock_through_bad_sync();
 
     case (test_name)
       "workload": run_workload();
