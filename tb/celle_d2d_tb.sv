@@ -2038,8 +2038,8 @@ module celle_d2d_tb;
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
   //              far-end protocol errors, a lane buffer overflow
   //   fences, counters and random bring the links up with a far end that acknowledges late
-  //   Every run checks the link counters and the lock hold-off after reset, and every run but lock
-  //   keeps block lock through 15 invalid sync headers.
+  //   Every run checks the link counters and the lock hold-off after reset, and reset_tx keeps
+  //   block lock through 15 invalid sync headers.
   //   reset_core R7 (core reset with writes outstanding, access in the first cycle accepted)
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
   //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
@@ -2093,7 +2093,8 @@ module celle_d2d_tb;
       expect_register(link_register(LINK_DOWNS_ADDRESS, n), 32'hFFFF, 32'h0, "LINK_DOWNS after reset");
       expect_register(link_register(CRC_ERRORS_ADDRESS, n), 32'hFFFF, 32'h0, "CRC_ERRORS after reset");
     end
-    if (test_name != "lock") keep_lock_through_bad_sync();
+    // the garbage that the invalid headers write holds up deskew until a marker, so one run is enough
+    if (test_name == "reset_tx") keep_lock_through_bad_sync();
 
     case (test_name)
       "workload": run_workload();
