@@ -51,11 +51,11 @@ Results
      - 14
    * - top, all modules
      - 24 of 30
-     - see below
+     - 25 of 30
      - 26
    * - top, control logic
      - 15 of 20
-     - see below
+     - 17 of 20
      - 14
 
 Before is 21 and not 20 because the marker spacing check merged after link-8
@@ -100,3 +100,13 @@ survive. No test was found for them, for these reasons:
 
 With five of the thirty unreachable as far as this analysis goes, the
 partition's all-modules bar of 26 stays open at 25.
+
+The top's draw newly catches 2 (a lane overflow kept from the deskew fault
+of link 3), 91 and 98 (in link 2). Its survivors are 7, 8, 21, 27 and 28 of
+the all-modules draw and 95, 105 and 106 in control logic. Of these, 7 is
+the line store enable of the partition again (no effect, as 19 above), and
+28 releases one lane's reset one lane edge early, which the lock hold-off
+check cannot tell within its margin. The fence unit's lost-write bit of
+domain 54 on link 0 (8), the request issue's down answer (21), a bitmap
+word's clock enable on link 3 (27) and 95, 105 and 106 were not analysed
+in this run.

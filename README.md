@@ -73,7 +73,8 @@ shares (own checks); scan shift and four-state reset simulations.
 Open, and listed in `signoff/pending`:
 
 - Mutants: the partition's draw catches 25 of 30 against 26, and 18 of 20 in
-  control logic against 14 (run mut-1, which gives the survivors and why).
+  control logic against 14, the top's 25 of 30 and 17 of 20 (run mut-1,
+  which gives the survivors and why).
   Power and IR have not run since every testbench run passes.
   Coverage passes at both levels in sign-off runs of the coverage check
   alone: 99.1% of lines and 98.3% of branches at the top, 99.1% and 98.0%
