@@ -70,9 +70,11 @@ at both levels; Gray pointers, lane and transmit trees and Vt shares.
 
 Open, and listed in `signoff/pending`:
 
-- Mutants: the testbench catches 20 of 30 drawn mutants and 11 of 20 in
-  control logic in the partition; checks for protocol errors, block lock
-  and link control are being added.
+- Mutants: the partition's draw catches 25 of 30 against 26, and 18 of 20 in
+  control logic against 14, the top's 25 of 30 and 17 of 20 (run mut-1,
+  which gives the survivors and what was read about each). The partition's
+  five survivors show no effect at the ports by the reasoning recorded
+  there, which is not a proof.
 - The top's fabric data inputs: the request port's input register is
   clocked before the mean arrival of the port registers at SS and after it
   at FF, so the hold cells that FF needs cost setup at SS (-8.0 ps at
@@ -88,8 +90,9 @@ Open, and listed in `signoff/pending`:
   links without work (head-of-line blocking, 0.70 writes a cycle against
   0.81), which the specification states; the rate figure is measured on
   streaming traffic.
-- The twelve testbench runs take about 56 s together, over the 40 s that
-  the sign-off suggests for its gate-level and mutant runs.
+- The twelve testbench runs took 56 s together in the last whole runs, and
+  the checks of run mut-1 add about a quarter to the simulated time, over
+  the 40 s that the sign-off suggests for its gate-level and mutant runs.
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
