@@ -106,7 +106,10 @@ Findings
      - moderate
      - Registered ready, with an input register at the pins and one skid
        entry behind it; the address hash reads the input register.
-     - sign-off port budgets (not run yet)
+     - top sign-off run of layout top-14: ``req_ready`` and the ready logic
+       meet; 18 fabric data inputs into the input register miss setup by
+       up to 8.0 ps at SS, since the register is clocked before the port
+       registers' mean arrival at SS and after it at FF (open)
    * - R14
      - An M8 and M9 mesh breaks the top's M7 limit.
      - moderate
