@@ -1,28 +1,45 @@
 #!/usr/bin/env python3
-"""Writes the top's supply feed points: on the M7 straps, every fifth strap
-pair (43.2 um) and every 40 um up the die, where the compute die's upper grid
-lands. The strap geometry is the top grid's (flow/celle_d2d_pdn.tcl)."""
+"""Writes the top's supply feed points into its sign-off configuration: on the
+M7 straps of the routed DEF, every fifth strap of each supply (43.2 um) and
+every 40 um up the die, where the compute die's upper grid lands.
+
+usage: power_sources.py DEF TOML   (rewrites the [power] block of TOML)
+"""
+import re
 import sys
 
-DIE_WIDTH = 897.97
-DIE_HEIGHT = 183.06
-OFFSET, WIDTH, SPACING, PITCH = 2.0, 0.544, 0.128, 8.64
+def straps(def_text, net):
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+    block = def_text[def_text.index("SPECIALNETS"):]
+    start = re.search(rf"^\s*- {net}\b", block, re.M)
+    if not start:
+        raise SystemExit(f"power sources: no special net {net} in the DEF")
+    body = block[start.end():]
+    body = body[:body.index(";")]
+    xs = set()
+    for x1, y1, x2, y2 in re.findall(r"M7 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", body):
+        if x1 == x2:
+            xs.add(int(x1) / units)
+    if not xs:
+        raise SystemExit(f"power sources: no vertical M7 strap of {net} in the DEF")
+    return sorted(xs), units
 
-def points(first):
-    out = []
-    k = 0
-    while True:
-        x = first + k * PITCH
-        if x > DIE_WIDTH - 1.0:
-            break
-        for y in range(20, int(DIE_HEIGHT), 40):
-            out.append(f'["M7", {x:.3f}, {y:.1f}]')
-        k += 5
-    return out
+def main():
+    def_path, toml_path = sys.argv[1], sys.argv[2]
+    text = open(def_path).read()
+    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    lines = []
+    for net in ("VDD", "VSS"):
+        xs, units = straps(text, net)
+        height = int(die.group(4)) / units
+        points = [f'["M7", {x:.3f}, {y:.1f}]' for x in xs[::5] for y in range(20, int(height), 40)]
+        lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
+    block = "# supply feed points, written by scripts/power_sources.py from the routed DEF\n[power]\n" + "\n".join(lines) + "\n"
+    toml = open(toml_path).read()
+    marker = re.search(r"# supply feed points, written by scripts/power_sources.py.*?\n\[power\]\nsources\.VDD = .*?\nsources\.VSS = .*?\n", toml, re.S)
+    if not marker:
+        raise SystemExit("power sources: no [power] block of this script in the configuration")
+    open(toml_path, "w").write(toml[:marker.start()] + block + toml[marker.end():])
+    print(f"power sources: {len(lines)} supplies written into {toml_path}")
 
-vdd = points(OFFSET + WIDTH / 2)
-vss = points(OFFSET + WIDTH + SPACING + WIDTH / 2)
-sys.stdout.write("# supply feed points, written by scripts/power_sources.py\n")
-sys.stdout.write("[power]\n")
-sys.stdout.write("sources.VDD = [" + ", ".join(vdd) + "]\n")
-sys.stdout.write("sources.VSS = [" + ", ".join(vss) + "]\n")
+main()
