@@ -9,6 +9,10 @@ set_case_analysis 1 [get_ports {core_rst_n phy*_rx_rst_n phy*_tx_rst_n}]
 # views take their lane and transmit clock pins for register clock pins,
 # which would otherwise switch with no clock
 set_case_analysis 0 [get_ports {core_clk phy*_rx_clk* phy*_tx_clk}]
+# shift mode: the tester holds the fabric and register-port data inputs at 0
+# while the chains shift; scan_en keeps them from every flip-flop anyway, and
+# the top's shift simulation drives them at random in every shift cycle
+set_case_analysis 0 [get_ports {req_valid req_hdr* req_data* rsp_ready cfg_addr* cfg_write cfg_wdata*}]
 
 # scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -37,8 +41,3 @@ set_input_delay {*}$scan_reference -min 0 $shift_inputs
 set_output_delay {*}$scan_reference -max 2500 [all_outputs]
 set_output_delay {*}$scan_reference -min 0 [all_outputs]
 
-# scan_clk: scan_en holds every flip-flop on its scan input, so the fabric and
-# register-port data reach no captured value while the chains shift, and their
-# hold into the flip-flops' functional inputs has no meaning; the shift
-# simulation of the top drives them at random in every shift cycle
-set_false_path -hold -from [get_ports {req_valid req_hdr* req_data* rsp_ready cfg_addr* cfg_write cfg_wdata*}]

@@ -13,8 +13,10 @@ b6acf71):
 At the top the bench now drives the fabric and register-port data inputs
 (``req_valid``, ``req_hdr``, ``req_data``, ``rsp_ready``, ``cfg_addr``,
 ``cfg_write``, ``cfg_wdata``) with random values in every shift cycle, and
-every chain still shifts its pattern unchanged. This is the test behind the
-shift-mode constraint that drops the hold check from those inputs, since
-``scan_en`` holds every flip-flop on its scan input. It is a zero-delay
-simulation: it shows that the inputs reach no captured value while the
-chains shift, not any timing.
+every chain still shifts its pattern unchanged, since ``scan_en`` holds
+every flip-flop on its scan input. It is a zero-delay simulation: it shows
+that the inputs reach no captured value while the chains shift, not any
+timing. (The shift constraints first dropped the hold check from these
+inputs; the sign-off's constraint check counts a hold cut without a bound
+as a fault, so they now hold the inputs at 0 by case analysis, as the
+tester does.)

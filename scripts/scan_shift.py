@@ -116,7 +116,7 @@ def write_bench(arguments):
             pattern.write("".join(generator.choice("01") for bit in range(scan_width)) + "\n")
 
     held_high = re.compile(r"^(test_mode|scan_en|.*rst_n)$")
-    # inputs whose hold is dropped in shift mode toggle in every shift cycle
+    # inputs that the tester holds in shift mode toggle in every shift cycle here
     toggled = re.compile(r"^(req_valid|req_hdr|req_data|rsp_ready|cfg_addr|cfg_write|cfg_wdata)$")
     toggles = []
     declarations = []
