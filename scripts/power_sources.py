@@ -16,13 +16,13 @@ def straps(def_text, net):
         raise SystemExit(f"power sources: no special net {net} in the DEF")
     body = block[start.end():]
     body = body[:body.index(";")]
-    xs = set()
+    spans = {}
     for x1, y1, x2, y2 in re.findall(r"M7 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", body):
         if x1 == x2:
-            xs.add(int(x1) / units)
-    if not xs:
+            spans.setdefault(int(x1) / units, []).append((int(y1) / units, int(y2) / units))
+    if not spans:
         raise SystemExit(f"power sources: no vertical M7 strap of {net} in the DEF")
-    return sorted(xs), units
+    return spans, units
 
 def main():
     def_path, toml_path = sys.argv[1], sys.argv[2]
@@ -30,9 +30,11 @@ def main():
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
     lines = []
     for net in ("VDD", "VSS"):
-        xs, units = straps(text, net)
+        spans, units = straps(text, net)
         height = int(die.group(4)) / units
-        points = [f'["M7", {x:.3f}, {y:.1f}]' for x in xs[::5] for y in range(20, int(height), 40)]
+        # a strap cut short beside a partition takes the points that lie on it
+        points = [f'["M7", {x:.3f}, {y:.1f}]' for x in sorted(spans)[::5] for y in range(20, int(height), 40)
+                  if any(low <= y <= high for low, high in spans[x])]
         lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
     block = "# supply feed points, written by scripts/power_sources.py from the routed DEF\n[power]\n" + "\n".join(lines) + "\n"
     toml = open(toml_path).read()
