@@ -45,7 +45,7 @@ its PHY and scan ports. The table gives each figure with the run behind it.
 | core_clk inside a partition | 200 ps (plan) | 289.5 ps at SS | checks-4 | open |
 | Lane and tx insertion / skew | 380 ps / 60 ps | 237.4 ps / 7.0 ps flat | checks-4 | met |
 | Gray bus bit delay / skew | 480 ps / 200 ps | 210.5 ps / 58.2 ps at SS, 101.3 ps / 26.6 ps at FF, all 72 buses flat | checks-4 | met |
-| Static IR | 1.0% partition, 2.0% top | 0.18% partition | link-8 | met in the partition |
+| Static IR | 1.0% partition, 2.0% top | 0.18% partition; 5.6% on VDD at the top | link-8, top-14 (run of ir alone) | met in the partition, open at the top |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top | link-9, top-14 | met |
 | Routed netlists equal to the RTL | proved | equiv check of both sign-off runs | link-8, top-14 sign-off | met |
 | Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | sim-1, make sim-reset-rtl | met (not rerun on the new layouts) |
@@ -83,6 +83,8 @@ Open, and listed in `signoff/pending`:
   partition pin with no buffer at the top (buffers there took the layout
   over its cell limit, run top-8), and the partitions' scan outputs reach
   up to 514 ps of slew on the top's wires against 320 ps.
+- The top's IR drop: 5.6% on VDD at a counter memory near the south edge
+  against 2%; the grid below the M7 straps is too sparse in the strip.
 - The core clock's insertion (668.6 ps against 650 ps at the top, 289.5 ps
   inside a partition against the plan's 200 ps), and the flat top's hold
   in mode shift on functional data pins (checks-4).
