@@ -21,9 +21,13 @@ netlists, and the link rate and fence bound are met in the testbench. The
 partition's last whole sign-off run (link-8) passed 21 checks, among them
 slack, bench, gate-level simulation, coverage, power and IR in substance;
 it missed on two scan port buffers (fixed in the layout of run link-9, not
-yet run whole) and on mutants. The top's whole run of layout top-14 misses
-setup by 8.0 ps on fabric data inputs and the slew and port-buffer rules at
-its PHY and scan ports. The table gives each figure with the run behind it.
+yet run whole) and on mutants. The top's whole run of layout top-14 passed
+22 checks (DRC, LVS, routing, clocks, bench, gate-level simulation,
+coverage, power, goals among them); it misses setup by 8.0 ps on fabric
+data inputs, IR (5.6% against 2%), the slew and port-buffer rules at its
+PHY and scan ports, mutants and levels, and its constraint and exception
+misses were fixed after it. The table gives each figure with the run
+behind it.
 
 ## Targets and results
 
@@ -34,6 +38,7 @@ its PHY and scan ports. The table gives each figure with the run behind it.
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
 | core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items of the sign-off pass (setup +35.1 ps, hold +4.4 ps) | link-8 | met |
 | core_clk setup and hold, top (SS and FF) | >= 0 | setup -8.0 ps at SS on 18 fabric data inputs, hold -5.3 ps on one scan input in mode shift | top-14 sign-off | open |
+| Port skew and clock checks, top | sign-off `clocks` | passes | top-14 sign-off | met |
 | Router violations | 0 | 0 at both levels | link-9, top-14 | met |
 | `tx_cycles_per_flit` | <= 3.72 | 3.7120 on every link with streaming writes; 3.71 to 3.86 with random addresses, printed only | bench `workload`, link-8 and top-14 sign-off | met |
 | `rx_cycles_per_flit` | <= 3.72 | 3.7193 with streaming reads | bench `workload`, link-8 and top-14 sign-off | met |
@@ -53,7 +58,9 @@ its PHY and scan ports. The table gives each figure with the run behind it.
 ## Status
 
 Layouts: partition run link-9 and top run top-14, from commit b6acf71 and
-the commits before it named in their records; `runs/table.rst` lists every
+the commits before it named in their records (later commits change the
+top's constraints, the feed-point generator and the testbench, not these
+layouts); `runs/table.rst` lists every
 run, and `runs/*.rst` records each run that decided something. Whole
 sign-off runs: partition link-8 and top-14, in `runs/signoff.csv` with
 excerpts in `runs/signoff/`. Own checks of these layouts: run checks-4.
