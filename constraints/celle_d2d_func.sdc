@@ -89,27 +89,30 @@ foreach link {0 1 2 3} {
   set_output_delay -clock phy${link}_tx_clk -min -150 [get_ports phy${link}_tx_data*]
 }
 
-# lane and transmit clocks: crossings with core_clk inside the partitions
-# sign-off times the layout flat, where these paths exist; they keep the partition's own gray pointer bound
-foreach link {0 1 2 3} {
-  foreach lane {0 1 2 3 4 5 6 7} {
-    # asynchronous clocks: the gray write pointer, block lock and lane buffer entries reach core_clk within the gray pointer bound
-    set_max_delay 480 -ignore_clock_latency -from [get_clocks phy${link}_rx_clk$lane] -to [get_clocks core_clk]
+# lane and transmit clocks: crossings with core_clk inside the partitions,
+# which exist only where the partitions are timed flat (the project's own flat
+# timing sets FLAT_TIMING); through the partitions' views they match no path
+if {[info exists ::env(FLAT_TIMING)]} {
+  foreach link {0 1 2 3} {
+    foreach lane {0 1 2 3 4 5 6 7} {
+      # asynchronous clocks: the gray write pointer, block lock and lane buffer entries reach core_clk within the gray pointer bound
+      set_max_delay 480 -ignore_clock_latency -from [get_clocks phy${link}_rx_clk$lane] -to [get_clocks core_clk]
+      # asynchronous clocks: a hold check between them has no meaning
+      set_false_path -hold -from [get_clocks phy${link}_rx_clk$lane] -to [get_clocks core_clk]
+      # asynchronous clocks: the gray read pointer, the marker interval and core resets reach the lane within the gray pointer bound
+      set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy${link}_rx_clk$lane]
+      # asynchronous clocks: a hold check between them has no meaning
+      set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy${link}_rx_clk$lane]
+    }
+    # asynchronous clocks: the gray write pointer, fifo words, the marker interval and core resets reach tx_clk within the gray pointer bound
+    set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy${link}_tx_clk]
     # asynchronous clocks: a hold check between them has no meaning
-    set_false_path -hold -from [get_clocks phy${link}_rx_clk$lane] -to [get_clocks core_clk]
-    # asynchronous clocks: the gray read pointer, the marker interval and core resets reach the lane within the gray pointer bound
-    set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy${link}_rx_clk$lane]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy${link}_tx_clk]
+    # asynchronous clocks: the gray read pointer and transmit resets reach core_clk within the gray pointer bound
+    set_max_delay 480 -ignore_clock_latency -from [get_clocks phy${link}_tx_clk] -to [get_clocks core_clk]
     # asynchronous clocks: a hold check between them has no meaning
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy${link}_rx_clk$lane]
+    set_false_path -hold -from [get_clocks phy${link}_tx_clk] -to [get_clocks core_clk]
   }
-  # asynchronous clocks: the gray write pointer, fifo words, the marker interval and core resets reach tx_clk within the gray pointer bound
-  set_max_delay 480 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy${link}_tx_clk]
-  # asynchronous clocks: a hold check between them has no meaning
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy${link}_tx_clk]
-  # asynchronous clocks: the gray read pointer and transmit resets reach core_clk within the gray pointer bound
-  set_max_delay 480 -ignore_clock_latency -from [get_clocks phy${link}_tx_clk] -to [get_clocks core_clk]
-  # asynchronous clocks: a hold check between them has no meaning
-  set_false_path -hold -from [get_clocks phy${link}_tx_clk] -to [get_clocks core_clk]
 }
 
 # physical layer resets

@@ -15,7 +15,7 @@ CHECK_SPEF_celle_d2d ?= build/celle_d2d/final.spef
 
 # the top is timed flat, with the partition's netlist and parasitics under
 # each of its four instances
-check_env = LEVEL=$(1) BUILD_DIR=$(abspath $(CHECK_DIR)/$(1)) THREADS=$(CHECK_THREADS) \
+check_env = FLAT_TIMING=1 LEVEL=$(1) BUILD_DIR=$(abspath $(CHECK_DIR)/$(1)) THREADS=$(CHECK_THREADS) \
   CONSTRAINTS=$(abspath $(CHECK_CONSTRAINTS)) \
   NETLIST=$(abspath $(CHECK_NETLIST_$(1))) SPEF=$(abspath $(CHECK_SPEF_$(1))) \
   LINK_NETLIST=$(abspath $(CHECK_NETLIST_d2d_link)) LINK_SPEF=$(abspath $(CHECK_SPEF_d2d_link)) \
