@@ -10,6 +10,6 @@ top (``early-synth-celle_d2d``, ``early-placed-celle_d2d``) on
    (give an asynchronous one a set_max_delay): cfg_addr[0], cfg_addr[10], ...
 
 The hold cut on the fabric and register-port inputs in mode ``shift`` was
-replaced by case analysis (commit after c1ade8a), and an early run of the
+replaced by case analysis (commit f77015a), and an early run of the
 top on the same netlist then passed (4 passed, SIGNOFF PARTIAL). The whole
 test command was not run again after the fix.
