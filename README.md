@@ -105,6 +105,11 @@ Open, and listed in `signoff/pending`:
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
+RTL freeze is not declared: the top's fabric input timing and its grid may
+still call for changes. The test command (`make ci`) was last run from a
+clean clone at commit 470230e (run ci-1: 27 of 29 steps; the two early top
+runs are fixed since and passed alone).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
