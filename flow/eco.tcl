@@ -15,38 +15,77 @@ read_spef $build_dir/route.spef
 # hold repair before the route pads some port paths further than the
 # extracted layout needs, and they then miss setup; on each such path the
 # hold buffers with the most delay go while the fast-corner hold slack
-# through them stays over their own delay and a margin
-set hold_margin 15.0
+# through them stays over their own delay and a margin. The figures come
+# from the probes, which time one corner and mode a session as sign-off does;
+# endpoints that the probes find short of hold get delay cells in front.
+set setup_target $::env(SETUP_TARGET)
+set hold_target $::env(HOLD_TARGET)
+set hold_margin 10.0
 set block [ord::get_db_block]
+set setup_paths {}
+set fast_delay [dict create]
+set fast_slack [dict create]
+set hold_misses [dict create]
+set slew_drivers [dict create]
+foreach probe_mode {func shift} {
+  foreach probe_corner {SS FF} {
+    set file [open $build_dir/reports/probe_${probe_mode}_$probe_corner.txt r]
+    foreach line [split [read $file] "\n"] {
+      switch -- [lindex $line 0] {
+        setup {
+          lappend setup_paths [lrange $line 1 end]
+        }
+        buffer {
+          lassign [lrange $line 1 end] name delay slack
+          if {![dict exists $fast_slack $name] || $slack < [dict get $fast_slack $name]} {
+            dict set fast_slack $name $slack
+          }
+          if {![dict exists $fast_delay $name] || $delay > [dict get $fast_delay $name]} {
+            dict set fast_delay $name $delay
+          }
+        }
+        hold {
+          lassign [lrange $line 1 end] pin slack
+          if {![dict exists $hold_misses $pin] || $slack < [dict get $hold_misses $pin]} {
+            dict set hold_misses $pin $slack
+          }
+        }
+        slew {
+          lassign [lrange $line 1 end] name slew
+          if {![dict exists $slew_drivers $name] || $slew > [dict get $slew_drivers $name]} {
+            dict set slew_drivers $name $slew
+          }
+        }
+        "" {}
+        default {
+          error "eco: unread line in the $probe_mode $probe_corner probe: $line"
+        }
+      }
+    }
+    close $file
+  }
+}
+puts "eco: [llength $setup_paths] endpoints short of setup by the probes, [dict size $hold_misses] short of hold"
+
 set removed {}
-set removed_fast {}
-set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
-puts "eco: [llength $paths] endpoints miss setup"
-foreach path $paths {
-  set need [expr {-[get_property $path slack] + 5.0}]
+set removed_fast [dict create]
+set setup_pins {}
+foreach entry $setup_paths {
+  set buffers [lassign $entry endpoint slack]
+  lappend setup_pins $endpoint
+  set need [expr {$setup_target - $slack}]
   set candidates {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
+  foreach {name slow} $buffers {
+    if {[dict exists $fast_slack $name]} {
+      lappend candidates [list $name $slow [dict get $fast_delay $name] [dict get $fast_slack $name]]
     }
-    set inst [get_property $pin instance]
-    if { ![string match hold* [get_name $inst]] || [get_property $pin direction] != "output"} {
-      continue
-    }
-    set input [get_pins [get_name $inst]/A]
-    set slow [expr {[get_property $pin arrival_max] - [get_property $input arrival_max]}]
-    set fast [expr {[get_property $pin arrival_min] - [get_property $input arrival_min]}]
-    lappend candidates [list [get_name $inst] $slow $fast [get_property $pin slack_min]]
   }
   set taken_fast 0.0
   set gained 0.0
-  foreach name [dict keys $removed_fast] {
-    foreach candidate $candidates {
-      if {[lindex $candidate 0] == $name} {
-        set taken_fast [expr {$taken_fast + [lindex $candidate 2]}]
-        set gained [expr {$gained + [lindex $candidate 1]}]
-      }
+  foreach candidate $candidates {
+    if {[dict exists $removed_fast [lindex $candidate 0]]} {
+      set taken_fast [expr {$taken_fast + [lindex $candidate 2]}]
+      set gained [expr {$gained + [lindex $candidate 1]}]
     }
   }
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
@@ -62,12 +101,93 @@ foreach path $paths {
     set taken_fast [expr {$taken_fast + $fast}]
     set gained [expr {$gained + $slow}]
   }
+  puts "eco: $endpoint at [format %.1f $slack] ps, [format %.1f $gained] ps from hold buffers"
 }
 puts "eco: [llength $removed] hold buffers to remove"
 
-# the nets around each buffer lose their wires and are routed again
-if {[llength $removed] > 0} {
-  set touched {}
+# delay cells for the hold misses, one for each 10 ps short, unless the
+# endpoint is short of setup as well
+set delay_cell HB1xp67_ASAP7_75t_R
+set inserted {}
+set touched {}
+dict for {pin slack} $hold_misses {
+  if {$pin in $setup_pins} {
+    puts "eco: $pin short of hold ([format %.1f $slack] ps) and of setup, left"
+    continue
+  }
+  set count [expr {int(ceil(($hold_target - $slack) / 10.0))}]
+  set load [get_pins -quiet $pin]
+  if {[llength $load] != 1} {
+    error "eco: the probe's endpoint $pin matches [llength $load] pins"
+  }
+  set net [get_nets -of_objects $load]
+  lappend touched [get_full_name $net]
+  set box [[sta::sta_to_db_inst [get_property $load instance]] getBBox]
+  set x [expr {[$box xMin] / 1000.0}]
+  set y [expr {[$box yMin] / 1000.0}]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [insert_buffer -load_pins [list $load] -buffer_cell $delay_cell -location [list $x $y] \
+      -buffer_name eco_hold -net_name eco_hold]
+    lappend inserted [get_name $buffer]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
+  }
+  puts "eco: $pin at [format %.1f $slack] ps takes $count delay cells"
+}
+puts "eco: [llength $inserted] delay cells inserted"
+
+# drivers of nets near the slew limit take the same function at about three
+# times the drive, and delay cells there become buffers; kept port buffers are
+# left to the swap below, and clock buffers and other cells are only reported
+set drive_steps {
+  INV {1 2 3 4 5 6 8 11 13}
+  BUF {2 3 4 5 6f 8 10 12 16f 24}
+}
+set resized {}
+dict for {name slew} $slew_drivers {
+  set inst [$block findInst $name]
+  set master [expr {$inst == "NULL" ? "" : [[$inst getMaster] getName]}]
+  set original $master
+  # a delay cell that drives a long wire becomes a buffer
+  if {[regexp {^HB\dxp67_ASAP7_75t_(R|L|SL)$} $master whole vt]} {
+    set master BUFx1_ASAP7_75t_$vt
+  }
+  if {$inst == "NULL" || $name in $removed || [$inst isDoNotTouch] || [string match clkbuf* $name] \
+      || ![regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master whole kind size vt]} {
+    puts "eco: slew [format %.1f $slew] ps on the net of $name ($original), left"
+    continue
+  }
+  set stronger ""
+  foreach step [dict get $drive_steps $kind] {
+    if {[string trimright $step f] >= 3 * $size} {
+      set stronger [[ord::get_db] findMaster ${kind}x${step}_ASAP7_75t_$vt]
+      break
+    }
+  }
+  # a stronger hold buffer is faster, so it needs the fast-corner slack
+  if {[string match hold* $name] && (![dict exists $fast_slack $name] || [dict get $fast_slack $name] < 20.0)} {
+    puts "eco: slew [format %.1f $slew] ps on the net of hold buffer $name, too little hold slack to resize"
+    continue
+  }
+  if {$stronger == "" || $stronger == "NULL"} {
+    puts "eco: slew [format %.1f $slew] ps on the net of $name ($original), no stronger cell"
+    continue
+  }
+  $inst swapMaster $stronger
+  lappend resized $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+  puts "eco: $name ($original) at [format %.1f $slew] ps takes [$stronger getName]"
+}
+puts "eco: [llength $resized] drivers resized for slew"
+
+# the nets around each changed cell lose their wires and are routed again;
+# only the new and resized cells move in legalisation
+set moved [concat $inserted $resized]
+if {[llength $removed] > 0 || [llength $moved] > 0} {
   foreach name $removed {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
@@ -78,7 +198,23 @@ if {[llength $removed] > 0} {
     }
   }
   global_route -start_incremental
-  remove_buffers [get_cells $removed]
+  if {[llength $removed] > 0} {
+    remove_buffers [get_cells $removed]
+  }
+  if {[llength $moved] > 0} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net != "NULL" && [$net getWire] != "NULL"} {

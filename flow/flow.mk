@@ -108,15 +108,31 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/route.odb
 
 .PRECIOUS: build/%/route.inputs build/%/route.odb
 
+# timing of the routed layout one corner and mode a session, as sign-off
+# times it, for the repair stage; the fast sessions take the fast view alone
+ECO_TARGETS := SETUP_TARGET=5.0 HOLD_TARGET=3.0
+ECO_PROBES := func:SS func:FF shift:SS shift:FF
+build/%/probes.done: build/%/route.odb flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
+	@mkdir -p build/$*/reports
+	@rm -f $@; pids=""; \
+	for probe in $(ECO_PROBES); do \
+	  mode=$${probe%:*}; corner=$${probe#*:}; slow_view=""; [ $$corner = FF ] && slow_view="EXTRA_LIBS="; \
+	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS) PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
+	    $(PNR) -exit flow/eco_probe.tcl > build/$*/probe_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -5 build/$*/probe_*.log; exit 1; fi
+	@touch $@
+
 # repair of the routed layout, which writes the final netlist, DEF and parasitics
-build/%/eco.odb: build/%/route.odb flow/eco.tcl
-	$(call flow_env,$*) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
+build/%/eco.odb: build/%/route.odb build/%/probes.done flow/eco.tcl
+	$(call flow_env,$*) $(ECO_TARGETS) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%: build/%/eco.odb
 	@cat build/$*/reports/eco_summary.txt
 
-.PRECIOUS: build/%/eco.odb
+.PRECIOUS: build/%/eco.odb build/%/probes.done
 
 # layout stream: the repaired DEF merged with the cell layouts by an open tool
 build/%/final.gds: build/%/eco.odb flow/gds.py

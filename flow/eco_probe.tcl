@@ -1,0 +1,88 @@
+source [file dirname [info script]]/read_design.tcl
+
+# one corner and one mode in the session, as sign-off times them: with both
+# corners loaded, the port budgets' mean clock arrival is one register for
+# both, and the fabric inputs of run top-14 read 30 ps less hold slack at FF
+# than sign-off gave them
+read_db $build_dir/route.odb
+set_thread_count $threads
+read_spef $build_dir/route.spef
+set ::clock_tree_built 1
+set mode $::env(PROBE_MODE)
+read_sdc [expr {$mode == "func" ? $::env(SDC) : $::env(SHIFT_SDC)}]
+set_propagated_clock [all_clocks]
+
+set corner $::env(LIB_CORNERS)
+set probe [open $build_dir/reports/probe_${mode}_$corner.txt w]
+
+# slow corner: endpoints short of the setup target, with the hold buffers on
+# their worst path and each buffer's delay there
+if {$corner == "SS"} {
+  set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(SETUP_TARGET)]
+  foreach path $paths {
+    set buffers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] != "output"} {
+        continue
+      }
+      set inst [get_property $pin instance]
+      if {![string match hold* [get_name $inst]]} {
+        continue
+      }
+      set input [get_pins [get_name $inst]/A]
+      lappend buffers [get_name $inst] [format %.2f [expr {[get_property $pin arrival_max] - [get_property $input arrival_max]}]]
+    }
+    puts $probe [list setup [get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]] {*}$buffers]
+  }
+}
+
+# slow corner: drivers of nets whose slew comes within 20 ps of the limit,
+# with the worst slew on the net (the routed test_mode net of the partition
+# reached 424 ps against 320 in run link-9, on a resized inverter)
+if {$corner == "SS"} {
+  set_max_transition 300 [current_design]
+  set drivers [dict create]
+  with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line whole name slew]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "probe: slew report names $name, which matches no single pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver_name [expr {[llength $driver] == 1 ? [get_name [get_property $driver instance]] : "port"}]
+    if {![dict exists $drivers $driver_name] || $slew > [dict get $drivers $driver_name]} {
+      dict set drivers $driver_name $slew
+    }
+  }
+  dict for {name slew} $drivers {
+    puts $probe [list slew $name $slew]
+  }
+}
+
+# fast corner: each hold buffer's delay and the hold slack through it, and the
+# endpoints short of the hold target
+if {$corner == "FF"} {
+  foreach inst [get_cells hold*] {
+    set output [get_pins [get_name $inst]/Y]
+    set input [get_pins [get_name $inst]/A]
+    # a buffer on no timed path has no arrival, and is left alone
+    set slack [get_property $output slack_min]
+    if {[catch {expr {[get_property $output arrival_min] - [get_property $input arrival_min]}} delay] || $slack > 1e6} {
+      continue
+    }
+    puts $probe [list buffer [get_name $inst] [format %.2f $delay] [format %.2f $slack]]
+  }
+  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(HOLD_TARGET)]
+  foreach path $paths {
+    puts $probe [list hold [get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]]
+  }
+}
+close $probe
