@@ -41,6 +41,39 @@ source [file dirname [info script]]/scan_stitch.tcl
 set keep_resize [expr {$level == "celle_d2d" ? 0 : 1}]
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow $keep_resize \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# the partitions' scan outputs cross the strip to their ports, and the routed
+# wire from the partition pin to the first repair buffer, jogging along the
+# partition's edge, reached 514 ps of slew (run top-14); each gets a kept
+# buffer just below its pin
+if {$level == "celle_d2d"} {
+  set block [ord::get_db_block]
+  set exits 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] != "d2d_link"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || ![string match scan_out* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      set y [expr {[[$inst getBBox] yMin] / 1000.0 - 1.5}]
+      set sta_net [get_nets -quiet [$net getName]]
+      if {[llength $sta_net] != 1} {
+        error "place: net [$net getName] of [$inst getName]/[[$iterm getMTerm] getName] not found"
+      }
+      set buffer [insert_buffer -net $sta_net -buffer_cell BUFx6f_ASAP7_75t_R \
+        -location [list $x $y] -buffer_name scan_exit -net_name scan_exit]
+      set_dont_touch $buffer
+      incr exits
+    }
+  }
+  puts "place: $exits partition scan outputs buffered at their pins"
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
