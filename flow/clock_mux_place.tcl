@@ -7,10 +7,17 @@ proc place_clock_mux {prefix port_name} {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
+  # the mux gate takes its super-low-Vt twin: the regular one took 41.6 ps at
+  # SS of the partition's core_clk tree (run link-9), whose insertion at the
+  # top was over its limit (668.6 ps against 650, run checks-4)
   set cells {}
   set width 0
   foreach inst [$block getInsts] {
     if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(AO22x2_ASAP7_75t)_R$} $master whole base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+      }
       lappend cells $inst
       incr width [[$inst getMaster] getWidth]
     }
