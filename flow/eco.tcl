@@ -20,7 +20,7 @@ read_spef $build_dir/route.spef
 # endpoints that the probes find short of hold get delay cells in front.
 set setup_target $::env(SETUP_TARGET)
 set hold_target $::env(HOLD_TARGET)
-set hold_margin 10.0
+set hold_margin 5.0
 set block [ord::get_db_block]
 set setup_paths {}
 set fast_delay [dict create]
@@ -240,6 +240,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+  if {[dict exists $slew_drivers [$inst getName]]} {
+    set slew [expr {max($slew, [dict get $slew_drivers [$inst getName]])}]
+  }
   if {$slew > $slew_limit} {
     $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]

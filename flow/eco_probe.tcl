@@ -4,16 +4,21 @@ source [file dirname [info script]]/read_design.tcl
 # corners loaded, the port budgets' mean clock arrival is one register for
 # both, and the fabric inputs of run top-14 read 30 ps less hold slack at FF
 # than sign-off gave them
-read_db $build_dir/route.odb
+# the routed layout before the repair stage, or the final one after it
+set final [expr {[info exists ::env(PROBE_FINAL)] && $::env(PROBE_FINAL)}]
+read_db $build_dir/[expr {$final ? "eco.odb" : "route.odb"}]
 set_thread_count $threads
-read_spef $build_dir/route.spef
+read_spef $build_dir/[expr {$final ? "final.spef" : "route.spef"}]
 set ::clock_tree_built 1
 set mode $::env(PROBE_MODE)
 read_sdc [expr {$mode == "func" ? $::env(SDC) : $::env(SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
 
 set corner $::env(LIB_CORNERS)
-set probe [open $build_dir/reports/probe_${mode}_$corner.txt w]
+set name [expr {$final ? "final_probe" : "probe"}]_${mode}_$corner
+set probe [open $build_dir/reports/$name.txt w]
+report_checks -path_delay [expr {$corner == "SS" ? "max" : "min"}] -group_path_count 5 -sort_by_slack \
+  -format full_clock_expanded > $build_dir/reports/${name}_paths.rpt
 
 # slow corner: endpoints short of the setup target, with the hold buffers on
 # their worst path and each buffer's delay there

@@ -124,6 +124,23 @@ build/%/probes.done: build/%/route.odb flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
 	if [ $$status != 0 ]; then tail -5 build/$*/probe_*.log; exit 1; fi
 	@touch $@
 
+# the same sessions on the repaired layout, for its report
+build/%/final_probes.done: build/%/eco.odb flow/eco_probe.tcl
+	@rm -f $@; pids=""; \
+	for probe in $(ECO_PROBES); do \
+	  mode=$${probe%:*}; corner=$${probe#*:}; slow_view=""; [ $$corner = FF ] && slow_view="EXTRA_LIBS="; \
+	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS) PROBE_FINAL=1 PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
+	    $(PNR) -exit flow/eco_probe.tcl > build/$*/final_probe_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -5 build/$*/final_probe_*.log; exit 1; fi
+	@touch $@
+
+.PHONY: $(addprefix probe-final-,$(FLOW_LEVELS))
+$(addprefix probe-final-,$(FLOW_LEVELS)): probe-final-%: build/%/final_probes.done
+	@grep -h -c '^setup' build/$*/reports/final_probe_*_SS.txt | paste -sd' ' | sed 's/^/short of the setup target (func shift): /'
+	@grep -h -c '^hold' build/$*/reports/final_probe_*_FF.txt | paste -sd' ' | sed 's/^/short of the hold target (func shift): /'
+
 # repair of the routed layout, which writes the final netlist, DEF and parasitics
 build/%/eco.odb: build/%/route.odb build/%/probes.done flow/eco.tcl
 	$(call flow_env,$*) $(ECO_TARGETS) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
