@@ -136,8 +136,11 @@ dict for {pin slack} $hold_misses {
 puts "eco: [llength $inserted] delay cells inserted"
 
 # drivers of nets near the slew limit take the same function at about three
-# times the drive, and delay cells there become buffers; kept port buffers are
-# left to the swap below, and clock buffers and other cells are only reported
+# times the drive, and delay cells there become buffers; a strong driver on a
+# long two-pin wire gets a repeater instead (BUFx16f drivers of 160 um wires
+# along the partitions' edge reached 356 ps, layout top-21); kept port buffers
+# are left to the swap below, and clock buffers and other cells are only
+# reported
 set drive_steps {
   INV {1 2 3 4 5 6 8 11 13}
   BUF {2 3 4 5 6f 8 10 12 16f 24}
@@ -166,6 +169,28 @@ dict for {name slew} $slew_drivers {
   # a stronger hold buffer is faster, so it needs the fast-corner slack
   if {[string match hold* $name] && (![dict exists $fast_slack $name] || [dict get $fast_slack $name] < 20.0)} {
     puts "eco: slew [format %.1f $slew] ps on the net of hold buffer $name, too little hold slack to resize"
+    continue
+  }
+  # a strong driver on a long two-pin wire gets a repeater halfway to its load
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm != $output} {
+      lappend loads $iterm
+    }
+  }
+  if {($stronger == "" || $stronger == "NULL" || $size >= 12) && [llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+    set from [$inst getBBox]
+    set to [[lindex $loads 0] getBBox]
+    set x [expr {([$from xMin] + [$to xMin]) / 2000.0}]
+    set y [expr {([$from yMin] + [$to yMin]) / 2000.0}]
+    lappend touched [$net getName]
+    set repeater [insert_buffer -net [get_nets -quiet [$net getName]] -buffer_cell $master -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater]
+    lappend inserted [get_name $repeater]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $repeater]/Y]]]
+    puts "eco: $name ($original) at [format %.1f $slew] ps gets a repeater halfway"
     continue
   }
   if {$stronger == "" || $stronger == "NULL"} {

@@ -46,6 +46,11 @@ if {$corner == "SS"} {
 # with the worst slew on the net (the routed test_mode net of the partition
 # reached 424 ps against 320 in run link-9, on a resized inverter)
 if {$corner == "SS"} {
+  # nets under case analysis are judged too, as sign-off does (the partition's
+  # test_mode net reached 381 ps in layout link-10 unseen here)
+  foreach port [all_inputs] {
+    catch {unset_case_analysis $port}
+  }
   set_max_transition 300 [current_design]
   set drivers [dict create]
   with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
