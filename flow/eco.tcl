@@ -65,7 +65,7 @@ foreach probe_mode {func shift} {
     close $file
   }
 }
-puts "eco: [llength $setup_paths] endpoints short of setup by the probes, [dict size $hold_misses] short of hold"
+puts "eco: [llength $setup_paths] paths short of setup by the probes, [dict size $hold_misses] short of hold"
 
 set removed {}
 set removed_fast [dict create]

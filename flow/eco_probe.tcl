@@ -20,10 +20,12 @@ set probe [open $build_dir/reports/$name.txt w]
 report_checks -path_delay [expr {$corner == "SS" ? "max" : "min"}] -group_path_count 5 -sort_by_slack \
   -format full_clock_expanded > $build_dir/reports/${name}_paths.rpt
 
-# slow corner: endpoints short of the setup target, with the hold buffers on
-# their worst path and each buffer's delay there
+# slow corner: paths short of the setup target, up to 20 an endpoint, with the
+# hold buffers on each and each buffer's delay there (with the worst path
+# alone, the next path into u_error_queue.read_pointer missed by 12.8 ps
+# after the repair, layout top-22)
 if {$corner == "SS"} {
-  set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(SETUP_TARGET)]
+  set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $::env(SETUP_TARGET)]
   foreach path $paths {
     set buffers {}
     foreach point [get_property $path points] {
