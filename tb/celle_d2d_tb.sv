@@ -1507,6 +1507,56 @@ module celle_d2d_tb;
     quiesce();
     fence_open_domains();
     for (int n = 0; n < 4; n++) expect_register(link_register(OUTSTANDING_WRITES_ADDRESS, n), 32'hFFFF_FFFF, 32'd0, "OUTSTANDING_WRITES");
+    stranded_domains_case();
+    quiet_failure_case();
+  endtask
+
+  // Domain d has one write outstanding on link d mod 4, which sets every bitmap word of every link.
+  // When all four links fail with their completions held, every domain has lost a write, and the
+  // fence of each must say so.
+  task automatic stranded_domains_case();
+    logic [57:0] lines [256];
+    logic [511:0] values [256];
+    logic [31:0] stranded [4];
+    step("a lost write in every domain", 12000.0);
+    for (int n = 0; n < 4; n++) begin
+      far_hold(n, 1'b1);
+      read_link_register(STRANDED_WRITES_ADDRESS, n, stranded[n]);
+    end
+    for (int d = 0; d < 256; d++) begin
+      lines[d] = line_on_link({26'($urandom), 32'($urandom)}, d % 4);
+      push_write(lines[d], d, values[d]);
+    end
+    for (int d = 0; d < 256; d++) wait_landed(d % 4, lines[d], values[d]);
+    wait_cycles(20);
+    for (int n = 0; n < 4; n++) expect_register(link_register(OUTSTANDING_WRITES_ADDRESS, n), 32'hFFFF_FFFF, 32'd64, "OUTSTANDING_WRITES");
+    for (int n = 0; n < 4; n++) expect_failure(n, 1'b1);
+    register_write(CRC_INJECT_ADDRESS, 32'hF);
+    for (int n = 0; n < 4; n++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, n), 0));
+    for (int n = 0; n < 4; n++) wait_down(n, 2000.0);
+    for (int n = 0; n < 4; n++) wait_far(n, 1'b1);
+    wait_links_up(4'hF);
+    for (int n = 0; n < 4; n++) expect_register(link_register(STRANDED_WRITES_ADDRESS, n), 32'hFFFF_FFFF, stranded[n] + 64, "STRANDED_WRITES");
+    for (int d = 0; d < 256; d++) void'(push(OP_FENCE, pick_line(4'hF), d));
+    wait_fences();
+    for (int d = 0; d < 256; d++) if (!release_error[d]) fail($sformatf("the fence of domain %0d did not report its write stranded on link %0d", d, d % 4));
+    for (int n = 0; n < 4; n++) far_hold(n, 1'b0);
+    #300;
+    recover_links(4'hF);
+  endtask
+
+  // with no write outstanding anywhere, a failure of every link loses nothing
+  task automatic quiet_failure_case();
+    step("every link fails with no write outstanding", 10000.0);
+    for (int n = 0; n < 4; n++) expect_failure(n, 1'b0);
+    register_write(LINK_RESET_ADDRESS, 32'hF);
+    for (int n = 0; n < 4; n++) wait_down(n, 2000.0);
+    for (int n = 0; n < 4; n++) wait_far(n, 1'b1);
+    wait_links_up(4'hF);
+    recover_links(4'hF);
+    for (int d = 0; d < 256; d++) void'(push(OP_FENCE, pick_line(4'hF), d));
+    wait_fences();
+    for (int d = 0; d < 256; d++) if (release_error[d]) fail($sformatf("the fence of domain %0d reported a lost write when none was outstanding", d));
   endtask
 
   // a write and a fence offered in the first cycle after the link is back
@@ -1641,6 +1691,55 @@ module celle_d2d_tb;
     far_hold(0, 1'b0);
     #300;
     recover_links(4'h1);
+  endtask
+
+  // While LINK_ENABLE holds a link down, the top answers its reads and writes with status 1, counts
+  // none of them and sends nothing on the link. A fence behind them finds no write lost.
+  task automatic disabled_link_case(int link);
+    logic [31:0] status, downs, now;
+    logic [57:0] lines [$];
+    logic [511:0] data;
+    longint received_before;
+    longint answered_before;
+    int count_before = release_count[60];
+    real limit;
+    step($sformatf("requests to disabled link %0d", link), 8000.0);
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs);
+    expect_failure(link, 1'b0);
+    register_write(LINK_ENABLE_ADDRESS, 32'(4'hF & ~(4'h1 << link)));
+    do read_link_register(LINK_STATUS_ADDRESS, link, status); while (status[1:0] != 2'b00);
+    // the top clears the link's counters for 64 cycles once it sees the link down
+    wait_cycles(100);
+    received_before = far_received(link);
+    answered_before = model.errors_answered;
+    model.refused[link] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      logic [57:0] line = line_on_link({26'($urandom), 32'($urandom)}, link);
+      void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 60));
+      push_write(line, 60, data);
+      lines.push_back(line);
+    end
+    void'(push(OP_FENCE, pick_line(4'hF), 60));
+    limit = $realtime + 1000.0 * period_ns;
+    while ((model.errors_answered < answered_before + 16 || release_count[60] == count_before) && $realtime < limit) @(posedge core_clk);
+    if (model.errors_answered < answered_before + 16)
+      fail($sformatf("%0d of 16 requests to disabled link %0d were answered within 1000 cycles", model.errors_answered - answered_before, link));
+    if (release_count[60] == count_before) fail($sformatf("the fence behind the requests to disabled link %0d was not released", link));
+    model.refused[link] = 1'b0;
+    expect_register(link_register(OUTSTANDING_WRITES_ADDRESS, link), 32'hFFFF_FFFF, 32'd0, "OUTSTANDING_WRITES");
+    if (far_received(link) != received_before)
+      fail($sformatf("far end %0d received %0d flits while the link was disabled", link, far_received(link) - received_before));
+
+    register_write(LINK_ENABLE_ADDRESS, 32'hF);
+    wait_down(link, 3000.0);
+    wait_far(link, 1'b1);
+    wait_links_up(4'(1 << link));
+    quiesce();
+    recover_links(4'(1 << link));
+    foreach (lines[i]) if (far_line(link, lines[i], data)) fail($sformatf("a write to line %h refused on disabled link %0d reached the far end", lines[i], link));
+    strict_access(link, 61);
+    read_link_register(LINK_DOWNS_ADDRESS, link, now);
+    if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count LINK_ENABLE cleared", link));
   endtask
 
   // The far end breaks one flit rule, which the block must count as a protocol error in
@@ -1809,6 +1908,7 @@ module celle_d2d_tb;
     violation_case(0, 2);
     violation_case(0, 3);
     overflow_case(3, 2);
+    disabled_link_case($urandom_range(3));
   endtask
 
   task automatic run_reset_core(bit all);
@@ -2034,9 +2134,11 @@ module celle_d2d_tb;
   //   fences     R2 (fence after a single write), R12 (second fence drained first), fence release bound
   //   credits    R1 (fifteen reads then silence), R2 (single write, single read, bursts), R3 (both ends out of credits),
   //              old-epoch answers for every read identifier
-  //   counters   R5 (write and completion on one link in one cycle), R6 (64-line burst during saturated transmit)
+  //   counters   R5 (write and completion on one link in one cycle), R6 (64-line burst during saturated transmit),
+  //              a stranded write in every domain and bitmap word when all links fail, then a failure
+  //              with no write outstanding, each followed by a fence of every domain
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
-  //              far-end protocol errors, a lane buffer overflow
+  //              far-end protocol errors, a lane buffer overflow, reads and writes to a disabled link
   //   fences, counters and random bring the links up with a far end that acknowledges late
   //   Every run checks the link counters and the lock hold-off after reset, and reset_tx keeps
   //   block lock through 15 invalid sync headers.

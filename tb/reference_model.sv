@@ -17,6 +17,7 @@ package reference_model;
     bit           loose;
     bit           in_doubt;
     bit           held;
+    bit           refused;
   } request_t;
 
   typedef int queue_t[$];
@@ -85,6 +86,7 @@ package reference_model;
     fence_t fences[$];
     bit unsure[4];
     bit held[4];
+    bit refused[4];
     int failures[4];
 
     int open_reads;
@@ -168,6 +170,7 @@ package reference_model;
       request.failures = failures[request.link];
       request.in_doubt = unsure[request.link];
       request.held = held[request.link];
+      request.refused = refused[request.link] && (request.kind == KIND_READ || request.kind == KIND_WRITE);
       request.loose = 1'b0;
       case (request.kind)
         KIND_READ: begin
@@ -179,10 +182,13 @@ package reference_model;
         end
         KIND_WRITE: begin
           request.data = data;
-          value[request.line] = data;
-          remember(request.line, data, serial);
           writes_accepted++;
-          if (unsure[request.link]) begin
+          // a write that the top refuses never reaches the far end, so the line keeps its value
+          if (!request.refused) begin
+            value[request.line] = data;
+            remember(request.line, data, serial);
+          end
+          if (unsure[request.link] && !request.refused) begin
             doubt[request.line] = 1'b1;
             raise_lost(request.domain, LOST_MAYBE);
           end
@@ -227,6 +233,8 @@ package reference_model;
       if (hdr[3:0] != opcode) return $sformatf("tag %0d: opcode %0d, expected %0d", tag, hdr[3:0], opcode);
       if (hdr != answer_header(request.hdr, opcode, status))
         return $sformatf("tag %0d: header %h, expected %h with opcode and status replaced", tag, hdr, request.hdr);
+      if (request.refused && status != STATUS_LINK_DOWN)
+        return $sformatf("tag %0d: request to link %0d answered with status %0d while the link was disabled", tag, request.link, status);
       case (request.kind)
         KIND_BAD: begin
           if (status != STATUS_BAD_OPCODE) return $sformatf("tag %0d: bad opcode answered with status %0d", tag, status);
