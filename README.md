@@ -78,10 +78,11 @@ at both levels; Gray pointers, lane and transmit trees and Vt shares.
 Open, and listed in `signoff/pending`:
 
 - Mutants: the partition's draw catches 25 of 30 against 26, and 18 of 20 in
-  control logic against 14, the top's 25 of 30 and 17 of 20 (run mut-1,
-  which gives the survivors and what was read about each). The partition's
-  five survivors show no effect at the ports by the reasoning recorded
-  there, which is not a proof.
+  control logic against 14 (run mut-2, which gives the survivors and what
+  was read about each). The partition's five survivors show no effect at
+  the ports or are reached by no run, by the reasoning recorded there,
+  which is not a proof. The top's draw passes at 28 of 30 and 16 of 20 in
+  the mutant check alone (run mut-2).
 - The top's fabric data inputs: the request port's input register is
   clocked before the mean arrival of the port registers at SS and after it
   at FF, so the hold cells that FF needs cost setup at SS (-8.0 ps at
@@ -100,8 +101,9 @@ Open, and listed in `signoff/pending`:
   0.81), which the specification states; the rate figure is measured on
   streaming traffic.
 - The twelve testbench runs took 56 s together in the last whole runs, and
-  the checks of run mut-1 add about a quarter to the simulated time, over
-  the 40 s that the sign-off suggests for its gate-level and mutant runs.
+  the checks of runs mut-1 and mut-2 add about a quarter and then 3% to
+  the simulated time, over the 40 s that the sign-off suggests for its
+  gate-level and mutant runs.
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
