@@ -73,13 +73,13 @@ Findings
        ``sts_*`` miss setup and ``ctl_*`` miss hold.
      - serious
      - Top sinks balanced to the partitions' internal arrival.
-     - flat timing and own clock check (runs checks-2 and checks-3): the top's registers arrive within the whole tree's 66.6 ps skew (checks-2); flat setup misses remain on the fabric inputs, not at the partition ports; not repeated on the final top
+     - flat timing and own clock check of layouts link-10 and top-22 (run checks-5): mode func met flat at SS (+2.9 ps) and FF (hold +1.9 ps), core_clk skew 57.9 ps over every core sink of all levels; met
    * - R9
      - 250 ps from the corner pin to a partition pin is not reachable over
        845 um.
      - moderate
      - 360 ps to the pins and at most 200 ps inside.
-     - own clock check at SS (checks-2, checks-3): 352 to 400 ps to the pins and 262 to 273 ps inside, both over their shares; 641.9 ps in all against 650 ps (checks-2); open
+     - own clock check at SS (run checks-5): 366.0 to 378.0 ps to the pins and 261.0 to 263.0 ps inside, both over their shares; 649.6 ps in all against 650 ps; the limit is met by 0.4 ps and the shares are open
    * - R10
      - Gray pointers of a depth that is not a power of two change several
        bits at the wrap.
@@ -106,15 +106,16 @@ Findings
      - moderate
      - Registered ready, with an input register at the pins and one skid
        entry behind it; the address hash reads the input register.
-     - top sign-off run of layout top-14: ``req_ready`` and the ready logic
-       meet; 18 fabric data inputs into the input register miss setup by
-       up to 8.0 ps at SS, since the register is clocked before the port
-       registers' mean arrival at SS and after it at FF (open)
+     - sign-off slack of layout top-22 (run of slack, electrical and ir,
+       record top-22): every slack item passes, the worst at +0.2 ps from
+       ``rsp_ready``; the fabric data inputs into the input register meet
+       once the repair stage takes its hold decisions from one-corner
+       timing (top-14's whole run missed by 8.0 ps there)
    * - R14
      - An M8 and M9 mesh breaks the top's M7 limit.
      - moderate
      - The top grid ends at M7.
-     - sign-off ``ir`` and layer check (not run yet)
+     - sign-off ``ir`` of layout top-22 (record top-22): 1.73% against the top's 2.0% with the grid ending at M7, after the strip's straps were widened (5.6% in top-14); layer check in the sign-off ``grid`` and ``routing`` items
    * - R15
      - The transmit share of the credit loop left out the wait for a
        control slot and the FIFO latency.
@@ -127,7 +128,7 @@ Findings
        tracks.
      - moderate
      - Counter SRAMs against the strip's south edge.
-     - global-route congestion of the top: the first routes overflowed near the partitions' south pins and at the fabric pins (runs top-4 to top-6); not closed
+     - global route and router of layout top-22 (record top-22): 972 gcell edges over their adjusted capacity, all with free tracks, and 0 router violations with the memories on the south edge and the wider grid; met
 
 Second set of cases
 -------------------
