@@ -115,7 +115,7 @@ Findings
      - An M8 and M9 mesh breaks the top's M7 limit.
      - moderate
      - The top grid ends at M7.
-     - sign-off ``ir`` of layout top-22 (record top-22): 1.73% against the top's 2.0% with the grid ending at M7, after the strip's straps were widened (5.6% in top-14); layer check in the sign-off ``grid`` and ``routing`` items
+     - sign-off ``ir`` of layout top-22 (whole run, record top-22): 3.80% on VDD against the top's 2.0% with the grid ending at M7, at the partitions, whose 35.2 mW each the whole run counts; the strip alone reads 1.73% after its straps were widened (5.6% in top-14); open
    * - R15
      - The transmit share of the credit loop left out the wait for a
        control slot and the FIFO latency.

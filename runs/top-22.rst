@@ -122,7 +122,9 @@ A sign-off run of slack, electrical and IR alone on top-22
 
    slack       setup +0.2 ps (rsp_ready into u_response_merge.rsp_valid, func SS),
                hold +5.1 ps (func FF); every slack item passes
-   ir          1.73% on VDD and VSS against 2% (feed points from the routed DEF)
+   ir          1.73% on VDD and VSS against 2% (feed points from the routed DEF),
+               with the partitions at 0 W: a run of checks alone takes no
+               power for them
    electrical  every slew and capacitance item passes; the port rule counts
                3,919 ports that meet a cell other than a buffer
 
