@@ -165,18 +165,27 @@ module lane_buffer
     end
   end
 
-  // assertions hold once their reset has been seen at a clock edge. The
-  // flag starts from its declared value, not a random one, and synthesis
-  // drops it with the assertions, its only readers.
+  // assertions hold once their reset has been held for four clock edges. A
+  // reset synchroniser that starts from a random state can pulse its reset
+  // for two edges before the first real reset, while the rest of the design
+  // is still random, which armed them too early. The count starts from its
+  // declared value, and synthesis drops it with the assertions, its only
+  // readers.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [2:0] reset_seen_edges = 3'd0;
   // verilator lint_on PROCASSINIT
+  logic reset_seen;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      reset_seen <= 1'b1;
+    if (reset_seen_edges != 3'd4) begin
+      if (core_reset === 1'b1) begin
+        reset_seen_edges <= reset_seen_edges + 3'd1;
+      end else begin
+        reset_seen_edges <= 3'd0;
+      end
     end
   end
+  assign reset_seen = (reset_seen_edges == 3'd4);
 
   read_needs_head : assert property (@(posedge core_clk) disable iff (!reset_seen || (core_reset !== 1'b0)) read |-> head_valid);
 

@@ -648,18 +648,27 @@ module rx_decode
     end
   end
 
-  // assertions hold once their reset has been seen at a clock edge. The
-  // flag starts from its declared value, not a random one, and synthesis
-  // drops it with the assertions, its only readers.
+  // assertions hold once their reset has been held for four clock edges. A
+  // reset synchroniser that starts from a random state can pulse its reset
+  // for two edges before the first real reset, while the rest of the design
+  // is still random, which armed them too early. The count starts from its
+  // declared value, and synthesis drops it with the assertions, its only
+  // readers.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [2:0] reset_seen_edges = 3'd0;
   // verilator lint_on PROCASSINIT
+  logic reset_seen;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
+    if (reset_seen_edges != 3'd4) begin
+      if (reset === 1'b1) begin
+        reset_seen_edges <= reset_seen_edges + 3'd1;
+      end else begin
+        reset_seen_edges <= 3'd0;
+      end
     end
   end
+  assign reset_seen = (reset_seen_edges == 3'd4);
 
   completions_bounded : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) cpl_count <= 3'(CPL_ENTRIES));
   staging_bounded : assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) {1'b0, stage_committed} + {1'b0, stage_closing} + {1'b0, stage_open} <= 3'(STAGE_ENTRIES));

@@ -116,28 +116,43 @@ module tx_fifo
     end
   end
 
-  // assertions hold once their reset has been seen at a clock edge. The
-  // flag starts from its declared value, not a random one, and synthesis
-  // drops it with the assertions, its only readers.
+  // assertions hold once their reset has been held for four clock edges. A
+  // reset synchroniser that starts from a random state can pulse its reset
+  // for two edges before the first real reset, while the rest of the design
+  // is still random, which armed them too early. The count starts from its
+  // declared value, and synthesis drops it with the assertions, its only
+  // readers.
   // verilator lint_off PROCASSINIT
-  logic core_reset_seen = 1'b0;
+  logic [2:0] core_reset_seen_edges = 3'd0;
   // verilator lint_on PROCASSINIT
+  logic core_reset_seen;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      core_reset_seen <= 1'b1;
+    if (core_reset_seen_edges != 3'd4) begin
+      if (core_reset === 1'b1) begin
+        core_reset_seen_edges <= core_reset_seen_edges + 3'd1;
+      end else begin
+        core_reset_seen_edges <= 3'd0;
+      end
     end
   end
+  assign core_reset_seen = (core_reset_seen_edges == 3'd4);
 
   // verilator lint_off PROCASSINIT
-  logic tx_reset_seen = 1'b0;
+  logic [2:0] tx_reset_seen_edges = 3'd0;
   // verilator lint_on PROCASSINIT
+  logic tx_reset_seen;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_reset) begin
-      tx_reset_seen <= 1'b1;
+    if (tx_reset_seen_edges != 3'd4) begin
+      if (tx_reset === 1'b1) begin
+        tx_reset_seen_edges <= tx_reset_seen_edges + 3'd1;
+      end else begin
+        tx_reset_seen_edges <= 3'd0;
+      end
     end
   end
+  assign tx_reset_seen = (tx_reset_seen_edges == 3'd4);
 
   write_within_room: assert property (@(posedge core_clk) disable iff (!core_reset_seen || (core_reset !== 1'b0)) write |-> write_room);
   read_when_valid: assert property (@(posedge tx_clk) disable iff (!tx_reset_seen || (tx_reset !== 1'b0)) read |-> read_valid);
