@@ -89,12 +89,15 @@ for {set index 0} {$index < 4} {incr index} {
 # pins
 source [file dirname [info script]]/celle_d2d_pins.tcl
 
-# rows, taps and grid; the top's cells all stand in the strip, so rows beside
-# and above the partitions go, and with them the rails that the grid would
-# have to reach through the narrow channels
+# rows, taps and grid; the top's cells stand in the strip, and the PHY port
+# buffers in the north gap between the die edge and the partitions' pins, so
+# only the rows beside the partitions go, and with them the rails that the
+# grid would have to reach through the narrow channels
 set band_low [expr {round(($link_y - $row_height) * 1000)}]
+set band_high [expr {round(($link_y + $link_height + $row_height) * 1000)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $band_low} {
+  set box [$row getBBox]
+  if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
     odb::dbRow_destroy $row
   }
 }

@@ -10,24 +10,20 @@ set_thread_count $threads
 set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# every port that meets logic gets its own buffer. The top's PHY ports run
-# straight to the partition pins below them, each with the partition's own port
-# buffer behind it; buffers there took the top from 57,000 to 74,000 cells
-# with their repair (run top-8), so they stay unbuffered.
-set pass_nets {}
-if {$level == "celle_d2d"} {
-  set pass_nets [get_nets -of_objects [get_ports phy*]]
-  set_dont_touch $pass_nets
-}
+# every port that meets logic gets its own buffer, the top's PHY ports too:
+# theirs stand in the rows of the north gap, between the die edge and the
+# partition pins (without those rows they went to the strip, and their wires
+# and repair took the top from 57,000 to 74,000 cells, run top-8)
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 # later repair may take a port buffer out where it gains time, which leaves
 # the port on logic, so the partition's buffers stay; at the top the same
 # hold left the 800 um scan output wires without repeaters (-1,321 ps)
 if {$level == "d2d_link"} {
   set_dont_touch [get_cells -quiet {input* output*}]
-}
-if {[llength $pass_nets] > 0} {
-  unset_dont_touch $pass_nets
+} else {
+  set phy_buffers [get_cells -quiet -of_objects [get_nets -of_objects [get_ports phy*]] -filter "ref_name =~ BUF*"]
+  set_dont_touch $phy_buffers
+  puts "place: [llength $phy_buffers] PHY port buffers kept"
 }
 
 # first placement, then chains by location
