@@ -157,7 +157,19 @@ repair_timing -setup -repair_tns 100
 # hold repair may use the regular-Vt delay cells, which the general list bars
 # as weak drivers; one of them holds as much as three buffers
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+# at the top, hold repair leaves the input buffers and their pin nets alone,
+# so that its cells go behind the buffer (163 fabric inputs met a delay cell
+# at the pin or in place of their buffer in layout top-22, which the
+# electrical check's port rule counts as logic)
+set pin_nets {}
+if {$level == "celle_d2d"} {
+  set pin_nets [concat [get_nets -of_objects [get_ports -filter "direction == input"]] [get_cells -quiet input*]]
+  set_dont_touch $pin_nets
+}
 repair_timing -hold -hold_margin 10
+if {[llength $pin_nets] > 0} {
+  unset_dont_touch $pin_nets
+}
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
