@@ -14,7 +14,7 @@ add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid top_grid -layer M6 -width 0.576 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid top_grid -layer M7 -width 2.176 -spacing 0.16 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 2.16 -offset 2.0
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the top's supply feed points into its sign-off configuration: on the
-M7 straps of the routed DEF, every fifth strap of each supply (43.2 um) and
-every 40 um up the die, where the compute die's upper grid lands.
+"""Writes the top's supply feed points into its sign-off configuration: where
+the compute die's upper grid lands, every 40 um in both directions, each on
+the nearest M7 strap of the supply in the routed DEF.
 
 usage: power_sources.py DEF TOML   (rewrites the [power] block of TOML)
 """
@@ -32,9 +32,16 @@ def main():
     for net in ("VDD", "VSS"):
         spans, units = straps(text, net)
         height = int(die.group(4)) / units
-        # a strap cut short beside a partition takes the points that lie on it
-        points = [f'["M7", {x:.3f}, {y:.1f}]' for x in sorted(spans)[::5] for y in range(20, int(height), 40)
-                  if any(low <= y <= high for low, high in spans[x])]
+        # each landing point of the 40 um grid takes the nearest strap that
+        # runs through its row; a strap cut short beside a partition is passed by
+        width = int(die.group(3)) / units
+        points = []
+        for landing_x in range(20, int(width), 40):
+            for y in range(20, int(height), 40):
+                through = [x for x in spans if any(low <= y <= high for low, high in spans[x])]
+                if through:
+                    x = min(through, key=lambda strap: abs(strap - landing_x))
+                    points.append(f'["M7", {x:.3f}, {y:.1f}]')
         lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
     block = "# supply feed points, written by scripts/power_sources.py from the routed DEF\n[power]\n" + "\n".join(lines) + "\n"
     toml = open(toml_path).read()
