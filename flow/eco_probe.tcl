@@ -44,7 +44,7 @@ if {$corner == "SS"} {
   }
 }
 
-# slow corner: drivers of nets whose slew comes within 20 ps of the limit,
+# slow corner: drivers of nets whose slew reaches the level's target,
 # with the worst slew on the net (the routed test_mode net of the partition
 # reached 424 ps against 320 in run link-9, on a resized inverter)
 if {$corner == "SS"} {
@@ -53,7 +53,7 @@ if {$corner == "SS"} {
   foreach port [all_inputs] {
     catch {unset_case_analysis $port}
   }
-  set_max_transition 300 [current_design]
+  set_max_transition $::env(SLEW_TARGET) [current_design]
   set drivers [dict create]
   with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
   foreach line [split $report "\n"] {

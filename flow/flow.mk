@@ -110,14 +110,18 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/route.odb
 
 # timing of the routed layout one corner and mode a session, as sign-off
 # times it, for the repair stage; the fast sessions take the fast view alone
-ECO_TARGETS := SETUP_TARGET=5.0 HOLD_TARGET=3.0
+# the top's hold and slew targets keep more in hand: sign-off read hold 9 ps
+# worse than the probes on partition outputs into top registers, and slew
+# 322 ps where the probes read under 300 (layout top-24)
+ECO_TARGETS_d2d_link := SETUP_TARGET=5.0 HOLD_TARGET=3.0 SLEW_TARGET=300
+ECO_TARGETS_celle_d2d := SETUP_TARGET=5.0 HOLD_TARGET=12.0 SLEW_TARGET=280
 ECO_PROBES := func:SS func:FF shift:SS shift:FF
 build/%/probes.done: build/%/route.odb flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
 	@mkdir -p build/$*/reports
 	@rm -f $@; pids=""; \
 	for probe in $(ECO_PROBES); do \
 	  mode=$${probe%:*}; corner=$${probe#*:}; slow_view=""; [ $$corner = FF ] && slow_view="EXTRA_LIBS="; \
-	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS) PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
+	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS_$*) PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
 	    $(PNR) -exit flow/eco_probe.tcl > build/$*/probe_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -129,7 +133,7 @@ build/%/final_probes.done: build/%/eco.odb flow/eco_probe.tcl
 	@rm -f $@; pids=""; \
 	for probe in $(ECO_PROBES); do \
 	  mode=$${probe%:*}; corner=$${probe#*:}; slow_view=""; [ $$corner = FF ] && slow_view="EXTRA_LIBS="; \
-	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS) PROBE_FINAL=1 PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
+	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS_$*) PROBE_FINAL=1 PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
 	    $(PNR) -exit flow/eco_probe.tcl > build/$*/final_probe_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -143,7 +147,7 @@ $(addprefix probe-final-,$(FLOW_LEVELS)): probe-final-%: build/%/final_probes.do
 
 # repair of the routed layout, which writes the final netlist, DEF and parasitics
 build/%/eco.odb: build/%/route.odb build/%/probes.done flow/eco.tcl
-	$(call flow_env,$*) $(ECO_TARGETS) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
+	$(call flow_env,$*) $(ECO_TARGETS_$*) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%: build/%/eco.odb
