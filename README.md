@@ -11,106 +11,111 @@ of two 64x256 SRAMs. The top (`celle_d2d`) holds the fabric ports, the
 broadcast egress bus, the response merge, write counters for 256 ordering
 domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
-![Routed top (run top-14): four partitions on the north edge, top logic in the strip below](doc/layout_celle_d2d.png)
+![Routed top (run top-22): four partitions on the north edge, top logic in the strip below](doc/layout_celle_d2d.png)
 
-![Routed partition (run link-9): lane slices in the north band, the line store memories in the south-east](doc/layout_d2d_link.png)
+![Routed partition (run link-10): lane slices in the north band, the line store memories in the south-east](doc/layout_d2d_link.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violation, every testbench run passes at RTL and on both levels'
-netlists, and the link rate and fence bound are met in the testbench. The
-partition's last whole sign-off run (link-8) passed 21 checks, among them
-slack, bench, gate-level simulation, coverage, power and IR in substance;
-it missed on two scan port buffers (fixed in the layout of run link-9, not
-yet run whole) and on mutants. The top's whole run of layout top-14 passed
-22 checks (DRC, LVS, routing, clocks, bench, gate-level simulation,
-coverage, power, goals among them); it misses setup by 8.0 ps on fabric
-data inputs, IR (5.6% against 2%), the slew and port-buffer rules at its
-PHY and scan ports, mutants and levels, and its constraint and exception
-misses were fixed after it. The table gives each figure with the run
-behind it.
+The design is **not signed off**. The partition's whole sign-off run of
+layout link-10 passed 26 checks and is open only on mutants (25 of 30
+caught against 26). The top's whole run of layout top-22 passed 24 checks,
+among them slack, clocks, the constraint audit (sdc, constrained,
+exceptions), mutants, LVS, routing and power; it failed gate-level
+simulation (an assertion armed by a random start, since fixed), IR (3.80%
+against 2% with the partitions' power) and DRC (the widened M7 straps broke
+the M7 width rule, since narrowed). The committed flow builds layout top-25,
+which adds buffers at the PHY ports and the narrower straps. A run of slack
+and electrical on top-25 passes electrical and leaves one fabric input
+2.6 ps short of hold; top-24, the same route before the last repair, passes
+gate-level simulation, LVS and routing in a run of checks alone, with the
+strip's IR at 2.36%. The table gives each figure with the run behind it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Partition size | about 76,000 placed instances; 152,000 cells locked | 81,189 placed, 90,759 routed | link-9 | near the estimate |
-| Top size | about 30,000 placed instances; 60,000 cells locked | 45,110 placed, 58,472 routed | top-14 | under the limit |
+| Partition size | about 76,000 placed instances; 152,000 cells locked | 81,242 placed, 89,391 routed | link-10 | near the estimate |
+| Top size | about 30,000 placed instances; 60,000 cells locked | 49,455 placed, 56,471 routed (with 4,232 PHY port buffers) | top-25 | under the limit |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items of the sign-off pass (setup +35.1 ps, hold +4.4 ps) | link-8 | met |
-| core_clk setup and hold, top (SS and FF) | >= 0 | setup -8.0 ps at SS on 18 fabric data inputs, hold -5.3 ps on one scan input in mode shift | top-14 sign-off | open |
-| Port skew and clock checks, top | sign-off `clocks` | passes | top-14 sign-off | met |
-| Router violations | 0 | 0 at both levels | link-9, top-14 | met |
-| `tx_cycles_per_flit` | <= 3.72 | 3.7120 on every link with streaming writes; 3.71 to 3.86 with random addresses, printed only | bench `workload`, link-8 and top-14 sign-off | met |
-| `rx_cycles_per_flit` | <= 3.72 | 3.7193 with streaming reads | bench `workload`, link-8 and top-14 sign-off | met |
-| Fence release | <= 6 cycles | 5 in every trial, counted from the completion's receive latency | bench `fences`, link-8 sign-off | met |
-| Coverage | 90% of lines and branches | passes at both levels (about 99% of lines, 98% of branches) | link-8, top-14 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | 20 of 30, 11 of 20 (partition) | link-8 | open |
-| SLVT share | <= 35% | 5.9% partition, 15.4% top | checks-4 | met |
-| core_clk insertion / skew | 650 ps / 120 ps | 668.6 ps / 70.0 ps flat at SS | checks-4 | insertion open |
-| core_clk inside a partition | 200 ps (plan) | 289.5 ps at SS | checks-4 | open |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 237.4 ps / 7.0 ps flat | checks-4 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 210.5 ps / 58.2 ps at SS, 101.3 ps / 26.6 ps at FF, all 72 buses flat | checks-4 | met |
-| Static IR | 1.0% partition, 2.0% top | 0.18% partition; 5.6% on VDD at the top | link-8, top-14 (run of ir alone) | met in the partition, open at the top |
-| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top | link-9, top-14 | met |
-| Routed netlists equal to the RTL | proved | equiv check of both sign-off runs | link-8, top-14 sign-off | met |
-| Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | sim-1, make sim-reset-rtl | met (not rerun on the new layouts) |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +29.6 ps, hold +2.0 ps) | link-10 sign-off | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | all slack items pass in top-22 (setup +0.2 ps, hold +5.1 ps); top-25: setup +5.7 ps, hold -2.6 ps on one fabric input | top-22 sign-off, top-25 run of slack | open on top-25 |
+| Port skew and clock checks, top | sign-off `clocks` | passes | top-22 sign-off | met |
+| Electrical rules, top (slew, capacitance, port buffers) | sign-off `electrical` | passes | top-25 run of electrical | met on top-25 (top-22 missed the PHY port rule) |
+| Router violations | 0 | 0 at both levels | link-10, top-22 to top-25 | met |
+| DRC | no class beyond a stock block's | partition passes; top-22 fails M7.W.2 (200 markers); top-24 in `runs/signoff/top-24.txt` | link-10, top-22 sign-off | open at the top |
+| `tx_cycles_per_flit` | <= 3.72 | 3.7120 on every link with streaming writes; 3.71 to 3.86 with random addresses, printed only | bench `workload`, link-10 and top-22 sign-off | met |
+| `rx_cycles_per_flit` | <= 3.72 | 3.7193 with streaming reads | bench `workload`, link-10 and top-22 sign-off | met |
+| Fence release | <= 6 cycles | 5 in every trial, counted from the completion's receive latency | bench `fences`, link-10 sign-off | met |
+| Coverage | 90% of lines and branches | passes at both levels | link-10, top-22 sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 and 18 of 20; top 28 of 30 and 16 of 20 | link-10 sign-off, run mut-2, top-22 sign-off | open in the partition |
+| SLVT share | <= 35% | 6.6% partition, 15.9% top | checks-5 | met |
+| core_clk insertion / skew | 650 ps / 120 ps | 649.6 ps / 57.9 ps flat at SS | checks-5 | met by 0.4 ps |
+| core_clk to a partition pin / inside it | 360 ps / 200 ps (plan) | up to 378.0 ps / 267.0 ps at SS | checks-5 | open |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 207.5 ps / 10.7 ps flat | checks-5 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 216.7 ps / 78.5 ps at SS, 100.8 ps / 37.8 ps at FF, all 72 buses flat | checks-5 | met |
+| Static IR | 1.0% partition, 2.0% top | partition passes; top 3.80% at the partitions (top-22 whole run), 2.36% in the strip alone (top-24) | link-10, top-22, top-24 | met in the partition, open at the top |
+| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | sim-3 | met |
+| Routed netlists equal to the RTL | proved | equiv check of both levels | link-10, top-22 sign-off | met |
+| Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | sim-3 | met |
 
 ## Status
 
-Layouts: partition run link-9 and top run top-14, from commit b6acf71 and
-the commits before it named in their records (later commits change the
-top's constraints, the feed-point generator and the testbench, not these
-layouts); `runs/table.rst` lists every
-run, and `runs/*.rst` records each run that decided something. Whole
-sign-off runs: partition link-8 and top-14, in `runs/signoff.csv` with
-excerpts in `runs/signoff/`. Own checks of these layouts: run checks-4.
+Whole sign-off runs: partition link-10 (layout of commit 299dac3) and top
+top-22 (layout of commit 13fc700), in `runs/signoff.csv` with excerpts in
+`runs/signoff/`. Own checks of these layouts: run checks-5; scan shift and
+reset runs: sim-3. The committed flow builds layout link-10 unchanged and
+top-25 (commit 442ba23), on which runs of checks alone were made (records
+top-23 and top-25). `runs/table.rst` lists the earlier runs, and
+`runs/*.rst` records each run that decided something.
 
 Closed: specification, interfaces and the review table (`doc/`); protocol
 models of the link and the write counters (`make model`); full-size RTL of
-both levels with the init-exchange rules of review row W5 and the request
-port's input register; unit benches; the self-checking top-level testbench
-(twelve runs, link rate on streaming traffic, the fence figure from the
-completion's receive latency); synthesis and equivalence; constraints of
-both modes; floorplans, grids, scan, clock trees, routing, repair and GDS
-of both levels; the partition's timing, power and IR at sign-off; coverage
-at both levels; Gray pointers, lane and transmit trees and Vt shares.
+both levels; unit benches; the self-checking top-level testbench (twelve
+runs); synthesis and equivalence; constraints of both modes; floorplans,
+grids, scan, clock trees, routing, repair and GDS of both levels; the
+partition's timing, electrical rules, power, IR, DRC and LVS at sign-off;
+coverage at both levels; the top's mutants; Gray pointers, lane and transmit
+trees, core clock insertion and Vt shares (checks-5, on layout top-22).
+
+The repair stage times the routed layout one corner and mode a session, as
+sign-off does (`flow/eco_probe.tcl`), and takes its hold, slew and
+hold-buffer decisions from those sessions; `make probe-final-LEVEL` repeats
+them on the repaired layout.
 
 Open, and listed in `signoff/pending`:
 
-- Mutants: the partition's draw catches 25 of 30 against 26, and 18 of 20 in
-  control logic against 14 (run mut-2, which gives the survivors and what
-  was read about each). The partition's five survivors show no effect at
-  the ports or are reached by no run, by the reasoning recorded there,
-  which is not a proof. The top's draw passes at 28 of 30 and 16 of 20 in
-  the mutant check alone (run mut-2).
-- The top's fabric data inputs: the request port's input register is
-  clocked before the mean arrival of the port registers at SS and after it
-  at FF, so the hold cells that FF needs cost setup at SS (-8.0 ps at
-  sign-off, run top-14).
-- The top's electrical rules: 3,836 PHY pass-through ports reach a
-  partition pin with no buffer at the top (buffers there took the layout
-  over its cell limit, run top-8), and the partitions' scan outputs reach
-  up to 514 ps of slew on the top's wires against 320 ps.
-- The top's IR drop: 5.6% on VDD at a counter memory near the south edge
-  against 2%; the grid below the M7 straps is too sparse in the strip.
-- The core clock's insertion (668.6 ps against 650 ps at the top, 289.5 ps
-  inside a partition against the plan's 200 ps), and the flat top's hold
-  in mode shift on functional data pins (checks-4).
+- Mutants: the partition's draw catches 25 of 30 against 26, and 18 of 20
+  in control logic against 14 (runs mut-2 and link-10). Its five survivors
+  show no effect at the ports or are reached by no run, by the reasoning in
+  run mut-2, which is not a proof.
+- The top's IR drop: 3.80% at the partitions in the whole run of top-22,
+  which counts their 35.2 mW each; runs of checks alone take the partitions
+  at 0 W and read the strip alone (2.36% on top-24, whose M7 straps keep the
+  width rule). The grid is not yet sized for both within that rule.
+- The top's DRC: top-22 broke M7.W.2 with 2.176 um straps; the straps are
+  back to 0.544 um, and the DRC of top-24 is in its record; top-25 has no
+  DRC run.
+- One fabric input of top-25 misses hold by 2.6 ps at FF (sign-off's hold
+  on such paths reads 6 to 13 ps below the repair stage's probes).
+- The plan's core clock budgets of 360 ps to each partition pin and 200 ps
+  inside it (378.0 and 267.0 ps); the limit of 650 ps in all is met by
+  0.4 ps. The flat top's hold in mode shift on functional data pins, which
+  capture nothing while `scan_en` is high (checks-5).
 - With uniformly random line addresses the in-order request port leaves
   links without work (head-of-line blocking, 0.70 writes a cycle against
   0.81), which the specification states; the rate figure is measured on
   streaming traffic.
-- The twelve testbench runs took 56 s together in the last whole runs, and
-  the checks of runs mut-1 and mut-2 add about a quarter and then 3% to
-  the simulated time, over the 40 s that the sign-off suggests for its
-  gate-level and mutant runs.
+- The twelve testbench runs took 47 s together in the partition's last
+  whole run, over the 40 s that the sign-off suggests for its gate-level and
+  mutant runs.
 - The locked cell limits are twice the specification's estimates
   (`limits_cells`).
 
-RTL freeze is not declared: the top's fabric input timing and its grid may
-still call for changes. The test command (`make ci`) was last run from a
-clean clone at commit 470230e (run ci-1: 27 of 29 steps; the two early top
-runs are fixed since and passed alone).
+RTL freeze is declared at commit 9cb9101. Its last change arms the
+partition's assertions after four reset edges in a row, for the gate-level
+reset run that failed from a random start; the synthesized netlists did not
+change. Later RTL changes need a reason from a report, a review or a
+failing test. The test command (`make ci`) was last run from a clean clone
+at commit 470230e (run ci-1), and the landing CI of the last session passed.
 
 ## Tools
 
