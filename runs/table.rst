@@ -249,3 +249,73 @@ router's count at the end, area the core area in um2.
      - 0
      - 163,215
      - `top-14: the top on the partition of run link-9 <top-14.rst>`_
+   * - link-10
+     - partition
+     - GDS, sign-off
+     - +21.7
+     - 0
+     - +5.8
+     - not recorded
+     - 0
+     - 23,101
+     - `link-10: the partition with sign-off timing in its repair stage <link-10.rst>`_
+   * - top-20
+     - top
+     - GDS
+     - -5.7
+     - not recorded
+     - +4.9
+     - not recorded
+     - 0
+     - 62,834
+     - `top-22: sign-off timing in the repair stage, the strip's grid, and the scan exits <top-22.rst>`_
+   * - top-21
+     - top
+     - GDS
+     - +10.5
+     - not recorded
+     - -7.1
+     - not recorded
+     - 0
+     - 62,834
+     - `top-22: sign-off timing in the repair stage, the strip's grid, and the scan exits <top-22.rst>`_
+   * - top-22
+     - top
+     - GDS, sign-off
+     - +16.8
+     - not recorded
+     - -10.7
+     - 972 edges, all with free tracks
+     - 0
+     - 62,834
+     - `top-22: sign-off timing in the repair stage, the strip's grid, and the scan exits <top-22.rst>`_
+   * - top-23
+     - top
+     - repair stage, checks
+     - +15.4
+     - not recorded
+     - -2.4
+     - 237 edges, all with free tracks
+     - 0
+     - 62,834
+     - `top-23: PHY port buffers in the north gap, and hold repair behind the input buffers <top-23.rst>`_
+   * - top-24
+     - top
+     - GDS, checks
+     - +8.6
+     - not recorded
+     - +0.4
+     - 356 edges, all with free tracks
+     - 0
+     - 62,834
+     - `top-25: M7 straps within the width rule, and the top's repair targets <top-25.rst>`_
+   * - top-25
+     - top
+     - repair stage, checks
+     - +8.6
+     - not recorded
+     - +0.4
+     - 356 edges, all with free tracks
+     - 0
+     - 62,834
+     - `top-25: M7 straps within the width rule, and the top's repair targets <top-25.rst>`_
