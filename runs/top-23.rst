@@ -71,4 +71,4 @@ free tracks.
 
 Sign-off of layout top-23 was run without its constraint audit (``sdc``,
 ``constrained``, ``exceptions`` and ``clocks``, which take over two hours at
-the top); its lines are in ``runs/signoff/top-23.txt``.
+the top); its lines are in ``runs/signoff/top-23.txt``. That run was stopped after ir, since top-23 shares the M7 straps that broke the width rule in the whole run of top-22; its IR pass counts the partitions at 0 W.
