@@ -32,6 +32,7 @@ constraint audit and mutants (record ``runs/signoff/top-24.txt``) read:
    electrical  one slew at 322.1 ps (rebuffer130758/A)
    ir          2.36% on VDD at a counter memory, with the partitions at 0 W
    gatesim     24 of 24 (the assertion fix)
+   drc         passes (the M7 width rule holds); LVS and routing pass
 
 The probes had read that hold path at +7.4 ps and every slew under 300 ps.
 The top's repair targets now keep 12 ps of hold and 40 ps of slew in hand
@@ -60,4 +61,4 @@ route with that repair stage, took 141 delay cells:
 Open on top-25: that one fabric input's hold; the IR drop, whose strip figure
 rose from 1.74% to 2.36% with the narrower M7 straps and which the whole run
 reads higher still with the partitions' power; DRC, LVS, routing and the
-constraint audit were not run on top-25 (DRC of top-24 is in its record).
+constraint audit were not run on top-25.

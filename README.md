@@ -26,8 +26,8 @@ the M7 width rule, since narrowed). The committed flow builds layout top-25,
 which adds buffers at the PHY ports and the narrower straps. A run of slack
 and electrical on top-25 passes electrical and leaves one fabric input
 2.6 ps short of hold; top-24, the same route before the last repair, passes
-gate-level simulation, LVS and routing in a run of checks alone, with the
-strip's IR at 2.36%. The table gives each figure with the run behind it.
+DRC, gate-level simulation, LVS and routing in a run of checks alone, with
+the strip's IR at 2.36%. The table gives each figure with the run behind it.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ strip's IR at 2.36%. The table gives each figure with the run behind it.
 | Port skew and clock checks, top | sign-off `clocks` | passes | top-22 sign-off | met |
 | Electrical rules, top (slew, capacitance, port buffers) | sign-off `electrical` | passes | top-25 run of electrical | met on top-25 (top-22 missed the PHY port rule) |
 | Router violations | 0 | 0 at both levels | link-10, top-22 to top-25 | met |
-| DRC | no class beyond a stock block's | partition passes; top-22 fails M7.W.2 (200 markers); top-24 in `runs/signoff/top-24.txt` | link-10, top-22 sign-off | open at the top |
+| DRC | no class beyond a stock block's | partition passes; top-22 fails M7.W.2 (200 markers); top-24, with M7 straps of 0.544 um, passes | link-10, top-22 sign-off, top-24 run of checks | met on top-24 |
 | `tx_cycles_per_flit` | <= 3.72 | 3.7120 on every link with streaming writes; 3.71 to 3.86 with random addresses, printed only | bench `workload`, link-10 and top-22 sign-off | met |
 | `rx_cycles_per_flit` | <= 3.72 | 3.7193 with streaming reads | bench `workload`, link-10 and top-22 sign-off | met |
 | Fence release | <= 6 cycles | 5 in every trial, counted from the completion's receive latency | bench `fences`, link-10 sign-off | met |
@@ -91,9 +91,9 @@ Open, and listed in `signoff/pending`:
   which counts their 35.2 mW each; runs of checks alone take the partitions
   at 0 W and read the strip alone (2.36% on top-24, whose M7 straps keep the
   width rule). The grid is not yet sized for both within that rule.
-- The top's DRC: top-22 broke M7.W.2 with 2.176 um straps; the straps are
-  back to 0.544 um, and the DRC of top-24 is in its record; top-25 has no
-  DRC run.
+- The top's DRC: top-22 broke M7.W.2 with 2.176 um straps; with the straps
+  back to 0.544 um, top-24 passes DRC in a run of checks; top-25 (141 more
+  delay cells and a few repeaters on the same route) has no DRC run.
 - One fabric input of top-25 misses hold by 2.6 ps at FF (sign-off's hold
   on such paths reads 6 to 13 ps below the repair stage's probes).
 - The plan's core clock budgets of 360 ps to each partition pin and 200 ps
