@@ -114,8 +114,9 @@ RTL freeze is declared at commit 9cb9101. Its last change arms the
 partition's assertions after four reset edges in a row, for the gate-level
 reset run that failed from a random start; the synthesized netlists did not
 change. Later RTL changes need a reason from a report, a review or a
-failing test. The test command (`make ci`) was last run from a clean clone
-at commit 470230e (run ci-1), and the landing CI of the last session passed.
+failing test. The test command (`make ci`) was rehearsed from a clean clone
+of commit 2ca5fc9 (run ci-2): every step that finished passed, and the last
+early run of the top was still running when the session closed.
 
 ## Tools
 
