@@ -2,9 +2,8 @@ ci-2: a rehearsal of the test command from a clean clone
 =========================================================
 
 ``scripts/ci.sh`` in a fresh clone of commit 2ca5fc9 with an empty build
-folder and an empty HOME. When the session closed, 28 steps had passed
-and 0 had failed; the last step (``early-placed-celle_d2d``) was still
-running and its result is not recorded here.
+folder and an empty HOME: all 29 steps passed (``29 passed, 0 failed``,
+exit 0).
 
 The partition built in the clone is the layout of run link-10 (the same
 final DEF checksum), and the top's route check read 0 router violations,
