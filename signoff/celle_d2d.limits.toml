@@ -78,3 +78,8 @@ max = 3.72
 [[goal]]
 figure = "bench_max_fence_release_cycles"
 max = 6
+
+# outline at RTL freeze: four partitions at 68% in a row, 12 um channels, the strip below
+[[goal]]
+figure = "die_area_um2"
+max = 167000

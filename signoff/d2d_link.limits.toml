@@ -37,3 +37,8 @@ top_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 2.5 }
+
+# outline at RTL freeze: 68% utilization at the start, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 24000
