@@ -330,3 +330,43 @@ proc attached_pieces {pieces} {
   }
   return $reached
 }
+
+# each supply strap is written as pieces one M7 pitch long. The IR solver
+# ties a pin rectangle to the grid at its centre alone, so a strap written
+# whole drew the partition's current at the middle of the partition (run
+# top-22), where the partition itself draws it along the strap from its M5
+# straps. Pieces end under the top's M7 straps of the other supply, so no
+# V6 array from the top lands across two of them.
+proc split_supply_pins {lef_file pitch cuts} {
+  set file [open $lef_file r]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line whole name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line whole name] && $name eq $pin} {
+      set pin ""
+    }
+    if {[dict exists $cuts $pin] &&
+        [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line whole indent x0 y0 x1 y1] &&
+        $x1 - $x0 > 2 * $pitch} {
+      set start $x0
+      set cut [expr {[dict get $cuts $pin] + ceil(($x0 - [dict get $cuts $pin]) / $pitch) * $pitch}]
+      while {$cut < $x1} {
+        if {$cut - $start > 0.1 && $x1 - $cut > 0.1} {
+          lappend out [format "%sRECT  %.3f %s %.3f %s ;" $indent $start $y0 $cut $y1]
+          set start $cut
+        }
+        set cut [expr {$cut + $pitch}]
+      }
+      lappend out [format "%sRECT  %.3f %s %s %s ;" $indent $start $y0 $x1 $y1]
+      continue
+    }
+    lappend out $line
+  }
+  set file [open $lef_file w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+}

@@ -283,6 +283,8 @@ write_db $build_dir/eco.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
+source [file dirname [info script]]/extraction.tcl
+set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/eco_setup.rpt

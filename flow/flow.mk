@@ -94,7 +94,7 @@ $(addprefix cts-,$(FLOW_LEVELS)): cts-%: build/%/cts.odb
 .PRECIOUS: build/%/cts.inputs build/%/cts.odb
 
 # routing
-ROUTE_SCRIPTS := flow/route.tcl flow/summary.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/summary.tcl flow/extraction.tcl
 
 build/%/route.inputs: constraints/%_func.sdc constraints/%_shift.sdc $(FLOW_SCRIPTS_COMMON) $(ROUTE_SCRIPTS) FORCE
 	$(content_stamp)
@@ -146,7 +146,7 @@ $(addprefix probe-final-,$(FLOW_LEVELS)): probe-final-%: build/%/final_probes.do
 	@grep -h -c '^hold' build/$*/reports/final_probe_*_FF.txt | paste -sd' ' | sed 's/^/short of the hold target (func shift): /'
 
 # repair of the routed layout, which writes the final netlist, DEF and parasitics
-build/%/eco.odb: build/%/route.odb build/%/probes.done flow/eco.tcl
+build/%/eco.odb: build/%/route.odb build/%/probes.done flow/eco.tcl flow/extraction.tcl
 	$(call flow_env,$*) $(ECO_TARGETS_$*) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))

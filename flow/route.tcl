@@ -75,6 +75,8 @@ check_placement
 
 write_db $build_dir/route.odb
 
+source [file dirname [info script]]/extraction.tcl
+set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/route.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/route_setup.rpt

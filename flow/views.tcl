@@ -36,4 +36,7 @@ if {$::env(VIEW_CORNER) == "ss"} {
   source [file dirname [info script]]/abstract_edge.tcl
   close_low_layers $build_dir/views/d2d_link.lef
   move_pin_net_shapes $build_dir/views/d2d_link.lef [ord::get_db_block] $edge_detail
+  # the top's M7 straps lie every 2.16 um, the VSS strap centres 0.428 um and
+  # the VDD ones 1.916 um past a partition's origin as the top places it
+  split_supply_pins $build_dir/views/d2d_link.lef 2.16 {VDD 0.428 VSS 1.916}
 }
