@@ -5,6 +5,7 @@
 -include model/model.mk
 -include scripts/sim.mk
 -include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: help
 help:
