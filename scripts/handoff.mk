@@ -3,6 +3,7 @@
 # fails the target
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := d2d_link celle_d2d
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -25,7 +26,7 @@ $(HANDOFF_DIR)/layout.sum: handoff-always
 
 # gray report: the own check's sessions at SS and FF with every bit written
 # out; the document is kept also when it fails, beside the target
-GRAY_DIR := $(HANDOFF_DIR)/gray
+GRAY_DIR := $(HANDOFF_WORK)/gray
 GRAY_CORNERS := SS FF
 GRAY_REPORT := $(HANDOFF_DIR)/gray_report.rst
 gray_sessions = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(GRAY_CORNERS),\
@@ -41,14 +42,14 @@ $(GRAY_REPORT): $(HANDOFF_DIR)/layout.sum scripts/check_gray.tcl scripts/read_ro
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(GRAY_CORNERS),$(call check_session,$(level),gray,func_$(corner),\
 	  MODE=func CORNER=$(corner) GRAY_BITS=$(abspath $(GRAY_DIR)/$(level)/gray_func_$(corner).bits));)) \
 	echo "sessions failed:$${failed:- none}"
-	python3 scripts/gray_report.py $(HANDOFF_DIR)/gray_report_run.rst --inputs $(HANDOFF_DIR)/layout.sum \
+	python3 scripts/gray_report.py $(GRAY_DIR)/gray_report.rst --inputs $(HANDOFF_DIR)/layout.sum \
 	  $(call gray_sessions,$(GRAY_DIR))
-	@cp $(HANDOFF_DIR)/gray_report_run.rst $@
+	@cp $(GRAY_DIR)/gray_report.rst $@
 	@echo "gray report in $@"
 
 # the report must refuse a bus over a limit, a bus that the netlist lacks
 # and a session cut short
-GRAY_BAD := $(HANDOFF_DIR)/gray_bad
+GRAY_BAD := $(HANDOFF_WORK)/gray_bad
 GRAY_BAD_BUS := u_rx_path.g_lane[3].u_lane.u_buffer.u_write_sync
 
 define gray_expect_failure
@@ -74,3 +75,87 @@ gray-report-selftest: $(GRAY_REPORT)
 	$(call gray_expect_failure,renamed,--session d2d_link SS $(GRAY_BAD)/d2d_link/gray_func_SS.bits $(GRAY_BAD)/d2d_link/gray_func_SS.txt,FAIL d2d_link SS: $(GRAY_BAD_BUS): no first-stage flip-flop found)
 	@echo "gray report rejects every bad input"
 
+# hand-off views of both levels in $(HANDOFF_DIR)/LEVEL; the partition's
+# abstract and timing views are those the top was placed and timed with
+HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+
+handoff_env = LEVEL=$(1) BUILD_DIR=$(abspath build/$(1)) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
+  WORK_DIR=$(abspath $(HANDOFF_WORK)/$(1)) LINK_VIEWS=$(abspath build/d2d_link/views) CONSTRAINTS=$(abspath constraints)
+
+# one session: $(1) level, $(2) script, $(3) session name, $(4) its settings
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+	@echo "$(2) of $(1), $(3): log in $(HANDOFF_WORK)/$(1)/$(3).log"
+	@$(call handoff_env,$(1)) $(4) timeout $(HANDOFF_TIMEOUT) $(PNR) -exit scripts/$(2).tcl > $(HANDOFF_WORK)/$(1)/$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(3).log; echo "hand-off: $(2) of $(1), $(3), failed"; exit 1; }
+endef
+
+# the layout's own files; the kit has one set of extraction rules, so the
+# parasitics are the same at every corner and only the name tells the corner
+define handoff_copies
+$(HANDOFF_WORK)/$(1)/copies.done: $(HANDOFF_DIR)/layout.sum
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
+	$(if $(filter d2d_link,$(1)),cp $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib) $(HANDOFF_DIR)/d2d_link/)
+	@touch $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)): $(HANDOFF_WORK)/$(1)/copies.done
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+$(addprefix $(HANDOFF_DIR)/d2d_link/d2d_link,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)): $(HANDOFF_WORK)/d2d_link/copies.done
+
+# the top's abstract and a timing view at each corner, each corner in a
+# session of its own, as the partition's are made
+HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_DIR)/celle_d2d/celle_d2d,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_DIR)/layout.sum scripts/handoff_load.tcl scripts/handoff_views.tcl constraints/celle_d2d_func.sdc
+	$(call handoff_session,celle_d2d,handoff_views,views_ss,HANDOFF_CORNER=ss SDC=$(abspath constraints/celle_d2d_func.sdc))
+	$(call handoff_session,celle_d2d,handoff_views,views_tt,HANDOFF_CORNER=tt SDC=$(abspath constraints/celle_d2d_func.sdc))
+	$(call handoff_session,celle_d2d,handoff_views,views_ff,HANDOFF_CORNER=ff SDC=$(abspath constraints/celle_d2d_func.sdc))
+
+# constraints of each mode with every value resolved, written at SS
+define handoff_constraints
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/layout.sum scripts/handoff_load.tcl scripts/handoff_sdc.tcl constraints/$(1)_$(2).sdc
+	$$(call handoff_session,$(1),handoff_sdc,sdc_$(2),HANDOFF_CORNER=ss MODE=$(2))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
+
+# every view read back once in a fresh session: abstract, timing views,
+# netlist and parasitics with each mode's constraints, and the GDS. The
+# hand-off constraints must give the netlist the same worst slacks as the
+# committed ones read the flow's way. Only the hand-off file must read
+# without a warning: the committed ones time the design while they are read
+# (the port reference pins), so the timer's own warnings show there
+HANDOFF_READ := $(HANDOFF_WORK)/readback
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_read.tcl scripts/handoff_gds.py scripts/report.tcl
+	@rm -f $@ && rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
+	@failed=""; \
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for source in handoff committed; do \
+	  name=$${level}_$${mode}_$$source; log=$(HANDOFF_READ)/$$name.log; report=$(HANDOFF_READ)/$$name.txt; \
+	  LEVEL=$$level BUILD_DIR=$(abspath $(HANDOFF_READ)) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	    CONSTRAINTS=$(abspath constraints) MODE=$$mode SDC_SOURCE=$$source REPORT=$(abspath $(HANDOFF_READ))/$$name.txt \
+	    timeout $(HANDOFF_TIMEOUT) $(PNR) -exit scripts/handoff_read.tcl > $$log 2>&1 || failed="$$failed $$name"; \
+	  messages=$$([ $$source = committed ] || sed -n '/^readback: sdc start/,/^readback: sdc end/p' $$log | grep -E 'WARNING|ERROR'); \
+	  if [ -n "$$messages" ]; then echo "FAIL sdc $$name: the reader warned" >> $$report; echo "$$messages" | head -5 >> $$report; \
+	    failed="$$failed $$name"; fi; \
+	  grep -q "^readback: sdc end" $$log || { echo "FAIL sdc $$name: the session ended before the constraints were read" >> $$report; failed="$$failed $$name"; }; \
+	done; \
+	  handoff=$$(grep "^slack " $(HANDOFF_READ)/$${level}_$${mode}_handoff.txt); \
+	  committed=$$(grep "^slack " $(HANDOFF_READ)/$${level}_$${mode}_committed.txt); \
+	  if [ -z "$$handoff" ] || [ "$$handoff" != "$$committed" ]; then \
+	    echo "FAIL sdc $${level}_$$mode: the hand-off constraints time the netlist otherwise than the committed ones" >> $(HANDOFF_READ)/$${level}_$${mode}_handoff.txt; \
+	    failed="$$failed $${level}_$$mode"; fi; \
+	done; done; \
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) REPORT=$(abspath $(HANDOFF_READ))/gds.txt \
+	  timeout $(HANDOFF_TIMEOUT) klayout -zz -r scripts/handoff_gds.py > $(HANDOFF_READ)/gds.log 2>&1 || failed="$$failed gds"; \
+	cat $(HANDOFF_READ)/*.txt > $@.new; cat $@.new; \
+	if [ -n "$$failed" ]; then echo "hand-off read-back failed in$$failed"; exit 1; fi
+	@mv $@.new $@
+
+$(HANDOFF_DIR)/views.sum: $(HANDOFF_VIEWS) $(GRAY_REPORT) $(HANDOFF_DIR)/readback.txt
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS) $(GRAY_REPORT)) > views.sum
+
+handoff: $(HANDOFF_DIR)/views.sum
+	@echo "hand-off views, Gray report and read-back in $(HANDOFF_DIR)"
