@@ -128,34 +128,70 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # committed ones read the flow's way. Only the hand-off file must read
 # without a warning: the committed ones time the design while they are read
 # (the port reference pins), so the timer's own warnings show there
-HANDOFF_READ := $(HANDOFF_WORK)/readback
-$(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_read.tcl scripts/handoff_gds.py scripts/report.tcl
-	@rm -f $@ && rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
+# views folder, work folder, levels, modes, the read-back's report
+define handoff_readback
+	@rm -f $(5) && rm -rf $(2) && mkdir -p $(2)
 	@failed=""; \
-	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for source in handoff committed; do \
-	  name=$${level}_$${mode}_$$source; log=$(HANDOFF_READ)/$$name.log; report=$(HANDOFF_READ)/$$name.txt; \
-	  LEVEL=$$level BUILD_DIR=$(abspath $(HANDOFF_READ)) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	    CONSTRAINTS=$(abspath constraints) MODE=$$mode SDC_SOURCE=$$source REPORT=$(abspath $(HANDOFF_READ))/$$name.txt \
+	for level in $(3); do for mode in $(4); do for source in handoff committed; do \
+	  name=$${level}_$${mode}_$$source; log=$(2)/$$name.log; report=$(2)/$$name.txt; \
+	  LEVEL=$$level BUILD_DIR=$(abspath $(2)) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(abspath $(1)) \
+	    CONSTRAINTS=$(abspath constraints) MODE=$$mode SDC_SOURCE=$$source REPORT=$(abspath $(2))/$$name.txt \
 	    timeout $(HANDOFF_TIMEOUT) $(PNR) -exit scripts/handoff_read.tcl > $$log 2>&1 || failed="$$failed $$name"; \
 	  messages=$$([ $$source = committed ] || sed -n '/^readback: sdc start/,/^readback: sdc end/p' $$log | grep -E 'WARNING|ERROR'); \
 	  if [ -n "$$messages" ]; then echo "FAIL sdc $$name: the reader warned" >> $$report; echo "$$messages" | head -5 >> $$report; \
 	    failed="$$failed $$name"; fi; \
 	  grep -q "^readback: sdc end" $$log || { echo "FAIL sdc $$name: the session ended before the constraints were read" >> $$report; failed="$$failed $$name"; }; \
 	done; \
-	  handoff=$$(grep "^slack " $(HANDOFF_READ)/$${level}_$${mode}_handoff.txt); \
-	  committed=$$(grep "^slack " $(HANDOFF_READ)/$${level}_$${mode}_committed.txt); \
+	  handoff=$$(grep "^slack " $(2)/$${level}_$${mode}_handoff.txt); \
+	  committed=$$(grep "^slack " $(2)/$${level}_$${mode}_committed.txt); \
 	  if [ -z "$$handoff" ] || [ "$$handoff" != "$$committed" ]; then \
-	    echo "FAIL sdc $${level}_$$mode: the hand-off constraints time the netlist otherwise than the committed ones" >> $(HANDOFF_READ)/$${level}_$${mode}_handoff.txt; \
+	    echo "FAIL sdc $${level}_$$mode: the hand-off constraints time the netlist otherwise than the committed ones" >> $(2)/$${level}_$${mode}_handoff.txt; \
 	    failed="$$failed $${level}_$$mode"; fi; \
 	done; done; \
-	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) REPORT=$(abspath $(HANDOFF_READ))/gds.txt \
-	  timeout $(HANDOFF_TIMEOUT) klayout -zz -r scripts/handoff_gds.py > $(HANDOFF_READ)/gds.log 2>&1 || failed="$$failed gds"; \
-	cat $(HANDOFF_READ)/*.txt > $@.new; cat $@.new; \
+	HANDOFF_DIR=$(abspath $(1)) LEVELS="$(3)" REPORT=$(abspath $(2))/gds.txt \
+	  timeout $(HANDOFF_TIMEOUT) klayout -zz -r scripts/handoff_gds.py > $(2)/gds.log 2>&1 || failed="$$failed gds"; \
+	cat $(2)/*.txt > $(5).new; cat $(5).new; \
 	if [ -n "$$failed" ]; then echo "hand-off read-back failed in$$failed"; exit 1; fi
-	@mv $@.new $@
+	@mv $(5).new $(5)
+endef
+
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) scripts/handoff_read.tcl scripts/handoff_gds.py scripts/report.tcl
+	$(call handoff_readback,$(HANDOFF_DIR),$(HANDOFF_WORK)/readback,$(HANDOFF_LEVELS),$(HANDOFF_MODES),$@)
 
 $(HANDOFF_DIR)/views.sum: $(HANDOFF_VIEWS) $(GRAY_REPORT) $(HANDOFF_DIR)/readback.txt
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS) $(GRAY_REPORT)) > views.sum
 
 handoff: $(HANDOFF_DIR)/views.sum
 	@echo "hand-off views, Gray report and read-back in $(HANDOFF_DIR)"
+
+# the read-back must refuse constraints that time the netlist otherwise or
+# name a pin that it lacks, and a GDS cut short
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+define handoff_expect_failure
+	@if $(MAKE) --no-print-directory handoff-bad-readback HANDOFF_BAD_CASE=$(1) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  echo "hand-off self-test $(1): the read-back passed a bad input"; exit 1; fi
+	@grep -F -e "FAIL" $(HANDOFF_BAD)/$(1).log
+endef
+
+.PHONY: handoff-selftest handoff-bad-readback
+handoff-bad-readback:
+	$(call handoff_readback,$(HANDOFF_BAD)/$(HANDOFF_BAD_CASE),$(HANDOFF_BAD)/$(HANDOFF_BAD_CASE)/work,d2d_link,func,$(HANDOFF_BAD)/$(HANDOFF_BAD_CASE)/readback.txt)
+
+handoff-selftest: $(HANDOFF_DIR)/views.sum
+	@rm -rf $(HANDOFF_BAD)
+	@for case in period pin; do mkdir -p $(HANDOFF_BAD)/$$case/d2d_link; \
+	  for file in $(HANDOFF_DIR)/d2d_link/*; do ln -s $(abspath $(HANDOFF_DIR))/d2d_link/$$(basename $$file) $(HANDOFF_BAD)/$$case/d2d_link/; done; \
+	  rm $(HANDOFF_BAD)/$$case/d2d_link/d2d_link_func.sdc; done
+	@sed 's/-period 689.6550 /-period 600.0000 /' $(HANDOFF_DIR)/d2d_link/d2d_link_func.sdc > $(HANDOFF_BAD)/period/d2d_link/d2d_link_func.sdc
+	@grep -q -- '-period 600.0000 ' $(HANDOFF_BAD)/period/d2d_link/d2d_link_func.sdc
+	@rm $(HANDOFF_BAD)/period/d2d_link/d2d_link.gds && head -c 1000000 $(HANDOFF_DIR)/d2d_link/d2d_link.gds > $(HANDOFF_BAD)/period/d2d_link/d2d_link.gds
+	@sed '0,/-reference_pin \[get_pins {\([^}]*\)}\]/s//-reference_pin [get_pins {\1_renamed}]/' \
+	  $(HANDOFF_DIR)/d2d_link/d2d_link_func.sdc > $(HANDOFF_BAD)/pin/d2d_link/d2d_link_func.sdc
+	@grep -c '_renamed}' $(HANDOFF_BAD)/pin/d2d_link/d2d_link_func.sdc | grep -qx 1
+	$(call handoff_expect_failure,period)
+	@grep -q -F "FAIL sdc d2d_link_func: the hand-off constraints time the netlist otherwise" $(HANDOFF_BAD)/period.log
+	@grep -q -F "FAIL gds d2d_link" $(HANDOFF_BAD)/period.log
+	$(call handoff_expect_failure,pin)
+	@grep -q -F "FAIL sdc d2d_link_func_handoff: the reader warned" $(HANDOFF_BAD)/pin.log
+	@echo "hand-off read-back rejects every bad input"

@@ -25,7 +25,7 @@ expected = {
     "celle_d2d": {"d2d_link": 4, "fakeregfile_64x64": 4},
 }
 
-for level in ("d2d_link", "celle_d2d"):
+for level in os.environ.get("LEVELS", "d2d_link celle_d2d").split():
     gds = os.path.join(handoff_dir, level, level + ".gds")
     lef = os.path.join(handoff_dir, level, level + ".lef")
     layout = pya.Layout()
