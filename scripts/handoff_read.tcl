@@ -121,8 +121,8 @@ set setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 set hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 say [format "sdc %s %s: %d clocks, %d lines from check_setup" $source [file tail $sdc] $clocks [llength $warnings]]
 say "slack $level $mode: worst setup $setup ps, worst hold $hold ps at SS"
-foreach line [lrange $warnings 0 4] {
-  say "  $line"
+foreach line [lsearch -all -inline $warnings {*Warning*}] {
+  say "  [string range [string trim $line] 0 159]"
 }
 check "sdc clocks" [expr {$clocks > 0}] "no clock defined"
 
