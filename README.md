@@ -51,7 +51,7 @@ the strip's IR at 2.36%. The table gives each figure with the run behind it.
 | core_clk insertion / skew | 650 ps / 120 ps | 649.6 ps / 57.9 ps flat at SS | checks-5 | met by 0.4 ps |
 | core_clk to a partition pin / inside it | 360 ps / 200 ps (plan) | up to 378.0 ps / 267.0 ps at SS | checks-5 | open |
 | Lane and tx insertion / skew | 380 ps / 60 ps | 207.5 ps / 10.7 ps flat | checks-5 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 216.7 ps / 78.5 ps at SS, 100.8 ps / 37.8 ps at FF, all 72 buses flat | checks-5 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 216.7 ps / 78.5 ps at SS, 100.8 ps / 37.8 ps at FF, all 18 buses of the partition and 72 flat | gray-1 (layouts link-10 and top-25) | met |
 | Static IR | 1.0% partition, 2.0% top | partition passes; top 3.80% at the partitions (top-22 whole run), 2.36% in the strip alone (top-24) | link-10, top-22, top-24 | met in the partition, open at the top |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | sim-3 | met |
 | Routed netlists equal to the RTL | proved | equiv check of both levels | link-10, top-22 sign-off | met |
@@ -134,6 +134,9 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
     make check-floorplan-d2d_link
     make own-checks         # flat timing, clock trees, Gray pointers, Vt, utilization
     make own-checks-selftest
+    make gray-report        # every Gray bus of both routed levels, build/handoff/gray_report.rst
+    make handoff            # hand-off views of both levels in build/handoff, each read back
+    make gray-report-selftest handoff-selftest
     make model              # protocol model checks, outside CI
     make model-selftest     # the models with one rule broken, which must fail
     make sim                # scan shift of both levels, reset run of the top
@@ -146,3 +149,16 @@ the routed proof's self-test, are listed in `tools/README.rst`.
 `build/` is where every result goes; make it a link to a folder outside the
 checkout if the checkout is small. A stage is redone only when the content of
 its inputs changes.
+
+## Hand-off
+
+`make handoff` reads the routed layouts of both levels and writes, for the
+top and for the partition, the GDS, the LEF abstract, Liberty at SS, TT and
+FF, the final netlist, SPEF under each corner's name (the kit has one set of
+extraction rules) and the SDC of each mode into `build/handoff/`, with the
+Gray report beside them. It never rebuilds a layout and fails when one is
+missing. The SDC files are written by the timer from the committed
+constraints, so their port reference pins stand resolved and they need no
+part of the sign-off installation. Each view is read back once, and the
+hand-off SDC must time the netlist as the committed constraints do (run
+handoff-1). The views come from layouts that are not signed off.
