@@ -43,9 +43,9 @@ example:
 
    # constraints/celle_d2d_func.sdc as read on the routed celle_d2d at SS (eco.odb, final.spef, partitions by their views) and written by write_sdc with every value resolved
 
-The port budgets stand there with the register clock pin that the sign-off
-helper chose at SS (``-reference_pin``), and the file no longer sources the
-helper.
+The port budgets stand there with the register clock pin that
+``at_mean_arrival`` of the sign-off installation chose at SS
+(``-reference_pin``), and the file no longer sources that procedure.
 
 Read-back
 ---------

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/handoff_load.tcl
 
-# the committed constraints take their port reference pins from a helper of
-# the sign-off installation; the file written here holds the values resolved
+# the committed constraints take their port reference pins from
+# at_mean_arrival of the sign-off installation; the file written here holds
+# the values resolved
 set mode $::env(MODE)
 set sdc $::env(CONSTRAINTS)/${level}_$mode.sdc
 read_constraints $sdc
