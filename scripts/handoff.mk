@@ -1,6 +1,5 @@
-# hand-off views and the Gray pointer report, read from the finished layouts
-# of both levels; nothing here rebuilds a layout, and a missing layout file
-# fails the target
+# the layouts are only read here, never rebuilt: a missing layout file fails
+# the target
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -25,7 +24,7 @@ $(HANDOFF_DIR)/layout.sum: handoff-always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # gray report: the own check's sessions at SS and FF with every bit written
-# out; the document is kept also when it fails, beside the target
+# out; a failing document stays in the work folder
 GRAY_DIR := $(HANDOFF_WORK)/gray
 GRAY_CORNERS := SS FF
 GRAY_REPORT := $(HANDOFF_DIR)/gray_report.rst
