@@ -68,6 +68,12 @@ if {$bare > 0.1 * $nets} {
   exit 1
 }
 
+# the scan flop's Liberty gives its D pin a setup and hold check with no
+# condition beside the two conditioned on !SE, and the timer keeps such
+# default arcs by default, so scan_en held at 1 never blocked D; without the
+# default arcs the conditions decide, and D is checked only where SE can be 0
+set sta_cond_default_arcs_enabled 0
+
 set ::clock_tree_built 1
 load read_sdc $sdc
 set_propagated_clock [all_clocks]
