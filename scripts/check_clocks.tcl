@@ -72,17 +72,31 @@ proc measure {clock insertion_limit skew_limit} {
   check "$clock skew" [expr {$skew <= $skew_limit}] [format "%.1f ps from %s to %s, limit %s ps" $skew $early_pin $late_pin $skew_limit]
 }
 
+# core_clk insertion split at the partition pin: the partition's own tree at
+# SS, as its abstract's notes give it, and the rest of the specification's
+# 650 ps for the top up to each partition pin
+set insertion_limit 650
+set partition_insertion 270
+if {[info exists ::env(PARTITION_INSERTION)]} {
+  set partition_insertion $::env(PARTITION_INSERTION)
+}
+if {![string is double -strict $partition_insertion] || $partition_insertion <= 0 || $partition_insertion >= $insertion_limit} {
+  say "FAIL input: partition insertion '$partition_insertion' is not a time within $insertion_limit ps"
+  exit 1
+}
+set pin_insertion [expr {$insertion_limit - $partition_insertion}]
+
 say "clock tree of $level at $corner, mode $mode"
 say [format "%-16s %7s %9s %9s %7s %9s %7s" clock sinks "first ps" "last ps" "skew ps" "insertion" "skew"]
 if {$level == "d2d_link"} {
-  # core_clk here counts from the partition pin: 200 ps of the 650 ps insertion
-  measure core_clk 200 120
+  # core_clk here counts from the partition pin
+  measure core_clk $partition_insertion 120
   foreach lane {0 1 2 3 4 5 6 7} {
     measure rx_clk$lane 380 60
   }
   measure tx_clk 380 60
 } else {
-  measure core_clk 650 120
+  measure core_clk $insertion_limit 120
   foreach link {0 1 2 3} {
     foreach lane {0 1 2 3 4 5 6 7} {
       measure phy${link}_rx_clk$lane 380 60
@@ -90,9 +104,9 @@ if {$level == "d2d_link"} {
     measure phy${link}_tx_clk 380 60
   }
 
-  # the insertion split at each partition's core_clk pin, taken at the first
-  # cell inside it: 360 ps up to the pin and 200 ps inside
-  say [format "%-16s %9s %9s" "core_clk" "to pin ps" "inside ps"]
+  # the split at each partition's core_clk pin, taken at the first cell
+  # inside it, and the total to the partition's latest sink
+  say [format "%-16s %9s %9s %9s" "core_clk" "to pin ps" "inside ps" "total ps"]
   foreach partition $partitions {
     set entry -1e9
     set loads [get_pins -quiet -of_objects [get_nets -quiet $partition/core_clk] -filter "direction == input"]
@@ -106,10 +120,12 @@ if {$level == "d2d_link"} {
       check "$partition core_clk pin" 0 "no clock arrival at the partition's core_clk pin or its sinks"
       continue
     }
-    set inside [expr {$latest(core_clk,$partition) - $entry}]
-    say [format "%-16s %9.1f %9.1f" $partition $entry $inside]
-    check "$partition core_clk to pin" [expr {$entry <= 360}] [format "%.1f ps, limit 360 ps" $entry]
-    check "$partition core_clk inside" [expr {$inside <= 200}] [format "%.1f ps, limit 200 ps" $inside]
+    set total $latest(core_clk,$partition)
+    set inside [expr {$total - $entry}]
+    say [format "%-16s %9.1f %9.1f %9.1f" $partition $entry $inside $total]
+    check "$partition core_clk to pin" [expr {$entry <= $pin_insertion}] [format "%.1f ps, limit %.0f ps" $entry $pin_insertion]
+    check "$partition core_clk inside" [expr {$inside <= $partition_insertion}] [format "%.1f ps, limit %.0f ps" $inside $partition_insertion]
+    check "$partition core_clk total" [expr {$total <= $insertion_limit}] [format "%.1f ps, limit %s ps" $total $insertion_limit]
   }
 }
 

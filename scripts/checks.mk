@@ -98,11 +98,16 @@ own-checks-selftest:
 	@grep -q -- '-period 400 ' $(CHECK_BAD)/period/d2d_link_func.sdc
 	@cp $(CHECK_CONSTRAINTS)/*.sdc $(CHECK_BAD)/trees/
 	@cat scripts/checks_bad_input.sdc >> $(CHECK_BAD)/trees/d2d_link_func.sdc
+	@mkdir -p $(CHECK_BAD)/latency
+	@cp $(CHECK_CONSTRAINTS)/*.sdc $(CHECK_BAD)/latency/
+	@echo 'set_clock_latency -source 20 [get_clocks core_clk]' >> $(CHECK_BAD)/latency/celle_d2d_func.sdc
 	@LEVEL=d2d_link BUILD_DIR=$(abspath $(CHECK_BAD)) THREADS=$(CHECK_THREADS) DATABASE=$(abspath $(CHECK_DATABASE_d2d_link)) \
 	  BAD_DATABASE=$(abspath $(CHECK_BAD))/route.odb $(PNR) -exit scripts/layout_bad_input.tcl > $(CHECK_BAD)/layout.log 2>&1
 	$(call expect_failure,d2d_link,timing,CONSTRAINTS=$(abspath $(CHECK_BAD))/period,FAIL setup core_clk)
 	$(call expect_failure,celle_d2d,timing,NETLIST=$(abspath $(CHECK_BAD))/missing.v,FAIL input)
 	$(call expect_failure,d2d_link,clocks,CONSTRAINTS=$(abspath $(CHECK_BAD))/trees,FAIL rx_clk0 insertion)
+	$(call expect_failure,d2d_link,clocks,PARTITION_INSERTION=200,FAIL core_clk insertion)
+	$(call expect_failure,celle_d2d,clocks,CONSTRAINTS=$(abspath $(CHECK_BAD))/latency,FAIL u_link2 core_clk total)
 	$(call expect_failure,d2d_link,gray,CONSTRAINTS=$(abspath $(CHECK_BAD))/trees,FAIL u_rx_path.g_lane[3].u_lane.u_buffer.u_write_sync skew)
 	@awk '/^\*D_NET/ {nets++} nets < 2' $(CHECK_SPEF_d2d_link) > $(CHECK_BAD)/bare.spef
 	$(call expect_failure,d2d_link,gray,SPEF=$(abspath $(CHECK_BAD))/bare.spef,nets have no parasitics)
