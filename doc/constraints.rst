@@ -257,6 +257,15 @@ scan inputs from every flop. The scan outputs get only a maximum delay in
 ``shift`` mode the reset synchronisers pass their inputs through, and the
 reset ports are timed as data against ``scan_clk``.
 
+The kit's scan flip-flop gives its D pin a setup and hold check with no
+condition beside the two checks conditioned on SE at 0, and SI alike for SE
+at 1. The timer keeps such default checks unless told otherwise, and then
+``scan_en`` blocks neither pin. The project's own timing sessions leave them
+out, so that D is checked only in ``func`` and SI only in ``shift``. With
+them, the flat top in ``shift`` timed the top's link stages from the
+partitions' response outputs on their D pins, 611.0 ps short of hold at SS
+(run checks-6).
+
 Flat timing
 -----------
 

@@ -688,18 +688,87 @@ Clocks and modes
      - top east edge, partition south edge
 
 Every domain has a test clock mux (``clock_mux``) at its root, and
-``test_mode`` selects ``scan_clk``. At the top, ``scan_clk`` runs from its
-pin to the top's core mux and to each partition's ``scan_clk`` pin. In mode
-``shift`` the partitions' scan flip-flops are therefore clocked ahead of the
-top's, which reach ``scan_clk`` through the core mux at the south-west corner
-and the core tree (124 ps of hold missed flat at the slow corner, run
-checks-2). Driving the partitions' ``scan_clk`` pins from the top's core clock
-root was tried and taken back: in mode ``func`` the core clock then passes
-the partitions' lane and transmit muxes, whose scan arm case analysis does not
-block, and clocks their registers twice (own flat clock check, run
-checks-3). Mode ``func`` has ``test_mode`` and
+``test_mode`` selects ``scan_clk``. Mode ``func`` has ``test_mode`` and
 ``scan_en`` at 0 and creates the functional clocks. Mode ``shift`` has both at
 1 and creates ``scan_clk`` alone. All clocks are asynchronous to each other.
+
+At the top, ``scan_clk`` runs from its pin on the east edge to each
+partition's ``scan_clk`` pin, and across the die to the top's core mux at the
+south-west corner, which feeds the top's core tree. In mode ``shift`` the
+partitions' flip-flops are therefore clocked well ahead of the top's. The
+late arrivals of ``scan_clk``, from its pin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partitions' flip-flops
+     - Top's flip-flops
+     - Means apart
+   * - SS
+     - 394 to 934 ps, mean 640 ps
+     - 1098 to 1131 ps, mean 1108 ps
+     - 468 ps
+   * - FF
+     - 242 to 561 ps, mean 394 ps
+     - 754 to 782 ps, mean 765 ps
+     - 371 ps
+
+No scan chain crosses this gap. The partitions' 128 chains run from top
+scan ports to top scan ports, and the top's 16 chains hold top flip-flops
+only. The flat timing of mode ``shift`` finds no flip-flop path from the top
+into a partition or back at either corner, and every one of the partitions'
+256 scan pins lies on a path that is timed for setup and hold (own flat
+timing check, run checks-6). The gap is met at the scan ports instead, where
+the tester's window counts from one reference at the block's mean arrival
+(a partition flip-flop at about 600 ps at SS). There the top's chains take
+``scan_in`` up to 306.5 ps too early for hold at SS and 276.4 ps at FF, and
+the earliest chain outputs of ``u_link3`` change 156.7 ps (SS) and 126.5 ps
+(FF) before the window opens, both listed as misses. Driving the partitions'
+``scan_clk`` pins from the top's core clock root was tried and taken back: in
+mode ``func`` the core clock then passes the partitions' lane and transmit
+muxes, whose scan arm case analysis does not block, and clocks their
+registers twice (own flat clock check, run checks-3).
+
+Core clock insertion
+~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the south-west corner and reaches the farthest
+partition pin, that of ``u_link3`` at the middle of its south edge, over
+796.7 um along the strip and 67.6 um up to the partition's edge, 864 um in
+all. The top's tree carries it there on M6 with super-low-Vt ``BUFx12f``
+repeaters every 113 to 121 um, and balances the nearer partitions to it. The
+partition's own tree, test mux included, sets the rest. The figures below
+are midpoints of the early and late rising arrivals at SS, taken from the
+routed top (layout top-25) and the routed partition (layout link-10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Value
+   * - port buffer, root buffer, test mux and first tree buffer
+     - 64 ps
+   * - buffered trunk, first tree buffer to the ``u_link3`` pin
+     - 330.7 ps over 864 um, 0.383 ps/um
+   * - top share, floorplan estimate (64 ps + 864 um x 0.383 ps/um)
+     - 395 ps
+   * - partition's own tree, pin to the latest sink (line store clock pin)
+     - 267.0 ps alone, 262.1 to 263.8 ps in place
+   * - sum of the two
+     - 662 ps
+
+The partition is hardened, so its share is fixed first: 270 ps, its own
+267.0 ps rounded up. The top then has 380 ps to each partition pin. That
+asks for a trunk of at most (380 - 64) / 864 = 0.366 ps/um, 4.5% faster than
+the one built, and the estimate misses it by 15 ps. The own clock check
+holds every partition to 270 ps inside, the top to 380 ps at each partition
+pin and each partition's latest sink to 650 ps. Layout top-25 reads 373.7
+to 405.7 ps at the pins, 636.0 to 668.0 ps at the partitions' latest sinks
+and 684.0 ps at a top counter memory (run checks-6).
+
+Scan chains
+~~~~~~~~~~~
 
 Scan chains hold at most 1,000 flip-flops of one clock. The partition has 32
 chains (``scan_in[31:0]``, ``scan_out[31:0]``): two for each lane clock, one
@@ -783,10 +852,9 @@ Budgets
        AND
    * - ``core_clk`` insertion
      - 650 ps
-     - about 370 ps from the pin to each partition pin and 262 ps inside a
-       partition at SS (both measured on the routed layout, super-low-Vt tree
-       buffers); the top's sinks are balanced to the partitions' internal
-       arrival
+     - 380 ps from the pin to each partition pin and 270 ps inside a
+       partition at SS, derived under Core clock insertion; the top's sinks
+       are balanced to the partitions' internal arrival
    * - ``core_clk`` skew
      - 120 ps
      - over every core sink of all levels

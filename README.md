@@ -48,8 +48,8 @@ the strip's IR at 2.36%. The table gives each figure with the run behind it.
 | Coverage | 90% of lines and branches | passes at both levels | link-10, top-22 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 and 18 of 20; top 28 of 30 and 16 of 20 | link-10 sign-off, run mut-2, top-22 sign-off | open in the partition |
 | SLVT share | <= 35% | 6.6% partition, 15.9% top | checks-5 | met |
-| core_clk insertion / skew | 650 ps / 120 ps | 649.6 ps / 57.9 ps flat at SS | checks-5 | met by 0.4 ps |
-| core_clk to a partition pin / inside it | 360 ps / 200 ps (plan) | up to 378.0 ps / 267.0 ps at SS | checks-5 | open |
+| core_clk insertion / skew | 650 ps / 120 ps | 684.0 ps / 83.4 ps flat at SS on top-25 (649.6 ps / 57.9 ps on top-22) | checks-6, checks-5 | insertion open on top-25 |
+| core_clk to a partition pin / inside it | 380 ps / 270 ps (derived in the specification) | up to 405.7 ps / 267.0 ps at SS | checks-6 | open at the pins, met inside |
 | Lane and tx insertion / skew | 380 ps / 60 ps | 207.5 ps / 10.7 ps flat | checks-5 | met |
 | Gray bus bit delay / skew | 480 ps / 200 ps | 216.7 ps / 78.5 ps at SS, 100.8 ps / 37.8 ps at FF, all 72 buses flat | checks-5 | met |
 | Static IR | 1.0% partition, 2.0% top | partition passes; top 3.80% at the partitions (top-22 whole run), 2.36% in the strip alone (top-24) | link-10, top-22, top-24 | met in the partition, open at the top |
@@ -61,7 +61,8 @@ the strip's IR at 2.36%. The table gives each figure with the run behind it.
 
 Whole sign-off runs: partition link-10 (layout of commit 299dac3) and top
 top-22 (layout of commit 13fc700), in `runs/signoff.csv` with excerpts in
-`runs/signoff/`. Own checks of these layouts: run checks-5; scan shift and
+`runs/signoff/`. Own checks of these layouts: run checks-5, and run
+checks-6 for flat timing and clocks on top-25; scan shift and
 reset runs: sim-3. The committed flow builds layout link-10 unchanged and
 top-25 (commit 442ba23), on which runs of checks alone were made (records
 top-23 and top-25). `runs/table.rst` lists the earlier runs, and
@@ -74,7 +75,7 @@ runs); synthesis and equivalence; constraints of both modes; floorplans,
 grids, scan, clock trees, routing, repair and GDS of both levels; the
 partition's timing, electrical rules, power, IR, DRC and LVS at sign-off;
 coverage at both levels; the top's mutants; Gray pointers, lane and transmit
-trees, core clock insertion and Vt shares (checks-5, on layout top-22).
+trees and Vt shares (checks-5, on layout top-22).
 
 The repair stage times the routed layout one corner and mode a session, as
 sign-off does (`flow/eco_probe.tcl`), and takes its hold, slew and
@@ -95,11 +96,17 @@ Open, and listed in `signoff/pending`:
   back to 0.544 um, top-24 passes DRC in a run of checks; top-25 (141 more
   delay cells and a few repeaters on the same route) has no DRC run.
 - One fabric input of top-25 misses hold by 2.6 ps at FF (sign-off's hold
-  on such paths reads 6 to 13 ps below the repair stage's probes).
-- The plan's core clock budgets of 360 ps to each partition pin and 200 ps
-  inside it (378.0 and 267.0 ps); the limit of 650 ps in all is met by
-  0.4 ps. The flat top's hold in mode shift on functional data pins, which
-  capture nothing while `scan_en` is high (checks-5).
+  on such paths reads 6 to 13 ps below the repair stage's probes); the flat
+  timing check reads -8.2 ps there (checks-6).
+- Core clock insertion on top-25: 684.0 ps at SS against 650 ps, at a top
+  counter memory; the partitions' latest sinks read 636.0 to 668.0 ps, and
+  the pins 373.7 to 405.7 ps against the derived 380 ps (checks-6). The
+  specification derives the split and finds the trunk 15 ps short of it.
+- The flat top's hold in mode shift at the scan ports: `scan_clk` reaches the
+  top's flip-flops 468 ps after the partitions' on average at SS, and the
+  tester's one window misses hold by 306.5 ps into the top's chains and by
+  156.7 ps at `u_link3`'s chain outputs (checks-6). No flip-flop path joins
+  the two levels in mode shift.
 - With uniformly random line addresses the in-order request port leaves
   links without work (head-of-line blocking, 0.70 writes a cycle against
   0.81), which the specification states; the rate figure is measured on
