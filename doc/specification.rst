@@ -737,7 +737,7 @@ Core clock insertion
 partition pin, that of ``u_link3`` at the middle of its south edge, over
 796.7 um along the strip and 67.6 um up to the partition's edge, 864 um in
 all. The top's tree carries it there on M6 with super-low-Vt ``BUFx12f``
-repeaters every 113 to 121 um, and balances the nearer partitions to it. The
+repeaters every 76 to 121 um, and balances the nearer partitions to it. The
 partition's own tree, test mux included, sets the rest. The figures below
 are midpoints of the early and late rising arrivals at SS, taken from the
 routed top (layout top-25) and the routed partition (layout link-10).
