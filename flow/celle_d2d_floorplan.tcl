@@ -77,9 +77,15 @@ if {[llength $counters] != 4} {
 set counter_master [$db findMaster fakeregfile_64x64]
 set counter_width [expr {[$counter_master getWidth] / 1e3}]
 set counter_y $core_low
-set offsets {-150 -125 115 140}
+# each memory is centred under a column of the compute die's supply landing
+# points (every 40 um from 20 um): each draws 11 mA, and 25 um apart between
+# two columns the pair dropped 2.4% of the supply (layout top-25)
+set landing_pitch 40.0
+set landing_offset 20.0
+set offsets {-195 -155 125 165}
 for {set index 0} {$index < 4} {incr index} {
-  set x [expr {$centre + [lindex $offsets $index]}]
+  set column [expr {$landing_offset + round(($centre + [lindex $offsets $index] - $landing_offset) / $landing_pitch) * $landing_pitch}]
+  set x [expr {$column - $counter_width / 2.0}]
   set x [expr {round($x / $site_width) * $site_width}]
   set orientation [expr {$index < 2 ? "MY" : "R0"}]
   place_macro -macro_name [lindex $counters $index] -location [list $x $counter_y] -orientation $orientation

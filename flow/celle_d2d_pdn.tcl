@@ -44,18 +44,30 @@ proc via_bottom_layer {box} {
   return [[$via getBottomLayer] getName]
 }
 set removed 0
+set cell 2000
 foreach supply {VDD VSS} {
   foreach swire [[$block findNet $supply] getSWires] {
+    # arrays bucketed by the grid cells they touch, so each is compared only
+    # with its neighbours
+    set buckets [dict create]
     set upper {}
     foreach box [$swire getWires] {
-      if {[$box isVia] && [via_bottom_layer $box] == "M6"} {
-        lappend upper $box
+      if {![$box isVia] || [via_bottom_layer $box] != "M6"} {
+        continue
+      }
+      lappend upper $box
+      for {set i [expr {[$box xMin] / $cell}]} {$i <= [$box xMax] / $cell} {incr i} {
+        for {set j [expr {[$box yMin] / $cell}]} {$j <= [$box yMax] / $cell} {incr j} {
+          dict lappend buckets "$i $j" $box
+        }
       }
     }
     set inner {}
     foreach a $upper {
-      foreach b $upper {
-        if {$a != $b && [lsearch -exact $inner $b] < 0 && [$a xMin] >= [$b xMin] && [$a xMax] <= [$b xMax] && [$a yMin] >= [$b yMin] && [$a yMax] <= [$b yMax]} {
+      set key "[expr {[$a xMin] / $cell}] [expr {[$a yMin] / $cell}]"
+      foreach b [dict get $buckets $key] {
+        if {$a != $b && [$a xMin] >= [$b xMin] && [$a xMax] <= [$b xMax] && [$a yMin] >= [$b yMin] && [$a yMax] <= [$b yMax]
+            && !([$a xMin] == [$b xMin] && [$a xMax] == [$b xMax] && [$a yMin] == [$b yMin] && [$a yMax] == [$b yMax] && $a > $b)} {
           lappend inner $a
           break
         }

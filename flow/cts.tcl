@@ -9,8 +9,10 @@ set_thread_count $threads
 set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# clock wires are estimated on M5, where the tree is routed
-set_wire_rc -clock -layer M5
+# clock wires are estimated on the layer where the tree is routed: M5 in the
+# partition, M6 for the top's trunk across the die (sized for M5, the top's
+# stages came out a quarter shorter than M6 allows, layout top-25)
+set_wire_rc -clock -layer [expr {$level == "celle_d2d" ? "M6" : "M5"}]
 
 # memory clock pins stay off the tree while it is built
 set block [ord::get_db_block]
@@ -98,8 +100,50 @@ foreach entry $memory_clocks {
   if {$best == ""} {
     set best [$block findNet $root_name]
   }
+  # at the top the memory hangs one level above that leaf: on the leaf net its
+  # pin came 43 ps after the latest register, past the insertion limit
+  # (layout top-25)
+  if {$level == "celle_d2d" && $best != [$block findNet $root_name]} {
+    foreach net_iterm [$best getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set parent [[[$net_iterm getInst] findITerm A] getNet]
+        if {$parent != "NULL"} {
+          set best $parent
+        }
+      }
+    }
+  }
   $iterm connect $best
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+}
+
+# the top's trunk, every tree net above the leaves, is routed at double
+# width and spacing: the trunk from the south-west pin to the far partition
+# held half of core_clk's insertion (layout top-25)
+if {$level == "celle_d2d"} {
+  create_ndr -name clock_trunk -width *2 -spacing *2
+  set trunk 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set leaf 0
+    foreach net_iterm [$net getITerms] {
+      set master [[$net_iterm getInst] getMaster]
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      } elseif {![regexp {^BUF} [$master getName]] && [$master getName] != "d2d_link"} {
+        set leaf 1
+      }
+    }
+    if {$driver == "" || $leaf || ![regexp {^(clkbuf_|u_core_clock_mux)} [$driver getName]]} {
+      continue
+    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+  puts "cts: $trunk trunk nets at double width"
 }
 
 foreach entry $partition_clock_pins {
@@ -120,6 +164,36 @@ read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 propagate_clocks
 estimate_parasitics -placement
+
+# in mode shift a partition's registers take scan_clk from its own pin, while
+# the top's take it from the core clock tree behind the test mux, so the
+# partitions shifted 470 ps ahead of the top at SS (layout top-25, flat check)
+# and no one window at the scan ports held both. Delay cells before each
+# partition's scan_clk pin bring it to the arrival of the same partition's
+# core_clk pin, which the tree sets level with the top's registers.
+if {$level == "celle_d2d"} {
+  set_mode shift
+  set delay_cell HB4xp67_ASAP7_75t_R
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] != "d2d_link"} {
+      continue
+    }
+    set name [$inst getName]
+    set scan_pin [get_pins $name/scan_clk]
+    set core_pin [get_pins $name/core_clk]
+    set before [expr {[get_property $core_pin arrival_max_rise] - [get_property $scan_pin arrival_max_rise]}]
+    set gap $before
+    set count 0
+    while {$gap > 25.0 && $count < 40} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $scan_pin -buffer_name ${name}_shift_delay -net_name ${name}_shift_clock
+      estimate_parasitics -placement
+      set gap [expr {[get_property $core_pin arrival_max_rise] - [get_property $scan_pin arrival_max_rise]}]
+      incr count
+    }
+    puts "cts: $name scan_clk [format %.1f $before] ps ahead of core_clk, $count delay cells, [format %.1f $gap] ps left"
+  }
+  set_mode func
+}
 
 # a leaf whose sinks are spread along a pin edge can exceed the typical-corner
 # clock slew limit of 60 ps; 75 ps at the slow corner keeps it under, so such

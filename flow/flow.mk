@@ -110,11 +110,10 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/route.odb
 
 # timing of the routed layout one corner and mode a session, as sign-off
 # times it, for the repair stage; the fast sessions take the fast view alone
-# the top's hold and slew targets keep more in hand: sign-off read hold 9 ps
-# worse than the probes on partition outputs into top registers, and slew
-# 322 ps where the probes read under 300 (layout top-24)
+# both levels keep the same targets since the extraction takes the kit's via
+# resistances, as sign-off does
 ECO_TARGETS_d2d_link := SETUP_TARGET=5.0 HOLD_TARGET=3.0 SLEW_TARGET=300
-ECO_TARGETS_celle_d2d := SETUP_TARGET=5.0 HOLD_TARGET=12.0 SLEW_TARGET=280
+ECO_TARGETS_celle_d2d := SETUP_TARGET=5.0 HOLD_TARGET=3.0 SLEW_TARGET=300
 ECO_PROBES := func:SS func:FF shift:SS shift:FF
 build/%/probes.done: build/%/route.odb flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
 	@mkdir -p build/$*/reports

@@ -1,24 +1,43 @@
 #!/usr/bin/env bash
-# holds a routed and repaired level to no router violation and no negative slack in the
-# flow's own final report, unless signoff/pending lists the miss under the
-# project's own key route_<level>
+# holds a routed and repaired level to no router violation and no negative
+# slack in the final probes (one corner and mode a session, setup at SS and
+# hold at FF, as sign-off times them), unless signoff/pending lists the miss
+# under the project's own key route_<level>
 set -euo pipefail
 level="$1"
 log="build/${level}/route.log"
-summary="build/${level}/reports/eco_summary.txt"
 # the repair stage routes again only when it changed something
 if grep -q 'DRT-0199' "build/${level}/eco.log" 2>/dev/null; then
   log="build/${level}/eco.log"
 fi
-for file in "$log" "$summary"; do
+probes=()
+for mode in func shift; do
+  for corner in SS FF; do
+    probes+=("build/${level}/reports/final_probe_${mode}_${corner}_paths.rpt")
+  done
+done
+for file in "$log" "${probes[@]}"; do
   if [ ! -s "$file" ]; then
     echo "route check: $file is missing"
     exit 1
   fi
 done
 violations=$(grep -E 'DRT-0199\]   Number of violations' "$log" | tail -n 1 | awk '{print $NF}' | tr -d '.')
-wns=$(awk '$1 == "wns" {print $2}' "$summary")
-whs=$(awk '$1 == "whs" {print $2}' "$summary")
+worst() {
+  awk '$2 == "slack" && $3 ~ /^\((MET|VIOLATED)\)$/ {print $1; exit}' "$@"
+}
+wns=""
+whs=""
+for mode in func shift; do
+  setup=$(worst "build/${level}/reports/final_probe_${mode}_SS_paths.rpt")
+  hold=$(worst "build/${level}/reports/final_probe_${mode}_FF_paths.rpt")
+  if [ -z "$setup" ] || [ -z "$hold" ]; then
+    echo "route check: no slack line in the ${mode} probe reports"
+    exit 1
+  fi
+  wns=$(awk -v a="$wns" -v b="$setup" 'BEGIN {print (a == "" || b < a) ? b : a}')
+  whs=$(awk -v a="$whs" -v b="$hold" 'BEGIN {print (a == "" || b < a) ? b : a}')
+done
 if [ -z "$violations" ] || [ -z "$wns" ] || [ -z "$whs" ]; then
   echo "route check: could not read the violation count or the slacks"
   exit 1
