@@ -100,10 +100,10 @@ foreach entry $memory_clocks {
   if {$best == ""} {
     set best [$block findNet $root_name]
   }
-  # at the top the memory hangs one level above that leaf: on the leaf net its
-  # pin came 43 ps after the latest register, past the insertion limit
-  # (layout top-25)
-  if {$level == "celle_d2d" && $best != [$block findNet $root_name]} {
+  # the memory hangs one level above that leaf: on the leaf net its pin came
+  # last of all sinks, 43 ps after the latest register at the top (layout
+  # top-25) and 263 ps into the partition (link-11), past the insertion limit
+  if {$best != [$block findNet $root_name]} {
     foreach net_iterm [$best getITerms] {
       if {[$net_iterm isOutputSignal]} {
         set parent [[[$net_iterm getInst] findITerm A] getNet]

@@ -138,9 +138,9 @@ puts "eco: [llength $inserted] delay cells inserted"
 # drivers of nets near the slew limit take the same function at about three
 # times the drive, and delay cells there become buffers; a strong driver on a
 # long two-pin wire gets a repeater instead (BUFx16f drivers of 160 um wires
-# along the partitions' edge reached 356 ps, layout top-21); kept port buffers
-# are left to the swap below, and clock buffers and other cells are only
-# reported
+# along the partitions' edge reached 356 ps, layout top-21); kept buffers keep
+# their cell, which the swap below may change to super-low-Vt, and clock
+# buffers and other cells are only reported
 set drive_steps {
   INV {1 2 3 4 5 6 8 11 13}
   BUF {2 3 4 5 6f 8 10 12 16f 24}
@@ -154,7 +154,8 @@ dict for {name slew} $slew_drivers {
   if {[regexp {^HB\dxp67_ASAP7_75t_(R|L|SL)$} $master whole vt]} {
     set master BUFx1_ASAP7_75t_$vt
   }
-  if {$inst == "NULL" || $name in $removed || [$inst isDoNotTouch] || [string match clkbuf* $name] \
+  set kept [expr {$inst != "NULL" && [$inst isDoNotTouch]}]
+  if {$inst == "NULL" || $name in $removed || [string match clkbuf* $name] \
       || ![regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master whole kind size vt]} {
     puts "eco: slew [format %.1f $slew] ps on the net of $name ($original), left"
     continue
@@ -167,7 +168,7 @@ dict for {name slew} $slew_drivers {
     }
   }
   # a stronger hold buffer is faster, so it needs the fast-corner slack
-  if {[string match hold* $name] && (![dict exists $fast_slack $name] || [dict get $fast_slack $name] < 20.0)} {
+  if {!$kept && [string match hold* $name] && (![dict exists $fast_slack $name] || [dict get $fast_slack $name] < 20.0)} {
     puts "eco: slew [format %.1f $slew] ps on the net of hold buffer $name, too little hold slack to resize"
     continue
   }
@@ -180,7 +181,10 @@ dict for {name slew} $slew_drivers {
       lappend loads $iterm
     }
   }
-  if {($stronger == "" || $stronger == "NULL" || $size >= 12) && [llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+  # a kept buffer at a partition's scan output stays as it is, and a wire of
+  # 40 um on M2 behind it reached 381 ps at sign-off (layout top-26): a
+  # repeater halfway serves there too
+  if {($kept || $stronger == "" || $stronger == "NULL" || $size >= 12) && [llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
     set from [$inst getBBox]
     set to [[lindex $loads 0] getBBox]
     set x [expr {([$from xMin] + [$to xMin]) / 2000.0}]
@@ -191,6 +195,10 @@ dict for {name slew} $slew_drivers {
     lappend inserted [get_name $repeater]
     lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $repeater]/Y]]]
     puts "eco: $name ($original) at [format %.1f $slew] ps gets a repeater halfway"
+    continue
+  }
+  if {$kept} {
+    puts "eco: slew [format %.1f $slew] ps on the net of $name ($original), kept, left"
     continue
   }
   if {$stronger == "" || $stronger == "NULL"} {
