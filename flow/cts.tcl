@@ -100,10 +100,12 @@ foreach entry $memory_clocks {
   if {$best == ""} {
     set best [$block findNet $root_name]
   }
-  # the memory hangs one level above that leaf: on the leaf net its pin came
-  # last of all sinks, 43 ps after the latest register at the top (layout
-  # top-25) and 263 ps into the partition (link-11), past the insertion limit
-  if {$best != [$block findNet $root_name]} {
+  # at the top the memory hangs one level above that leaf: on the leaf net its
+  # pin came 43 ps after the latest register (layout top-25). In the partition
+  # the same step made the line store 70 ps early against its registers
+  # (link-12), and the top's tree, balancing to that, came 40 ps later, so the
+  # partition keeps its memories on the leaf.
+  if {$level == "celle_d2d" && $best != [$block findNet $root_name]} {
     foreach net_iterm [$best getITerms] {
       if {[$net_iterm isOutputSignal]} {
         set parent [[[$net_iterm getInst] findITerm A] getNet]

@@ -117,6 +117,14 @@ dict for {pin slack} $hold_misses {
   }
   set count [expr {int(ceil(($hold_target - $slack) / 10.0))}]
   set load [get_pins -quiet $pin]
+  # an output port: the cells go before its kept output buffer
+  set port [get_ports -quiet $pin]
+  if {[llength $load] == 0 && [llength $port] == 1 && [get_property $port direction] == "output"} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set load [get_pins -quiet [get_name [get_property $driver instance]]/A]
+    }
+  }
   if {[llength $load] != 1} {
     error "eco: the probe's endpoint $pin matches [llength $load] pins"
   }
