@@ -1,0 +1,393 @@
+Celle-D2D integration
+=====================
+
+Celle-D2D is placed on the compute die as one hard block, ``celle_d2d``, with
+four copies of the hardened link partition ``d2d_link`` inside it. This page
+gives what the compute die needs to place, clock, power, reset, test and
+time the block. Port behaviour is in the interface document, and the
+register map and reset effects are in the specification.
+
+Every figure names the run record that made it. The layout is being closed
+again, so several figures stand for layouts that will be replaced. Figures
+marked **[open: re-closed layout]** are not measured on a layout that passes
+sign-off, and will be replaced once it does. The block is not signed off.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Top outline
+     - 906.6 x 184.1 um (166,940 um2), a rectangle with its long side
+       east to west
+     - top-22 sign-off
+   * - Partition outline
+     - 217.1 x 109.6 um (23,802 um2), four in a row on the north edge in R0,
+       link 0 at the west end
+     - link-10 sign-off
+   * - Routing layers
+     - M2 to M7 at the top, only M7 over the partitions; M8 and above are
+       free for the compute die
+     - top-22 sign-off
+   * - Abstract and timing views
+     - LEF, Liberty at SS, TT and FF, netlist and SPEF from ``make views``
+     - **[open: re-closed layout]**
+
+The outline is set by the partitions' row and a strip of top logic below
+it, and moves with every rebuild of the partition. The figures above are
+those of layouts link-10 and top-22. Layout top-25 has the same outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - PHY ports of link n above partition n. Within a partition, one slice
+       of the edge per lane from lane 0 at the west to lane 7 at the east,
+       each slice holding ``phy<n>_rx_data<k>``, ``phy<n>_rx_clk<k>`` and
+       ``phy<n>_tx_data<k>`` in that order from west to east.
+       ``phy<n>_tx_clk``, ``phy<n>_rx_rst_n`` and ``phy<n>_tx_rst_n`` are at
+       the middle of the partition.
+   * - south
+     - fabric ports (``req_*``, ``rsp_*``, ``fence_*``) within 105 um of the
+       centre
+   * - west
+     - ``core_clk`` and ``core_rst_n`` at the south end, then the register
+       port ``cfg_*``
+   * - east
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+Each PHY pin stands straight above the partition pin that it feeds, on the
+same layer, so the PHY must land its wires in the same lane order. Between
+the die edge and the partitions a gap of 16 rows holds one buffer for each
+PHY port (run top-23).
+
+Clocks
+------
+
+The compute die balances its own fabric and register clock to the mean
+arrival of ``core_clk`` at the block's port registers, because the fabric
+budgets count from that arrival. The insertion delays below are flat figures
+of the routed layout, from the entry pin to the register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry pin
+     - Insertion SS
+     - Insertion FF
+     - Skew SS / FF
+     - Limit
+     - Run
+   * - ``core_clk``
+     - west edge, south end
+     - 649.6 ps
+     - 448.0 ps
+     - 57.9 / 46.0 ps
+     - 650 ps insertion, 120 ps skew
+     - checks-5
+   * - ``core_clk`` to each partition pin
+     - (inside the top)
+     - 366.0 to 378.0 ps
+     - not recorded
+     -
+     - 360 ps (plan)
+     - checks-5
+   * - ``core_clk`` inside a partition
+     - partition south edge
+     - 261.0 to 267.0 ps
+     - 171.1 ps
+     - 35.3 / 23.9 ps
+     - 200 ps (plan)
+     - checks-5
+   * - ``phy<n>_rx_clk<k>``, ``phy<n>_tx_clk``
+     - north edge beside the lane, partition middle
+     - worst 207.5 ps
+     - not recorded
+     - 10.7 ps at SS
+     - 380 ps insertion, 60 ps skew
+     - checks-5
+   * - ``scan_clk``
+     - east edge
+     - not measured
+     - not measured
+     - not measured
+     - shift only, 10 ns
+     -
+
+These are the layouts of runs link-10 and top-22. The core clock meets its
+650 ps limit by 0.4 ps, which is too little to rely on: the figures for the
+re-closed layout are **[open: re-closed layout]**. The compute die should
+take the mean register arrival, not the worst, as its balance point, and
+leave the 57.9 ps of skew inside the block's own 120 ps.
+
+Every lane and transmit clock is asynchronous to ``core_clk`` and to each
+other. Lane clocks run at 390.625 MHz within 100 ppm and the transmit
+clocks at 390.625 MHz. No clock may stop while its reset is released.
+
+Power
+-----
+
+The block has one supply pair (``VDD``, ``VSS``). The top grid ends on M7,
+with straps of 0.544 um every 2.16 um, and takes its supply at 115 points a
+supply, each on the M7 strap nearest a landing point of the compute die's
+40 um grid (run top-25). The compute die's upper grid must land on those
+points.
+
+The 3% static IR limit of the specification is shared between the levels,
+since their drops add: 1.0% inside a partition and 2.0% in the top grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - partition
+     - 1.0%
+     - passes (35.2 mW a partition)
+     - link-10 sign-off
+   * - top grid, with the partitions' power
+     - 2.0%
+     - 3.80% on VDD, 3.40% on VSS, at the partitions (2.176 um straps,
+       which broke the M7 width rule)
+     - top-22 sign-off
+   * - top grid, partitions at 0 W
+     - 2.0%
+     - 2.36% on VDD at a counter memory (0.544 um straps)
+     - top-24, in the top-25 record
+   * - whole block
+     - 3.0%
+     - **[open: re-closed layout]**
+     -
+
+The block draws 201.35 mW in the workload run (top-22 sign-off, with each
+partition at 35.21 mW). These power and IR figures rest on typical-only
+memory models and are estimates. The top's IR drop is open (see the open
+items below).
+
+Resets
+------
+
+All three kinds of reset are asynchronous and active low, and reach only
+reset synchronisers. They may be asserted and released in any order, and
+each may be asserted alone at any time. Every clock must run while a reset
+is low, because the logic behind the synchronisers resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it resets
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - the whole core domain, every link, the register port
+   * - ``phy<n>_rx_rst_n``
+     - 8 cycles of the slowest lane clock of link n
+     - the eight lane domains of link n and their lane buffers
+   * - ``phy<n>_tx_rst_n``
+     - 8 ``phy<n>_tx_clk`` cycles
+     - the transmit domain of link n and its FIFO
+
+At power-up, assert every reset with the clocks running, and release them
+in any order. ``LINK_ENABLE`` resets to all ones, so each link initialises by
+itself once its resets are released and its far end answers. To use a
+marker interval other than 1024, clear ``LINK_ENABLE``, write
+``MARKER_INTERVAL`` and enable the links again.
+
+``req_ready`` falls as soon as ``core_rst_n`` falls and stays low for the
+reset and then for the 64 cycles in which the write counters are cleared.
+A reset of one link's lane or transmit domain closes the request port for
+the same 64 cycles once the top sees that link go down. The interface
+document gives the cycle counts measured for a request offered in the first
+cycle after each reset.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_req`` and ``cfg_ack``.
+The requester may run on any clock.
+
+1. Set ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, then raise
+   ``cfg_req``.
+2. Wait for ``cfg_ack`` high; ``cfg_rdata`` is valid and stays stable while
+   ``cfg_ack`` is high. Keep the fields stable until ``cfg_ack`` is seen.
+3. Lower ``cfg_req``, and wait for ``cfg_ack`` low before the next access.
+
+``cfg_req`` passes a two-flip-flop synchroniser, and the fields are sampled
+only once the synchronised request is high. The fields have therefore been
+stable for at least two ``core_clk`` periods when they are sampled, which is
+the reason for their two-period maximum delay (1379.3 ps) in place of a
+single-cycle budget. In the other direction ``cfg_rdata`` is written one
+cycle before ``cfg_ack`` rises and is held while it is high, and the
+requester synchronises ``cfg_ack``, so ``cfg_ack`` and ``cfg_rdata`` have the
+same two-period bound. The requester must synchronise ``cfg_ack`` into its
+own clock.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``scan_clk``
+     - shift clock, 100 MHz, timed in mode ``shift`` only
+   * - ``test_mode``
+     - selects ``scan_clk`` at every clock domain's root and bypasses the
+       reset synchronisers
+   * - ``scan_en``
+     - shift enable of every scan flip-flop and clock gate
+   * - ``scan_in[143:0]``, ``scan_out[143:0]``
+     - chain 32n + c is chain c of link n (c = 0 to 31); chains 128 to 143
+       are the top's own
+
+A chain holds at most 1,000 flip-flops of one clock. Each partition has two
+chains for each lane clock, one for ``tx_clk`` and fifteen for ``core_clk``.
+The chains are stitched after placement, and their lengths and flip-flops
+come from the stitch step's chain list. All 144 chains shift their pattern
+through their listed flip-flops on the routed netlists (run sim-3, zero
+delay). Only shift is timed: capture with functional clocks is not
+constrained or checked.
+
+Constraints
+-----------
+
+One SDC file for each mode is handed off with the block. Both files use ps
+and fF, and the clock names are the port names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - ``test_mode``, ``scan_en``
+     - Clocks
+   * - ``func``
+     - ``constraints/celle_d2d_func.sdc``
+     - 0, 0
+     - ``core_clk`` (689.655 ps), 32 lane clocks (2559.74 ps), 4 transmit
+       clocks (2560 ps); ``scan_clk`` and ``scan_in`` held at 0
+   * - ``shift``
+     - ``constraints/celle_d2d_shift.sdc``
+     - 1, 1
+     - ``scan_clk`` (10 ns) alone
+
+The port budgets that the compute die must meet in mode ``func`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Reference
+   * - ``req_*``, ``rsp_ready`` (inputs)
+     - data arrives at most 280 ps after the clock edge, held at least 0 ps
+     - mean ``core_clk`` arrival at the port registers
+   * - ``req_ready``, ``rsp_*``, ``fence_*`` (outputs)
+     - 280 ps of the period stay outside the block
+     - mean ``core_clk`` arrival at the port registers
+   * - ``phy<n>_rx_data<k>``
+     - 150 to 1150 ps after the lane clock
+     - clock pin
+   * - ``phy<n>_tx_data<k>``
+     - 1150 ps setup and 150 ps hold at the PHY
+     - clock pin
+   * - ``cfg_*``
+     - two ``core_clk`` periods (1379.3 ps), see Register port
+     - none
+
+Every path between two asynchronous clocks is bounded by a maximum delay
+(480 ps for lane and transmit crossings), with its hold check cut. The
+constraints document gives every exception with its reason.
+
+Rules for the fabric ports
+--------------------------
+
+The compute die's fabric must keep these rules. The interface document gives
+the outcome of every case where requests meet.
+
+* A request transfers on an edge where ``req_valid`` and ``req_ready`` are
+  both high. The requester must not count on ``req_ready`` in the cycle
+  after it falls: it is registered.
+* The status field of a request is zero, and only ``READ``, ``WRITE`` and
+  ``FENCE`` are sent to links. Any other opcode is answered with status 2.
+* The block does not read the tag. A requester that matches responses by
+  tag must keep tags unique among its outstanding reads and writes.
+* Order is kept only between requests to one line. Requests to different
+  lines may be performed and answered in any order. A requester that needs
+  writes of a domain to be complete must send a ``FENCE`` of that domain and
+  wait for its release.
+* ``fence_valid`` has no back-pressure: the fabric must take a release in
+  every cycle in which it is high.
+* Once ``rsp_valid`` is high, the response stays unchanged until
+  ``rsp_ready`` is high. A fabric that holds ``rsp_ready`` low stops the
+  links' receive side, and with it every read answer behind the held one.
+* A write answered with a ``WRITE_RSP`` was not performed. A fence released
+  with ``fence_error`` set means that a write of its domain may have been
+  lost; the block does not say which.
+* ``MARKER_INTERVAL`` is changed only while every link is disabled.
+
+Open items
+----------
+
+These are the rows of ``signoff/pending`` at this commit, with their figures.
+Each will be updated from the re-closed layout **[open: re-closed layout]**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Partition mutants
+     - 25 of 30 caught against 26 (18 of 20 in control logic); the five
+       survivors show no effect at the ports or are reached by no run, by
+       analysis that is not a proof
+     - mut-2, link-10 sign-off
+   * - Top routing
+     - 0 router violations; the repair stage's own two-corner figure can
+       read ``core_clk`` hold below 0 ps at FF on fabric inputs, while the
+       one-corner probes read +5.5 ps setup and +3.5 ps hold
+     - top-25
+   * - Locked cell limits
+     - 152,000 cells for the partition and 60,000 for the top, twice the
+       specification's estimates of 76,000 and 30,000; the design is held
+       to the estimates
+     - locked limits
+   * - ``core_clk`` inside a partition
+     - 267.0 ps to the line store's clock pin at SS, against the plan's
+       200 ps
+     - checks-5
+   * - Flat timing of the top
+     - ``func`` met (+2.9 / +20.6 ps at SS, +173.7 / +1.9 ps at FF);
+       ``shift`` hold -571.7 ps (SS) and -447.0 ps (FF) on functional data
+       pins of top registers fed by the partitions, which capture nothing
+       while ``scan_en`` is high
+     - checks-5
+   * - ``core_clk`` insertion of the top
+     - 649.6 ps against 650 ps and 57.9 ps skew (met); up to 378.0 ps to the
+       partition pins against the plan's 360 ps and up to 263.0 ps inside
+       against 200 ps
+     - checks-5
+   * - Levels
+     - the partition's last whole run (link-10) is open on mutants
+     - link-10 sign-off
+   * - Top IR drop
+     - 3.80% on VDD and 3.40% on VSS at the partitions against 2% (top-22,
+       straps that broke the M7 width rule); 2.36% in the strip alone with
+       straps within the rule (top-24); the grid is not yet sized for both
+     - top-22 sign-off, top-25
+   * - Top slack
+     - hold -2.6 ps at FF on ``req_data[340]`` into the request port's
+       input register; the probes read +3.5 ps there
+     - top-25
