@@ -42,6 +42,10 @@ for level in d2d_link celle_d2d; do
   signoff_step "function-${level}" "signoff/${level}.toml --only lock,design,bench,mutants --out build/ci/signoff-${level}"
 done
 
+# reset runs beyond the sign-off bench's twelve, and their wrong expectations
+step "bench-resets" make bench-resets
+step "bench-resets-rejects" make bench-resets-selftest
+
 for level in d2d_link celle_d2d; do
   step "synth-${level}" make "synth-${level}"
   signoff_step "early-synth-${level}" "signoff/${level}.toml --early build/${level}/synth.v --out build/ci/early-${level}"

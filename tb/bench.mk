@@ -41,3 +41,53 @@ bench: $(BENCH_DIR)/obj/bench
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/run.*.log || true; \
 	exit $$failed
+
+# Reset runs outside the sign-off list, which holds twelve runs at most: a request in the first
+# cycle after each reset, and each reset at its minimum in every core cycle of a clock crossing.
+BENCH_RESET_RUNS := +test=reset_first +test=reset_first,+core_alone \
+	+test=reset_sweep,+reset=lane +test=reset_sweep,+reset=tx,+offsets=24 \
+	+test=reset_sweep,+reset=core +test=reset_sweep,+reset=all
+
+# one wrong expectation for each new check, and the line that its failure must print
+BENCH_RESET_BAD := +test=reset_first,+bad=closed:'before the counters were cleared' \
+	+test=reset_first,+bad=status:'was answered with status 1' \
+	+test=reset_sweep,+reset=lane,+bad=sweep:'went down at the far end|answered with an error while the link was up'
+
+.PHONY: bench-resets bench-resets-selftest
+bench-resets: $(BENCH_DIR)/obj/bench
+	@failed=0; \
+	for run in $(BENCH_RESET_RUNS); do \
+		name=$$(echo $$run | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+		log=$(BENCH_DIR)/run.$$name.log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_DIR)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}'); \
+		last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+			echo "pass  $$name  $$seconds s"; \
+		else \
+			echo "FAIL  $$name  $$seconds s: $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log || echo "$$last")"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# each bad run must end in BENCH FAIL with its own message
+bench-resets-selftest: $(BENCH_DIR)/obj/bench
+	@failed=0; \
+	for entry in $(BENCH_RESET_BAD); do \
+		run=$${entry%%:*}; \
+		expected=$${entry#*:}; \
+		name=$$(echo $$run | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+		log=$(BENCH_DIR)/bad.$$name.log; \
+		$(BENCH_DIR)/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		line=$$(grep -m 1 'BENCH FAIL' $$log); \
+		if echo "$$line" | grep -q -E "$$expected" && ! grep -q '^BENCH PASS' $$log; then \
+			echo "fails as it must  $$name: $$line"; \
+		else \
+			echo "NOT CAUGHT  $$name: $$(tail -n 1 $$log)"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed

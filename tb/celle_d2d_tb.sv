@@ -552,6 +552,13 @@ module celle_d2d_tb;
   logic [31:0] cfg_rdata_before = '0;
   bit cfg_busy = 1'b0;
 
+  // reset runs: the response to one watched request, and the bad input that a run may be given
+  int watched_tag = -1;
+  bit watched_seen = 1'b0;
+  logic [3:0] watched_status = '0;
+  string bad_input = "";
+  bit core_alone_start = 1'b0;
+
   // link watch
   bit [3:0] down_allowed = 4'h0;
   bit [3:0] protocol_allowed = 4'h0;
@@ -780,6 +787,13 @@ module celle_d2d_tb;
       1: rsp_ready <= $urandom_range(99) < rsp_ready_share;
       default: rsp_ready <= 1'b0;
     endcase
+  end
+
+  always @(posedge core_clk) begin
+    if (checking && core_rst_n && rsp_valid && rsp_ready && watched_tag >= 0 && int'(rsp_hdr[27:12]) == watched_tag) begin
+      watched_status = rsp_hdr[31:28];
+      watched_seen = 1'b1;
+    end
   end
 
   // fence releases
@@ -2096,6 +2110,142 @@ module celle_d2d_tb;
     rsp_mode = 0;
   endtask
 
+  // The links go down at a reset of any of their domains, so the far end of each must go down too
+  // and come back. With +bad=sweep the bench expects the link to stay up.
+  function automatic void arm_reset(bit core, bit [3:0] links);
+    if (bad_input == "sweep") return;
+    if (core) begin
+      down_allowed = 4'hF;
+      protocol_allowed = 4'hF;
+      downs_mark = far_downs;
+    end else begin
+      for (int n = 0; n < 4; n++) if (links[n]) expect_failure(n, 1'b0);
+    end
+  endfunction
+
+  task automatic recover_after_reset(bit core, bit [3:0] links);
+    if (core) begin
+      wait_port_idle();
+      fork
+        bring_up(4'hF);
+        for (int n = 0; n < 4; n++) wait_down(n, 3000.0);
+      join
+      wait_fences();
+      quiesce();
+      recover_links(4'hF);
+    end else begin
+      for (int n = 0; n < 4; n++) if (links[n]) wait_down(n, 2000.0);
+      traffic_on = 1'b0;
+      for (int n = 0; n < 4; n++) if (links[n]) wait_far(n, 1'b1);
+      wait_port_idle();
+      wait_links_up(links);
+      quiesce();
+      fence_open_domains();
+      recover_links(links);
+    end
+  endtask
+
+  // A read, a write and a fence of a fresh domain stand on the pins from the first core edge after
+  // the reset ends, and a register read starts in that cycle. The port takes nothing while the top
+  // clears the counters of the links that went down, at least 64 cycles after a core reset, and the
+  // read and the write to the link that is down are answered with status 1.
+  task automatic first_access_case(string kind, int link, int domain);
+    bit core = (kind == "core");
+    bit [3:0] links = core ? 4'hF : 4'(1 << link);
+    logic [511:0] data;
+    logic [31:0] value;
+    longint released;
+    int count_before = release_count[domain];
+    int closed_cycles = (bad_input == "closed") ? 100000 : (core ? 64 : 1);
+    step($sformatf("%s reset of link %0d with an access in the first cycle after it", kind, link), 12000.0);
+    traffic(45, 45, 5, 5, 0.5, 4'hF);
+    wait_cycles(100 + $urandom_range(100));
+    traffic_on = 1'b0;
+    wait_port_idle();
+    wait_cycles($urandom_range(4));
+    #($urandom_range(999) * period_ns / 1000.0);
+    arm_reset(core, links);
+    pulse_resets(core, kind == "lane" ? links : 4'h0, kind == "tx" ? links : 4'h0, 1'b1);
+    released = reset_released_cycle;
+    if (!core) released = cycle + 1;
+    watched_seen = 1'b0;
+    watched_tag = push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), domain);
+    push_write(line_on_link({26'($urandom), 32'($urandom)}, link), domain, data);
+    void'(push(OP_FENCE, pick_line(4'hF), domain));
+    watch_first_accept = 1'b1;
+    register_read(core ? ID_ADDRESS : link_register(LINK_STATUS_ADDRESS, link), value);
+    if (core && value != 32'hD2D0_0001) fail($sformatf("ID reads %h in the first register access after the core reset", value));
+    if (!core && value[0]) fail($sformatf("LINK_STATUS of link %0d shows the link up in the first register access after its %s reset", link, kind));
+    wait_port_idle();
+    $display("%s reset of link %0d: the first request was accepted %0d cycles after the reset ended", kind, link, first_accept_cycle - released);
+    if (first_accept_cycle - released < closed_cycles)
+      fail($sformatf("the port took a request %0d cycles after the %s reset ended, before the counters were cleared", first_accept_cycle - released, kind));
+    while (!watched_seen) @(posedge core_clk);
+    if (watched_status != ((bad_input == "status") ? STATUS_GOOD : STATUS_LINK_DOWN))
+      fail($sformatf("the read offered in the first cycle after the %s reset was answered with status %0d", kind, watched_status));
+    watched_tag = -1;
+    wait_release(domain, count_before);
+    recover_after_reset(core, links);
+    strict_access(link, domain + 1);
+  endtask
+
+  task automatic run_reset_first();
+    int link = $urandom_range(3);
+    step("bring-up", 6000.0);
+    bring_up(4'hF);
+    first_access_case("core", link, 130);
+    first_access_case("lane", (link + 1) % 4, 132);
+    first_access_case("tx", (link + 2) % 4, 134);
+  endtask
+
+  // A flit crosses from the lane clocks to the core clock after the far end sends it, and from the
+  // core clock to the transmit clock after a write to the link is accepted. The reset is asserted
+  // on every core cycle of that span in turn, at a random point in the cycle.
+  task automatic run_reset_sweep();
+    string kind = "lane";
+    int offsets = 12;
+    void'($value$plusargs("reset=%s", kind));
+    void'($value$plusargs("offsets=%d", offsets));
+    step("bring-up", 6000.0);
+    bring_up(4'hF);
+    for (int offset = 0; offset < offsets; offset++) begin
+      int link = offset % 4;
+      bit core = (kind == "core" || kind == "all");
+      bit [3:0] links = core ? 4'hF : 4'(1 << link);
+      logic [31:0] value;
+      step($sformatf("%s reset %0d core cycles into a transfer on link %0d", kind, offset, link), 12000.0);
+      traffic(45, 45, 5, 5, 0.5, 4'hF);
+      wait_cycles(60 + $urandom_range(40));
+      if (kind == "tx") begin
+        do @(posedge core_clk); while (!(req_valid && req_ready && req_hdr[3:0] == OP_WRITE && link_of(req_hdr[89:32]) == link));
+      end else begin
+        case (link)
+          0: @(u_far0.flit_sent_event);
+          1: @(u_far1.flit_sent_event);
+          2: @(u_far2.flit_sent_event);
+          default: @(u_far3.flit_sent_event);
+        endcase
+        @(posedge core_clk);
+      end
+      // A register read that a core reset meets must still end with its acknowledge. The reset
+      // clears cfg_rdata with cfg_ack, so a requester that saw the acknowledge just before the
+      // reset took it down reads zero, the reset value, and not the register.
+      if (core) fork
+        begin
+          register_read(ID_ADDRESS, value);
+          if (value == 32'h0) $display("a register read that the core reset met returned zero, the reset value of cfg_rdata");
+          else if (value != 32'hD2D0_0001) fail($sformatf("ID reads %h after a read that a core reset met", value));
+        end
+      join_none
+      wait_cycles(offset);
+      #($urandom_range(999) * period_ns / 1000.0);
+      arm_reset(core, links);
+      pulse_resets(core, kind == "lane" || kind == "all" ? links : 4'h0, kind == "tx" || kind == "all" ? links : 4'h0, 1'b1);
+      recover_after_reset(core, links);
+    end
+    strict_access(0, 140);
+  endtask
+
   task automatic finish_run();
     int compared = 0;
     int skipped = 0;
@@ -2156,6 +2306,8 @@ module celle_d2d_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("bad=%s", bad_input));
+    core_alone_start = $test$plusargs("core_alone");
     for (int d = 0; d < 256; d++) begin
       release_count[d] = 0;
       release_cycle[d] = 0;
@@ -2171,7 +2323,8 @@ module celle_d2d_tb;
       "lock": marker_interval = 16;
       default: marker_interval = 64;
     endcase
-    if (test_name != "reset_all") begin
+    // with +core_alone only core_rst_n is pulsed, at its minimum, from the random start
+    if (test_name != "reset_all" && !core_alone_start) begin
       core_rst_n = 1'b0;
       rx_rst_n = 4'h0;
       tx_rst_n = 4'h0;
@@ -2182,8 +2335,8 @@ module celle_d2d_tb;
     if (test_name == "fences" || test_name == "counters" || test_name == "random")
       for (int n = 0; n < 4; n++) far_late_acknowledge(n, 1'b1);
 
-    if (test_name == "reset_all") #($urandom_range(9000) / 1000.0 + 1.0);
-    pulse_resets(1'b1, 4'hF, 4'hF, test_name == "reset_all");
+    if (test_name == "reset_all" || core_alone_start) #($urandom_range(9000) / 1000.0 + 1.0);
+    pulse_resets(1'b1, core_alone_start ? 4'h0 : 4'hF, core_alone_start ? 4'h0 : 4'hF, test_name == "reset_all" || core_alone_start);
     released_ns = $realtime;
     wait_cycles(4);
     checking = 1'b1;
@@ -2211,6 +2364,8 @@ module celle_d2d_tb;
       "lock": run_lock();
       "loop": run_loop();
       "random": run_random();
+      "reset_first": run_reset_first();
+      "reset_sweep": run_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
