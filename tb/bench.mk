@@ -91,3 +91,19 @@ bench-resets-selftest: $(BENCH_DIR)/obj/bench
 		fi; \
 	done; \
 	exit $$failed
+
+# Stall counts of the request port in the workload's transmit windows. The probe reads signals
+# inside the design, so it has a build of its own and no place in the sign-off bench.
+BENCH_RATE_DIR := build/bench-rate
+BENCH_RATE_WINDOW ?= 20000
+
+$(BENCH_RATE_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_JSON) tb/rate_probe.sv
+	mkdir -p $(BENCH_RATE_DIR)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_RATE_DIR)/obj -o bench $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/rate_probe.sv > $(BENCH_RATE_DIR)/build.log 2>&1 \
+		|| { grep -m 5 '%Error' $(BENCH_RATE_DIR)/build.log; exit 1; }
+
+.PHONY: bench-rate
+bench-rate: $(BENCH_RATE_DIR)/obj/bench
+	@$(BENCH_RATE_DIR)/obj/bench +test=workload +window=$(BENCH_RATE_WINDOW) +period_ns=$(BENCH_PERIOD) > $(BENCH_RATE_DIR)/run.log 2>&1; \
+	grep -e '^RATE' -e 'window:' -e 'transmit:' -e 'BENCH' $(BENCH_RATE_DIR)/run.log; \
+	tail -n 1 $(BENCH_RATE_DIR)/run.log | grep -q '^BENCH PASS'
