@@ -186,3 +186,155 @@ A response occupies two consecutive beats of one link, never interleaved with
 another response of that link. ``sts_link_up`` and ``cpl_valid`` have the same
 latency to the partition's ports, so the top sees every completion of an epoch
 before it sees the link go down.
+
+Where requests meet
+-------------------
+
+This section gives the outcome wherever two requests, or a request and a
+reset or register access, meet on one address or resource, as the RTL
+behaves. Where no outcome is given the order is free, and a check must
+accept every order. The testbench run that shows each outcome is named.
+
+Requests to one line
+~~~~~~~~~~~~~~~~~~~~
+
+The hash sends every request to one line over one link, and the port, the
+header queue, the link and the far end keep their order. So:
+
+* A read accepted after a write to the same line returns that write's line,
+  or a later write's. A read accepted before it returns the older line.
+* Reads of one line are answered in the order they were accepted.
+* A ``WRITE`` has no response while its link stays up, so nothing is
+  ordered between a write and responses to other requests.
+* Responses to requests on different lines, even on one link, may come in
+  any order. The top's error answers (status 1 for a link that is down,
+  status 2 for a bad opcode) merge with the links' responses in turn, and
+  their order against them is free.
+
+Runs ``random`` and ``lock`` send 30 to 40% of their requests to a few hot
+lines, and every read is compared with the reference model's value of its
+line at acceptance.
+
+Fences
+~~~~~~
+
+A ``FENCE`` takes no link. It waits until every write of its domain that
+was accepted before it has completed on every link it was sent to, and is
+then released on ``fence_valid`` with its domain.
+
+* Writes of one domain outstanding on several links: the fence is released
+  only when the last of them has completed, five cycles after the top
+  registers that completion when no other fence is released ahead of it
+  (run ``fences``, every link used in its last trial).
+* A write of the fence's domain accepted after the fence is held at the
+  head of the request port until the fence is released, and so are all
+  requests behind it, to any link (run ``fences``, write behind a pending
+  fence). Writes of other domains and reads are not held.
+* Fences of different domains are released in the order in which their
+  domains drain, one a cycle, the oldest first among those ready on one
+  edge. A younger fence can leave before an older one (run ``fences``,
+  second fence drained first).
+* Two fences of one domain ready on one edge leave on consecutive cycles,
+  the older first (counter unit testbench).
+* A fence with no write of its domain outstanding waits for no completion
+  and is released once it has passed the counter pipeline (run ``fences``,
+  fence with no writes).
+* A fifth pending fence holds the port until one is released (run
+  ``fences``, fence queue full).
+
+A link going down
+~~~~~~~~~~~~~~~~~
+
+When link n goes down (a CRC failure, a protocol error, a lane or transmit
+reset, ``LINK_RESET`` or ``LINK_ENABLE`` cleared) with reads and writes
+outstanding:
+
+* Every request still in the partition's header queue, and every read in its
+  read table, is answered once with status 1 (``READ_RSP`` with a zero line
+  for a read, ``WRITE_RSP`` for a write). A write answered this way was not
+  sent. The order of these answers is free.
+* A write already sent may or may not have been performed at the far end.
+  The top adds link n's outstanding writes to ``STRANDED_WRITES`` and sets
+  the lost-write flag of each domain whose counter on link n is not zero.
+  The next fence of such a domain is released with ``fence_error`` set,
+  once its domain's writes on the other links have completed (run
+  ``errors``, lost writes and a fence over two links).
+* A read already sent may have been performed. Its far-end answer comes in
+  the old epoch and is dropped and counted in ``DROPPED_RESPONSES`` (run
+  ``credits``, old-epoch read answers).
+* From the edge on which the top sees the link down it clears link n's 256
+  counters in 64 cycles, and the request port accepts nothing, to any link,
+  in that time. After it, requests hashed to link n are answered by the top
+  with status 1 and not counted, until the top sees the link up.
+* Requests to the other links are not affected beyond that pause.
+
+Runs ``errors``, ``reset_lane``, ``reset_tx`` and ``reset_first`` show these
+outcomes.
+
+Register accesses during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write takes effect on one ``core_clk`` edge after ``cfg_req``
+rises and five edges before ``cfg_ack`` rises (read from the RTL). A register read
+samples its register on one edge in that span. A fabric request accepted
+before ``cfg_req`` rises is ordered before the access, one accepted after
+``cfg_ack`` is seen high is ordered after it, and between the two the order
+is free.
+
+* ``LINK_ENABLE`` cleared or ``LINK_RESET`` for link n during traffic takes
+  link n down, with the outcomes above (runs ``errors`` and ``reset_tx``).
+* ``CRC_INJECT`` corrupts the next control flit that link n sends after the
+  pulse reaches it, and the far end takes the link down (run ``errors``).
+* ``MARKER_INTERVAL`` written while a link is enabled has no defined
+  outcome: the requester must disable the links first.
+* Counters read during traffic (``OUTSTANDING_WRITES``,
+  ``STRANDED_WRITES``, ``FENCE_STATUS``) give their value on the sampling
+  edge. Any later change is seen only by a later read.
+* An access that a core reset meets while ``cfg_req`` is high is performed
+  again from its start once the reset has ended, and then acknowledged: a
+  write is applied twice (so ``LINK_RESET`` and ``CRC_INJECT`` act twice,
+  which is read from the RTL and not run) and a read returns the value
+  after the reset. The reset clears
+  ``cfg_ack`` and ``cfg_rdata`` together, so a requester that has already
+  sampled an acknowledge when the reset takes it down reads zero, the reset
+  value of ``cfg_rdata``, in place of the register. A requester must
+  repeat a read that a core reset may have met. Runs ``reset_sweep`` with
+  ``+reset=core`` and ``+reset=all`` each met this once in twelve cases
+  (seed 1), and every other read across the reset returned the register.
+
+A request in the first cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset or clearing
+its counters. Run ``reset_first`` offers a read and a write to the reset
+link and a fence of a new domain from the first edge after each reset ends,
+and starts a register access in that cycle. The cycle counts below are those
+of the run with seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Request port
+     - Read and write to the reset link
+     - Register port
+   * - ``core_rst_n``
+     - ``req_ready`` is low from the assertion until the counters are
+       cleared; the first request is taken 70 cycles after the reset
+       ends (64 of clearing and the reset's own register stages)
+     - answered with status 1, since no link is up again by then; the
+       fence is released, and since the write was never counted the RTL
+       sets no lost-write flag for it (the bench accepts either value of
+       ``fence_error`` here)
+     - an access started in the first cycle is performed and acknowledged
+   * - ``phy<n>_rx_rst_n``
+     - stays open until the top sees link n down, then closed for the 64
+       cycles of the counter clear; the first request is taken 42
+       cycles after the reset ends
+     - answered with status 1 by the top
+     - acknowledged; ``LINK_STATUS`` shows the link not up
+   * - ``phy<n>_tx_rst_n``
+     - as for a lane reset; the first request is taken 42 cycles
+       after the reset ends
+     - answered with status 1 by the top
+     - acknowledged; ``LINK_STATUS`` shows the link not up
