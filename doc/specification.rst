@@ -806,6 +806,77 @@ Budgets
      - at most 1,000 flip-flops of one clock
      - 32 chains a partition, 144 at the top
 
+Test plan
+---------
+
+The top-level testbench (``celle_d2d_tb``) checks every response, fence
+release and far-end line against a reference model. Each run is chosen by
+``+test=``. The twelve runs of ``make bench`` are the sign-off bench, and
+the reset runs of ``make bench-resets`` add what a reset must do at its
+minimum length and in the cycles around it. CI runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - flit rate in each direction, credit loop, random-address window
+   * - ``fences``, ``counters``, ``credits``
+     - fence release bound and order, counter bypasses, credit deadlock and
+       old-epoch answers
+   * - ``errors``
+     - CRC failures both ways, lost writes, far-end restarts, protocol
+       errors, lane buffer overflow, a disabled link
+   * - ``lock``, ``loop``, ``random``
+     - block lock at random offsets, rate beyond the credit loop, mixed
+       traffic with response back-pressure
+
+Resets are covered by these runs. Every reset is applied at its minimum low
+time unless a run says otherwise, and every run ends by draining the traffic
+and comparing the far ends' memories with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Run
+   * - ``core_rst_n`` alone in mid-traffic, with writes outstanding
+     - ``reset_core``, ``reset_first``
+   * - ``phy<n>_rx_rst_n`` alone in mid-traffic, at three phases of the
+       lane clock
+     - ``reset_lane``, ``reset_first``
+   * - ``phy<n>_tx_rst_n`` alone in mid-traffic, and ``LINK_RESET``
+     - ``reset_tx``, ``reset_first``
+   * - a request on the first edge after each reset ends, and a register
+       access started in that cycle
+     - ``reset_first`` (one case for each of the three resets)
+   * - every reset together from a random start state
+     - ``reset_all``
+   * - ``core_rst_n`` alone from a random start state, the lane and transmit
+       resets never asserted
+     - ``reset_first +core_alone``
+   * - a lane reset in each core cycle of a flit crossing from the lane
+       clocks to ``core_clk`` (12 offsets, against one lane cycle and three
+       core stages)
+     - ``reset_sweep +reset=lane``
+   * - a transmit reset in each core cycle from a write's acceptance to its
+       flit crossing to the transmit clock (24 offsets, against about 18
+       stages counted in the RTL)
+     - ``reset_sweep +reset=tx +offsets=24``
+   * - ``core_rst_n`` in each core cycle of a flit crossing into
+       ``core_clk``, with a register access in flight (12 offsets)
+     - ``reset_sweep +reset=core``
+   * - every reset together in each of those cycles (12 offsets)
+     - ``reset_sweep +reset=all``
+
+A lane or transmit reset alone cannot start from a random state, since the
+core logic is not reset by it. The sweeps assert the reset on every core
+cycle of the span that the crossing needs, at a random point in the cycle,
+and the lane and transmit clocks drift against ``core_clk``, so the phase in
+the slower clock differs from case to case. ``make bench-resets-selftest``
+gives the reset runs wrong expectations and requires each to fail.
+
 Protocol model
 --------------
 
