@@ -501,14 +501,27 @@ and a request reaches the head two edges after it is accepted.
 
 The port issues in order. A request whose link has no header, line or
 staging credit stalls the requests behind it, also those for other links.
-Under uniformly random line addresses at one request a cycle, this
-head-of-line blocking leaves links without work: in the workload run's
-random-address window the port accepted 0.70 writes a cycle, against 0.81
-that the four links can send, and the links sent a flit every 3.75 to 3.81
-core cycles. A queueing estimate of four links with an in-order port gives
-1 to 6% idle slots for header queues of 16 to 96 entries, so a deeper queue
-does not cure it. The link rate is stated for a link that has work, and is
-measured with line addresses that spread evenly over the links.
+
+A link sends g writes in g + 1 flit slots, where g is the number of writes
+in a header flit, so its write rate is g / (g + 1) of its slots less the
+slots that carry an idle or a credit flit. With full groups (g = 3) four
+links carry 4 x 3/4 / 3.712 = 0.808 writes a cycle. The scheduler fills a
+header flit past its first slot only while another header stays queued, so
+a group of three needs four queued headers. Under head-of-line blocking the
+links that the port is not waiting for run short of headers, and their
+groups shrink before their slots go idle. In the workload run's
+random-address window (10,000 cycles, run rate-1) the port accepted 0.728
+writes a cycle. Header credits held it in 25% of the cycles and staging
+credits in 2.2%. The links' groups averaged 2.15 to 2.47 writes, which costs
+about 7% (g / (g + 1) of 0.68 to 0.71 against 0.75). Idle slots (about
+1.1%) and credit flits (about 1.5%) cost 2.5%, and the links sent a flit
+every 3.74 to 3.77 core cycles. A queueing estimate that counts a link as
+losing only when its queue is empty gives the idle slots alone, and so
+understates the loss. With streaming addresses every link always has work,
+and a third of the groups still carry two writes, so the four links send
+0.782 writes a cycle (run rate-1). The link rate is stated for a link that
+has work, as a flit every 3.72 core cycles, and is measured with line
+addresses that spread evenly over the links.
 
 Counters and fences
 -------------------

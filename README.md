@@ -100,10 +100,13 @@ Open, and listed in `signoff/pending`:
   inside it (378.0 and 267.0 ps); the limit of 650 ps in all is met by
   0.4 ps. The flat top's hold in mode shift on functional data pins, which
   capture nothing while `scan_en` is high (checks-5).
-- With uniformly random line addresses the in-order request port leaves
-  links without work (head-of-line blocking, 0.70 writes a cycle against
-  0.81), which the specification states; the rate figure is measured on
-  streaming traffic.
+- With uniformly random line addresses the port accepts 0.728 writes a
+  cycle against 0.808 with full groups, and 0.782 with streaming addresses
+  (run rate-1): head-of-line blocking leaves the other links short of
+  headers, and the scheduler then sends groups of one or two writes. Run
+  rate-1 proposes two RTL changes (a third slot without a spare header, and
+  eight staging credits), not made since the RTL is frozen. The rate figure
+  is measured on streaming traffic.
 - The twelve testbench runs took 47 s together in the partition's last
   whole run, over the 40 s that the sign-off suggests for its gate-level and
   mutant runs.
@@ -129,6 +132,8 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
 
     make ci                 # the test command: what CI runs
     make bench              # every testbench run
+    make bench-resets       # reset runs beyond the sign-off bench (and -selftest)
+    make bench-rate         # request port stall counts, outside CI
     make synth              # both levels
     make place-d2d_link     # floorplan and placement (also cts-, route-, gds-)
     make check-floorplan-d2d_link
