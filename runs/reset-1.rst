@@ -1,5 +1,5 @@
 reset-1: requests after each reset, and resets in every cycle of a crossing
-==========================================================================
+===========================================================================
 
 The sign-off bench holds twelve runs at most, and all twelve are in use, so
 the new reset runs stand in ``make bench-resets``, which CI runs after the
