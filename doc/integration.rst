@@ -31,8 +31,8 @@ Outline and pins
      - link-10 sign-off
    * - Routing layers
      - M2 to M7 at the top, only M7 over the partitions; M8 and above are
-       free for the compute die
-     - top-22 sign-off
+       left to the compute die
+     - floorplan in the specification
    * - Abstract and timing views
      - LEF, Liberty at SS, TT and FF, netlist and SPEF from ``make views``
      - **[open: re-closed layout]**
@@ -108,9 +108,9 @@ of the routed layout, from the entry pin to the register clock pins.
      - checks-5
    * - ``phy<n>_rx_clk<k>``, ``phy<n>_tx_clk``
      - north edge beside the lane, partition middle
-     - worst 207.5 ps
+     - worst 207.5 ps (the record gives no corner)
      - not recorded
-     - 10.7 ps at SS
+     - 10.7 ps
      - 380 ps insertion, 60 ps skew
      - checks-5
    * - ``scan_clk``
