@@ -501,14 +501,27 @@ and a request reaches the head two edges after it is accepted.
 
 The port issues in order. A request whose link has no header, line or
 staging credit stalls the requests behind it, also those for other links.
-Under uniformly random line addresses at one request a cycle, this
-head-of-line blocking leaves links without work: in the workload run's
-random-address window the port accepted 0.70 writes a cycle, against 0.81
-that the four links can send, and the links sent a flit every 3.75 to 3.81
-core cycles. A queueing estimate of four links with an in-order port gives
-1 to 6% idle slots for header queues of 16 to 96 entries, so a deeper queue
-does not cure it. The link rate is stated for a link that has work, and is
-measured with line addresses that spread evenly over the links.
+
+A link sends g writes in g + 1 flit slots, where g is the number of writes
+in a header flit, so its write rate is g / (g + 1) of its slots less the
+slots that carry an idle or a credit flit. With full groups (g = 3) four
+links carry 4 x 3/4 / 3.712 = 0.808 writes a cycle. The scheduler fills a
+header flit past its first slot only while another header stays queued, so
+a group of three needs four queued headers. Under head-of-line blocking the
+links that the port is not waiting for run short of headers, and their
+groups shrink before their slots go idle. In the workload run's
+random-address window (10,000 cycles, run rate-1) the port accepted 0.728
+writes a cycle. Header credits held it in 25% of the cycles and staging
+credits in 2.2%. The links' groups averaged 2.15 to 2.47 writes, which costs
+about 7% (g / (g + 1) of 0.68 to 0.71 against 0.75). Idle slots (about
+1.1%) and credit flits (about 1.5%) cost 2.5%, and the links sent a flit
+every 3.74 to 3.77 core cycles. A queueing estimate that counts a link as
+losing only when its queue is empty gives the idle slots alone, and so
+understates the loss. With streaming addresses every link always has work,
+and a third of the groups still carry two writes, so the four links send
+0.782 writes a cycle (run rate-1). The link rate is stated for a link that
+has work, as a flit every 3.72 core cycles, and is measured with line
+addresses that spread evenly over the links.
 
 Counters and fences
 -------------------
@@ -873,6 +886,77 @@ Budgets
    * - scan chains
      - at most 1,000 flip-flops of one clock
      - 32 chains a partition, 144 at the top
+
+Test plan
+---------
+
+The top-level testbench (``celle_d2d_tb``) checks every response, fence
+release and far-end line against a reference model. Each run is chosen by
+``+test=``. The twelve runs of ``make bench`` are the sign-off bench, and
+the reset runs of ``make bench-resets`` add what a reset must do at its
+minimum length and in the cycles around it. CI runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - flit rate in each direction, credit loop, random-address window
+   * - ``fences``, ``counters``, ``credits``
+     - fence release bound and order, counter bypasses, credit deadlock and
+       old-epoch answers
+   * - ``errors``
+     - CRC failures both ways, lost writes, far-end restarts, protocol
+       errors, lane buffer overflow, a disabled link
+   * - ``lock``, ``loop``, ``random``
+     - block lock at random offsets, rate beyond the credit loop, mixed
+       traffic with response back-pressure
+
+Resets are covered by these runs. Every reset is applied at its minimum low
+time unless a run says otherwise, and every run ends by draining the traffic
+and comparing the far ends' memories with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Run
+   * - ``core_rst_n`` alone in mid-traffic, with writes outstanding
+     - ``reset_core``, ``reset_first``
+   * - ``phy<n>_rx_rst_n`` alone in mid-traffic, at three phases of the
+       lane clock
+     - ``reset_lane``, ``reset_first``
+   * - ``phy<n>_tx_rst_n`` alone in mid-traffic, and ``LINK_RESET``
+     - ``reset_tx``, ``reset_first``
+   * - a request on the first edge after each reset ends, and a register
+       access started in that cycle
+     - ``reset_first`` (one case for each of the three resets)
+   * - every reset together from a random start state
+     - ``reset_all``
+   * - ``core_rst_n`` alone from a random start state, the lane and transmit
+       resets never asserted
+     - ``reset_first +core_alone``
+   * - a lane reset in each core cycle of a flit crossing from the lane
+       clocks to ``core_clk`` (12 offsets, against one lane cycle and three
+       core stages)
+     - ``reset_sweep +reset=lane``
+   * - a transmit reset in each core cycle from a write's acceptance to its
+       flit crossing to the transmit clock (24 offsets, against about 18
+       stages counted in the RTL)
+     - ``reset_sweep +reset=tx +offsets=24``
+   * - ``core_rst_n`` in each core cycle of a flit crossing into
+       ``core_clk``, with a register access in flight (12 offsets)
+     - ``reset_sweep +reset=core``
+   * - every reset together in each of those cycles (12 offsets)
+     - ``reset_sweep +reset=all``
+
+A lane or transmit reset alone cannot start from a random state, since the
+core logic is not reset by it. The sweeps assert the reset on every core
+cycle of the span that the crossing needs, at a random point in the cycle,
+and the lane and transmit clocks drift against ``core_clk``, so the phase in
+the slower clock differs from case to case. ``make bench-resets-selftest``
+gives the reset runs wrong expectations and requires each to fail.
 
 Protocol model
 --------------
