@@ -26,7 +26,7 @@ define tools_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS)) tools-always
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS)) tools-always
 
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
@@ -51,7 +51,7 @@ build/%/synth.v: build/%/synth.sum
 	@grep -E '^(cpu|peak memory)' build/$*/synth_results.txt
 
 # eqcheck refuses links and inputs in its working folder: it runs in the real folder, inputs one below
-$(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%: build/%/synth_eqcheck/pass
+$(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: build/%/synth_eqcheck/pass
 
 build/%/synth_eqcheck/inputs.sum: build/%/synth.v tools-always
 	$(call tools_stamp,build/$*/synth.v tools/eqcheck/job.yaml.in $(SYNTH_RTL),gatesyn eqcheck)
@@ -95,9 +95,9 @@ EQCHECK_FINAL_THREADS ?= 6
 EQCHECK_FINAL_LEVELS := d2d_link celle_d2d
 EQCHECK_FINAL_REMOVED := scan_out
 
-.PHONY: $(addprefix eqcheck-final-,$(EQCHECK_FINAL_LEVELS)) eqcheck-final-selftest
+.PHONY: $(addprefix equiv-final-,$(EQCHECK_FINAL_LEVELS)) equiv-final-selftest
 
-$(addprefix eqcheck-final-,$(EQCHECK_FINAL_LEVELS)): eqcheck-final-%: build/%/final_eqcheck/pass
+$(addprefix equiv-final-,$(EQCHECK_FINAL_LEVELS)): equiv-final-%: build/%/final_eqcheck/pass
 
 # layout files: level, file
 eqcheck_layout = $(EQCHECK_LAYOUT)/$(1)/$(2)
@@ -164,7 +164,7 @@ $(EQCHECK_BAD)/pass: tools-always
 	  $(EQCHECK_BAD)/in/final.v --cell $(EQCHECK_BAD_CELL) --reaching fakeram7_64x256 --first A1 --second B1)
 	@touch $@
 
-eqcheck-final-selftest:
+equiv-final-selftest:
 	@rm -f $(EQCHECK_BAD)/eqcheck.status $(EQCHECK_BAD)/eqcheck.log
 	@$(MAKE) --no-print-directory $(EQCHECK_BAD)/pass || true
 	@status=$$(sed -n 's/^exit \([0-9]*\) .*/\1/p' $(EQCHECK_BAD)/eqcheck.status 2>/dev/null); \
