@@ -5,11 +5,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# core budget
+# core budget: 15 cores give the layout 6 threads and the function runs 5 and 3
 cores=${CI_CORES:-$(nproc)}
 layout_threads=${FLOW_THREADS:-$((cores * 2 / 5))}
 [ "$layout_threads" -gt 8 ] && layout_threads=8
 [ "$layout_threads" -lt 2 ] && layout_threads=2
+top_function_threads=$((cores / 3))
+[ "$top_function_threads" -lt 2 ] && top_function_threads=2
+link_function_threads=$((cores / 5))
+[ "$link_function_threads" -lt 2 ] && link_function_threads=2
 
 out=build/ci
 mkdir -p "$out/steps"
@@ -38,7 +42,14 @@ add_signoff() {
   verdict_line[$1]='^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# layout chain, which is the longest path, so it comes first
+# The function runs start first with their threads pinned, so that the top's,
+# the longest step, is not left with the cores that synthesis leaves free.
+add_signoff function-celle_d2d "$top_function_threads" "$top_function_threads" "" \
+  signoff run signoff/celle_d2d.toml --only lock,design,bench,coverage,mutants -j @T@ --out "$out/signoff-celle_d2d"
+add_signoff function-d2d_link "$link_function_threads" "$link_function_threads" "" \
+  signoff run signoff/d2d_link.toml --only lock,design,bench,coverage,mutants -j @T@ --out "$out/signoff-d2d_link"
+
+# layout chain, which is the longest path
 lt=$layout_threads
 add synth-d2d_link "$lt" "$lt" "" make synth-d2d_link SYNTH_THREADS=@T@
 add synth-celle_d2d "$lt" "$lt" "" make synth-celle_d2d SYNTH_THREADS=@T@
@@ -46,12 +57,6 @@ add place-d2d_link "$lt" "$lt" "synth-d2d_link" make place-d2d_link FLOW_THREADS
 add route-d2d_link "$lt" "$lt" "place-d2d_link" make eco-d2d_link gds-d2d_link views-d2d_link FLOW_THREADS=@T@
 add place-celle_d2d "$lt" "$lt" "route-d2d_link synth-celle_d2d" make place-celle_d2d FLOW_THREADS=@T@
 add route-celle_d2d "$lt" "$lt" "place-celle_d2d" make eco-celle_d2d gds-celle_d2d FLOW_THREADS=@T@
-
-# function runs of both levels; the top's takes about twice the partition's
-add_signoff function-celle_d2d 4 2 "" \
-  signoff run signoff/celle_d2d.toml --only lock,design,bench,coverage,mutants -j @T@ --out "$out/signoff-celle_d2d"
-add_signoff function-d2d_link 3 2 "" \
-  signoff run signoff/d2d_link.toml --only lock,design,bench,coverage,mutants -j @T@ --out "$out/signoff-d2d_link"
 
 # Checks of a built stage name that stage's database with make -o, so that
 # they never restamp the inputs of a stage that the layout chain is running.
