@@ -115,7 +115,8 @@ partition's assertions after four reset edges in a row, for the gate-level
 reset run that failed from a random start; the synthesized netlists did not
 change. Later RTL changes need a reason from a report, a review or a
 failing test. The test command (`make ci`) was rehearsed from a clean clone
-of commit 2ca5fc9 (run ci-2): all 29 steps passed.
+of commit aff59f0 (run ci-3): all 30 steps passed in 53 minutes on 8 cores,
+against 71 minutes on 15 cores one step after another (run ci-2).
 
 ## Tools
 
@@ -127,7 +128,8 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
 
 ## Use
 
-    make ci                 # the test command: what CI runs
+    make ci                 # the test command: what CI runs (CI_CORES=N sets its core budget)
+    make signoff            # both levels to GDS, both whole sign-off runs, own checks and simulations
     make bench              # every testbench run
     make synth              # both levels
     make place-d2d_link     # floorplan and placement (also cts-, route-, gds-)
@@ -139,6 +141,14 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
     make sim                # scan shift of both levels, reset run of the top
     make sim-selftest       # the same checks on broken inputs, which must fail
     signoff run signoff/d2d_link.toml
+
+The test command runs its steps side by side within the core budget, all of
+the machine's cores unless `CI_CORES` says otherwise, and writes a record of
+each step's threads, start and duration to `build/ci/record.txt`. `make
+signoff` runs its steps one after the other for several hours and writes
+`build/signoff_summary.txt` with the commit, each step's verdict and each
+level's sign-off lines. Its runs renew `runs/signoff.csv`. Only one whole
+sign-off run should go on a machine at a time.
 
 The equivalence targets of both levels' synthesized and routed netlists, and
 the routed proof's self-test, are listed in `tools/README.rst`.
