@@ -209,7 +209,8 @@ Start and seconds of ci-3 are counted from the start of ``make ci``.
      - 3191
      - 8 cores
 
-The ``eqcheck-`` steps of ci-2 are the ``equiv-`` steps here.
+The equivalence steps of ci-2 had the tool's name, and are the ``equiv-``
+steps here.
 
 The top's function run was the last step to end. It started beside both
 syntheses, got the 2 cores they left free and kept them for 53 minutes.
@@ -217,7 +218,10 @@ The layout chain ended at 1738 s on 3 threads. With the budget held by the
 chain and both function runs, the partition's checks did not start until
 the top was routed. Commit 875894c therefore starts both function runs
 first, with their threads fixed at a third and a fifth of the budget (5 and
-3 of 15 cores). On 8 cores that gives the same 2 and 3 threads as here.
+3 of 15 cores). On 8 cores that gives the same 2 and 3 threads as here. The
+commit after it runs the equivalence proofs at their own thread counts, 8
+and 6, in place of the 2 to 4 that the test command set here, so that the
+test command sets none of the prover's own settings.
 
 The duration on 15 cores was not measured. Each part was, on its own: the
 layout chain took 1442 s on 8 threads in ci-2, the top's early run after
@@ -276,8 +280,9 @@ clock insertion of 684.0 ps against 650 ps is new, since run checks-5 read
 Not checked
 -----------
 
-* The test command on 15 cores, and commit 875894c's launch order, which
-  was checked only with make and the sign-off command replaced by stubs
+* The test command on 15 cores, and the two commits after aff59f0 (the
+  launch order of the function runs and the proofs' thread counts), which
+  were checked only with make and the sign-off command replaced by stubs
   that sleep.
 * The lock check in CI, since the clone had no lock folder beside it.
 * The install branch of ``.ci/run``, since every package was present.

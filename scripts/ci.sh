@@ -60,12 +60,15 @@ add route-celle_d2d "$lt" "$lt" "place-celle_d2d" make eco-celle_d2d gds-celle_d
 
 # Checks of a built stage name that stage's database with make -o, so that
 # they never restamp the inputs of a stage that the layout chain is running.
+# The equivalence proofs keep their own thread counts, 8 and 6 (tools/README.rst).
+synth_proof_threads=$((cores < 8 ? cores : 8))
+final_proof_threads=$((cores < 6 ? cores : 6))
 add_signoff early-placed-celle_d2d 3 2 "place-celle_d2d" \
   signoff run signoff/celle_d2d.toml --early build/celle_d2d/place.def -j @T@ --out "$out/early-placed-celle_d2d"
 add sim-cells 1 1 "" make build/sim/cells/cells.f
 add sim-reset-rtl 2 1 "sim-cells" make sim-reset-rtl SIM_THREADS=@T@
 for level in d2d_link celle_d2d; do
-  add "equiv-${level}" 4 2 "synth-${level}" make -o "build/${level}/synth.v" "equiv-${level}" EQCHECK_THREADS=@T@
+  add "equiv-${level}" "$synth_proof_threads" "$synth_proof_threads" "synth-${level}" make -o "build/${level}/synth.v" "equiv-${level}"
   add_signoff "early-synth-${level}" 3 2 "synth-${level}" \
     signoff run "signoff/${level}.toml" --early "build/${level}/synth.v" -j @T@ --out "$out/early-${level}"
 done
@@ -74,14 +77,14 @@ add floorplan-check-rejects 1 1 "place-d2d_link" make -o build/d2d_link/place.od
 add_signoff early-placed-d2d_link 3 2 "place-d2d_link" \
   signoff run signoff/d2d_link.toml --early build/d2d_link/place.def -j @T@ --out "$out/early-placed-d2d_link"
 add route-check-d2d_link 1 1 "route-d2d_link" scripts/check_route.sh d2d_link
-add equiv-final-d2d_link 4 2 "route-d2d_link" make equiv-final-d2d_link EQCHECK_FINAL_THREADS=@T@
-add equiv-final-rejects 4 2 "route-d2d_link" make equiv-final-selftest EQCHECK_FINAL_THREADS=@T@
+add equiv-final-d2d_link "$final_proof_threads" "$final_proof_threads" "route-d2d_link" make equiv-final-d2d_link
+add equiv-final-rejects "$final_proof_threads" "$final_proof_threads" "route-d2d_link" make equiv-final-selftest
 add own-checks-rejects 2 1 "route-d2d_link" make own-checks-selftest CHECK_THREADS=@T@
 add sim-scan-d2d_link 2 1 "route-d2d_link sim-cells" make sim-scan-d2d_link SIM_THREADS=@T@
 add sim-scan-rejects 2 1 "route-d2d_link sim-cells" make sim-scan-selftest SIM_THREADS=@T@
 add floorplan-check-celle_d2d 1 1 "place-celle_d2d" make -o build/celle_d2d/place.odb check-floorplan-celle_d2d
 add route-check-celle_d2d 1 1 "route-celle_d2d" scripts/check_route.sh celle_d2d
-add equiv-final-celle_d2d 4 2 "route-celle_d2d" make equiv-final-celle_d2d EQCHECK_FINAL_THREADS=@T@
+add equiv-final-celle_d2d "$final_proof_threads" "$final_proof_threads" "route-celle_d2d" make equiv-final-celle_d2d
 add sim-scan-celle_d2d 2 1 "route-celle_d2d sim-cells" make sim-scan-celle_d2d SIM_THREADS=@T@
 add sim-reset 2 1 "route-celle_d2d sim-cells" make sim-reset SIM_THREADS=@T@
 add sim-reset-rejects 2 1 "route-celle_d2d sim-cells" make sim-reset-selftest SIM_THREADS=@T@
