@@ -119,13 +119,11 @@ foreach entry $memory_clocks {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
-# the top's trunk, every tree net above the leaves, is routed at three times
-# the width and twice the spacing: the trunk from the south-west pin to the
-# far partition held half of core_clk's insertion (layout top-25), and at
-# double width the far partition's latest sink still came 11 ps past the
-# limit (top-26)
+# the top's trunk, every tree net above the leaves, is routed at double
+# width and spacing: the trunk from the south-west pin to the far partition
+# held half of core_clk's insertion (layout top-25)
 if {$level == "celle_d2d"} {
-  create_ndr -name clock_trunk -width *3 -spacing *2
+  create_ndr -name clock_trunk -width *2 -spacing *2
   set trunk 0
   foreach net [$block getNets] {
     if {[$net getSigType] != "CLOCK" && ![string match clknet* [$net getName]]} {
@@ -147,7 +145,7 @@ if {$level == "celle_d2d"} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk
   }
-  puts "cts: $trunk trunk nets at three times the width"
+  puts "cts: $trunk trunk nets at double width"
 }
 
 foreach entry $partition_clock_pins {
