@@ -830,13 +830,82 @@ edge, in R0. Each partition pin lies on the partition's own M5 track, so
 every partition origin must fall on a whole number of M5 pitches (0.048 um)
 as well as sites (0.054 um), that is on a 0.432 um grid. The channels are
 the widest that keep this grid within 12 um, 11.826 um. A strip of 70 um
-below the partitions holds all of the top logic, and the rows beside and
-above the partitions are removed. PHY pins stand on the die's north edge straight above the partition
+below the partitions holds all of the top logic, and the rows beside the
+partitions are removed; the rows of the gap above them hold the PHY port
+buffers. PHY pins stand on the die's north edge straight above the partition
 pins they feed. The fabric ports are at the centre of the south edge, the
 register port on the west edge, ``core_clk`` and ``core_rst_n`` at the
 south-west corner and the test ports on the east edge. The four counter
-memories sit against the south edge near the centre, out of the horizontal
-bus channel. The top routes on M2 to M7, and only M7 over the partitions.
+memories sit against the south edge, out of the horizontal bus channel, each
+centred under a column of the compute die's supply landing points (x = 260,
+300, 580 and 620 um), since each draws about 11 mA. The top routes on M2 to M7, and only M7 over the partitions.
+
+Strip height
+~~~~~~~~~~~~
+
+The strip is sized by its horizontal tracks, not by its cells, which fill
+about 14% of it. The busiest vertical cut lies between x = 400 and 540 um,
+where the egress buses leave the request port for the four links and the
+response buses, completions and control come back to the merge. In the
+routed top (layout top-26, ``scripts/strip_cut.py``) 813 wires cross it on
+M4 and 509 on M6, 1,322 in all. Per micron of height the strip has 20.8 M4
+tracks (0.048 um pitch) and 15.6 M6 tracks (0.064 um pitch), of which the
+supply straps (0.576 um pairs every 4.32 um) take 31%, so 31.6 horizontal
+signal tracks a micron. Held to 60% of them at the busiest cut, where the
+router still leaves room for the vertical layers' vias and the repair
+stage's buffers, the cut needs 1,322 / (0.6 x 31.6) = 69.7 um, and the strip
+is 70 um. No other height was built, so the 60% figure itself was not
+judged at global route.
+
+Size
+----
+
+The estimates of 76,000 instances for the partition and 30,000 for the top
+count the synthesised logic of each level. Synthesis gives 71,914 cells for
+the partition and 31,692 for the top (four partitions and four memories
+among them). Layout adds the cells below, none of which the RTL holds, so
+the routed top is about twice its estimate while its logic stays at it. The
+locked ``cells`` values are a ceiling at twice each estimate, since synthesis
+settings alone move a count by half.
+
+.. list-table:: Routed top, layout top-26, from its DEF
+   :header-rows: 1
+
+   * - Part
+     - Instances
+     - Why
+   * - synthesised logic, with timing repair's restructuring
+     - 32,031
+     - the RTL's 31,684 synthesised cells less those that repair replaced,
+       and 657 cells of restructured logic
+   * - bus repeaters and slew buffers
+     - 11,925
+     - the 512-bit egress and response buses run up to 900 um along the strip
+   * - hold cells
+     - 6,963
+     - fabric inputs and partition outputs meet registers whose clock comes
+       later than their budgets' mean reference, mostly at FF
+   * - port buffers
+     - 5,693
+     - one at every port, 4,232 of them at the PHY ports in the north gap
+   * - taps
+     - 6,019
+     - one every 25 um of each row
+   * - clock trees
+     - 863
+     - core clock tree and the delay cells of the shift clock
+   * - scan exit buffers
+     - 128
+     - one at each partition scan output
+   * - macros
+     - 8
+     - four partitions and four counter memories
+   * - total
+     - 63,630
+     - fill and decap cells not counted
+
+The partition routes 88,816 to 89,391 instances from its 71,914 synthesised
+cells (layouts link-11 and link-12), within 17% of its estimate.
 
 Budgets
 -------

@@ -198,8 +198,16 @@ dict for {name slew} $slew_drivers {
     set x [expr {([$from xMin] + [$to xMin]) / 2000.0}]
     set y [expr {([$from yMin] + [$to yMin]) / 2000.0}]
     lappend touched [$net getName]
+    # a kept buffer is freed for the insertion alone, since the repair
+    # refuses to buffer after a cell under dont_touch
+    if {$kept} {
+      $inst setDoNotTouch 0
+    }
     set repeater [insert_buffer -net [get_nets -quiet [$net getName]] -buffer_cell $master -location [list $x $y] \
       -buffer_name eco_repeater -net_name eco_repeater]
+    if {$kept} {
+      $inst setDoNotTouch 1
+    }
     lappend inserted [get_name $repeater]
     lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $repeater]/Y]]]
     puts "eco: $name ($original) at [format %.1f $slew] ps gets a repeater halfway"
