@@ -337,5 +337,9 @@ module egress_queue
   pop_within_count: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) (pop_total != '0) |-> ((QUEUE_BITS + 1)'(pop_total) <= count));
   down_within_count: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) down_count <= count);
   one_pop_source: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) !((queue_pop != '0) && answer_pop));
+  // an idle cycle leaves the store's macros disabled, since an enable with the
+  // write pin high would write the staging head into a free entry
+  store_enabled_for_access: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) (u_line_low.u_macro.ce_in || u_line_high.u_macro.ce_in) |-> (line_read || stage_move));
+  store_halves_together: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) u_line_low.u_macro.ce_in == u_line_high.u_macro.ce_in);
 
 endmodule

@@ -189,4 +189,25 @@ module lane_buffer
 
   read_needs_head : assert property (@(posedge core_clk) disable iff (!reset_seen || (core_reset !== 1'b0)) read |-> head_valid);
 
+  // lane side, armed in the same way on the lane clock
+  // verilator lint_off PROCASSINIT
+  logic [2:0] lane_reset_seen_edges = 3'd0;
+  // verilator lint_on PROCASSINIT
+  logic lane_reset_seen;
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_reset_seen_edges != 3'd4) begin
+      if (lane_reset === 1'b1) begin
+        lane_reset_seen_edges <= lane_reset_seen_edges + 3'd1;
+      end else begin
+        lane_reset_seen_edges <= 3'd0;
+      end
+    end
+  end
+  assign lane_reset_seen = (lane_reset_seen_edges == 3'd4);
+
+  // a row is written only by an accepted write. Idle, marker and dropped
+  // blocks leave every row alone, including the head's row of a full buffer.
+  row_written_on_write : assert property (@(posedge lane_clk) disable iff (!lane_reset_seen || (lane_reset !== 1'b0)) (row_enable != '0) |-> write_accept);
+
 endmodule
