@@ -967,6 +967,9 @@ module celle_d2d_tb;
   // Offsets 2 to 4 lock at once with this far end: the lane meets no wrong offset on the way that
   // looks valid on idles, and each of those costs 2 * MARKER_INTERVAL + 64 blocks. The lock run
   // draws from 5 to 24, so every lane has to reject at least one of them while the run stays short.
+  // Lane 1 is sent at offset 1 in the other runs. A lane slips from offset 0 on its first block,
+  // which its zeroed input register makes invalid, so at offset 1 it meets no wrong offset at all
+  // and the lock hold-off rests on the 64 valid sync headers alone.
   task automatic choose_lanes(bit wide_offsets);
     int fixed_offset = -1;
     void'($value$plusargs("offset=%d", fixed_offset));
@@ -978,6 +981,7 @@ module celle_d2d_tb;
         lane_offset[n][k] = wide_offsets ? 5 + $urandom_range(19) : 2 + $urandom_range(2);
         if (fixed_offset >= 0) lane_offset[n][k] = fixed_offset;
       end
+      if (!wide_offsets && fixed_offset < 0) lane_offset[n][1] = 1;
       lane_skew[n][early] = 0;
       lane_skew[n][late] = 3;
     end
