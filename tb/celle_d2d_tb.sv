@@ -437,6 +437,24 @@ module celle_d2d_tb;
     endcase
   endfunction
 
+  function automatic int far_outstanding(int link);
+    case (link)
+      0: return u_far0.outstanding;
+      1: return u_far1.outstanding;
+      2: return u_far2.outstanding;
+      default: return u_far3.outstanding;
+    endcase
+  endfunction
+
+  function automatic int far_strays_left(int link);
+    case (link)
+      0: return u_far0.stray_blocks;
+      1: return u_far1.stray_blocks;
+      2: return u_far2.stray_blocks;
+      default: return u_far3.stray_blocks;
+    endcase
+  endfunction
+
   function automatic int far_owed(int link);
     case (link)
       0: return u_far0.credits_owed();
@@ -1788,14 +1806,36 @@ module celle_d2d_tb;
   endtask
 
   // Written blocks on one lane alone overflow that lane's full buffer, which must take the link
-  // down while the port is still stalled.
+  // down while the port is still stalled. One more read makes the block report every slot that it
+  // has read, so the far end's outstanding count is then exactly what each lane buffer holds. The
+  // lane must take blocks up to LANE_BUFFER_DEPTH + 1 entries and overflow on the next one.
   task automatic overflow_case(int link, int lane);
-    logic [31:0] downs, now;
-    step($sformatf("lane buffer overflow on lane %0d of link %0d", lane, link), 8000.0);
+    logic [31:0] downs, now, status;
+    longint received;
+    int room;
+    real limit;
+    step($sformatf("lane buffer overflow on lane %0d of link %0d", lane, link), 10000.0);
     read_link_register(LINK_DOWNS_ADDRESS, link, downs);
     fill_lane_buffers(link);
+    received = far_received(link);
+    void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+    limit = $realtime + 1000.0;
+    while (far_received(link) == received && $realtime < limit) @(posedge core_clk);
+    if (far_received(link) == received) fail($sformatf("far end %0d received no flit after a read was offered", link));
+    wait_cycles(300);
+    if (far_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low", link, far_credits(link)));
+    room = LANE_BUFFER_DEPTH + 1 - far_outstanding(link);
+    $display("link %0d: %0d entries held in each lane buffer before the blocks on lane %0d", link, far_outstanding(link), lane);
     expect_failure(link, 1'b0);
-    far_stray_blocks(link, lane, 3);
+    if (room > 0) begin
+      far_stray_blocks(link, lane, room);
+      while (far_strays_left(link) > 0) @(posedge core_clk);
+      #(40.0 * LANE_PERIOD_NS);
+      read_link_register(LINK_STATUS_ADDRESS, link, status);
+      if (!status[0] || !far_up(link))
+        fail($sformatf("lane %0d of link %0d overflowed within the %0d blocks that its free entries take", lane, link, room));
+    end
+    far_stray_blocks(link, lane, 1);
     wait_down(link, 1000.0);
     rsp_mode = 0;
     wait_far(link, 1'b1);
@@ -1912,6 +1952,7 @@ module celle_d2d_tb;
     violation_case(0, 2);
     violation_case(0, 3);
     overflow_case(3, 2);
+    overflow_case(2, 2);
     disabled_link_case($urandom_range(3));
   endtask
 
@@ -2142,7 +2183,8 @@ module celle_d2d_tb;
   //              a stranded write in every domain and bitmap word when all links fail, then a failure
   //              with no write outstanding, each followed by a fence of every domain
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
-  //              far-end protocol errors, a lane buffer overflow, reads and writes to a disabled link
+  //              far-end protocol errors, lane buffer overflows at exactly LANE_BUFFER_DEPTH + 1
+  //              entries (lane 2 of links 2 and 3), reads and writes to a disabled link
   //   fences, counters and random bring the links up with a far end that acknowledges late
   //   Every run checks the link counters and the lock hold-off after reset, and reset_tx keeps
   //   block lock through 15 invalid sync headers.
