@@ -1423,6 +1423,17 @@ module celle_d2d_tb;
     wait_fences();
   endtask
 
+  // Quiet and up, each end owes exactly what the other has outstanding, so a flit counted twice
+  // or lost shows as a credit that never comes back.
+  task automatic expect_credit_balance(int link);
+    logic [31:0] status;
+    read_link_register(LINK_STATUS_ADDRESS, link, status);
+    if (LANE_BUFFER_DEPTH - int'(status[23:19]) != far_owed(link))
+      fail($sformatf("link %0d: %0d flits outstanding at the block, while far end %0d owes %0d credits", link,
+                     LANE_BUFFER_DEPTH - int'(status[23:19]), link, far_owed(link)));
+    if (far_credits(link) < LANE_BUFFER_DEPTH - 1) fail($sformatf("far end %0d holds %0d credits on a quiet link", link, far_credits(link)));
+  endtask
+
   // both ends out of credits, then released within three blocks of each other
   task automatic credit_deadlock(int link, bit responses_first);
     logic [31:0] status;
@@ -1903,7 +1914,7 @@ module celle_d2d_tb;
   // block must then go down on the far end's next init flit, answer those reads and take back
   // their credits. A try in which no read left in that epoch is repeated.
   task automatic restart_after_ack_case(int link);
-    logic [31:0] downs, now, status;
+    logic [31:0] downs, now;
     int protocol_before = far_protocol_errors(link);
     int tries = 0;
     step($sformatf("far end %0d restarts after acknowledging", link), 30000.0);
@@ -1929,12 +1940,7 @@ module celle_d2d_tb;
     read_link_register(LINK_DOWNS_ADDRESS, link, now);
     if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count the restart", link));
 
-    // quiet and up: each end owes what the other has outstanding, and a lost flit shows as a credit never returned
-    read_link_register(LINK_STATUS_ADDRESS, link, status);
-    if (LANE_BUFFER_DEPTH - int'(status[23:19]) != far_owed(link))
-      fail($sformatf("link %0d: %0d flits outstanding at the block, while far end %0d owes %0d credits", link,
-                     LANE_BUFFER_DEPTH - int'(status[23:19]), link, far_owed(link)));
-    if (far_credits(link) < LANE_BUFFER_DEPTH - 1) fail($sformatf("far end %0d holds %0d credits on a quiet link", link, far_credits(link)));
+    expect_credit_balance(link);
     strict_access(link, 120 + link);
   endtask
 
@@ -2166,6 +2172,8 @@ module celle_d2d_tb;
       if (!protocol_allowed[n] && far_protocol_errors(n) != 0) fail($sformatf("far end %0d counted %0d protocol errors", n, far_protocol_errors(n)));
       if (!protocol_allowed[n] && far_crc_errors(n) != 0) fail($sformatf("far end %0d counted %0d CRC errors", n, far_crc_errors(n)));
     end
+    #300;
+    for (int n = 0; n < 4; n++) expect_credit_balance(n);
     expect_register(FENCE_STATUS_ADDRESS, 32'h7, 32'h0, "FENCE_STATUS");
     $display("%0d requests, %0d responses (%0d with status 1), %0d fences, %0d lines compared, %0d left open, %0d loose read checks, far-end downs %0d %0d %0d %0d",
              accepted_count, responses, error_responses, model.fences_released, compared, skipped, model.loose_checks,
@@ -2186,8 +2194,8 @@ module celle_d2d_tb;
   //              far-end protocol errors, lane buffer overflows at exactly LANE_BUFFER_DEPTH + 1
   //              entries (lane 2 of links 2 and 3), reads and writes to a disabled link
   //   fences, counters and random bring the links up with a far end that acknowledges late
-  //   Every run checks the link counters and the lock hold-off after reset, and reset_tx keeps
-  //   block lock through 15 invalid sync headers.
+  //   Every run checks the link counters and the lock hold-off after reset and the credit balance
+  //   of every link at the end, and reset_tx keeps block lock through 15 invalid sync headers.
   //   reset_core R7 (core reset with writes outstanding, access in the first cycle accepted)
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
   //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
