@@ -46,7 +46,7 @@ the strip's IR at 2.36%. The table gives each figure with the run behind it.
 | `rx_cycles_per_flit` | <= 3.72 | 3.7193 with streaming reads | bench `workload`, link-10 and top-22 sign-off | met |
 | Fence release | <= 6 cycles | 5 in every trial, counted from the completion's receive latency | bench `fences`, link-10 sign-off | met |
 | Coverage | 90% of lines and branches | passes at both levels | link-10, top-22 sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 and 18 of 20; top 28 of 30 and 16 of 20 | link-10 sign-off, run mut-2, top-22 sign-off | open in the partition |
+| Mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | run mut-3 | open in the partition |
 | SLVT share | <= 35% | 6.6% partition, 15.9% top | checks-5 | met |
 | core_clk insertion / skew | 650 ps / 120 ps | 649.6 ps / 57.9 ps flat at SS | checks-5 | met by 0.4 ps |
 | core_clk to a partition pin / inside it | 360 ps / 200 ps (plan) | up to 378.0 ps / 267.0 ps at SS | checks-5 | open |
@@ -84,9 +84,13 @@ them on the repaired layout.
 Open, and listed in `signoff/pending`:
 
 - Mutants: the partition's draw catches 25 of 30 against 26, and 18 of 20
-  in control logic against 14 (runs mut-2 and link-10). Its five survivors
-  show no effect at the ports or are reached by no run, by the reasoning in
-  run mut-2, which is not a proof.
+  in control logic against 14 (run mut-3). Of its five survivors, three fail
+  assertions in RTL runs, which the mutant check does not simulate, and two
+  are reached by no run, by the reasoning in run mut-3, which is not a proof.
+- A probe of run mut-3, not in the testbench: a link that comes up again
+  while the error answers of requests queued at its failure are held by a
+  stalled response port goes down again on a protocol error counted by the
+  far end. The cause was not traced.
 - The top's IR drop: 3.80% at the partitions in the whole run of top-22,
   which counts their 35.2 mW each; runs of checks alone take the partitions
   at 0 W and read the strip alone (2.36% on top-24, whose M7 straps keep the
