@@ -437,6 +437,24 @@ module celle_d2d_tb;
     endcase
   endfunction
 
+  function automatic int far_outstanding(int link);
+    case (link)
+      0: return u_far0.outstanding;
+      1: return u_far1.outstanding;
+      2: return u_far2.outstanding;
+      default: return u_far3.outstanding;
+    endcase
+  endfunction
+
+  function automatic int far_strays_left(int link);
+    case (link)
+      0: return u_far0.stray_blocks;
+      1: return u_far1.stray_blocks;
+      2: return u_far2.stray_blocks;
+      default: return u_far3.stray_blocks;
+    endcase
+  endfunction
+
   function automatic int far_owed(int link);
     case (link)
       0: return u_far0.credits_owed();
@@ -981,6 +999,9 @@ module celle_d2d_tb;
   // Offsets 2 to 4 lock at once with this far end: the lane meets no wrong offset on the way that
   // looks valid on idles, and each of those costs 2 * MARKER_INTERVAL + 64 blocks. The lock run
   // draws from 5 to 24, so every lane has to reject at least one of them while the run stays short.
+  // Lane 1 is sent at offset 1 in the other runs. A lane slips from offset 0 on its first block,
+  // which its zeroed input register makes invalid, so at offset 1 it meets no wrong offset at all
+  // and the lock hold-off rests on the 64 valid sync headers alone.
   task automatic choose_lanes(bit wide_offsets);
     int fixed_offset = -1;
     void'($value$plusargs("offset=%d", fixed_offset));
@@ -992,6 +1013,7 @@ module celle_d2d_tb;
         lane_offset[n][k] = wide_offsets ? 5 + $urandom_range(19) : 2 + $urandom_range(2);
         if (fixed_offset >= 0) lane_offset[n][k] = fixed_offset;
       end
+      if (!wide_offsets && fixed_offset < 0) lane_offset[n][1] = 1;
       lane_skew[n][early] = 0;
       lane_skew[n][late] = 3;
     end
@@ -1415,6 +1437,17 @@ module celle_d2d_tb;
     wait_fences();
   endtask
 
+  // Quiet and up, each end owes exactly what the other has outstanding, so a flit counted twice
+  // or lost shows as a credit that never comes back.
+  task automatic expect_credit_balance(int link);
+    logic [31:0] status;
+    read_link_register(LINK_STATUS_ADDRESS, link, status);
+    if (LANE_BUFFER_DEPTH - int'(status[23:19]) != far_owed(link))
+      fail($sformatf("link %0d: %0d flits outstanding at the block, while far end %0d owes %0d credits", link,
+                     LANE_BUFFER_DEPTH - int'(status[23:19]), link, far_owed(link)));
+    if (far_credits(link) < LANE_BUFFER_DEPTH - 1) fail($sformatf("far end %0d holds %0d credits on a quiet link", link, far_credits(link)));
+  endtask
+
   // both ends out of credits, then released within three blocks of each other
   task automatic credit_deadlock(int link, bit responses_first);
     logic [31:0] status;
@@ -1798,14 +1831,36 @@ module celle_d2d_tb;
   endtask
 
   // Written blocks on one lane alone overflow that lane's full buffer, which must take the link
-  // down while the port is still stalled.
+  // down while the port is still stalled. One more read makes the block report every slot that it
+  // has read, so the far end's outstanding count is then exactly what each lane buffer holds. The
+  // lane must take blocks up to LANE_BUFFER_DEPTH + 1 entries and overflow on the next one.
   task automatic overflow_case(int link, int lane);
-    logic [31:0] downs, now;
-    step($sformatf("lane buffer overflow on lane %0d of link %0d", lane, link), 8000.0);
+    logic [31:0] downs, now, status;
+    longint received;
+    int room;
+    real limit;
+    step($sformatf("lane buffer overflow on lane %0d of link %0d", lane, link), 10000.0);
     read_link_register(LINK_DOWNS_ADDRESS, link, downs);
     fill_lane_buffers(link);
+    received = far_received(link);
+    void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+    limit = $realtime + 1000.0;
+    while (far_received(link) == received && $realtime < limit) @(posedge core_clk);
+    if (far_received(link) == received) fail($sformatf("far end %0d received no flit after a read was offered", link));
+    wait_cycles(300);
+    if (far_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low", link, far_credits(link)));
+    room = LANE_BUFFER_DEPTH + 1 - far_outstanding(link);
+    $display("link %0d: %0d entries held in each lane buffer before the blocks on lane %0d", link, far_outstanding(link), lane);
     expect_failure(link, 1'b0);
-    far_stray_blocks(link, lane, 3);
+    if (room > 0) begin
+      far_stray_blocks(link, lane, room);
+      while (far_strays_left(link) > 0) @(posedge core_clk);
+      #(40.0 * LANE_PERIOD_NS);
+      read_link_register(LINK_STATUS_ADDRESS, link, status);
+      if (!status[0] || !far_up(link))
+        fail($sformatf("lane %0d of link %0d overflowed within the %0d blocks that its free entries take", lane, link, room));
+    end
+    far_stray_blocks(link, lane, 1);
     wait_down(link, 1000.0);
     rsp_mode = 0;
     wait_far(link, 1'b1);
@@ -1873,7 +1928,7 @@ module celle_d2d_tb;
   // block must then go down on the far end's next init flit, answer those reads and take back
   // their credits. A try in which no read left in that epoch is repeated.
   task automatic restart_after_ack_case(int link);
-    logic [31:0] downs, now, status;
+    logic [31:0] downs, now;
     int protocol_before = far_protocol_errors(link);
     int tries = 0;
     step($sformatf("far end %0d restarts after acknowledging", link), 30000.0);
@@ -1899,12 +1954,7 @@ module celle_d2d_tb;
     read_link_register(LINK_DOWNS_ADDRESS, link, now);
     if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count the restart", link));
 
-    // quiet and up: each end owes what the other has outstanding, and a lost flit shows as a credit never returned
-    read_link_register(LINK_STATUS_ADDRESS, link, status);
-    if (LANE_BUFFER_DEPTH - int'(status[23:19]) != far_owed(link))
-      fail($sformatf("link %0d: %0d flits outstanding at the block, while far end %0d owes %0d credits", link,
-                     LANE_BUFFER_DEPTH - int'(status[23:19]), link, far_owed(link)));
-    if (far_credits(link) < LANE_BUFFER_DEPTH - 1) fail($sformatf("far end %0d holds %0d credits on a quiet link", link, far_credits(link)));
+    expect_credit_balance(link);
     strict_access(link, 120 + link);
   endtask
 
@@ -1922,6 +1972,7 @@ module celle_d2d_tb;
     violation_case(0, 2);
     violation_case(0, 3);
     overflow_case(3, 2);
+    overflow_case(2, 2);
     disabled_link_case($urandom_range(3));
   endtask
 
@@ -2271,6 +2322,8 @@ module celle_d2d_tb;
       if (!protocol_allowed[n] && far_protocol_errors(n) != 0) fail($sformatf("far end %0d counted %0d protocol errors", n, far_protocol_errors(n)));
       if (!protocol_allowed[n] && far_crc_errors(n) != 0) fail($sformatf("far end %0d counted %0d CRC errors", n, far_crc_errors(n)));
     end
+    #300;
+    for (int n = 0; n < 4; n++) expect_credit_balance(n);
     expect_register(FENCE_STATUS_ADDRESS, 32'h7, 32'h0, "FENCE_STATUS");
     $display("%0d requests, %0d responses (%0d with status 1), %0d fences, %0d lines compared, %0d left open, %0d loose read checks, far-end downs %0d %0d %0d %0d",
              accepted_count, responses, error_responses, model.fences_released, compared, skipped, model.loose_checks,
@@ -2288,10 +2341,11 @@ module celle_d2d_tb;
   //              a stranded write in every domain and bitmap word when all links fail, then a failure
   //              with no write outstanding, each followed by a fence of every domain
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
-  //              far-end protocol errors, a lane buffer overflow, reads and writes to a disabled link
+  //              far-end protocol errors, lane buffer overflows at exactly LANE_BUFFER_DEPTH + 1
+  //              entries (lane 2 of links 2 and 3), reads and writes to a disabled link
   //   fences, counters and random bring the links up with a far end that acknowledges late
-  //   Every run checks the link counters and the lock hold-off after reset, and reset_tx keeps
-  //   block lock through 15 invalid sync headers.
+  //   Every run checks the link counters and the lock hold-off after reset and the credit balance
+  //   of every link at the end, and reset_tx keeps block lock through 15 invalid sync headers.
   //   reset_core R7 (core reset with writes outstanding, access in the first cycle accepted)
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
   //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
