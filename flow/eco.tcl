@@ -143,6 +143,63 @@ dict for {pin slack} $hold_misses {
 }
 puts "eco: [llength $inserted] delay cells inserted"
 
+# scan inputs of the top: the tree step brings the partitions' shift clock
+# level with the top's at SS, but the block's one port window still left
+# hold at the chain heads 37.7 ps short at SS and 90.7 ps at FF in the flat
+# check (layout top-29), where the mean clock arrival counts the partitions'
+# registers too; two delay cells behind each scan input's first buffer cover
+# that, with nine of the ten nanoseconds of the shift period to spare
+if {$level == "celle_d2d"} {
+  set scan_delays 0
+  foreach port [get_ports scan_in*] {
+    set first [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $first] != 1 || ![string match BUF* [get_property [get_property $first instance] ref_name]]} {
+      error "eco: [get_name $port] does not reach one buffer first"
+    }
+    set net [get_nets -of_objects [get_pins [get_name [get_property $first instance]]/Y]]
+    lappend touched [get_full_name $net]
+    set first_inst [sta::sta_to_db_inst [get_property $first instance]]
+    set first_kept [$first_inst isDoNotTouch]
+    $first_inst setDoNotTouch 0
+    for {set i 0} {$i < 2} {incr i} {
+      set cell [insert_buffer -net $net -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_scan_delay -net_name eco_scan_delay]
+      lappend inserted [get_name $cell]
+      set net [get_nets -of_objects [get_pins [get_name $cell]/Y]]
+      lappend touched [get_full_name $net]
+      incr scan_delays
+    }
+    $first_inst setDoNotTouch $first_kept
+  }
+  puts "eco: $scan_delays delay cells behind the scan inputs"
+
+  # and the partitions' chain outputs reached their scan outputs 24.9 ps
+  # early at FF (layout top-30): one delay cell before each such port's
+  # output buffer, behind the kept buffer at the partition's pin
+  set exit_delays 0
+  foreach port [get_ports scan_out*] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "eco: [get_name $port] has no single driver"
+    }
+    set buffer [get_property $driver instance]
+    set input [get_pins [get_name $buffer]/A]
+    set source [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $source] != 1 || ![string match scan_exit* [get_name [get_property $source instance]]]} {
+      continue
+    }
+    set buffer_inst [sta::sta_to_db_inst $buffer]
+    set buffer_kept [$buffer_inst isDoNotTouch]
+    $buffer_inst setDoNotTouch 0
+    lappend touched [get_full_name [get_nets -of_objects $input]]
+    set cell [insert_buffer -load_pins [list $input] -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_scan_delay -net_name eco_scan_delay]
+    $buffer_inst setDoNotTouch $buffer_kept
+    lappend inserted [get_name $cell]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $cell]/Y]]]
+    incr exit_delays
+  }
+  puts "eco: $exit_delays delay cells before the partitions' scan outputs"
+}
+
 # drivers of nets near the slew limit take the same function at about three
 # times the drive, and delay cells there become buffers; a strong driver on a
 # long two-pin wire gets a repeater instead (BUFx16f drivers of 160 um wires
