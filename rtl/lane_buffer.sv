@@ -208,6 +208,9 @@ module lane_buffer
 
   // a row is written only by an accepted write. Idle, marker and dropped
   // blocks leave every row alone, including the head's row of a full buffer.
-  row_written_on_write : assert property (@(posedge lane_clk) disable iff (!lane_reset_seen || (lane_reset !== 1'b0)) (row_enable != '0) |-> write_accept);
+  // The antecedent takes the reset as sampled, since at the edge that
+  // releases it the disable condition already sees it low while row_enable
+  // still holds every row (the four-state reset run failed there).
+  row_written_on_write : assert property (@(posedge lane_clk) disable iff (!lane_reset_seen || (lane_reset !== 1'b0)) ((row_enable != '0) && (lane_reset == 1'b0)) |-> write_accept);
 
 endmodule
