@@ -147,7 +147,7 @@ puts "eco: [llength $inserted] delay cells inserted"
 # level with the top's at SS, but the block's one port window still left
 # hold at the chain heads 37.7 ps short at SS and 90.7 ps at FF in the flat
 # check (layout top-29), where the mean clock arrival counts the partitions'
-# registers too; two delay cells behind each scan input's first buffer cover
+# registers too; two delay cells before each scan input's chain head cover
 # that, with nine of the ten nanoseconds of the shift period to spare
 if {$level == "celle_d2d"} {
   set scan_delays 0
@@ -156,19 +156,33 @@ if {$level == "celle_d2d"} {
     if {[llength $first] != 1 || ![string match BUF* [get_property [get_property $first instance] ref_name]]} {
       error "eco: [get_name $port] does not reach one buffer first"
     }
+    # the cells stand at the chain head, so that the first buffer still
+    # drives the long wire (placed behind it, they drove it to 702 ps at a
+    # partition's scan_in pin, layout top-31)
     set net [get_nets -of_objects [get_pins [get_name [get_property $first instance]]/Y]]
+    set head [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $head] != 1} {
+      error "eco: [get_name $port] reaches [llength $head] chain heads"
+    }
+    set head_box [[sta::sta_to_db_pin $head] getBBox]
+    set x [expr {([$head_box xMin] + [$head_box xMax]) / 2000.0}]
+    set y [expr {([$head_box yMin] + [$head_box yMax]) / 2000.0}]
     lappend touched [get_full_name $net]
-    set first_inst [sta::sta_to_db_inst [get_property $first instance]]
-    set first_kept [$first_inst isDoNotTouch]
-    $first_inst setDoNotTouch 0
     for {set i 0} {$i < 2} {incr i} {
-      set cell [insert_buffer -net $net -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_scan_delay -net_name eco_scan_delay]
+      set cell [insert_buffer -load_pins [list $head] -buffer_cell HB4xp67_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name eco_scan_delay -net_name eco_scan_delay]
       lappend inserted [get_name $cell]
-      set net [get_nets -of_objects [get_pins [get_name $cell]/Y]]
-      lappend touched [get_full_name $net]
+      lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $cell]/Y]]]
       incr scan_delays
     }
-    $first_inst setDoNotTouch $first_kept
+    # a partition's scan input has some 30 fF behind it, over the delay
+    # cell's limit of 23 fF, so a buffer drives it
+    if {[[[[sta::sta_to_db_pin $head] getInst] getMaster] isBlock]} {
+      set cell [insert_buffer -load_pins [list $head] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name eco_scan_drive -net_name eco_scan_drive]
+      lappend inserted [get_name $cell]
+      lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $cell]/Y]]]
+    }
   }
   puts "eco: $scan_delays delay cells behind the scan inputs"
 
