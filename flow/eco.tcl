@@ -147,8 +147,9 @@ puts "eco: [llength $inserted] delay cells inserted"
 # level with the top's at SS, but the block's one port window still left
 # hold at the chain heads 37.7 ps short at SS and 90.7 ps at FF in the flat
 # check (layout top-29), where the mean clock arrival counts the partitions'
-# registers too; two delay cells before each scan input's chain head cover
-# that, with nine of the ten nanoseconds of the shift period to spare
+# registers too; three delay cells before each scan input's chain head
+# cover that (two left -13.6 ps at FF, layout top-33), with nine of the ten
+# nanoseconds of the shift period to spare
 if {$level == "celle_d2d"} {
   set scan_delays 0
   foreach port [get_ports scan_in*] {
@@ -168,7 +169,7 @@ if {$level == "celle_d2d"} {
     set x [expr {([$head_box xMin] + [$head_box xMax]) / 2000.0}]
     set y [expr {([$head_box yMin] + [$head_box yMax]) / 2000.0}]
     lappend touched [get_full_name $net]
-    for {set i 0} {$i < 2} {incr i} {
+    for {set i 0} {$i < 3} {incr i} {
       set cell [insert_buffer -load_pins [list $head] -buffer_cell HB4xp67_ASAP7_75t_R -location [list $x $y] \
         -buffer_name eco_scan_delay -net_name eco_scan_delay]
       lappend inserted [get_name $cell]
