@@ -319,3 +319,63 @@ router's count at the end, area the core area in um2.
      - 0
      - 62,834
      - `top-25: M7 straps within the width rule, and the top's repair targets <top-25.rst>`_
+   * - link-11
+     - partition
+     - repair stage, whole sign-off
+     - +25.3
+     - 0
+     - +3.3
+     - not recorded
+     - 0
+     - 89,391
+     - `top-26: extraction as sign-off extracts, the drop at its cause, the trunk <top-26.rst>`_
+   * - top-26
+     - top
+     - repair stage, checks
+     - +16.2
+     - 0
+     - +5.5
+     - not recorded
+     - 0
+     - 57,603
+     - `top-26: extraction as sign-off extracts, the drop at its cause, the trunk <top-26.rst>`_
+   * - link-12
+     - partition
+     - repair stage (reverted)
+     - +25.4
+     - 0
+     - +4.4
+     - not recorded
+     - 0
+     - 88,816
+     - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
+   * - top-27
+     - top
+     - route (reverted)
+     - -94.0
+     - not recorded
+     - -1.8
+     - not recorded
+     - 0
+     - not recorded
+     - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
+   * - top-28
+     - top
+     - repair stage (reverted)
+     - +3.5
+     - 0
+     - -39.5
+     - not recorded
+     - 0
+     - not recorded
+     - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
+   * - top-31
+     - top
+     - repair stage, whole sign-off
+     - +16.2
+     - 0
+     - +5.4
+     - 266 edges, all with free tracks
+     - 0
+     - 57,925
+     - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
