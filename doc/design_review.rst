@@ -78,8 +78,10 @@ Findings
      - 250 ps from the corner pin to a partition pin is not reachable over
        845 um.
      - moderate
-     - 360 ps to the pins and at most 200 ps inside.
-     - own clock check at SS (run checks-5): 366.0 to 378.0 ps to the pins and 261.0 to 263.0 ps inside, both over their shares; 649.6 ps in all against 650 ps; the limit is met by 0.4 ps and the shares are open
+     - 360 ps to the pins and at most 200 ps inside, later derived from the
+       floorplan in the specification as 380 ps to the pins and 270 ps
+       inside.
+     - own clock check at SS, layouts link-11 and top-31 (run top-31): 358.5 to 398.2 ps to the pins and 261.5 to 263.8 ps inside; 661.0 ps in all against 650 ps after three changes to the top's trunk and the memories' clocks; open
    * - R10
      - Gray pointers of a depth that is not a power of two change several
        bits at the wrap.
@@ -106,16 +108,16 @@ Findings
      - moderate
      - Registered ready, with an input register at the pins and one skid
        entry behind it; the address hash reads the input register.
-     - sign-off slack of layout top-22 (run of slack, electrical and ir,
-       record top-22): every slack item passes, the worst at +0.2 ps from
-       ``rsp_ready``; the fabric data inputs into the input register meet
-       once the repair stage takes its hold decisions from one-corner
-       timing (top-14's whole run missed by 8.0 ps there)
+     - sign-off slack of layouts top-26 and top-31 (runs of checks, records
+       top-26 and top-31): every slack item passes; the repair stage's
+       probes extract as sign-off does since top-26, and read the fabric
+       input ``req_data[340]`` within 1.2 ps of sign-off (record top-26);
+       met
    * - R14
      - An M8 and M9 mesh breaks the top's M7 limit.
      - moderate
      - The top grid ends at M7.
-     - sign-off ``ir`` of layout top-22 (whole run, record top-22): 3.80% on VDD against the top's 2.0% with the grid ending at M7, at the partitions, whose 35.2 mW each the whole run counts; the strip alone reads 1.73% after its straps were widened (5.6% in top-14); open
+     - sign-off ``ir`` of layout top-26 with the partitions at their 35.2 mW (run ir-1): 1.55% on VDD and 1.70% on VSS, with the grid ending at M7; the 3.80% of top-22 came from the partition's abstract, whose whole-length supply pins the solver ties at their centres, and from the counter memories standing between the feed columns; met
    * - R15
      - The transmit share of the credit loop left out the wait for a
        control slot and the FIFO latency.

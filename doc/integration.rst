@@ -198,26 +198,26 @@ since their drops add: 1.0% inside a partition and 2.0% in the top grid.
      - Run
    * - partition
      - 1.0%
-     - passes (35.2 mW a partition)
-     - link-10 sign-off
+     - 0.17% (1.2 mV), 35.2 mW a partition
+     - link-11 sign-off
    * - top grid, with the partitions' power
      - 2.0%
-     - 3.80% on VDD, 3.40% on VSS, at the partitions (2.176 um straps,
-       which broke the M7 width rule)
-     - top-22 sign-off
-   * - top grid, partitions at 0 W
-     - 2.0%
-     - 2.36% on VDD at a counter memory (0.544 um straps)
-     - top-24, in the top-25 record
+     - 1.55% on VDD and 1.70% on VSS at a counter memory; 0.5 to 0.6% at
+       the partitions' pins
+     - top-26 run of checks (record ir-1)
    * - whole block
      - 3.0%
-     - **[open: re-closed layout]**
-     -
+     - at most 0.6% + 0.17% at a partition's cells, 1.70% in the strip
+     - link-11, top-26
 
-The block draws 201.35 mW in the workload run (top-22 sign-off, with each
-partition at 35.21 mW). These power and IR figures rest on typical-only
-memory models and are estimates. The top's IR drop is open (see the open
-items below).
+The supply lands from the compute die's grid every 40 um in both
+directions, on the M7 strap of each supply nearest each landing point
+(115 feed points a supply, listed in the sign-off configuration). Each
+counter memory is centred under a landing column.
+
+The block draws about 204 mW in the workload run (top-26 run of checks,
+with each partition at 35.21 mW). These power and IR figures rest on
+typical-only memory models and are estimates.
 
 Resets
 ------
