@@ -7,10 +7,9 @@ gives what the compute die needs to place, clock, power, reset, test and
 time the block. Port behaviour is in the interface document, and the
 register map and reset effects are in the specification.
 
-Every figure names the run record that made it. The layout is being closed
-again, so several figures stand for layouts that will be replaced. Figures
-marked **[open: re-closed layout]** are not measured on a layout that passes
-sign-off, and will be replaced once it does. The block is not signed off.
+Every figure names the run record that made it. The figures are those of
+layouts link-11 and top-34 unless a row says otherwise. The block is not
+signed off.
 
 Outline and pins
 ----------------
@@ -34,12 +33,13 @@ Outline and pins
        left to the compute die
      - floorplan in the specification
    * - Abstract and timing views
-     - LEF, Liberty at SS, TT and FF, netlist and SPEF from ``make views``
-     - **[open: re-closed layout]**
+     - LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode
+       from ``make handoff``
+     - handoff-1 (layouts link-10 and top-25)
 
 The outline is set by the partitions' row and a strip of top logic below
 it, and moves with every rebuild of the partition. The figures above are
-those of layouts link-10 and top-22. Layout top-25 has the same outline.
+those of layouts link-10 and top-22; link-11 and top-34 have the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -87,32 +87,32 @@ of the routed layout, from the entry pin to the register clock pins.
      - Run
    * - ``core_clk``
      - west edge, south end
-     - 649.6 ps
-     - 448.0 ps
-     - 57.9 / 46.0 ps
+     - 587.0 to 661.0 ps
+     - 396.4 to 463.4 ps
+     - 74.1 / 67.0 ps
      - 650 ps insertion, 120 ps skew
-     - checks-5
+     - checks-7
    * - ``core_clk`` to each partition pin
      - (inside the top)
-     - 366.0 to 378.0 ps
-     - not recorded
+     - 358.5 to 398.2 ps
+     - 250.6 to 293.8 ps
      -
-     - 360 ps (plan)
-     - checks-5
+     - 380 ps (derived)
+     - checks-7
    * - ``core_clk`` inside a partition
      - partition south edge
-     - 261.0 to 267.0 ps
-     - 171.1 ps
-     - 35.3 / 23.9 ps
-     - 200 ps (plan)
-     - checks-5
+     - 261.5 to 263.8 ps (latest sink)
+     - 168.5 to 169.6 ps
+     -
+     - 270 ps (derived)
+     - checks-7
    * - ``phy<n>_rx_clk<k>``, ``phy<n>_tx_clk``
      - north edge beside the lane, partition middle
-     - worst 207.5 ps (the record gives no corner)
-     - not recorded
-     - 10.7 ps
+     - worst 207.5 ps
+     - worst 139.0 ps
+     - 10.7 / 12.5 ps
      - 380 ps insertion, 60 ps skew
-     - checks-5
+     - checks-7
    * - ``scan_clk``
      - east edge
      - not measured
@@ -121,11 +121,13 @@ of the routed layout, from the entry pin to the register clock pins.
      - shift only, 10 ns
      -
 
-These are the layouts of runs link-10 and top-22. The core clock meets its
-650 ps limit by 0.4 ps, which is too little to rely on: the figures for the
-re-closed layout are **[open: re-closed layout]**. The compute die should
-take the mean register arrival, not the worst, as its balance point, and
-leave the 57.9 ps of skew inside the block's own 120 ps.
+These are layouts link-11 and top-34. The core clock misses its 650 ps
+limit by 11.0 ps at SS, at the line store of ``u_link3``, the partition
+farthest from the clock pin (open, see below). The compute die should take
+the mean register arrival, not the worst, as its balance point, and leave
+the block's 74.1 ps of skew inside its own 120 ps. In mode shift, delay
+cells before each partition's ``scan_clk`` pin bring the partitions' shift
+clock level with the top's registers at SS (record top-31).
 
 Every lane and transmit clock is asynchronous to ``core_clk`` and to each
 other. Lane clocks run at 390.625 MHz within 100 ppm and the transmit
@@ -387,7 +389,6 @@ Open items
 ----------
 
 These are the rows of ``signoff/pending`` at this commit, with their figures.
-Each will be updated from the re-closed layout **[open: re-closed layout]**.
 
 .. list-table::
    :header-rows: 1
@@ -395,45 +396,26 @@ Each will be updated from the re-closed layout **[open: re-closed layout]**.
    * - Item
      - Figure
      - Run
-   * - Partition mutants
-     - 25 of 30 caught against 26 (18 of 20 in control logic); the five
-       survivors show no effect at the ports or are reached by no run, by
-       analysis that is not a proof
-     - mut-2, link-10 sign-off
-   * - Top routing
-     - 0 router violations; the repair stage's own two-corner figure can
-       read ``core_clk`` hold below 0 ps at FF on fabric inputs, while the
-       one-corner probes read +5.5 ps setup and +3.5 ps hold
-     - top-25
-   * - Locked cell limits
-     - 152,000 cells for the partition and 60,000 for the top, twice the
-       specification's estimates of 76,000 and 30,000; the design is held
-       to the estimates
-     - locked limits
-   * - ``core_clk`` inside a partition
-     - 267.0 ps to the line store's clock pin at SS, against the plan's
-       200 ps
-     - checks-5
-   * - Flat timing of the top
-     - ``func`` met (+2.9 / +20.6 ps at SS, +173.7 / +1.9 ps at FF);
-       ``shift`` hold -571.7 ps (SS) and -447.0 ps (FF) on functional data
-       pins of top registers fed by the partitions, which capture nothing
-       while ``scan_en`` is high
-     - checks-5
    * - ``core_clk`` insertion of the top
-     - 649.6 ps against 650 ps and 57.9 ps skew (met); up to 378.0 ps to the
-       partition pins against the plan's 360 ps and up to 263.0 ps inside
-       against 200 ps
-     - checks-5
+     - 661.0 ps at SS at ``u_link3``'s line store against 650 ps; 386.4 and
+       398.2 ps to the end partitions' pins against the derived 380 ps;
+       skew 74.1 ps (met)
+     - checks-7, top-31
+   * - Partition mutants
+     - 25 of 30 caught against 26 (18 of 20 in control logic); three
+       survivors fail assertions at RTL, which the mutant check does not
+       simulate, two are reached by no run
+     - mut-3, link-11 sign-off
+   * - Gate-level runs of both levels
+     - the errors run fails with seed 2, at RTL as well, in the credit check
+       after a lane buffer overflow; seeds 1 and 3 pass
+     - link-11 sign-off
    * - Levels
-     - the partition's last whole run (link-10) is open on mutants
-     - link-10 sign-off
-   * - Top IR drop
-     - 3.80% on VDD and 3.40% on VSS at the partitions against 2% (top-22,
-       straps that broke the M7 width rule); 2.36% in the strip alone with
-       straps within the rule (top-24); the grid is not yet sized for both
-     - top-22 sign-off, top-25
-   * - Top slack
-     - hold -2.6 ps at FF on ``req_data[340]`` into the request port's
-       input register; the probes read +3.5 ps there
-     - top-25
+     - the partition's last whole run (link-11) fails gate-level
+       simulation on that check and is open on mutants
+     - link-11 sign-off
+   * - Link recovery with held answers
+     - a link that comes up again while error answers are held at a
+       stalled response port goes down again on a protocol error at the far
+       end (probe, not in the testbench)
+     - mut-3
