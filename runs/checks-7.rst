@@ -56,3 +56,9 @@ scan clock balance and the scan port delay cells of record top-31. The
 insertion miss is the one left, after the three attempts of record top-31.
 The Gray figures equal those of checks-5 to 0.1 ps although the partition's
 parasitics changed; its Gray paths cross few vias.
+
+Scan shift and reset runs on the same layouts (``make sim``): 32 of 32
+partition chains and 144 of 144 top chains shift by their listed lengths
+(the top's through its scan delay cells), and the four-state reset run
+finds 86 of 86 control outputs known at gate level and at RTL, with no
+assertion firing.
