@@ -70,3 +70,15 @@ Flat timing check, layouts link-11 and top-31, worst of each session:
 
 Route check of top-31 (final probes, one corner and mode a session): 0
 router violations, setup +16.2 ps, hold +5.4 ps.
+
+Top-32 to top-34
+----------------
+
+A run of checks on top-31 failed electrical: the delay cells, placed behind
+each scan input's first buffer, drove the long wires to the partitions'
+scan inputs (702 ps at SS against the view's 213 ps, 30.8 fF against the
+cell's 23 fF). They now stand at the chain head, with a BUFx4 before each
+partition pin (top-33); the flat check then read -13.6 ps at FF from
+``scan_in[142]``, and a third delay cell per scan input closed it (top-34):
+all four flat sessions pass, and the probes read no slew above 313 ps. The
+whole sign-off run of top-34 is recorded in ``runs/signoff/top-34.txt``.
