@@ -371,11 +371,21 @@ router's count at the end, area the core area in um2.
      - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
    * - top-31
      - top
-     - repair stage, whole sign-off
+     - repair stage, checks
      - +16.2
      - 0
      - +5.4
      - 266 edges, all with free tracks
      - 0
      - 57,925
+     - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
+   * - top-34
+     - top
+     - repair stage, whole sign-off
+     - +16.2
+     - 0
+     - +5.4
+     - 266 edges, all with free tracks
+     - 0
+     - 58,100
      - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
