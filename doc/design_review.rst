@@ -108,8 +108,8 @@ Findings
      - moderate
      - Registered ready, with an input register at the pins and one skid
        entry behind it; the address hash reads the input register.
-     - sign-off slack of layouts top-26 and top-31 (runs of checks, records
-       top-26 and top-31): every slack item passes; the repair stage's
+     - sign-off slack of the whole run of top-34 (record top-31): every
+       slack item passes, setup +22.5 ps on ``req_data[95]``; the repair stage's
        probes extract as sign-off does since top-26, and read the fabric
        input ``req_data[340]`` within 1.2 ps of sign-off (record top-26);
        met
@@ -117,7 +117,7 @@ Findings
      - An M8 and M9 mesh breaks the top's M7 limit.
      - moderate
      - The top grid ends at M7.
-     - sign-off ``ir`` of layout top-26 with the partitions at their 35.2 mW (run ir-1): 1.55% on VDD and 1.70% on VSS, with the grid ending at M7; the 3.80% of top-22 came from the partition's abstract, whose whole-length supply pins the solver ties at their centres, and from the counter memories standing between the feed columns; met
+     - sign-off ``ir`` of the whole run of top-34 with the partitions at their 35.2 mW (run ir-1): 1.55% on VDD and 1.70% on VSS, with the grid ending at M7; the 3.80% of top-22 came from the partition's abstract, whose whole-length supply pins the solver ties at their centres, and from the counter memories standing between the feed columns; met
    * - R15
      - The transmit share of the credit loop left out the wait for a
        control slot and the FIFO latency.

@@ -43,15 +43,16 @@ core clock's insertion, 661.0 ps against 650 ps (run checks-7).
 | DRC | no class beyond a stock block's | passes at both levels | link-11, top-34 sign-off | met |
 | Router violations | 0 | 0 at both levels | link-11, top-34 | met |
 | Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | top-34 (flat check) | met |
-| core_clk insertion / skew (own check) | 650 ps / 120 ps | 661.0 ps / 74.1 ps flat at SS | top-31 | insertion open |
-| core_clk to a partition pin / inside it | 380 ps / 270 ps (derived in the specification) | up to 398.2 ps / 263.8 ps at SS | top-31 | open at the pins, met inside |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 207.5 ps / 10.7 ps flat at SS | top-31 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 216.7 ps / 78.5 ps at SS, 100.8 ps / 37.8 ps at FF, all 72 buses flat | top-31 own checks, gray-1 | met |
-| SLVT share | <= 35% | 6.6% partition, 13.6% top | top-31 own checks | met |
+| core_clk insertion / skew (own check) | 650 ps / 120 ps | 661.0 ps / 74.1 ps flat at SS | checks-7 | insertion open |
+| core_clk to a partition pin / inside it | 380 ps / 270 ps (derived in the specification) | up to 398.2 ps / 263.8 ps at SS | checks-7 | open at the pins, met inside |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 207.5 ps / 10.7 ps flat at SS | checks-7 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 216.7 ps / 78.5 ps at SS, 100.8 ps / 37.8 ps at FF, all 72 buses flat | checks-7, handoff-2 | met |
+| SLVT share | <= 35% | 6.6% partition, 13.5% top | checks-7 | met |
 | `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7120 / 3.7193 on streaming traffic | bench `workload` | met |
 | Fence release | <= 6 cycles | 5 in every trial | bench `fences` | met |
-| Coverage | 90% of lines and branches | passes at both levels | link-11 sign-off, ci-3 | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | run mut-3 | open in the partition |
+| Coverage | 90% of lines and branches | passes at both levels | link-11 and top-34 sign-off | met |
+| Gate-level simulation | sign-off `gatesim` | 22 of 24 at both levels: the errors run fails with seed 2 (at RTL too) | link-11, top-34 sign-off | open |
+| Mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | link-11 and top-34 sign-off, mut-3 | open in the partition |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | checks-7 | met |
 | Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | checks-7 | met |
 
