@@ -48,10 +48,12 @@ BENCH_RESET_RUNS := +test=reset_first +test=reset_first,+core_alone \
 	+test=reset_sweep,+reset=lane +test=reset_sweep,+reset=tx,+offsets=24 \
 	+test=reset_sweep,+reset=core +test=reset_sweep,+reset=all
 
-# one wrong expectation for each new check, and the line that its failure must print
+# one wrong expectation or wrong stimulus for each new check, and the line that its failure must print
 BENCH_RESET_BAD := +test=reset_first,+bad=closed:'before the counters were cleared' \
 	+test=reset_first,+bad=status:'was answered with status 1' \
-	+test=reset_sweep,+reset=lane,+bad=sweep:'went down at the far end|answered with an error while the link was up'
+	+test=reset_sweep,+reset=lane,+bad=sweep:'went down at the far end|answered with an error while the link was up' \
+	+test=errors,+bad=ready:'keeps [0-9]+ credits while rsp_ready is low' \
+	+test=credits,+bad=held:'the request port never stopped'
 
 .PHONY: bench-resets bench-resets-selftest
 bench-resets: $(BENCH_DIR)/obj/bench

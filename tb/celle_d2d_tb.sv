@@ -437,6 +437,23 @@ module celle_d2d_tb;
     endcase
   endfunction
 
+  function automatic int far_reads_waiting(int link);
+    case (link)
+      0: return u_far0.read_responses.size();
+      1: return u_far1.read_responses.size();
+      2: return u_far2.read_responses.size();
+      default: return u_far3.read_responses.size();
+    endcase
+  endfunction
+
+  // Credits that the far end can still spend. A read answer takes two, one for its header flit
+  // and one for the data flit that closes its group, so a far end that holds one credit while a
+  // read answer waits is out of credits; holding one with nothing to send, it is not.
+  function automatic int far_spendable_credits(int link);
+    if (far_credits(link) == 1 && far_reads_waiting(link) > 0) return 0;
+    return far_credits(link);
+  endfunction
+
   function automatic int far_outstanding(int link);
     case (link)
       0: return u_far0.outstanding;
@@ -1455,12 +1472,13 @@ module celle_d2d_tb;
     real limit;
     logic [511:0] data;
     step($sformatf("credit deadlock on link %0d", link), 8000.0);
-    rsp_mode = 2;
+    // bad input: the response port left ready, so the lane buffers never fill
+    rsp_mode = (bad_input == "ready") ? 0 : 2;
     for (int i = 0; i < 30; i++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
     wait_port_idle();
     limit = $realtime + 2000.0;
-    while (far_credits(link) > 0 && $realtime < limit) @(posedge core_clk);
-    if (far_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low", link, far_credits(link)));
+    while (far_spendable_credits(link) > 0 && $realtime < limit) @(posedge core_clk);
+    if (far_spendable_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low, %0d read answers waiting", link, far_credits(link), far_reads_waiting(link)));
     far_read_pause(link, 1'b1);
     for (int i = 0; i < 16; i++) push_write(line_on_link({26'($urandom), 32'($urandom)}, link), 90, data);
     // a header flit needs a credit for itself and one for its closing flit, so one left is out of credits
@@ -1482,6 +1500,44 @@ module celle_d2d_tb;
     fence_open_domains();
   endtask
 
+  // Writes to a link whose far end reads nothing are held in its partition until the header
+  // queue is full and the request port stops. Once the far end reads again every write must land
+  // unchanged, which the fence behind them checks line by line.
+  task automatic held_writes_case(int link);
+    int count_before;
+    int quiet;
+    longint accepted;
+    real limit;
+    logic [511:0] data;
+    step($sformatf("writes held on link %0d while its far end reads nothing", link), 20000.0);
+    // bad input: the far end keeps reading, so the port never stops
+    if (bad_input != "held") far_read_pause(link, 1'b1);
+    for (int i = 0; i < HDR_CREDITS + 48; i++) push_write(line_on_link({26'($urandom), 32'($urandom)}, link), 92, data);
+    count_before = release_count[92];
+    void'(push(OP_FENCE, pick_line(4'hF), 92));
+    quiet = 0;
+    accepted = accepted_count;
+    limit = $realtime + 10000.0;
+    while (quiet < 200 && $realtime < limit) begin
+      @(posedge core_clk);
+      if (accepted_count != accepted) begin
+        accepted = accepted_count;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (request_queue.size() == 0)
+      fail($sformatf("all %0d writes to link %0d were accepted while its far end read nothing: the request port never stopped", HDR_CREDITS + 48, link));
+    wait_cycles(100);
+    far_read_pause(link, 1'b0);
+    limit = $realtime + 10000.0;
+    while (release_count[92] == count_before && $realtime < limit) @(posedge core_clk);
+    if (release_count[92] == count_before)
+      fail($sformatf("the fence behind the writes held on link %0d was not released within 10 us", link));
+    wait_answers();
+  endtask
+
   task automatic run_credits();
     int link, count_before;
     logic [511:0] data;
@@ -1497,6 +1553,7 @@ module celle_d2d_tb;
     link = $urandom_range(3);
     credit_deadlock(link, 1'b1);
     credit_deadlock((link + 2) % 4, 1'b0);
+    held_writes_case($urandom_range(3));
 
     step("single write then a fence", 3000.0);
     push_write(pick_line(4'hF), 5, data);
@@ -1821,13 +1878,14 @@ module celle_d2d_tb;
   // responses held at a stalled response port stop the block reading the link, so its lane buffers fill
   task automatic fill_lane_buffers(int link);
     real limit;
-    rsp_mode = 2;
+    // bad input: the response port left ready, so the lane buffers never fill
+    rsp_mode = (bad_input == "ready") ? 0 : 2;
     for (int i = 0; i < 30; i++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
     wait_port_idle();
     limit = $realtime + 2000.0;
-    while (far_credits(link) > 0 && $realtime < limit) @(posedge core_clk);
+    while (far_spendable_credits(link) > 0 && $realtime < limit) @(posedge core_clk);
     wait_cycles(100);
-    if (far_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low", link, far_credits(link)));
+    if (far_spendable_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low, %0d read answers waiting", link, far_credits(link), far_reads_waiting(link)));
   endtask
 
   // Written blocks on one lane alone overflow that lane's full buffer, which must take the link
@@ -1848,7 +1906,7 @@ module celle_d2d_tb;
     while (far_received(link) == received && $realtime < limit) @(posedge core_clk);
     if (far_received(link) == received) fail($sformatf("far end %0d received no flit after a read was offered", link));
     wait_cycles(300);
-    if (far_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low", link, far_credits(link)));
+    if (far_spendable_credits(link) > 0) fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low, %0d read answers waiting", link, far_credits(link), far_reads_waiting(link)));
     room = LANE_BUFFER_DEPTH + 1 - far_outstanding(link);
     $display("link %0d: %0d entries held in each lane buffer before the blocks on lane %0d", link, far_outstanding(link), lane);
     expect_failure(link, 1'b0);
