@@ -557,6 +557,7 @@ module celle_d2d_tb;
   logic [511:0] stalled_data = '0;
   longint responses = 0;
   longint error_responses = 0;
+  logic [3:0] answered_status [int];
   int release_count [256];
   longint release_cycle [256];
   real release_time [256];
@@ -792,6 +793,7 @@ module celle_d2d_tb;
         message = model.response(rsp_hdr, rsp_data, cycle);
         if (message != "") fail(message);
         responses++;
+        answered_status[int'(rsp_hdr[27:12])] = rsp_hdr[31:28];
         if (rsp_hdr[31:28] == STATUS_LINK_DOWN) error_responses++;
       end
       rsp_stalled = rsp_valid && !rsp_ready;
@@ -2071,6 +2073,113 @@ module celle_d2d_tb;
     if (now[15:0] <= downs[15:0]) fail($sformatf("LINK_DOWNS of link %0d did not count LINK_RESET", link));
   endtask
 
+  // LINK_RESET of a link with requests queued behind a far end that reads nothing, while rsp_ready
+  // is low. The queued requests' error answers are still held when the link is up again and new
+  // requests arrive, and the new ones must go out as if the queue were empty.
+  task automatic recovery_held_case(int link);
+    int queued_tags [$];
+    logic [57:0] queued_lines [$];
+    logic [57:0] new_lines [$];
+    logic [511:0] new_values [$];
+    logic [57:0] line;
+    logic [511:0] data;
+    logic [31:0] status, downs, errors, now;
+    longint received;
+    int fills = 0;
+    int protocol_before, far_downs_before, count_before;
+
+    step($sformatf("requests queued on link %0d behind a far end that reads nothing", link), 10000.0);
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs);
+    read_link_register(CRC_ERRORS_ADDRESS, link, errors);
+    rsp_mode = 2;
+    far_read_pause(link, 1'b1);
+
+    // one read a header flit until no credit is left, so that nothing offered later is sent
+    do begin
+      void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+      wait_port_idle();
+      wait_cycles(30);
+      read_link_register(LINK_STATUS_ADDRESS, link, status);
+      fills++;
+    end while (status[23:19] != 5'd0 && fills < 24);
+    if (status[23:19] != 5'd0) fail($sformatf("link %0d keeps %0d credits after %0d reads to a far end that reads nothing", link, status[23:19], fills));
+
+    received = far_received(link);
+    for (int i = 0; i < 16; i++) begin
+      line = line_on_link({26'($urandom), 32'($urandom)}, link);
+      if (i % 4 == 3) begin
+        queued_tags.push_back(push(OP_READ, line, 70));
+      end else begin
+        queued_tags.push_back(push(OP_WRITE, line, 70));
+        queued_lines.push_back(line);
+      end
+    end
+    wait_port_idle();
+    wait_cycles(200);
+    if (far_received(link) != received)
+      fail($sformatf("far end %0d received %0d flits while link %0d held no credit", link, far_received(link) - received, link));
+    $display("link %0d: %0d reads took every credit, 12 writes and 4 reads queued", link, fills);
+
+    step($sformatf("LINK_RESET of link %0d with the error answers held", link), 8000.0);
+    expect_failure(link, 1'b0);
+    register_write(LINK_RESET_ADDRESS, 32'(1 << link));
+    // the far end meets the init flits only by reading, and the block has sent nothing else since
+    far_read_pause(link, 1'b0);
+    wait_down(link, 2000.0);
+    wait_far(link, 1'b1);
+    wait_links_up(4'(1 << link));
+    recover_links(4'(1 << link));
+    protocol_before = far_protocol_errors(link);
+    far_downs_before = far_downs[link];
+
+    // a far-end failure from here on fails at once, since recover_links closed the allowance
+    step($sformatf("new requests on link %0d while the old answers are held", link), 10000.0);
+    for (int i = 0; i < 6; i++) begin
+      line = line_on_link({26'($urandom), 32'($urandom)}, link);
+      push_write(line, 71, data);
+      new_lines.push_back(line);
+      new_values.push_back(data);
+      void'(push(OP_READ, line, 71));
+    end
+    wait_cycles(300);
+    rsp_mode = 0;
+    wait_answers();
+    foreach (new_lines[i]) wait_landed(link, new_lines[i], new_values[i]);
+    count_before = release_count[71];
+    void'(push(OP_FENCE, pick_line(4'hF), 71));
+    wait_release(71, count_before);
+    quiesce();
+
+    // the queued requests: answered once with status 1, and never written at the far end
+    foreach (queued_tags[i]) begin
+      if (!answered_status.exists(queued_tags[i]))
+        fail($sformatf("tag %0d, queued on link %0d when it went down, was never answered", queued_tags[i], link));
+      else if (answered_status[queued_tags[i]] != STATUS_LINK_DOWN)
+        fail($sformatf("tag %0d, queued on link %0d when it went down, was answered with status %0d", queued_tags[i], link, answered_status[queued_tags[i]]));
+    end
+    foreach (queued_lines[i])
+      if (far_line(link, queued_lines[i], data)) fail($sformatf("a write to line %h queued when link %0d went down reached the far end", queued_lines[i], link));
+
+    // the new requests went out without a fault at either end
+    if (far_protocol_errors(link) != protocol_before)
+      fail($sformatf("far end %0d counted %0d protocol errors after link %0d was up again", link, far_protocol_errors(link) - protocol_before, link));
+    if (far_downs[link] != far_downs_before) fail($sformatf("far end %0d went down %0d times after link %0d was up again", link, far_downs[link] - far_downs_before, link));
+    read_link_register(LINK_DOWNS_ADDRESS, link, now);
+    if (now[15:0] != downs[15:0] + 16'd1) fail($sformatf("LINK_DOWNS of link %0d counts %0d downs for one LINK_RESET", link, now[15:0] - downs[15:0]));
+    read_link_register(CRC_ERRORS_ADDRESS, link, now);
+    if (now[15:0] != errors[15:0]) fail($sformatf("CRC_ERRORS of link %0d counted %0d errors", link, now[15:0] - errors[15:0]));
+    if (release_error[71]) fail("the fence of the new writes reported a lost write");
+    foreach (new_lines[i])
+      if (!far_holds(link, new_lines[i], new_values[i])) fail($sformatf("far end %0d does not hold the new write to line %h", link, new_lines[i]));
+    expect_credit_balance(link);
+  endtask
+
+  task automatic run_recovery_held();
+    step("bring-up", 6000.0);
+    bring_up(4'hF);
+    recovery_held_case(1);
+  endtask
+
   task automatic run_lock();
     logic [31:0] status;
     step("block lock on idles", 12000.0);
@@ -2353,6 +2462,8 @@ module celle_d2d_tb;
   //   lock       block lock at random offsets on idles, MARKER_INTERVAL below its minimum
   //   loop       R15 (full rate at depth LANE_BUFFER_DEPTH, rate falls beyond it)
   //   random     mixed traffic with back-pressure
+  //   recovery_held  LINK_RESET with the queued requests' error answers held at a stalled response
+  //              port, then new requests on that link (outside the sign-off list)
   //   R10 is checked by the RTL's own pointer assertions in every run.
   initial begin
     real released_ns;
@@ -2420,6 +2531,7 @@ module celle_d2d_tb;
       "random": run_random();
       "reset_first": run_reset_first();
       "reset_sweep": run_reset_sweep();
+      "recovery_held": run_recovery_held();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
