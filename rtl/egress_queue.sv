@@ -190,7 +190,9 @@ module egress_queue
       tail <= tail + QUEUE_BITS'(egress_valid);
       count <= count_next;
       down_count <= down_next;
-      queue_count <= link_up ? count_next - down_next : '0;
+      // the scheduler reads headers from the head, so it waits until every
+      // entry left from the link down has been answered
+      queue_count <= (link_up && down_next == '0) ? count_next : '0;
     end
   end
 

@@ -2034,6 +2034,7 @@ module celle_d2d_tb;
     overflow_case(3, 2);
     overflow_case(2, 2);
     disabled_link_case($urandom_range(3));
+    recovery_held_case(1);
   endtask
 
   task automatic run_reset_core(bit all);
@@ -2521,7 +2522,7 @@ module celle_d2d_tb;
   //   loop       R15 (full rate at depth LANE_BUFFER_DEPTH, rate falls beyond it)
   //   random     mixed traffic with back-pressure
   //   recovery_held  LINK_RESET with the queued requests' error answers held at a stalled response
-  //              port, then new requests on that link (outside the sign-off list)
+  //              port, then new requests on that link; also the last case of errors
   //   R10 is checked by the RTL's own pointer assertions in every run.
   initial begin
     real released_ns;
