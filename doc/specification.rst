@@ -438,6 +438,12 @@ When a link goes down, the partition:
 * drops later ``READ_RSP`` and ``WRITE_CPL`` slots whose epoch is not the link
   epoch, and counts them.
 
+The error answers leave through the response port, which may hold them. If
+the link comes up again before the last of them has left, requests that
+arrive after it wait in the header queue behind them and are sent only once
+every entry from before the link went down has been answered, since the
+scheduler reads the queue from its head.
+
 The top, on seeing ``sts_link_up`` fall for link n, after every completion and
 increment of that link issued before it has been applied:
 
@@ -707,9 +713,16 @@ Every domain has a test clock mux (``clock_mux``) at its root, and
 
 At the top, ``scan_clk`` runs from its pin on the east edge to each
 partition's ``scan_clk`` pin, and across the die to the top's core mux at the
-south-west corner, which feeds the top's core tree. In mode ``shift`` the
-partitions' flip-flops are therefore clocked well ahead of the top's. The
-late arrivals of ``scan_clk``, from its pin, are:
+south-west corner, which feeds the top's core tree. Left alone, the
+partitions' flip-flops would shift some 470 ps ahead of the top's at SS
+(layout top-25). Delay cells before each partition's ``scan_clk`` pin bring
+it to the arrival of the same partition's ``core_clk`` pin, less a lead
+taken from the routed partition: inside the partition, ``scan_clk`` reaches
+the core test mux output 132.6 ps after its pin, through its own tree to the
+ten test muxes, and ``core_clk`` reaches it 41.5 ps after its pin, so the
+lead is 91.1 ps at SS (layout link-14). The partition's views carry the lead,
+and the top's tree step reads it. The late arrivals of ``scan_clk``, from its
+pin, on layouts link-14 and top-40 are:
 
 .. list-table::
    :header-rows: 1
@@ -719,25 +732,23 @@ late arrivals of ``scan_clk``, from its pin, are:
      - Top's flip-flops
      - Means apart
    * - SS
-     - 394 to 934 ps, mean 640 ps
-     - 1098 to 1131 ps, mean 1108 ps
-     - 468 ps
+     - 868 to 961 ps, mean 914 ps
+     - 973 to 1033 ps, mean 1003 ps
+     - 89 ps
    * - FF
-     - 242 to 561 ps, mean 394 ps
-     - 754 to 782 ps, mean 765 ps
-     - 371 ps
+     - 488 to 537 ps, mean 510 ps
+     - 678 to 720 ps, mean 697 ps
+     - 187 ps
 
-No scan chain crosses this gap. The partitions' 128 chains run from top
-scan ports to top scan ports, and the top's 16 chains hold top flip-flops
-only. The flat timing of mode ``shift`` finds no flip-flop path from the top
-into a partition or back at either corner, and every one of the partitions'
-256 scan pins lies on a path that is timed for setup and hold (own flat
-timing check, run checks-6). The gap is met at the scan ports instead, where
-the tester's window counts from one reference at the block's mean arrival
-(a partition flip-flop at about 600 ps at SS). There the top's chains take
-``scan_in`` up to 306.5 ps too early for hold at SS and 276.4 ps at FF, and
-the earliest chain outputs of ``u_link3`` change 156.7 ps (SS) and 126.5 ps
-(FF) before the window opens, both listed as misses. Driving the partitions'
+The partitions' means count their lane and transmit flip-flops, which sit on
+shorter trees than their core flip-flops. No scan chain crosses between the
+levels. The partitions' 128 chains run from top scan ports to top scan
+ports, and the top's 16 chains hold top flip-flops only. The remaining gap
+is met at the scan ports, where the tester's window counts from one
+reference at the block's mean arrival. Four delay cells before each scan
+input's chain head and one before each scan output that a partition's chain
+drives keep those paths within the window, and the own flat timing check
+passes mode ``shift`` at SS and FF (run checks-10). Driving the partitions'
 ``scan_clk`` pins from the top's core clock root was tried and taken back: in
 mode ``func`` the core clock then passes the partitions' lane and transmit
 muxes, whose scan arm case analysis does not block, and clocks their
@@ -751,34 +762,39 @@ partition pin, that of ``u_link3`` at the middle of its south edge, over
 796.7 um along the strip and 67.6 um up to the partition's edge, 864 um in
 all. The top's tree carries it there on M6 with super-low-Vt ``BUFx12f``
 repeaters every 76 to 121 um, and balances the nearer partitions to it. The
-partition's own tree, test mux included, sets the rest. The figures below
-are midpoints of the early and late rising arrivals at SS, taken from the
-routed top (layout top-25) and the routed partition (layout link-10).
+partition's own tree, test mux included, sets the rest. At both levels the
+test mux takes the clock pin's net directly, with no root buffer between
+them. The figures below are midpoints of the early and late rising arrivals
+at SS, taken from the routed top (layout top-40) and the routed partition
+(layout link-14), run checks-10.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Value
-   * - port buffer, root buffer, test mux and first tree buffer
-     - 64 ps
+   * - clock pin, test mux and first tree buffer
+     - 43.9 ps
    * - buffered trunk, first tree buffer to the ``u_link3`` pin
-     - 330.7 ps over 864 um, 0.383 ps/um
-   * - top share, floorplan estimate (64 ps + 864 um x 0.383 ps/um)
-     - 395 ps
+     - 320.3 ps over 864 um, 0.371 ps/um
+   * - top share at the farthest pin
+     - 364.2 ps
    * - partition's own tree, pin to the latest sink (line store clock pin)
-     - 267.0 ps alone, 262.1 to 263.8 ps in place
-   * - sum of the two
-     - 662 ps
+     - 259.5 ps alone, 246.6 to 247.5 ps in place
+   * - latest sink of the block
+     - 617.3 ps
 
-The partition is hardened, so its share is fixed first: 270 ps, its own
-267.0 ps rounded up. The top then has 380 ps to each partition pin. That
-asks for a trunk of at most (380 - 64) / 864 = 0.366 ps/um, 4.5% faster than
-the one built, and the estimate misses it by 15 ps. The own clock check
-holds every partition to 270 ps inside, the top to 380 ps at each partition
-pin and each partition's latest sink to 650 ps. Layout top-25 reads 373.7
-to 405.7 ps at the pins, 636.0 to 668.0 ps at the partitions' latest sinks
-and 684.0 ps at a top counter memory (run checks-6).
+The partition is hardened, so its share is fixed first: 260 ps, its own
+figure rounded up (254.5 ps on layout link-13, 259.5 ps on link-14). The top
+then has 390 ps to each partition pin, which the trunk meets with 25.8 ps to
+spare at the farthest pin. The own clock check holds every partition to
+260 ps inside, the top to 390 ps at each partition pin and each partition's
+latest sink to 650 ps.
+
+Before the root buffers were taken out (layouts link-11 and top-34), the
+pin buffers took 20 ps in the partition and 17 ps at the top, the
+partition's share was 270 ps, and ``u_link3``'s line store sat at 661.0 ps
+against the 650 ps limit (runs checks-7 and top-35).
 
 Scan chains
 ~~~~~~~~~~~
@@ -934,7 +950,7 @@ Budgets
        AND
    * - ``core_clk`` insertion
      - 650 ps
-     - 380 ps from the pin to each partition pin and 270 ps inside a
+     - 390 ps from the pin to each partition pin and 260 ps inside a
        partition at SS, derived under Core clock insertion; the top's sinks
        are balanced to the partitions' internal arrival
    * - ``core_clk`` skew

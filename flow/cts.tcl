@@ -62,6 +62,50 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -apply_ndr root_only
 
+# The tree builder gives core_clk's pin net a root buffer whose one load is
+# the test mux, placed beside the pin. That stage took 20 ps at SS in each
+# partition and 17 ps at the top (layouts link-11 and top-34, clock path of
+# u_link3's line store) and nothing else: the mux's functional input now takes
+# the pin net itself.
+proc drop_pin_root_buffer {port_name} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet $port_name]
+  if {$port_net == "NULL"} {
+    error "cts: no net $port_name"
+  }
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "cts: $port_name drives [llength $loads] pins, one root buffer expected"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    error "cts: $port_name drives [[$buffer getMaster] getName], a root buffer expected"
+  }
+  set out_net [[$buffer findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1 || ![regexp {^AO22} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    error "cts: the root buffer of $port_name drives [llength $sinks] pins, the test mux alone expected"
+  }
+  set mux_pin [lindex $sinks 0]
+  set buffer_name [$buffer getName]
+  $mux_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+  $mux_pin connect $port_net
+  puts "cts: $buffer_name taken out, [[$mux_pin getInst] getName]/[[$mux_pin getMTerm] getName] on $port_name"
+}
+drop_pin_root_buffer core_clk
+
 # memories join the register tree at the nearest leaf buffer of their own clock
 source [file dirname [info script]]/clock_root.tcl
 foreach entry $memory_clocks {
@@ -172,10 +216,19 @@ estimate_parasitics -placement
 # partitions shifted 470 ps ahead of the top at SS (layout top-25, flat check)
 # and no one window at the scan ports held both. Delay cells before each
 # partition's scan_clk pin bring it to the arrival of the same partition's
-# core_clk pin, which the tree sets level with the top's registers.
+# core_clk pin, which the tree sets level with the top's registers, less the
+# lead that the partition's views give: its own scan_clk tree to the test
+# muxes is longer than core_clk's way (91.1 ps at SS, layout link-14). Cells
+# of about 100 ps go first, then cells of about 30 ps, each kept while at
+# least half of its step was left to cover.
 if {$level == "celle_d2d"} {
+  set lead_file [file join [file dirname [lindex [split $::env(EXTRA_LEFS)] 0]] d2d_link_shift_lead.txt]
+  set file [open $lead_file r]
+  if {![regexp {scan_clk_lead_ps ([-0-9.]+)} [read $file] whole lead]} {
+    error "cts: no scan_clk lead in $lead_file"
+  }
+  close $file
   set_mode shift
-  set delay_cell HB4xp67_ASAP7_75t_R
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] != "d2d_link"} {
       continue
@@ -183,16 +236,20 @@ if {$level == "celle_d2d"} {
     set name [$inst getName]
     set scan_pin [get_pins $name/scan_clk]
     set core_pin [get_pins $name/core_clk]
-    set before [expr {[get_property $core_pin arrival_max_rise] - [get_property $scan_pin arrival_max_rise]}]
+    set before [expr {[get_property $core_pin arrival_max_rise] - [get_property $scan_pin arrival_max_rise] - $lead}]
     set gap $before
     set count 0
-    while {$gap > 25.0 && $count < 40} {
-      insert_buffer -buffer_cell $delay_cell -load_pins $scan_pin -buffer_name ${name}_shift_delay -net_name ${name}_shift_clock
-      estimate_parasitics -placement
-      set gap [expr {[get_property $core_pin arrival_max_rise] - [get_property $scan_pin arrival_max_rise]}]
-      incr count
+    foreach {delay_cell step} {HB4xp67_ASAP7_75t_R 100.0 HB1xp67_ASAP7_75t_R 30.0} {
+      while {$gap > [expr {$delay_cell == "HB4xp67_ASAP7_75t_R" ? $step : $step / 2.0}] && $count < 40} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $scan_pin -buffer_name ${name}_shift_delay -net_name ${name}_shift_clock
+        estimate_parasitics -placement
+        set left [expr {[get_property $core_pin arrival_max_rise] - [get_property $scan_pin arrival_max_rise] - $lead}]
+        set step [expr {$gap - $left}]
+        set gap $left
+        incr count
+      }
     }
-    puts "cts: $name scan_clk [format %.1f $before] ps ahead of core_clk, $count delay cells, [format %.1f $gap] ps left"
+    puts "cts: $name scan_clk [format %.1f $before] ps ahead of its core_clk arrival less the lead, $count delay cells, [format %.1f $gap] ps left"
   }
   set_mode func
 }

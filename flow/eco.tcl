@@ -1,6 +1,25 @@
 source [file dirname [info script]]/read_design.tcl
 
-read_db $build_dir/route.odb
+# two rounds: the first repairs the routed layout from its probes, the
+# second the first's result from its own probes. Hold buffers that the first
+# takes out for setup can leave other endpoints short of hold (18 fabric
+# inputs and u_error_queue.read_pointer, at most 4.5 ps, layout top-35), so
+# the second round only adds delay cells and mends slew.
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set input_db route.odb
+  set input_spef route.spef
+  set probe_name probe
+  set stage_output eco1
+} elseif {$round == 2} {
+  set input_db eco1.odb
+  set input_spef eco1.spef
+  set probe_name eco1_probe
+  set stage_output eco
+} else {
+  error "eco: round '$round' is not 1 or 2"
+}
+read_db $build_dir/$input_db
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 load_scenes {func_slow func_fast shift_slow shift_fast}
@@ -10,7 +29,7 @@ set_dont_use $dont_use_cells
 set_thread_count $threads
 set top_layer [expr {$level == "d2d_link" ? $link_top_layer : $top_top_layer}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-read_spef $build_dir/route.spef
+read_spef $build_dir/$input_spef
 
 # hold repair before the route pads some port paths further than the
 # extracted layout needs, and they then miss setup; on each such path the
@@ -29,7 +48,7 @@ set hold_misses [dict create]
 set slew_drivers [dict create]
 foreach probe_mode {func shift} {
   foreach probe_corner {SS FF} {
-    set file [open $build_dir/reports/probe_${probe_mode}_$probe_corner.txt r]
+    set file [open $build_dir/reports/${probe_name}_${probe_mode}_$probe_corner.txt r]
     foreach line [split [read $file] "\n"] {
       switch -- [lindex $line 0] {
         setup {
@@ -73,6 +92,9 @@ set setup_pins {}
 foreach entry $setup_paths {
   set buffers [lassign $entry endpoint slack]
   lappend setup_pins $endpoint
+  if {$round == 2} {
+    continue
+  }
   set need [expr {$setup_target - $slack}]
   set candidates {}
   foreach {name slow} $buffers {
@@ -147,10 +169,11 @@ puts "eco: [llength $inserted] delay cells inserted"
 # level with the top's at SS, but the block's one port window still left
 # hold at the chain heads 37.7 ps short at SS and 90.7 ps at FF in the flat
 # check (layout top-29), where the mean clock arrival counts the partitions'
-# registers too; three delay cells before each scan input's chain head
-# cover that (two left -13.6 ps at FF, layout top-33), with nine of the ten
-# nanoseconds of the shift period to spare
-if {$level == "celle_d2d"} {
+# registers too; four delay cells before each scan input's chain head
+# cover that (two left -13.6 ps at FF, layout top-33; three left -18.4 ps at
+# FF once the partitions' shift clock took its lead into account, layout
+# top-39), with nine of the ten nanoseconds of the shift period to spare
+if {$level == "celle_d2d" && $round == 1} {
   set scan_delays 0
   foreach port [get_ports scan_in*] {
     set first [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
@@ -169,7 +192,7 @@ if {$level == "celle_d2d"} {
     set x [expr {([$head_box xMin] + [$head_box xMax]) / 2000.0}]
     set y [expr {([$head_box yMin] + [$head_box yMax]) / 2000.0}]
     lappend touched [get_full_name $net]
-    for {set i 0} {$i < 3} {incr i} {
+    for {set i 0} {$i < 4} {incr i} {
       set cell [insert_buffer -load_pins [list $head] -buffer_cell HB4xp67_ASAP7_75t_R -location [list $x $y] \
         -buffer_name eco_scan_delay -net_name eco_scan_delay]
       lappend inserted [get_name $cell]
@@ -342,8 +365,8 @@ if {[llength $removed] > 0 || [llength $moved] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -guide_file $build_dir/eco.guide
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+  global_route -end_incremental -guide_file $build_dir/$stage_output.guide
+  detailed_route -output_drc $build_dir/reports/${stage_output}_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer $top_layer \
     -droute_end_iter 64 -verbose 1
   filler_placement {DECAP* FILLER*}
@@ -375,17 +398,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped kept port buffers swapped"
 
-write_db $build_dir/eco.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/$stage_output.odb
+if {$round == 2} {
+  write_def $build_dir/final.def
+  write_verilog $build_dir/final.v
+}
 
 source [file dirname [info script]]/extraction.tcl
 set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/eco_hold.rpt
+write_spef $build_dir/[expr {$round == 2 ? "final" : $stage_output}].spef
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/${stage_output}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/${stage_output}_hold.rpt
 source [file dirname [info script]]/summary.tcl
-set summary [open $build_dir/reports/eco_summary.txt w]
+set summary [open $build_dir/reports/${stage_output}_summary.txt w]
 write_summary $summary
 close $summary

@@ -4,18 +4,37 @@ source [file dirname [info script]]/read_design.tcl
 # corners loaded, the port budgets' mean clock arrival is one register for
 # both, and the fabric inputs of run top-14 read 30 ps less hold slack at FF
 # than sign-off gave them
-# the routed layout before the repair stage, or the final one after it
-set final [expr {[info exists ::env(PROBE_FINAL)] && $::env(PROBE_FINAL)}]
-read_db $build_dir/[expr {$final ? "eco.odb" : "route.odb"}]
+# the routed layout, the first repair round's result, or the final layout
+switch -- $::env(PROBE_STAGE) {
+  route {
+    set database route.odb
+    set parasitics route.spef
+    set prefix probe
+  }
+  eco1 {
+    set database eco1.odb
+    set parasitics eco1.spef
+    set prefix eco1_probe
+  }
+  final {
+    set database eco.odb
+    set parasitics final.spef
+    set prefix final_probe
+  }
+  default {
+    error "probe: stage '$::env(PROBE_STAGE)' is not route, eco1 or final"
+  }
+}
+read_db $build_dir/$database
 set_thread_count $threads
-read_spef $build_dir/[expr {$final ? "final.spef" : "route.spef"}]
+read_spef $build_dir/$parasitics
 set ::clock_tree_built 1
 set mode $::env(PROBE_MODE)
 read_sdc [expr {$mode == "func" ? $::env(SDC) : $::env(SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
 
 set corner $::env(LIB_CORNERS)
-set name [expr {$final ? "final_probe" : "probe"}]_${mode}_$corner
+set name ${prefix}_${mode}_$corner
 set probe [open $build_dir/reports/$name.txt w]
 report_checks -path_delay [expr {$corner == "SS" ? "max" : "min"}] -group_path_count 5 -sort_by_slack \
   -format full_clock_expanded > $build_dir/reports/${name}_paths.rpt
@@ -79,8 +98,7 @@ if {$corner == "SS"} {
   }
 }
 
-# fast corner: each hold buffer's delay and the hold slack through it, and the
-# endpoints short of the hold target
+# fast corner: each hold buffer's delay and the hold slack through it
 if {$corner == "FF"} {
   foreach inst [get_cells hold*] {
     set output [get_pins [get_name $inst]/Y]
@@ -92,9 +110,23 @@ if {$corner == "FF"} {
     }
     puts $probe [list buffer [get_name $inst] [format %.2f $delay] [format %.2f $slack]]
   }
-  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(HOLD_TARGET)]
-  foreach path $paths {
-    puts $probe [list hold [get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]]
+}
+
+# endpoints short of the hold target. Sign-off checks hold at SS too, where
+# an output port was 4.3 ps short in mode shift while FF held it (flat check
+# of layout top-36), so the slow sessions add data pins and ports. Their
+# clock gating checks on the test muxes and the reset synchronisers' removal
+# checks in mode shift read down to -4.8 ns, where neither sign-off nor the
+# flat check found a miss (layout link-11), and they are left to FF.
+set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(HOLD_TARGET)]
+foreach path $paths {
+  set endpoint [get_property $path endpoint]
+  if {$corner == "SS" && ![get_property $endpoint is_port]} {
+    set cell_pin [get_property $endpoint liberty_port]
+    if {$cell_pin == "" || [lsearch -exact {D SI SE} [get_name $cell_pin]] < 0} {
+      continue
+    }
   }
+  puts $probe [list hold [get_full_name $endpoint] [format %.2f [get_property $path slack]]]
 }
 close $probe

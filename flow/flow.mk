@@ -11,7 +11,7 @@ FLOOR_SCRIPTS_d2d_link := flow/clock_mux_place.tcl flow/d2d_link_floorplan.tcl f
 FLOOR_SCRIPTS_celle_d2d := flow/clock_mux_place.tcl flow/celle_d2d_floorplan.tcl flow/celle_d2d_pins.tcl flow/celle_d2d_pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/summary.tcl
 
-LINK_VIEW_FILES := $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib)
+LINK_VIEW_FILES := $(addprefix build/d2d_link/views/,d2d_link.lef d2d_link_ss.lib d2d_link_tt.lib d2d_link_ff.lib d2d_link_shift_lead.txt)
 LINK_VIEWS := EXTRA_LEFS=$(abspath build/d2d_link/views/d2d_link.lef) EXTRA_LIBS=$(abspath build/d2d_link/views/d2d_link_ss.lib) \
   EXTRA_FAST_LIBS=$(abspath build/d2d_link/views/d2d_link_ff.lib)
 flow_env = LEVEL=$(1) BUILD_DIR=$(abspath build/$(1)) THREADS=$(FLOW_THREADS) \
@@ -115,44 +115,49 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/route.odb
 ECO_TARGETS_d2d_link := SETUP_TARGET=5.0 HOLD_TARGET=3.0 SLEW_TARGET=300
 ECO_TARGETS_celle_d2d := SETUP_TARGET=5.0 HOLD_TARGET=3.0 SLEW_TARGET=300
 ECO_PROBES := func:SS func:FF shift:SS shift:FF
-build/%/probes.done: build/%/route.odb flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
-	@mkdir -p build/$*/reports
-	@rm -f $@; pids=""; \
-	for probe in $(ECO_PROBES); do \
-	  mode=$${probe%:*}; corner=$${probe#*:}; slow_view=""; [ $$corner = FF ] && slow_view="EXTRA_LIBS="; \
-	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS_$*) PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
-	    $(PNR) -exit flow/eco_probe.tcl > build/$*/probe_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status != 0 ]; then tail -5 build/$*/probe_*.log; exit 1; fi
-	@touch $@
 
-# the same sessions on the repaired layout, for its report
-build/%/final_probes.done: build/%/eco.odb flow/eco_probe.tcl
+# $(1) stage (route, eco1 or final), $(2) report prefix, $(3) level
+define probe_sessions
+	@mkdir -p build/$(3)/reports
 	@rm -f $@; pids=""; \
 	for probe in $(ECO_PROBES); do \
 	  mode=$${probe%:*}; corner=$${probe#*:}; slow_view=""; [ $$corner = FF ] && slow_view="EXTRA_LIBS="; \
-	  env $(call flow_env,$*) THREADS=2 $(ECO_TARGETS_$*) PROBE_FINAL=1 PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
-	    $(PNR) -exit flow/eco_probe.tcl > build/$*/final_probe_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  env $(call flow_env,$(3)) THREADS=2 $(ECO_TARGETS_$(3)) PROBE_STAGE=$(1) PROBE_MODE=$$mode LIB_CORNERS=$$corner $$slow_view \
+	    $(PNR) -exit flow/eco_probe.tcl > build/$(3)/$(2)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status != 0 ]; then tail -5 build/$*/final_probe_*.log; exit 1; fi
+	if [ $$status != 0 ]; then tail -n 5 build/$(3)/$(2)_*.log; exit 1; fi
 	@touch $@
+endef
+
+build/%/probes.done: build/%/route.odb flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
+	$(call probe_sessions,route,probe,$*)
+
+# the same sessions after each repair round
+build/%/eco1_probes.done: build/%/eco1.odb flow/eco_probe.tcl
+	$(call probe_sessions,eco1,eco1_probe,$*)
+
+build/%/final_probes.done: build/%/eco.odb flow/eco_probe.tcl
+	$(call probe_sessions,final,final_probe,$*)
 
 .PHONY: $(addprefix probe-final-,$(FLOW_LEVELS))
 $(addprefix probe-final-,$(FLOW_LEVELS)): probe-final-%: build/%/final_probes.done
 	@grep -h -c '^setup' build/$*/reports/final_probe_*_SS.txt | paste -sd' ' | sed 's/^/short of the setup target (func shift): /'
 	@grep -h -c '^hold' build/$*/reports/final_probe_*_FF.txt | paste -sd' ' | sed 's/^/short of the hold target (func shift): /'
 
-# repair of the routed layout, which writes the final netlist, DEF and parasitics
-build/%/eco.odb: build/%/route.odb build/%/probes.done flow/eco.tcl flow/extraction.tcl
-	$(call flow_env,$*) $(ECO_TARGETS_$*) $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
+# repair of the routed layout in two rounds; the second writes the final
+# netlist, DEF and parasitics
+build/%/eco1.odb: build/%/route.odb build/%/probes.done flow/eco.tcl flow/extraction.tcl
+	$(call flow_env,$*) $(ECO_TARGETS_$*) ECO_ROUND=1 $(PNR) -exit flow/eco.tcl > build/$*/eco1.log 2>&1 || (tail -20 build/$*/eco1.log; exit 1)
+
+build/%/eco.odb: build/%/eco1.odb build/%/eco1_probes.done flow/eco.tcl flow/extraction.tcl
+	$(call flow_env,$*) $(ECO_TARGETS_$*) ECO_ROUND=2 $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))
 $(addprefix eco-,$(FLOW_LEVELS)): eco-%: build/%/eco.odb
 	@cat build/$*/reports/eco_summary.txt
 
-.PRECIOUS: build/%/eco.odb build/%/probes.done
+.PRECIOUS: build/%/eco.odb build/%/eco1.odb build/%/probes.done build/%/eco1_probes.done
 
 # layout stream: the repaired DEF merged with the cell layouts by an open tool
 build/%/final.gds: build/%/eco.odb flow/gds.py
@@ -163,10 +168,12 @@ build/%/final.gds: build/%/eco.odb flow/gds.py
 $(addprefix gds-,$(FLOW_LEVELS)): gds-%: build/%/final.gds
 
 # hand-off views of the routed partition, each corner in a session of its own
-$(LINK_VIEW_FILES) &: build/d2d_link/eco.odb flow/views.tcl flow/abstract_edge.tcl
+$(LINK_VIEW_FILES) &: build/d2d_link/eco.odb flow/views.tcl flow/abstract_edge.tcl flow/shift_lead.tcl
 	$(call flow_env,d2d_link) VIEW_CORNER=ss $(PNR) -exit flow/views.tcl > build/d2d_link/views_ss.log 2>&1 || (tail -20 build/d2d_link/views_ss.log; exit 1)
 	$(call flow_env,d2d_link) VIEW_CORNER=tt $(PNR) -exit flow/views.tcl > build/d2d_link/views_tt.log 2>&1 || (tail -20 build/d2d_link/views_tt.log; exit 1)
 	$(call flow_env,d2d_link) VIEW_CORNER=ff $(PNR) -exit flow/views.tcl > build/d2d_link/views_ff.log 2>&1 || (tail -20 build/d2d_link/views_ff.log; exit 1)
+	$(call flow_env,d2d_link) LIB_CORNERS=SS LEAD_MODE=func $(PNR) -exit flow/shift_lead.tcl > build/d2d_link/shift_lead_func.log 2>&1 || (tail -20 build/d2d_link/shift_lead_func.log; exit 1)
+	$(call flow_env,d2d_link) LIB_CORNERS=SS LEAD_MODE=shift $(PNR) -exit flow/shift_lead.tcl > build/d2d_link/shift_lead_shift.log 2>&1 || (tail -20 build/d2d_link/shift_lead_shift.log; exit 1)
 
 .PHONY: views-d2d_link
 views-d2d_link: $(LINK_VIEW_FILES)

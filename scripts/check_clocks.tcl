@@ -76,7 +76,7 @@ proc measure {clock insertion_limit skew_limit} {
 # SS, as its abstract's notes give it, and the rest of the specification's
 # 650 ps for the top up to each partition pin
 set insertion_limit 650
-set partition_insertion 270
+set partition_insertion 260
 if {[info exists ::env(PARTITION_INSERTION)]} {
   set partition_insertion $::env(PARTITION_INSERTION)
 }

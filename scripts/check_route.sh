@@ -6,10 +6,13 @@
 set -euo pipefail
 level="$1"
 log="build/${level}/route.log"
-# the repair stage routes again only when it changed something
-if grep -q 'DRT-0199' "build/${level}/eco.log" 2>/dev/null; then
-  log="build/${level}/eco.log"
-fi
+# each repair round routes again only when it changed something, so the
+# last log that holds a detailed route counts
+for round_log in "build/${level}/eco1.log" "build/${level}/eco.log"; do
+  if grep -q 'DRT-0199' "$round_log" 2>/dev/null; then
+    log="$round_log"
+  fi
+done
 probes=()
 for mode in func shift; do
   for corner in SS FF; do
