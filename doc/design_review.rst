@@ -79,9 +79,10 @@ Findings
        845 um.
      - moderate
      - 360 ps to the pins and at most 200 ps inside, later derived from the
-       floorplan in the specification as 380 ps to the pins and 270 ps
-       inside.
-     - own clock check at SS, layouts link-11 and top-31 (run top-31): 358.5 to 398.2 ps to the pins and 261.5 to 263.8 ps inside; 661.0 ps in all against 650 ps after three changes to the top's trunk and the memories' clocks; open
+       floorplan in the specification as 390 ps to the pins and 260 ps
+       inside, with no root buffer between each level's clock pin and its
+       test mux.
+     - own clock check at SS, layouts link-14 and top-40 (run checks-10, record top-35): 351.5 to 364.2 ps to the pins and 246.6 to 247.5 ps inside; 617.3 ps in all against 650 ps (661.0 ps before the root buffers were taken out, after three changes to the top's trunk and the memories' clocks); met
    * - R10
      - Gray pointers of a depth that is not a power of two change several
        bits at the wrap.

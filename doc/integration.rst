@@ -87,32 +87,32 @@ of the routed layout, from the entry pin to the register clock pins.
      - Run
    * - ``core_clk``
      - west edge, south end
-     - 587.0 to 661.0 ps
-     - 396.4 to 463.4 ps
-     - 74.1 / 67.0 ps
+     - 557.3 to 617.3 ps
+     - 385.1 to 425.5 ps
+     - 60.0 / 40.4 ps
      - 650 ps insertion, 120 ps skew
-     - checks-7
+     - checks-10
    * - ``core_clk`` to each partition pin
      - (inside the top)
-     - 358.5 to 398.2 ps
-     - 250.6 to 293.8 ps
+     - 351.5 to 364.2 ps
+     - 250.8 to 264.1 ps
      -
-     - 380 ps (derived)
-     - checks-7
+     - 390 ps (derived)
+     - checks-10
    * - ``core_clk`` inside a partition
      - partition south edge
-     - 261.5 to 263.8 ps (latest sink)
-     - 168.5 to 169.6 ps
+     - 246.6 to 247.5 ps (latest sink)
+     - 161.3 to 161.7 ps
      -
-     - 270 ps (derived)
-     - checks-7
+     - 260 ps (derived)
+     - checks-10
    * - ``phy<n>_rx_clk<k>``, ``phy<n>_tx_clk``
      - north edge beside the lane, partition middle
-     - worst 207.5 ps
-     - worst 139.0 ps
-     - 10.7 / 12.5 ps
+     - worst 207.6 ps
+     - worst 137.9 ps
+     - 11.2 / 10.8 ps
      - 380 ps insertion, 60 ps skew
-     - checks-7
+     - checks-10
    * - ``scan_clk``
      - east edge
      - not measured
@@ -121,13 +121,13 @@ of the routed layout, from the entry pin to the register clock pins.
      - shift only, 10 ns
      -
 
-These are layouts link-11 and top-34. The core clock misses its 650 ps
-limit by 11.0 ps at SS, at the line store of ``u_link3``, the partition
-farthest from the clock pin (open, see below). The compute die should take
-the mean register arrival, not the worst, as its balance point, and leave
-the block's 74.1 ps of skew inside its own 120 ps. In mode shift, delay
-cells before each partition's ``scan_clk`` pin bring the partitions' shift
-clock level with the top's registers at SS (record top-31).
+These are layouts link-14 and top-40 (run checks-10). The core clock's latest
+sink is the line store of ``u_link3``, the partition farthest from the clock
+pin, 32.7 ps inside the 650 ps limit. The compute die should take the mean
+register arrival, not the worst, as its balance point, and leave the
+block's 60.0 ps of skew inside its own 120 ps. In mode shift, delay cells
+before each partition's ``scan_clk`` pin bring the partitions' shift clock
+close to the top's registers at SS (record top-35).
 
 Every lane and transmit clock is asynchronous to ``core_clk`` and to each
 other. Lane clocks run at 390.625 MHz within 100 ppm and the transmit
@@ -141,8 +141,8 @@ top. Its timing views take each clock pin as the start of the clock, so the
 clock's own insertion inside the partition is not visible in them. The top
 balances its own sinks to the partitions' internal arrival and keeps the
 sum within the specification's 650 ps, so the insertion from each clock pin
-is given here, from the routed partition (layout link-10) alone and from
-each instance in the flat top (layout top-25), in run checks-6. Figures are
+is given here, from the routed partition (layout link-14) alone and from
+each instance in the flat top (layout top-40), in run checks-10. Figures are
 midpoints of the early and late rising arrivals.
 
 .. list-table::
@@ -154,26 +154,29 @@ midpoints of the early and late rising arrivals.
      - In place, latest sink
    * - ``core_clk``
      - SS
-     - 231.7 to 267.0 ps
-     - 262.1 to 263.8 ps
+     - 217.9 to 259.5 ps
+     - 246.6 to 247.5 ps
    * - ``core_clk``
      - FF
-     - 147.2 to 171.1 ps
-     - 169.0 to 169.8 ps
+     - 141.8 to 167.4 ps
+     - 161.3 to 161.7 ps
    * - ``rx_clk<k>``
      - SS
-     - 159.4 to 205.8 ps
-     - 161.0 to 207.6 ps
+     - 162.9 to 205.8 ps
+     - 164.6 to 207.6 ps
    * - ``tx_clk``
      - SS
-     - 137.5 to 143.3 ps
-     - 139.0 to 144.8 ps
+     - 136.5 to 141.1 ps
+     - 138.0 to 142.6 ps
 
 The latest ``core_clk`` sinks are the clock pins of the line store memories
 (``u_tx_path.u_egress_queue.u_line_low.u_macro``). The top's share of the
-core clock insertion is set from these figures: 270 ps is allowed inside
-the partition and 380 ps up to its ``core_clk`` pin. A partition whose tree
-grows past 270 ps at SS fails its own clock check.
+core clock insertion is set from these figures: 260 ps is allowed inside
+the partition and 390 ps up to its ``core_clk`` pin. A partition whose tree
+grows past 260 ps at SS fails its own clock check. In mode shift the top must
+bring each partition's ``scan_clk`` pin 91.1 ps ahead of its ``core_clk``
+pin, the lead that the partition's views give in
+``d2d_link_shift_lead.txt``.
 
 The lane and transmit clocks reach the partition straight from the PHY pins
 above it, so their in-place figures count from the top's PHY clock pins.
@@ -380,6 +383,8 @@ the outcome of every case where requests meet.
 * Once ``rsp_valid`` is high, the response stays unchanged until
   ``rsp_ready`` is high. A fabric that holds ``rsp_ready`` low stops the
   links' receive side, and with it every read answer behind the held one.
+  Requests to a link that came up again while its error answers were still
+  held are sent only once those answers have left.
 * A write answered with a ``WRITE_RSP`` was not performed. A fence released
   with ``fence_error`` set means that a write of its domain may have been
   lost; the block does not say which.

@@ -389,3 +389,83 @@ router's count at the end, area the core area in um2.
      - 0
      - 58,100
      - `top-27 to top-31: the insertion limit, and the scan ports in mode shift <top-31.rst>`_
+   * - link-13
+     - partition
+     - repair stage
+     - +17.8
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - not read
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - top-35
+     - top
+     - repair stage
+     - +2.8
+     - 0
+     - -4.5
+     - not read
+     - 0
+     - not read
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - top-36
+     - top
+     - second repair round
+     - +2.8
+     - 0
+     - +3.1
+     - not read
+     - 0
+     - not read
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - top-38
+     - top
+     - repair stage, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - link-14
+     - partition
+     - repair stage
+     - +20.5
+     - 0
+     - +5.1
+     - not read
+     - 0
+     - 91,273
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - top-37
+     - top
+     - second repair round
+     - +9.9
+     - 0
+     - +7.7
+     - not read
+     - 0
+     - not read
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - top-39
+     - top
+     - second repair round
+     - +23.4
+     - 0
+     - +8.6
+     - not read
+     - 0
+     - not read
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - top-40
+     - top
+     - second repair round, own checks
+     - +23.4
+     - 0
+     - +8.6
+     - not read
+     - 0
+     - 55,386
+     - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
