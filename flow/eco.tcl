@@ -250,6 +250,27 @@ set drive_steps {
 }
 set resized {}
 dict for {name slew} $slew_drivers {
+  # a partition's output pin on a long wire: a buffer beside the pin takes
+  # the wire, since the partition's own output driver cannot change (376.0 ps
+  # at u_link3's pin in the probes, 334.2 ps at sign-off, layout top-40)
+  if {[regexp {^(u_link\d)/(.+)$} $name whole part_name pin_name]} {
+    set part [$block findInst $part_name]
+    set iterm [expr {$part == "NULL" ? "NULL" : [$part findITerm $pin_name]}]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      error "eco: the probe's partition pin $name is not connected"
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    lappend touched [$net getName]
+    set repeater [insert_buffer -net [get_nets -quiet [$net getName]] -buffer_cell BUFx8_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name eco_pin_drive -net_name eco_pin_drive]
+    lappend inserted [get_name $repeater]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $repeater]/Y]]]
+    puts "eco: $name at [format %.1f $slew] ps gets a buffer beside the pin"
+    continue
+  }
   set inst [$block findInst $name]
   set master [expr {$inst == "NULL" ? "" : [[$inst getMaster] getName]}]
   set original $master

@@ -89,6 +89,10 @@ if {$corner == "SS"} {
     set net [get_nets -quiet -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set driver_name [expr {[llength $driver] == 1 ? [get_name [get_property $driver instance]] : "port"}]
+    # a partition's output pin is named itself, since the partition drives many nets
+    if {[llength $driver] == 1 && [get_property [get_property $driver instance] ref_name] == "d2d_link"} {
+      set driver_name [get_full_name $driver]
+    }
     if {![dict exists $drivers $driver_name] || $slew > [dict get $drivers $driver_name]} {
       dict set drivers $driver_name $slew
     }
