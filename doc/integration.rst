@@ -8,8 +8,8 @@ time the block. Port behaviour is in the interface document, and the
 register map and reset effects are in the specification.
 
 Every figure names the run record that made it. The figures are those of
-layouts link-11 and top-34 unless a row says otherwise. The block is not
-signed off.
+layouts link-14 and top-40 of run rel-1 unless a row says otherwise. The
+block is not signed off.
 
 Outline and pins
 ----------------
@@ -39,7 +39,7 @@ Outline and pins
 
 The outline is set by the partitions' row and a strip of top logic below
 it, and moves with every rebuild of the partition. The figures above are
-those of layouts link-10 and top-22; link-11 and top-34 have the same outline.
+those of layouts link-10 and top-22; link-11, top-34, link-14 and top-40 have the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -203,17 +203,17 @@ since their drops add: 1.0% inside a partition and 2.0% in the top grid.
      - Run
    * - partition
      - 1.0%
-     - 0.17% (1.2 mV), 35.2 mW a partition
-     - link-11 sign-off
+     - 0.22% (1.5 mV), 35.0 mW a partition
+     - rel-1 sign-off
    * - top grid, with the partitions' power
      - 2.0%
-     - 1.55% on VDD and 1.70% on VSS at a counter memory; 0.5 to 0.6% at
-       the partitions' pins
-     - top-26 run of checks (record ir-1)
+     - 1.55% on VDD and 1.69% on VSS (rel-1 sign-off); at the partitions'
+       pins 0.5 to 0.6% on top-26 (record ir-1)
+     - rel-1, ir-1
    * - whole block
      - 3.0%
-     - at most 0.6% + 0.17% at a partition's cells, 1.70% in the strip
-     - link-11, top-26
+     - at most 0.6% + 0.22% at a partition's cells, 1.69% in the strip
+     - rel-1, ir-1
 
 The supply lands from the compute die's grid every 40 um in both
 directions, on the M7 strap of each supply nearest each landing point
@@ -401,26 +401,16 @@ These are the rows of ``signoff/pending`` at this commit, with their figures.
    * - Item
      - Figure
      - Run
-   * - ``core_clk`` insertion of the top
-     - 661.0 ps at SS at ``u_link3``'s line store against 650 ps; 386.4 and
-       398.2 ps to the end partitions' pins against the derived 380 ps;
-       skew 74.1 ps (met)
-     - checks-7, top-31
-   * - Partition mutants
-     - 25 of 30 caught against 26 (18 of 20 in control logic); three
-       survivors fail assertions at RTL, which the mutant check does not
-       simulate, two are reached by no run
-     - mut-3, link-11 sign-off
-   * - Gate-level runs of both levels
-     - the errors run fails with seed 2, at RTL as well, in the credit check
-       after a lane buffer overflow; seeds 1 and 3 pass
-     - link-11 sign-off
    * - Levels
-     - the partition's last whole run (link-11) fails gate-level
-       simulation on that check and is open on mutants
-     - link-11 sign-off
-   * - Link recovery with held answers
-     - a link that comes up again while error answers are held at a
-       stalled response port goes down again on a protocol error at the far
-       end (probe, not in the testbench)
-     - mut-3
+     - the partition's last whole run failed only on its stale pending row
+       for mutants (26 checks pass, mutants 26 of 30); the top's levels
+       check reads that run
+     - rel-1
+   * - Top electrical (not a pending row: fixed in the flow since)
+     - one wire from ``u_link3/rsp_data[152]`` at 334.2 ps against 320 ps in
+       rel-1; on layout top-41 sign-off's electrical check alone passes
+     - rel-1
+
+The core clock insertion (617.3 ps at SS), the gate-level runs (24 of 24 at
+the partition) and the link recovery with held answers (an RTL fix, record
+top-35) are closed at this commit.

@@ -18,16 +18,16 @@ celle_d2d,wire_length_um,1.44279e+06
 d2d_link,bench_fence_release_cycles,5
 d2d_link,bench_rx_cycles_per_flit,3.7193
 d2d_link,bench_tx_cycles_per_flit,3.712
-d2d_link,cell_area_um2,15304.7
+d2d_link,cell_area_um2,15549
 d2d_link,core_area_um2,23101.1
 d2d_link,die_area_um2,23802.2
 d2d_link,excepted_endpoints,2718
 d2d_link,exceptions,19
-d2d_link,hold_slack_ns,0.00201
+d2d_link,hold_slack_ns,0.003497
 d2d_link,max_delays_ns,0.48
 d2d_link,period_ns,0.689655
-d2d_link,power_mw,35.2081
-d2d_link,setup_slack_ns,0.029605
-d2d_link,synth_cells,71914
+d2d_link,power_mw,35.001
+d2d_link,setup_slack_ns,0.021786
+d2d_link,synth_cells,71772
 d2d_link,timed_endpoints,106438
-d2d_link,wire_length_um,632187
+d2d_link,wire_length_um,633212

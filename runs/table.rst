@@ -469,3 +469,23 @@ router's count at the end, area the core area in um2.
      - 0
      - 55,386
      - `top-35 to top-40: core clock insertion, two repair rounds and the shift clock <top-35.rst>`_
+   * - rel-1 (link-14, top-40)
+     - both
+     - make signoff from a clean clone, whole sign-off runs
+     - +21.8 / top slack passes
+     - 0
+     - +3.5 / top slack passes
+     - not read
+     - 0
+     - 91,273 / 55,386
+     - `rel-1: make signoff from a clean clone of commit b2a9589 <rel-1.rst>`_
+   * - top-41
+     - top
+     - second repair round, electrical alone, flat timing
+     - +23.4
+     - 0
+     - +8.6
+     - not read
+     - 0
+     - not read
+     - `rel-1: make signoff from a clean clone of commit b2a9589 <rel-1.rst>`_

@@ -11,98 +11,97 @@ of two 64x256 SRAMs. The top (`celle_d2d`) holds the fabric ports, the
 broadcast egress bus, the response merge, write counters for 256 ordering
 domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
-![Routed top, layout top-34: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
+![Routed top, layout top-40: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
 
 The design is **not signed off**: only a SIGNOFF PASS of the machine's
 `signoff` command at both levels signs it off, and neither level has one.
-The figures below come from layouts link-11 (partition) and top-34 (top)
-of commit 09085c9, built by the committed flow; each names its run.
-The partition's whole run (link-11) passes 26 checks, among them slack,
-electrical, IR (0.17%), DRC, LVS, routing, power, coverage and the constraint
-audit; it fails gate-level simulation on one testbench check (the errors run
-with seed 2, which fails at RTL too) and is open on mutants (25 of 30 against
-26). The top's whole run (top-34) passes 27 checks, among them
-slack (setup +22.5 ps, hold +1.4 ps), electrical, IR (1.55% on VDD and
-1.70% on VSS with the partitions' power), DRC, LVS, routing, power
-(203.4 mW), clocks, mutants (28 of 30, 19 of 20 in control) and the
-constraint audit; it fails gate-level simulation on the same testbench
-check and is open on levels, which reads the partition's run. The project's own checks pass on both layouts but for the
-core clock's insertion, 661.0 ps against 650 ps (run checks-7).
+Every figure below comes from run rel-1, one `make signoff` from a clean
+clone of commit b2a9589 (layouts link-14 and top-40), unless its row names
+another run. The partition's whole run passes 26 checks, gate-level
+simulation (24 of 24) and mutants (26 of 30) among them, and fails only on
+its pending row for mutants, which the run found stale; the row is removed,
+and the partition needs a whole run without it. The top's whole run (rel-1, run again by hand in the same clone after a full disk stopped the first one) passes slack (39 of 39), IR (1.55% and 1.69%), LVS, routing, power, coverage, gate-level simulation (24 of 24), clocks and the constraint checks; the mutant and DRC checks had not ended when this page was written, and the run was stopped with the session. It fails electrical at one pin, the wire of `u_link3/rsp_data[152]` at 334.2 ps against 320 ps. The flow buffers such a wire beside the partition pin since commit a651766; on that layout (top-41) sign-off's electrical check alone passes 13 of 13 and the flat timing check passes, but no whole run has been made of it. The own checks pass on layouts link-14 and top-40 (run checks-10).
+
+## Release 1.0
+
+Release 1.0 is declared at commit b2a9589, the commit of run rel-1, with the
+documents brought up to that run at the commit of this page; the release
+note is `doc/release.rst`. It is not signed off. Of the three exit criteria,
+the Gray report (worst bit 181.9 ps, skew 53.1 ps, run handoff-3) and the
+workload run (3.7120 and 3.7193 cycles per flit, fences in 5 cycles) are met;
+sign-off at every level is not.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Partition size | about 76,000 instances (synthesised logic) | 71,914 synthesised, 89,391 routed | link-11 | met; routed size by part in the specification |
-| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 58,100 routed (hold cells, bus repeaters, port buffers, taps) | top-34 | met; routed size by part in the specification |
+| Partition size | about 76,000 instances (synthesised logic) | 71,772 synthesised, 91,273 routed | rel-1 | met; routed size by part in the specification |
+| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 55,386 routed (hold cells, bus repeaters, port buffers, taps) | rel-1 | met; routed size by part in the specification |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +29.6 ps, hold +2.0 ps) | link-11 sign-off | met |
-| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +22.5 ps, hold +1.4 ps) | top-34 sign-off | met |
-| Electrical rules, top | sign-off `electrical` | all 13 items pass | top-34 sign-off | met |
-| Static IR | 1.0% partition, 2.0% top | 0.17% partition; top 1.55% VDD and 1.70% VSS at a counter memory, with the partitions at 35.2 mW each | link-11, top-34 sign-off | met |
-| DRC | no class beyond a stock block's | passes at both levels | link-11, top-34 sign-off | met |
-| Router violations | 0 | 0 at both levels | link-11, top-34 | met |
-| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | top-34 (flat check) | met |
-| core_clk insertion / skew (own check) | 650 ps / 120 ps | 661.0 ps / 74.1 ps flat at SS | checks-7 | insertion open |
-| core_clk to a partition pin / inside it | 380 ps / 270 ps (derived in the specification) | up to 398.2 ps / 263.8 ps at SS | checks-7 | open at the pins, met inside |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 207.5 ps / 10.7 ps flat at SS | checks-7 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 216.7 ps / 78.5 ps at SS, 100.8 ps / 37.8 ps at FF, all 72 buses flat | checks-7, handoff-2 | met |
-| SLVT share | <= 35% | 6.6% partition, 13.5% top | checks-7 | met |
-| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7120 / 3.7193 on streaming traffic | bench `workload` | met |
-| Fence release | <= 6 cycles | 5 in every trial | bench `fences` | met |
-| Coverage | 90% of lines and branches | passes at both levels | link-11 and top-34 sign-off | met |
-| Gate-level simulation | sign-off `gatesim` | 22 of 24 at both levels: the errors run fails with seed 2 (at RTL too) | link-11, top-34 sign-off | open |
-| Mutants | 26 of 30, 14 of 20 in control | partition 25 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | link-11 and top-34 sign-off, mut-3 | open in the partition |
-| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | checks-7 | met |
-| Control outputs after reset | no X or Z | 86 of 86 known, gate level and RTL | checks-7 | met |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +21.8 ps, hold +3.5 ps) | rel-1 | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass | rel-1 | met |
+| Static IR | 1.0% partition, 2.0% top | partition 0.22%; top 1.55% on VDD and 1.69% on VSS, with the partitions at 35.0 mW each | rel-1 | met |
+| DRC, LVS, electrical, routing | sign-off checks | partition: all pass; top: LVS and routing pass, electrical fails at one pin (334.2 ps against 320 ps; fixed in the flow since, layout top-41, electrical alone 13 of 13) | rel-1 | open at the top |
+| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | checks-10 | met |
+| core_clk insertion / skew (own check) | 650 ps / 120 ps | 617.3 ps / 60.0 ps flat at SS | checks-10 | met |
+| core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 364.2 ps / 247.5 ps at SS (259.5 ps alone) | checks-10 | met |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 207.6 ps / 11.2 ps flat at SS | checks-10 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 181.9 ps / 53.1 ps at SS, 84.3 ps / 25.0 ps at FF, all 72 buses flat | checks-10, handoff-3 | met |
+| SLVT share | <= 35% | 8.4% partition, 16.0% top | checks-10 | met |
+| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7120 / 3.7193 on streaming traffic | rel-1 bench | met |
+| Fence release | <= 6 cycles | 5 in every trial | rel-1 bench | met |
+| Coverage | 90% of lines and branches | passes at both levels | rel-1 | met |
+| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-1 | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top not finished in rel-1 (top-34: 28 of 30 and 19 of 20) | rel-1 | met in the partition; top not judged |
+| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | rel-1 | met (scan shift on the same layouts in the working build) |
+| Control outputs after reset | no X or Z | 86 of 86 known after release (reset run on the same layouts in the working build) | rel-1 | met |
 
 ## Status
 
 Open, and listed in `signoff/pending`:
 
-- Core clock insertion: 661.0 ps at SS at `u_link3`'s line store against
-  650 ps; the end partitions' pins at 386.4 and 398.2 ps against the derived
-  380 ps (checks-7). Three changes were tried (record top-31): stages sized
-  for M6 with a double-width trunk (kept, 684.0 to 661.0 ps), the partition's
-  memories a tree level up, and a trunk three times as wide (both reverted
-  for setup and hold misses they caused).
-- Mutants: the partition's draw catches 25 of 30 against 26, and 18 of 20
-  in control logic against 14 (run mut-3). Of its five survivors, three fail
-  assertions in RTL runs, which the mutant check does not simulate, and two
-  are reached by no run, by the reasoning in run mut-3, which is not a proof.
-- The errors run fails with seed 2 at RTL and on both netlists, in the
-  credit check that run mut-3 added after a lane buffer overflow (far end 3
-  keeps one credit); seeds 1 and 3 pass. Not yet traced to the design or the
-  testbench. Both levels' gate-level checks carry it.
-- A probe of run mut-3, not in the testbench: a link that comes up again
-  while the error answers of requests queued at its failure are held by a
-  stalled response port goes down again on a protocol error counted by the
-  far end. The cause was not traced.
+- Levels: the top's levels check reads the partition's last whole run,
+  which failed on its stale pending row alone. A whole run of the partition
+  without that row, then of the top, closes it.
+- Electrical at the top: in run rel-1 the wire of `u_link3/rsp_data[152]`
+  reached 334.2 ps at SS against 320 ps. The repair stage now buffers a
+  partition output pin's long wire beside the pin (commit a651766, layout
+  top-41); sign-off's electrical check alone passes there (13 of 13) and
+  the flat timing check passes, but a whole run is still to be made.
+
+Open and not in `signoff/pending`, since no sign-off check measures them:
+
 - With uniformly random line addresses the port accepts 0.728 writes a
   cycle against 0.808 with full groups, and 0.782 with streaming addresses
   (run rate-1): head-of-line blocking leaves the other links short of
   headers, and the scheduler then sends groups of one or two writes. Run
   rate-1 proposes two RTL changes (a third slot without a spare header, and
-  eight staging credits), not made since the RTL is frozen. The rate figure
-  is measured on streaming traffic.
-- The testbench runs take 57 to 61 s in the sign-off bench check, over the
+  eight staging credits), not made. The rate figure is measured on
+  streaming traffic.
+- The line store holds at most about 19 of its 64 lines, since the 16
+  header credits bound it (record top-35). Mutant 19, an upper line store
+  macro enabled in every idle cycle, writes only free slots for that reason
+  and survives; 9, 13 and 25 survive as well, each with no effect at the
+  ports by the reasoning in `runs/top-35.rst`, which is not a proof.
+- The testbench runs take 55 s in the partition's bench check, over the
   40 s that it suggests.
 
-Closed since the last release of this page: the top's IR (3.80% to 1.55%,
-run ir-1: the partition abstract's supply pins and the counter memories'
-places), the probe and sign-off hold correlation (the extraction's via
-resistances, record top-26), the flat timing of both modes with the
-partitions inside (records top-31 and checks-7), the strip's height and the
-top's size by part (specification), and `make signoff`, the Gray report and
-the hand-off views (runs gray-1 and handoff-1).
+Closed since the last version of this page (record top-35): the core clock
+insertion (661.0 to 617.3 ps: the root buffer before each level's test mux
+taken out), the errors run's failure with seed 2 (the check took a far end
+holding one credit with a read answer waiting as not out of credits; a read
+answer takes two), a defect in the egress queue found by testbench run
+`recovery_held` (after a link came up again with error answers still held,
+the scheduler sent queued writes in the new epoch and a header flit with
+one data flit short; fixed in the RTL, and the errors run now covers it),
+two repair rounds in the layout flow, and the shift clock's lead at the
+partitions' pins.
 
-RTL freeze is declared at commit 9cb9101. Since then only assertions have
-changed in the RTL (run mut-3 and the lane buffer's sampled reset), and both
-levels synthesise to the same netlists. The test command (`make ci`) was
-rehearsed from a clean clone (run ci-3): all 30 steps passed in 53 minutes on
-8 cores. `runs/table.rst` lists the layouts, and `runs/*.rst` records each
-run that decided something; `runs/signoff/` keeps excerpts of the sign-off
-runs.
+RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
+assertions (run mut-3) and in one line of the egress queue (the fix above,
+commit 2e9bc04). `runs/table.rst` lists the layouts, and `runs/*.rst`
+records each run that decided something; `runs/signoff/` keeps excerpts of
+the sign-off runs.
 
 ## Tools
 
