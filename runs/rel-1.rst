@@ -44,8 +44,8 @@ and the top's whole run was started again by hand in the same clone
 (``signoff run signoff/celle_d2d.toml --record -j 8``), reading the same
 partition run for its levels check.
 
-The second run of the top passed every check that ended before the session's
-landing but one:
+The second run of the top passed 26 checks, failed electrical and was open on
+levels:
 
 ::
 
@@ -54,13 +54,19 @@ landing but one:
    PASS  lvs, routing, power, rtl, equiv, coverage, macros, clocks, exceptions, constrained, sdc
    PASS  bench        52 of 52 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed        survivors 7, 28 and 106
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       0 of 1 items passed
    FAIL  electrical   11 of 13 items passed
          fail slew/func/SS: 1 pins over; worst load_slew121710/A 0.3342 ns (at most 0.32)
          fail slew/shift/SS: 1 pins over; worst load_slew121710/A 0.3342 ns (at most 0.32)
 
-The mutant and DRC checks were still running (DRC on its windows) when the
-session had to land, so the top has no verdict from this run, and the run was
-stopped. The excerpt is in ``runs/signoff/rel-1-celle_d2d.txt``.
+::
+
+   SIGNOFF FAIL celle_d2d (not signed off): 26 passed; failed: electrical; open: levels
+
+Setup +22.4 ps, hold +7.9 ps, power 202 mW. The excerpt is in
+``runs/signoff/rel-1-celle_d2d.txt``.
 
 The slew miss is the wire from ``u_link3``'s output ``rsp_data[152]`` to the
 top's buffer ``load_slew121710``. The repair stage reported it (372.9 ps in

@@ -20,7 +20,7 @@ clone of commit b2a9589 (layouts link-14 and top-40), unless its row names
 another run. The partition's whole run passes 26 checks, gate-level
 simulation (24 of 24) and mutants (26 of 30) among them, and fails only on
 its pending row for mutants, which the run found stale; the row is removed,
-and the partition needs a whole run without it. The top's whole run (rel-1, run again by hand in the same clone after a full disk stopped the first one) passes slack (39 of 39), IR (1.55% and 1.69%), LVS, routing, power, coverage, gate-level simulation (24 of 24), clocks and the constraint checks; the mutant and DRC checks had not ended when this page was written, and the run was stopped with the session. It fails electrical at one pin, the wire of `u_link3/rsp_data[152]` at 334.2 ps against 320 ps. The flow buffers such a wire beside the partition pin since commit a651766; on that layout (top-41) sign-off's electrical check alone passes 13 of 13 and the flat timing check passes, but no whole run has been made of it. The own checks pass on layouts link-14 and top-40 (run checks-10).
+and the partition needs a whole run without it. The top's whole run (rel-1, run again by hand in the same clone after a full disk stopped the first one) passes 26 checks, among them slack (setup +22.4 ps, hold +7.9 ps), IR (1.55% and 1.69%), DRC, LVS, routing, power (202 mW), coverage, gate-level simulation (24 of 24), mutants and the constraint checks; it is open on levels, which reads the partition's run. It fails electrical at one pin, the wire of `u_link3/rsp_data[152]` at 334.2 ps against 320 ps. The flow buffers such a wire beside the partition pin since commit a651766; on that layout (top-41) sign-off's electrical check alone passes 13 of 13 and the flat timing check passes, but no whole run has been made of it. The own checks pass on layouts link-14 and top-40 (run checks-10).
 
 ## Release 1.0
 
@@ -39,9 +39,9 @@ sign-off at every level is not.
 | Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 55,386 routed (hold cells, bus repeaters, port buffers, taps) | rel-1 | met; routed size by part in the specification |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
 | core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +21.8 ps, hold +3.5 ps) | rel-1 | met |
-| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass | rel-1 | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +22.4 ps, hold +7.9 ps) | rel-1 | met |
 | Static IR | 1.0% partition, 2.0% top | partition 0.22%; top 1.55% on VDD and 1.69% on VSS, with the partitions at 35.0 mW each | rel-1 | met |
-| DRC, LVS, electrical, routing | sign-off checks | partition: all pass; top: LVS and routing pass, electrical fails at one pin (334.2 ps against 320 ps; fixed in the flow since, layout top-41, electrical alone 13 of 13) | rel-1 | open at the top |
+| DRC, LVS, electrical, routing | sign-off checks | partition: all pass; top: DRC, LVS and routing pass, electrical fails at one pin (334.2 ps against 320 ps; fixed in the flow since, layout top-41, electrical alone 13 of 13) | rel-1 | open at the top |
 | Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | checks-10 | met |
 | core_clk insertion / skew (own check) | 650 ps / 120 ps | 617.3 ps / 60.0 ps flat at SS | checks-10 | met |
 | core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 364.2 ps / 247.5 ps at SS (259.5 ps alone) | checks-10 | met |
@@ -52,7 +52,7 @@ sign-off at every level is not.
 | Fence release | <= 6 cycles | 5 in every trial | rel-1 bench | met |
 | Coverage | 90% of lines and branches | passes at both levels | rel-1 | met |
 | Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-1 | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top not finished in rel-1 (top-34: 28 of 30 and 19 of 20) | rel-1 | met in the partition; top not judged |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top passes (survivors 7, 28 and 106 of the draws) | rel-1 | met |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | rel-1 | met (scan shift on the same layouts in the working build) |
 | Control outputs after reset | no X or Z | 86 of 86 known after release (reset run on the same layouts in the working build) | rel-1 | met |
 
