@@ -100,7 +100,7 @@ own-checks-selftest:
 	@cat scripts/checks_bad_input.sdc >> $(CHECK_BAD)/trees/d2d_link_func.sdc
 	@mkdir -p $(CHECK_BAD)/latency
 	@cp $(CHECK_CONSTRAINTS)/*.sdc $(CHECK_BAD)/latency/
-	@echo 'set_clock_latency -source 200 [get_clocks core_clk]' >> $(CHECK_BAD)/latency/celle_d2d_func.sdc
+	@echo 'set_clock_latency -source 700 [get_clocks core_clk]' >> $(CHECK_BAD)/latency/celle_d2d_func.sdc
 	@LEVEL=d2d_link BUILD_DIR=$(abspath $(CHECK_BAD)) THREADS=$(CHECK_THREADS) DATABASE=$(abspath $(CHECK_DATABASE_d2d_link)) \
 	  BAD_DATABASE=$(abspath $(CHECK_BAD))/route.odb $(PNR) -exit scripts/layout_bad_input.tcl > $(CHECK_BAD)/layout.log 2>&1
 	$(call expect_failure,d2d_link,timing,CONSTRAINTS=$(abspath $(CHECK_BAD))/period,FAIL setup core_clk)

@@ -82,7 +82,7 @@ add_signoff early-placed-d2d_link 3 2 "place-d2d_link" \
 add route-check-d2d_link 1 1 "route-d2d_link" scripts/check_route.sh d2d_link
 add equiv-final-d2d_link "$final_proof_threads" "$final_proof_threads" "route-d2d_link" make equiv-final-d2d_link
 add equiv-final-rejects "$final_proof_threads" "$final_proof_threads" "route-d2d_link" make equiv-final-selftest
-add own-checks-rejects 2 1 "route-d2d_link" make own-checks-selftest CHECK_THREADS=@T@
+add own-checks-rejects 2 1 "route-d2d_link route-celle_d2d" make own-checks-selftest CHECK_THREADS=@T@
 add sim-scan-d2d_link 2 1 "route-d2d_link sim-cells" make sim-scan-d2d_link SIM_THREADS=@T@
 add sim-scan-rejects 2 1 "route-d2d_link sim-cells" make sim-scan-selftest SIM_THREADS=@T@
 add floorplan-check-celle_d2d 1 1 "place-celle_d2d" make -o build/celle_d2d/place.odb check-floorplan-celle_d2d
