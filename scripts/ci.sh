@@ -5,12 +5,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# core budget: 15 cores give the layout 6 threads and the function runs 5 and 3
+# core budget: 15 cores give the layout 6 threads and the function runs 6
+# and 3, since the top's mutant check is the longest step
 cores=${CI_CORES:-$(nproc)}
 layout_threads=${FLOW_THREADS:-$((cores * 2 / 5))}
 [ "$layout_threads" -gt 8 ] && layout_threads=8
 [ "$layout_threads" -lt 2 ] && layout_threads=2
-top_function_threads=$((cores / 3))
+top_function_threads=$((cores * 2 / 5))
 [ "$top_function_threads" -lt 2 ] && top_function_threads=2
 link_function_threads=$((cores / 5))
 [ "$link_function_threads" -lt 2 ] && link_function_threads=2
