@@ -1615,6 +1615,7 @@ module celle_d2d_tb;
     for (int n = 0; n < 4; n++) expect_register(link_register(OUTSTANDING_WRITES_ADDRESS, n), 32'hFFFF_FFFF, 32'd0, "OUTSTANDING_WRITES");
     stranded_domains_case();
     quiet_failure_case();
+    late_write_case(2);
   endtask
 
   // Domain d has one write outstanding on link d mod 4, which sets every bitmap word of every link.
@@ -1663,6 +1664,63 @@ module celle_d2d_tb;
     for (int d = 0; d < 256; d++) void'(push(OP_FENCE, pick_line(4'hF), d));
     wait_fences();
     for (int d = 0; d < 256; d++) if (release_error[d]) fail($sformatf("the fence of domain %0d reported a lost write when none was outstanding", d));
+  endtask
+
+  // A write that the top issues in its last cycles before it sees the link down is counted, and
+  // its increment must reach the counter before the link is stranded. Each write of the burst has
+  // a fresh domain and its completion is held, so the first writes, as many as STRANDED_WRITES
+  // grew by, must each report a lost write and the rest none. LINK_RESET is swept over eight core
+  // cycles against the burst, so that the strand meets the last counted increment at several
+  // stages of the counter pipeline.
+  task automatic late_write_case(int link);
+    localparam int WRITES = 6;
+    localparam int FIRST_DOMAIN = 200;
+    logic [57:0] lines [WRITES];
+    logic [511:0] values [WRITES];
+    logic [31:0] stranded, now;
+    int counted;
+    far_hold(link, 1'b1);
+    for (int offset = 0; offset < 8; offset++) begin
+      step($sformatf("writes to link %0d around LINK_RESET, offset %0d", link, offset), 8000.0);
+      expect_register(link_register(OUTSTANDING_WRITES_ADDRESS, link), 32'hFFFF_FFFF, 32'd0, "OUTSTANDING_WRITES");
+      read_link_register(STRANDED_WRITES_ADDRESS, link, stranded);
+      expect_failure(link, 1'b0);
+      @(posedge core_clk);
+      fork
+        register_write(LINK_RESET_ADDRESS, 32'(1 << link));
+        begin
+          wait_cycles(offset);
+          for (int i = 0; i < WRITES; i++) begin
+            lines[i] = line_on_link({26'($urandom), 32'($urandom)}, link);
+            push_write(lines[i], FIRST_DOMAIN + i, values[i]);
+          end
+        end
+      join
+      wait_down(link, 2000.0);
+      wait_port_idle();
+      wait_far(link, 1'b1);
+      wait_links_up(4'(1 << link));
+      read_link_register(STRANDED_WRITES_ADDRESS, link, now);
+      counted = int'(now - stranded);
+      $display("LINK_RESET of link %0d at offset %0d: %0d of %0d writes counted before the link went down", link, offset, counted, WRITES);
+      if (counted < 0 || counted > WRITES) fail($sformatf("STRANDED_WRITES of link %0d grew by %0d for a burst of %0d writes", link, counted, WRITES));
+      expect_register(link_register(OUTSTANDING_WRITES_ADDRESS, link), 32'hFFFF_FFFF, 32'd0, "OUTSTANDING_WRITES");
+      for (int i = counted; i < WRITES; i++)
+        if (far_holds(link, lines[i], values[i])) fail($sformatf("write %0d of the burst reached far end %0d but was not counted as stranded", i, link));
+      for (int i = 0; i < WRITES; i++) void'(push(OP_FENCE, pick_line(4'hF), FIRST_DOMAIN + i));
+      wait_fences();
+      for (int i = 0; i < WRITES; i++) begin
+        if (i < counted && !release_error[FIRST_DOMAIN + i])
+          fail($sformatf("the fence of domain %0d reported no lost write, though its write was number %0d of the %0d counted on link %0d before LINK_RESET at offset %0d",
+                         FIRST_DOMAIN + i, i + 1, counted, link, offset));
+        if (i >= counted && release_error[FIRST_DOMAIN + i])
+          fail($sformatf("the fence of domain %0d reported a lost write, though its write was answered without being counted on link %0d (offset %0d)",
+                         FIRST_DOMAIN + i, link, offset));
+      end
+    end
+    far_hold(link, 1'b0);
+    #300;
+    recover_links(4'(1 << link));
   endtask
 
   // a write and a fence offered in the first cycle after the link is back
@@ -2507,7 +2565,8 @@ module celle_d2d_tb;
   //              old-epoch answers for every read identifier
   //   counters   R5 (write and completion on one link in one cycle), R6 (64-line burst during saturated transmit),
   //              a stranded write in every domain and bitmap word when all links fail, then a failure
-  //              with no write outstanding, each followed by a fence of every domain
+  //              with no write outstanding, each followed by a fence of every domain, and a burst of
+  //              writes to link 2 with LINK_RESET swept over eight core cycles against it
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
   //              far-end protocol errors, lane buffer overflows at exactly LANE_BUFFER_DEPTH + 1
   //              entries (lane 2 of links 2 and 3), reads and writes to a disabled link
