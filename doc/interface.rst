@@ -259,6 +259,12 @@ outstanding:
   The next fence of such a domain is released with ``fence_error`` set,
   once its domain's writes on the other links have completed (run
   ``errors``, lost writes and a fence over two links).
+* A write that the top issues before it sees the link down is counted, also
+  when it reaches the partition after the link went down there and is
+  answered with status 1. Its increment is applied before the counters are
+  stranded, so it adds to ``STRANDED_WRITES`` and its domain's next fence is
+  released with ``fence_error`` (run ``counters``, ``LINK_RESET`` swept over
+  eight cycles against a burst of writes, record mut-4).
 * A read already sent may have been performed. Its far-end answer comes in
   the old epoch and is dropped and counted in ``DROPPED_RESPONSES`` (run
   ``credits``, old-epoch read answers).

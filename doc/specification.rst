@@ -989,8 +989,9 @@ minimum length and in the cycles around it. CI runs both.
    * - ``workload``
      - flit rate in each direction, credit loop, random-address window
    * - ``fences``, ``counters``, ``credits``
-     - fence release bound and order, counter bypasses, credit deadlock and
-       old-epoch answers
+     - fence release bound and order, counter bypasses, lost-write flags of
+       writes counted as a link goes down, credit deadlock and old-epoch
+       answers
    * - ``errors``
      - CRC failures both ways, lost writes, far-end restarts, protocol
        errors, lane buffer overflow, a disabled link
