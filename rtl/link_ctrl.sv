@@ -172,4 +172,26 @@ module link_ctrl
     end
   end
 
+  // assertions hold once their reset has been held for four clock edges, as
+  // in the scheduler
+  // verilator lint_off PROCASSINIT
+  logic [2:0] reset_seen_edges = 3'd0;
+  // verilator lint_on PROCASSINIT
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_edges != 3'd4) begin
+      if (reset === 1'b1) begin
+        reset_seen_edges <= reset_seen_edges + 3'd1;
+      end else begin
+        reset_seen_edges <= 3'd0;
+      end
+    end
+  end
+  assign reset_seen = (reset_seen_edges == 3'd4);
+
+  // the link comes up only on an acknowledge sent with the guard at zero, and
+  // only a new attempt or proposal loads the guard again
+  guard_clear_while_up: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) link_up |-> (sent_guard == 6'd0));
+
 endmodule

@@ -610,5 +610,7 @@ module tx_scheduler
   sealed_with_slots: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) sealed |-> (slot_count != '0));
   init_chain_at_start: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) (crc_insert && flit_init) |-> (chain == CRC_INIT));
   crc_for_held_flit: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) crc_insert |-> (flit_valid && !flit_final));
+  issue_into_free_register: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue |-> flit_free);
+  flit_fields_held: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) !issue |=> ($stable(flit_ack) && $stable(flit_proposal) && $stable(flit_init) && $stable(flit_control)));
 
 endmodule
