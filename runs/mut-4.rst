@@ -113,7 +113,10 @@ Assertions
 
 Each assertion is armed as the existing blocks are, once reset has been
 held for four edges. The link control had no assertion block and gained the
-arming count.
+arming count. Synthesis of the link control alone, with registers kept as
+in the flow, drops the count and keeps 80 registers, the same as without
+it, and warns about the count's start value as it does for the existing
+counts.
 
 .. list-table::
    :header-rows: 1
