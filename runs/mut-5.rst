@@ -1,5 +1,5 @@
-mut-4: partition survivors 25, 95 and 98 traced to their cycles
-===============================================================
+mut-5: partition survivors 25, 95 and 98 traced to their cycles
+================================================================
 
 The partition's whole run rel-1 met both mutant bars (26 of 30, 18 of 20)
 and left survivors 9, 13, 19 and 25 over all modules and 95 and 98 in

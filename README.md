@@ -86,7 +86,7 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   control draw 95 and 98 survive. 95 changes no output, and 98 and 25 show
   at the ports only when an init flit waits for transmit FIFO room past the
   sent guard or its spacing, which needs a stopped transmit clock (record
-  mut-4). RTL assertions catch 95 and 98 in every run and 25 with the FIFO
+  mut-5). RTL assertions catch 95 and 98 in every run and 25 with the FIFO
   held full, but the sign-off strips assertions.
 - The testbench runs take 55 s in the partition's bench check, over the
   40 s that it suggests.
@@ -103,7 +103,7 @@ two repair rounds in the layout flow, and the shift clock's lead at the
 partitions' pins.
 
 RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
-assertions (runs mut-3 and mut-4) and in one line of the egress queue (the fix above,
+assertions (runs mut-3 and mut-5) and in one line of the egress queue (the fix above,
 commit 2e9bc04). `runs/table.rst` lists the layouts, and `runs/*.rst`
 records each run that decided something; `runs/signoff/` keeps excerpts of
 the sign-off runs.
