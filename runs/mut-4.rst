@@ -157,7 +157,9 @@ Findings
 What was not run
 ----------------
 
-Sign-off's mutant check was not run, so survivor 106 stays in its last
-record (rel-1) until the next one. The mutant ran on the RTL copy, not on a
+Sign-off's mutant check was not run while the case was written. It ran
+afterwards at commit a2f541b (run fn-1, sign-off's function checks alone),
+where the top's control draw caught 20 of 20, survivor 106 among them, and
+the all-modules draw 28 of 30 (survivors 7 and 28). The mutant ran on the RTL copy, not on a
 flattened netlist, and not on the other three links. Gate-level runs were
 not repeated.

@@ -217,3 +217,22 @@ were not run. The mutants ran in RTL copies, not in the synthesised
 netlist. The arming count makes the link control hold a register that only
 assertions read, as other modules already do, and it is not known whether
 the mutant draw moves with it.
+
+Sign-off's function checks (lock, design, bench, coverage, mutants) were run
+afterwards at commit a2f541b, which holds these assertions and the counters
+case of record mut-4 (run fn-1, four threads). The draw did not move: the
+partition caught 26 of 30 and 18 of 20 with the same survivors (9, 13, 19
+and 25; 95 and 98), and mutant 27 was proved equivalent where run rel-2 had
+set it aside by rule. The synthesised netlists of both levels equal those of
+commit f7a28bf byte for byte, so the arming count leaves no gate.
+
+Weaknesses
+----------
+
+* The sent guard of 32 cycles is what keeps 98 and 25 from the ports. The
+  RTL's comment requires the scheduler to report ``init_sent`` within that
+  time, and nothing checks it.
+* No testbench check judges the rule that an end comes up only after it has
+  itself sent an init flit with the acknowledge set and the proposal taken.
+* The specification does not say what a far end that sends a faulty flit in
+  every slot must see, so the quick restarts that reach 25 are not judged.
