@@ -8,8 +8,8 @@ time the block. Port behaviour is in the interface document, and the
 register map and reset effects are in the specification.
 
 Every figure names the run record that made it. The figures are those of
-layouts link-14 and top-40 of run rel-1 unless a row says otherwise. The
-block is not signed off.
+layouts link-14 and top-41 of run rel-2 unless a row says otherwise.
+Both levels have SIGNOFF PASS at commit 6665c70 (runs rel-2 and rel-2b).
 
 Outline and pins
 ----------------
@@ -39,7 +39,7 @@ Outline and pins
 
 The outline is set by the partitions' row and a strip of top logic below
 it, and moves with every rebuild of the partition. The figures above are
-those of layouts link-10 and top-22; link-11, top-34, link-14 and top-40 have the same outline.
+those of layouts link-10 and top-22; link-11, top-34, link-14, top-40 and top-41 have the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -88,31 +88,31 @@ of the routed layout, from the entry pin to the register clock pins.
    * - ``core_clk``
      - west edge, south end
      - 557.3 to 617.3 ps
-     - 385.1 to 425.5 ps
-     - 60.0 / 40.4 ps
+     - 385.1 to 425.2 ps
+     - 60.0 / 40.1 ps
      - 650 ps insertion, 120 ps skew
-     - checks-10
+     - rel-2
    * - ``core_clk`` to each partition pin
      - (inside the top)
-     - 351.5 to 364.2 ps
-     - 250.8 to 264.1 ps
+     - 351.5 to 363.8 ps
+     - 250.8 to 263.7 ps
      -
      - 390 ps (derived)
-     - checks-10
+     - rel-2
    * - ``core_clk`` inside a partition
      - partition south edge
      - 246.6 to 247.5 ps (latest sink)
      - 161.3 to 161.7 ps
      -
      - 260 ps (derived)
-     - checks-10
+     - rel-2
    * - ``phy<n>_rx_clk<k>``, ``phy<n>_tx_clk``
      - north edge beside the lane, partition middle
      - worst 207.6 ps
      - worst 137.9 ps
      - 11.2 / 10.8 ps
      - 380 ps insertion, 60 ps skew
-     - checks-10
+     - rel-2
    * - ``scan_clk``
      - east edge
      - not measured
@@ -121,7 +121,7 @@ of the routed layout, from the entry pin to the register clock pins.
      - shift only, 10 ns
      -
 
-These are layouts link-14 and top-40 (run checks-10). The core clock's latest
+These are layouts link-14 and top-41 (own checks of run rel-2). The core clock's latest
 sink is the line store of ``u_link3``, the partition farthest from the clock
 pin, 32.7 ps inside the 650 ps limit. The compute die should take the mean
 register arrival, not the worst, as its balance point, and leave the
@@ -142,7 +142,7 @@ clock's own insertion inside the partition is not visible in them. The top
 balances its own sinks to the partitions' internal arrival and keeps the
 sum within the specification's 650 ps, so the insertion from each clock pin
 is given here, from the routed partition (layout link-14) alone and from
-each instance in the flat top (layout top-40), in run checks-10. Figures are
+each instance in the flat top (layout top-41), in the own checks of run rel-2. Figures are
 midpoints of the early and late rising arrivals.
 
 .. list-table::
@@ -204,16 +204,16 @@ since their drops add: 1.0% inside a partition and 2.0% in the top grid.
    * - partition
      - 1.0%
      - 0.22% (1.5 mV), 35.0 mW a partition
-     - rel-1 sign-off
+     - rel-2 sign-off
    * - top grid, with the partitions' power
      - 2.0%
-     - 1.55% on VDD and 1.69% on VSS (rel-1 sign-off); at the partitions'
+     - 1.55% on VDD and 1.69% on VSS (rel-2 sign-off); at the partitions'
        pins 0.5 to 0.6% on top-26 (record ir-1)
-     - rel-1, ir-1
+     - rel-2, ir-1
    * - whole block
      - 3.0%
      - at most 0.6% + 0.22% at a partition's cells, 1.69% in the strip
-     - rel-1, ir-1
+     - rel-2, ir-1
 
 The supply lands from the compute die's grid every 40 um in both
 directions, on the M7 strap of each supply nearest each landing point
@@ -393,24 +393,13 @@ the outcome of every case where requests meet.
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` at this commit, with their figures.
+``signoff/pending`` is empty at this commit: no sign-off check is open at
+either level.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - Levels
-     - the partition's last whole run failed only on its stale pending row
-       for mutants (26 checks pass, mutants 26 of 30); the top's levels
-       check reads that run
-     - rel-1
-   * - Top electrical (not a pending row: fixed in the flow since)
-     - one wire from ``u_link3/rsp_data[152]`` at 334.2 ps against 320 ps in
-       rel-1; on layout top-41 sign-off's electrical check alone passes
-     - rel-1
-
-The core clock insertion (617.3 ps at SS), the gate-level runs (24 of 24 at
-the partition) and the link recovery with held answers (an RTL fix, record
-top-35) are closed at this commit.
+Open outside ``signoff/pending``, since no sign-off check measures them: the
+request port's rate under uniformly random line addresses (0.728 writes a
+cycle against 0.808 with full groups, run rate-1), and the mutant
+survivors that show at no port under legal stimulus (partition 9, 13, 19
+and 25, and 95 and 98 in control; top 7 and 28; records mut-3, top-35 and
+mut-5). The top's electrical check (a buffer beside a partition output pin,
+layout top-41) and the levels check are closed at this commit.

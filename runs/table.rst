@@ -489,3 +489,23 @@ router's count at the end, area the core area in um2.
      - 0
      - not read
      - `rel-1: make signoff from a clean clone of commit b2a9589 <rel-1.rst>`_
+   * - rel-2 (link-14, top-41)
+     - both
+     - make signoff from a clean clone, whole sign-off runs, own checks
+     - +21.8 / +22.2
+     - 0
+     - +3.5 / +7.9
+     - not read
+     - 0
+     - 91,273 / 55,386
+     - `rel-2: make signoff from a clean clone of commit f7a28bf <rel-2.rst>`_
+   * - rel-2b (top-41)
+     - top
+     - whole sign-off run, SIGNOFF PASS
+     - +22.2
+     - 0
+     - +7.9
+     - not read
+     - 0
+     - 55,386
+     - `rel-2: make signoff from a clean clone of commit f7a28bf <rel-2.rst>`_

@@ -11,63 +11,66 @@ of two 64x256 SRAMs. The top (`celle_d2d`) holds the fabric ports, the
 broadcast egress bus, the response merge, write counters for 256 ordering
 domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
-![Routed top, layout top-40: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
+![Routed top, layout top-41: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
 
-The design is **not signed off**: only a SIGNOFF PASS of the machine's
-`signoff` command at both levels signs it off, and neither level has one.
-Every figure below comes from run rel-1, one `make signoff` from a clean
-clone of commit b2a9589 (layouts link-14 and top-40), unless its row names
-another run. The partition's whole run passes 26 checks, gate-level
-simulation (24 of 24) and mutants (26 of 30) among them, and fails only on
-its pending row for mutants, which the run found stale; the row is removed,
-and the partition needs a whole run without it. The top's whole run (rel-1, run again by hand in the same clone after a full disk stopped the first one) passes 26 checks, among them slack (setup +22.4 ps, hold +7.9 ps), IR (1.55% and 1.69%), DRC, LVS, routing, power (202 mW), coverage, gate-level simulation (24 of 24), mutants and the constraint checks; it is open on levels, which reads the partition's run. It fails electrical at one pin, the wire of `u_link3/rsp_data[152]` at 334.2 ps against 320 ps. The flow buffers such a wire beside the partition pin since commit a651766; on that layout (top-41) sign-off's electrical check alone passes 13 of 13 and the flat timing check passes, but no whole run has been made of it. The own checks pass on layouts link-14 and top-40 (run checks-10).
+Only a SIGNOFF PASS of the machine's `signoff` command signs a level off.
+Every figure below comes from run rel-2, one `make signoff` from a clean
+clone of commit f7a28bf (layouts link-14 and top-41), unless its row names
+another run. The partition is signed off there: SIGNOFF PASS, 27 checks.
+The top passed 27 checks, DRC, electrical and mutants among them, and
+failed only on its pending row for levels, which the run found stale. The
+row is removed at commit 6665c70 (the same tree but for that row), and the
+top's whole run at that commit, in the same clone and on the same layouts
+(run rel-2b), gave SIGNOFF PASS with 28 checks. Both levels are therefore
+signed off on the tree of commit 6665c70, since the partition's run read
+f7a28bf, which differs from it only in the top's pending row. They were not
+signed off by one `make signoff` in one piece. The own checks and simulations of `make signoff`
+pass on these layouts.
 
 ## Release 1.0
 
-Release 1.0 is declared at commit b2a9589, the commit of run rel-1, with the
-documents brought up to that run at the commit of this page; the release
-note is `doc/release.rst`. It is not signed off. Of the three exit criteria,
-the Gray report (worst bit 181.9 ps, skew 53.1 ps, run handoff-3) and the
-workload run (3.7120 and 3.7193 cycles per flit, fences in 5 cycles) are met;
-sign-off at every level is not.
+Release 1.0 is declared at commit 6665c70, the commit of runs rel-2 and
+rel-2b, with the documents brought up to those runs at the commit of this
+page; the release note is `doc/release.rst`. Both levels have SIGNOFF PASS
+at it. An earlier
+declaration at commit b2a9589 (run rel-1) was not signed off and is replaced
+by this one. Of the three exit criteria, sign-off at every level is met
+(rel-2 and rel-2b), the Gray report is within its limits (worst bit 181.9 ps,
+skew 53.1 ps, runs rel-2 and handoff-4), and the workload run meets its rate
+and fence bound (3.7120 and 3.7193 cycles per flit, fences in 5 cycles).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Partition size | about 76,000 instances (synthesised logic) | 71,772 synthesised, 91,273 routed | rel-1 | met; routed size by part in the specification |
-| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 55,386 routed (hold cells, bus repeaters, port buffers, taps) | rel-1 | met; routed size by part in the specification |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rel-2 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (rel-2b); in rel-2 27 checks passed and levels failed on its stale pending row alone | rel-2, rel-2b | met |
+| Partition size | about 76,000 instances (synthesised logic) | 71,772 synthesised, 91,273 routed | rel-2 | met; routed size by part in the specification |
+| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 55,386 routed (hold cells, bus repeaters, port buffers, taps) | rel-2 | met; routed size by part in the specification |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +21.8 ps, hold +3.5 ps) | rel-1 | met |
-| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +22.4 ps, hold +7.9 ps) | rel-1 | met |
-| Static IR | 1.0% partition, 2.0% top | partition 0.22%; top 1.55% on VDD and 1.69% on VSS, with the partitions at 35.0 mW each | rel-1 | met |
-| DRC, LVS, electrical, routing | sign-off checks | partition: all pass; top: DRC, LVS and routing pass, electrical fails at one pin (334.2 ps against 320 ps; fixed in the flow since, layout top-41, electrical alone 13 of 13) | rel-1 | open at the top |
-| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | checks-10 | met |
-| core_clk insertion / skew (own check) | 650 ps / 120 ps | 617.3 ps / 60.0 ps flat at SS | checks-10 | met |
-| core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 364.2 ps / 247.5 ps at SS (259.5 ps alone) | checks-10 | met |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 207.6 ps / 11.2 ps flat at SS | checks-10 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 181.9 ps / 53.1 ps at SS, 84.3 ps / 25.0 ps at FF, all 72 buses flat | checks-10, handoff-3 | met |
-| SLVT share | <= 35% | 8.4% partition, 16.0% top | checks-10 | met |
-| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7120 / 3.7193 on streaming traffic | rel-1 bench | met |
-| Fence release | <= 6 cycles | 5 in every trial | rel-1 bench | met |
-| Coverage | 90% of lines and branches | passes at both levels | rel-1 | met |
-| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-1 | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 18 of 20; top passes (survivors 7, 28 and 106 of the draws) | rel-1 | met |
-| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | rel-1 | met (scan shift on the same layouts in the working build) |
-| Control outputs after reset | no X or Z | 86 of 86 known after release (reset run on the same layouts in the working build) | rel-1 | met |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +21.8 ps, hold +3.5 ps) | rel-2 | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +22.2 ps, hold +7.9 ps) | rel-2 | met |
+| Static IR | 1.0% partition, 2.0% top | partition 0.22%; top 1.55% on VDD and 1.69% on VSS, with the partitions at 35.0 mW each | rel-2 | met |
+| DRC, LVS, electrical, routing | sign-off checks | all pass at both levels | rel-2 | met |
+| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | rel-2 | met |
+| core_clk insertion / skew (own check) | 650 ps / 120 ps | 617.3 ps / 60.0 ps flat at SS | rel-2 | met |
+| core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 363.8 ps / 247.5 ps at SS (259.5 ps alone) | rel-2 | met |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 207.6 ps / 11.2 ps flat at SS | rel-2 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 181.9 ps / 53.1 ps at SS, 84.3 ps / 25.0 ps at FF, all 72 buses flat | rel-2, handoff-4 | met |
+| SLVT share | <= 35% | 8.4% partition, 16.0% top | rel-2 | met |
+| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7120 / 3.7193 on streaming traffic | rel-2 bench | met |
+| Fence release | <= 6 cycles | 5 in every trial | rel-2 bench | met |
+| Coverage | 90% of lines and branches | passes at both levels | rel-2 | met |
+| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-2 | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 28 of 30 and 19 of 20 (survivors 7, 28 and 106). With the tests added since (commit a2f541b, run fn-1): the same at the partition, top 28 of 30 and 20 of 20 | rel-2, fn-1 | met |
+| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | rel-2 | met |
+| Control outputs after reset | no X or Z | 86 of 86 known after release | rel-2 | met |
 
 ## Status
 
-Open, and listed in `signoff/pending`:
-
-- Levels: the top's levels check reads the partition's last whole run,
-  which failed on its stale pending row alone. A whole run of the partition
-  without that row, then of the top, closes it.
-- Electrical at the top: in run rel-1 the wire of `u_link3/rsp_data[152]`
-  reached 334.2 ps at SS against 320 ps. The repair stage now buffers a
-  partition output pin's long wire beside the pin (commit a651766, layout
-  top-41); sign-off's electrical check alone passes there (13 of 13) and
-  the flat timing check passes, but a whole run is still to be made.
+`signoff/pending` is empty: no sign-off check is open at either level.
+`make signoff` has not yet given SIGNOFF PASS at both levels in one piece
+(runs rel-2 and rel-2b above).
 
 Open and not in `signoff/pending`, since no sign-off check measures them:
 
@@ -78,35 +81,41 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   rate-1 proposes two RTL changes (a third slot without a spare header, and
   eight staging credits), not made. The rate figure is measured on
   streaming traffic.
-- The line store holds at most about 19 of its 64 lines, since the 16
-  header credits bound it (record top-35). Mutant 19, an upper line store
-  macro enabled in every idle cycle, writes only free slots for that reason
-  and survives; 9, 13 and 25 survive as well, each with no effect at the
-  ports by the reasoning in `runs/top-35.rst`, which is not a proof. In the
-  control draw 95 and 98 survive. 95 changes no output, and 98 and 25 show
-  at the ports only when an init flit waits for transmit FIFO room past the
-  sent guard or its spacing, which needs a stopped transmit clock (record
-  mut-5). RTL assertions catch 95 and 98 in every run and 25 with the FIFO
-  held full, but the sign-off strips assertions.
+- Mutant survivors. In the partition, 9, 13, 19 and 25 of the all-modules
+  draw and 95 and 98 of the control draw; at the top, 7 and 28. None shows
+  at the ports under stimulus that the specification allows, by the
+  reasoning and cycle traces of records mut-3, top-35 and mut-5, which are
+  not proofs. Each has an RTL assertion of the intended behaviour that
+  catches it in RTL runs (25 only with the transmit FIFO held full), but
+  sign-off's mutant check strips assertions, so they count as survivors
+  there. The line store holds at most about 19 of its 64 lines, since the
+  16 header credits bound it (record top-35), which is why 19 writes only
+  free slots. Survivor 106 of the top now has a port-level test in the
+  counters run (record mut-4), which the top's control draw catches in run
+  fn-1.
+- Testbench weaknesses found while writing those tests: the reference model
+  accepts either `fence_error` value for writes to a link around its
+  failure, so lost-write flags are judged exactly only in the cases that
+  check them (record mut-4); nothing checks that the scheduler reports
+  `init_sent` within the 32-cycle sent guard, nor that an end comes up only
+  after sending an init flit with the acknowledge set (record mut-5). A
+  write that the top counted and the partition answered with status 1 is
+  also reported lost at its domain's next fence.
 - The testbench runs take 55 s in the partition's bench check, over the
-  40 s that it suggests.
+  40 s that it suggests. Gate-level runs of the counters case added after
+  the release commit (record mut-4) have not been made.
+- The last CI run on record took 61 minutes against an aim of 30 (record
+  ci-4).
 
-Closed since the last version of this page (record top-35): the core clock
-insertion (661.0 to 617.3 ps: the root buffer before each level's test mux
-taken out), the errors run's failure with seed 2 (the check took a far end
-holding one credit with a read answer waiting as not out of credits; a read
-answer takes two), a defect in the egress queue found by testbench run
-`recovery_held` (after a link came up again with error answers still held,
-the scheduler sent queued writes in the new epoch and a header flit with
-one data flit short; fixed in the RTL, and the errors run now covers it),
-two repair rounds in the layout flow, and the shift clock's lead at the
-partitions' pins.
+Closed since the last version of this page: sign-off of the partition
+(rel-2), the top's electrical check (a buffer beside a partition output pin,
+layout top-41), the top's levels check (rel-2b), and survivor 106 (above).
 
 RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
-assertions (runs mut-3 and mut-5) and in one line of the egress queue (the fix above,
-commit 2e9bc04). `runs/table.rst` lists the layouts, and `runs/*.rst`
-records each run that decided something; `runs/signoff/` keeps excerpts of
-the sign-off runs.
+assertions (runs mut-3 and mut-5) and in one line of the egress queue
+(commit 2e9bc04, a defect found by the testbench run `recovery_held`).
+`runs/table.rst` lists the layouts, and `runs/*.rst` records each run that
+decided something; `runs/signoff/` keeps excerpts of the sign-off runs.
 
 ## Tools
 
