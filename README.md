@@ -104,8 +104,9 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
 - The testbench runs take 55 s in the partition's bench check, over the
   40 s that it suggests. Gate-level runs of the counters case added after
   the release commit (record mut-4) have not been made.
-- The last CI run on record took 61 minutes against an aim of 30 (record
-  ci-4).
+- CI passes from a clean clone (record ci-5, commit 305fff5, 32 steps) in
+  63 minutes against an aim of 30; the partition's function run is now the
+  last step to end.
 
 Closed since the last version of this page: sign-off of the partition
 (rel-2), the top's electrical check (a buffer beside a partition output pin,
