@@ -8,8 +8,9 @@ time the block. Port behaviour is in the interface document, and the
 register map and reset effects are in the specification.
 
 Every figure names the run record that made it. The figures are those of
-layouts link-14 and top-41 of run rel-2 unless a row says otherwise.
-Both levels have SIGNOFF PASS at commit 6665c70 (runs rel-2 and rel-2b).
+layouts link-14 and top-41 of run rel-3 unless a row says otherwise.
+Both levels have SIGNOFF PASS in run rel-3, one ``make signoff`` from a
+clean clone of commit 58b0ed9, the commit of release 1.0.
 
 Outline and pins
 ----------------
@@ -91,28 +92,28 @@ of the routed layout, from the entry pin to the register clock pins.
      - 385.1 to 425.2 ps
      - 60.0 / 40.1 ps
      - 650 ps insertion, 120 ps skew
-     - rel-2
+     - rel-3
    * - ``core_clk`` to each partition pin
      - (inside the top)
      - 351.5 to 363.8 ps
      - 250.8 to 263.7 ps
      -
      - 390 ps (derived)
-     - rel-2
+     - rel-3
    * - ``core_clk`` inside a partition
      - partition south edge
      - 246.6 to 247.5 ps (latest sink)
      - 161.3 to 161.7 ps
      -
      - 260 ps (derived)
-     - rel-2
+     - rel-3
    * - ``phy<n>_rx_clk<k>``, ``phy<n>_tx_clk``
      - north edge beside the lane, partition middle
      - worst 207.6 ps
      - worst 137.9 ps
      - 11.2 / 10.8 ps
      - 380 ps insertion, 60 ps skew
-     - rel-2
+     - rel-3
    * - ``scan_clk``
      - east edge
      - not measured
@@ -121,7 +122,7 @@ of the routed layout, from the entry pin to the register clock pins.
      - shift only, 10 ns
      -
 
-These are layouts link-14 and top-41 (own checks of run rel-2). The core clock's latest
+These are layouts link-14 and top-41 (own checks of run rel-3). The core clock's latest
 sink is the line store of ``u_link3``, the partition farthest from the clock
 pin, 32.7 ps inside the 650 ps limit. The compute die should take the mean
 register arrival, not the worst, as its balance point, and leave the
@@ -142,7 +143,7 @@ clock's own insertion inside the partition is not visible in them. The top
 balances its own sinks to the partitions' internal arrival and keeps the
 sum within the specification's 650 ps, so the insertion from each clock pin
 is given here, from the routed partition (layout link-14) alone and from
-each instance in the flat top (layout top-41), in the own checks of run rel-2. Figures are
+each instance in the flat top (layout top-41), in the own checks of run rel-3. Figures are
 midpoints of the early and late rising arrivals.
 
 .. list-table::
@@ -204,16 +205,16 @@ since their drops add: 1.0% inside a partition and 2.0% in the top grid.
    * - partition
      - 1.0%
      - 0.22% (1.5 mV), 35.0 mW a partition
-     - rel-2 sign-off
+     - rel-3 sign-off
    * - top grid, with the partitions' power
      - 2.0%
-     - 1.55% on VDD and 1.69% on VSS (rel-2 sign-off); at the partitions'
+     - 1.55% on VDD and 1.69% on VSS (rel-3 sign-off); at the partitions'
        pins 0.5 to 0.6% on top-26 (record ir-1)
-     - rel-2, ir-1
+     - rel-3, ir-1
    * - whole block
      - 3.0%
      - at most 0.6% + 0.22% at a partition's cells, 1.69% in the strip
-     - rel-2, ir-1
+     - rel-3, ir-1
 
 The supply lands from the compute die's grid every 40 um in both
 directions, on the M7 strap of each supply nearest each landing point
@@ -401,5 +402,4 @@ request port's rate under uniformly random line addresses (0.728 writes a
 cycle against 0.808 with full groups, run rate-1), and the mutant
 survivors that show at no port under legal stimulus (partition 9, 13, 19
 and 25, and 95 and 98 in control; top 7 and 28; records mut-3, top-35 and
-mut-5). The top's electrical check (a buffer beside a partition output pin,
-layout top-41) and the levels check are closed at this commit.
+mut-5).

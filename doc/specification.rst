@@ -877,51 +877,79 @@ Size
 ----
 
 The estimates of 76,000 instances for the partition and 30,000 for the top
-count the synthesised logic of each level. Synthesis gives 71,914 cells for
+count the synthesised logic of each level. Synthesis gives 71,772 cells for
 the partition and 31,692 for the top (four partitions and four memories
 among them). Layout adds the cells below, none of which the RTL holds, so
-the routed top is about twice its estimate while its logic stays at it. The
-locked ``cells`` values are a ceiling at twice each estimate, since synthesis
-settings alone move a count by half.
+the routed top is close to twice its estimate while its logic stays at it.
+The locked ``cells`` values are a ceiling at twice each estimate, since
+synthesis settings alone move a count by half.
 
-.. list-table:: Routed top, layout top-26, from its DEF
+The tables below are written by ``scripts/size_by_part.py`` from the final
+DEFs of run rel-3 (layouts link-14 and top-41). Their totals without taps
+and macros equal the placed cells that sign-off counts (55,387 and 91,273).
+At the top, the bus repeaters and slew buffers serve the 512-bit egress and
+response buses, which run up to 900 um along the strip. Hold cells sit
+where fabric inputs and partition outputs meet registers whose clock comes
+later than their budgets' mean reference, mostly at FF. Every port has a
+buffer, 4,232 of them at the PHY ports in the north gap, and the scan buffers
+drive the partitions' scan outputs and delay the scan inputs for hold in
+mode shift. Taps stand every 25 um of each row.
+
+.. list-table:: Routed celle_d2d, instances by part (scripts/size_by_part.py)
    :header-rows: 1
 
    * - Part
      - Instances
-     - Why
-   * - synthesised logic, with timing repair's restructuring
-     - 32,031
-     - the RTL's 31,684 synthesised cells less those that repair replaced,
-       and 657 cells of restructured logic
+   * - synthesised logic
+     - 31,446
+   * - logic restructured by timing repair
+     - 643
    * - bus repeaters and slew buffers
-     - 11,925
-     - the 512-bit egress and response buses run up to 900 um along the strip
+     - 11,566
    * - hold cells
-     - 6,963
-     - fabric inputs and partition outputs meet registers whose clock comes
-       later than their budgets' mean reference, mostly at FF
+     - 4,447
    * - port buffers
-     - 5,693
-     - one at every port, 4,232 of them at the PHY ports in the north gap
+     - 5,705
+   * - clock trees
+     - 813
+   * - scan buffers
+     - 767
    * - taps
      - 6,019
-     - one every 25 um of each row
-   * - clock trees
-     - 863
-     - core clock tree and the delay cells of the shift clock
-   * - scan exit buffers
-     - 128
-     - one at each partition scan output
    * - macros
      - 8
-     - four partitions and four counter memories
-   * - total
-     - 63,630
-     - fill and decap cells not counted
+   * - total, fill and decap cells not counted
+     - 61,414
+   * - without taps and macros
+     - 55,387
 
-The partition routes 88,816 to 89,391 instances from its 71,914 synthesised
-cells (layouts link-11 and link-12), within 17% of its estimate.
+.. list-table:: Routed d2d_link, instances by part (scripts/size_by_part.py)
+   :header-rows: 1
+
+   * - Part
+     - Instances
+   * - synthesised logic
+     - 71,054
+   * - logic restructured by timing repair
+     - 154
+   * - bus repeaters and slew buffers
+     - 7,628
+   * - hold cells
+     - 8,504
+   * - port buffers
+     - 2,124
+   * - clock trees
+     - 1,809
+   * - scan buffers
+     - 0
+   * - taps
+     - 2,489
+   * - macros
+     - 2
+   * - total, fill and decap cells not counted
+     - 93,764
+   * - without taps and macros
+     - 91,273
 
 Budgets
 -------

@@ -509,3 +509,13 @@ router's count at the end, area the core area in um2.
      - 0
      - 55,386
      - `rel-2: make signoff from a clean clone of commit f7a28bf <rel-2.rst>`_
+   * - rel-3 (link-14, top-41)
+     - both
+     - make signoff in one piece from a clean clone, SIGNOFF PASS at both levels, own checks, hand-off views
+     - +21.8 / +22.2
+     - 0
+     - +3.5 / +7.9
+     - not read
+     - 0
+     - 91,273 / 55,387
+     - `rel-3: make signoff in one piece from a clean clone of commit 58b0ed9 <rel-3.rst>`_

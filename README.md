@@ -14,63 +14,55 @@ domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 ![Routed top, layout top-41: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
 
 Only a SIGNOFF PASS of the machine's `signoff` command signs a level off.
-Every figure below comes from run rel-2, one `make signoff` from a clean
-clone of commit f7a28bf (layouts link-14 and top-41), unless its row names
-another run. The partition is signed off there: SIGNOFF PASS, 27 checks.
-The top passed 27 checks, DRC, electrical and mutants among them, and
-failed only on its pending row for levels, which the run found stale. The
-row is removed at commit 6665c70 (the same tree but for that row), and the
-top's whole run at that commit, in the same clone and on the same layouts
-(run rel-2b), gave SIGNOFF PASS with 28 checks. Both levels are therefore
-signed off on the tree of commit 6665c70, since the partition's run read
-f7a28bf, which differs from it only in the top's pending row. They were not
-signed off by one `make signoff` in one piece. The own checks and simulations of `make signoff`
-pass on these layouts.
+Every figure below comes from run rel-3, one `make signoff` from a clean
+clone of commit 58b0ed9 (layouts link-14 and top-41), unless its row names
+another run. In that one run both levels have SIGNOFF PASS (the partition
+with 28 checks, the top with 29, the lock check among them at both), and the
+own checks and simulations pass.
 
 ## Release 1.0
 
-Release 1.0 is declared at commit 6665c70, the commit of runs rel-2 and
-rel-2b, with the documents brought up to those runs at the commit of this
-page; the release note is `doc/release.rst`. Both levels have SIGNOFF PASS
-at it. An earlier
-declaration at commit b2a9589 (run rel-1) was not signed off and is replaced
-by this one. Of the three exit criteria, sign-off at every level is met
-(rel-2 and rel-2b), the Gray report is within its limits (worst bit 181.9 ps,
-skew 53.1 ps, runs rel-2 and handoff-4), and the workload run meets its rate
-and fence bound (3.7120 and 3.7193 cycles per flit, fences in 5 cycles).
+Release 1.0 is declared at commit 58b0ed9, the commit of run rel-3, with the
+documents brought up to that run at the commit of this page; the release
+note is `doc/release.rst`. It replaces two earlier declarations: at commit
+b2a9589 (run rel-1), which was not signed off, and at commit 6665c70, whose
+two levels passed in separate runs (rel-2 and rel-2b) rather than in one
+`make signoff`. Of the three exit criteria, sign-off at every level is met
+(rel-3), the Gray report is within its limits at SS and FF (worst bit
+181.9 ps, skew 53.1 ps, rel-3), and the workload run meets its rate and
+fence bound (3.7120 and 3.7193 cycles per flit, fences in 5 cycles, rel-3).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | rel-2 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (rel-2b); in rel-2 27 checks passed and levels failed on its stale pending row alone | rel-2, rel-2b | met |
-| Partition size | about 76,000 instances (synthesised logic) | 71,772 synthesised, 91,273 routed | rel-2 | met; routed size by part in the specification |
-| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 55,386 routed (hold cells, bus repeaters, port buffers, taps) | rel-2 | met; routed size by part in the specification |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | rel-3 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rel-3 | met |
+| Partition size | about 76,000 instances (synthesised logic) | 71,772 synthesised, 91,273 routed | rel-3 | met; routed size by part in the specification |
+| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 55,387 routed (bus repeaters, port buffers, hold cells, scan buffers) | rel-3 | met; routed size by part in the specification |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +21.8 ps, hold +3.5 ps) | rel-2 | met |
-| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +22.2 ps, hold +7.9 ps) | rel-2 | met |
-| Static IR | 1.0% partition, 2.0% top | partition 0.22%; top 1.55% on VDD and 1.69% on VSS, with the partitions at 35.0 mW each | rel-2 | met |
-| DRC, LVS, electrical, routing | sign-off checks | all pass at both levels | rel-2 | met |
-| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | rel-2 | met |
-| core_clk insertion / skew (own check) | 650 ps / 120 ps | 617.3 ps / 60.0 ps flat at SS | rel-2 | met |
-| core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 363.8 ps / 247.5 ps at SS (259.5 ps alone) | rel-2 | met |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 207.6 ps / 11.2 ps flat at SS | rel-2 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 181.9 ps / 53.1 ps at SS, 84.3 ps / 25.0 ps at FF, all 72 buses flat | rel-2, handoff-4 | met |
-| SLVT share | <= 35% | 8.4% partition, 16.0% top | rel-2 | met |
-| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7120 / 3.7193 on streaming traffic | rel-2 bench | met |
-| Fence release | <= 6 cycles | 5 in every trial | rel-2 bench | met |
-| Coverage | 90% of lines and branches | passes at both levels | rel-2 | met |
-| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-2 | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 28 of 30 and 19 of 20 (survivors 7, 28 and 106). With the tests added since (commit a2f541b, run fn-1): the same at the partition, top 28 of 30 and 20 of 20 | rel-2, fn-1 | met |
-| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | rel-2 | met |
-| Control outputs after reset | no X or Z | 86 of 86 known after release | rel-2 | met |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +21.8 ps, hold +3.5 ps) | rel-3 | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +22.2 ps, hold +7.9 ps) | rel-3 | met |
+| Static IR | 1.0% partition, 2.0% top | partition 0.22%; top 1.55% on VDD and 1.69% on VSS, with the partitions at 35.0 mW each | rel-3 | met |
+| DRC, LVS, electrical, routing | sign-off checks | all pass at both levels | rel-3 | met |
+| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | rel-3 | met |
+| core_clk insertion / skew (own check) | 650 ps / 120 ps | 617.3 ps / 60.0 ps flat at SS | rel-3 | met |
+| core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 363.8 ps / 247.5 ps at SS (259.5 ps alone) | rel-3 | met |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 207.6 ps / 11.2 ps flat at SS | rel-3 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 181.9 ps / 53.1 ps at SS, 84.3 ps / 25.0 ps at FF, all 72 buses flat | rel-3 | met |
+| SLVT share | <= 35% | 8.4% partition, 16.0% top | rel-3 | met |
+| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7120 / 3.7193 on streaming traffic | rel-3 bench | met |
+| Fence release | <= 6 cycles | 5 in every trial | rel-3 bench | met |
+| Coverage | 90% of lines and branches | partition 99.1% / 98.1%, top 99.2% / 98.2% | rel-3 | met |
+| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-3 | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | rel-3 | met; survivors under Status |
+| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top, all shift | rel-3 | met |
+| Control outputs after reset | no X or Z | 86 of 86 known after release | rel-3 | met |
 
 ## Status
 
-`signoff/pending` is empty: no sign-off check is open at either level.
-`make signoff` has not yet given SIGNOFF PASS at both levels in one piece
-(runs rel-2 and rel-2b above).
+`signoff/pending` is empty: no sign-off check is open at either level, and
+`make signoff` gives SIGNOFF PASS at both levels in one run (rel-3).
 
 Open and not in `signoff/pending`, since no sign-off check measures them:
 
@@ -90,9 +82,9 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   sign-off's mutant check strips assertions, so they count as survivors
   there. The line store holds at most about 19 of its 64 lines, since the
   16 header credits bound it (record top-35), which is why 19 writes only
-  free slots. Survivor 106 of the top now has a port-level test in the
-  counters run (record mut-4), which the top's control draw catches in run
-  fn-1.
+  free slots. Survivor 106 of the top has a port-level test in the
+  counters run (record mut-4), which the top's control draw catches (runs
+  fn-1 and rel-3).
 - Testbench weaknesses found while writing those tests: the reference model
   accepts either `fence_error` value for writes to a link around its
   failure, so lost-write flags are judged exactly only in the cases that
@@ -101,16 +93,15 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   after sending an init flit with the acknowledge set (record mut-5). A
   write that the top counted and the partition answered with status 1 is
   also reported lost at its domain's next fence.
-- The testbench runs take 55 s in the partition's bench check, over the
-  40 s that it suggests. Gate-level runs of the counters case added after
-  the release commit (record mut-4) have not been made.
+- The testbench runs take 59 s in the partition's bench check and 65 s in
+  the top's, over the 40 s that sign-off suggests (rel-3).
 - CI passes from a clean clone (record ci-5, commit 305fff5, 32 steps) in
   63 minutes against an aim of 30; the partition's function run is now the
   last step to end.
 
-Closed since the last version of this page: sign-off of the partition
-(rel-2), the top's electrical check (a buffer beside a partition output pin,
-layout top-41), the top's levels check (rel-2b), and survivor 106 (above).
+Closed since the last version of this page: `make signoff` in one piece at
+both levels (rel-3), with the lock check compared at both, and gate-level
+runs of the counters case added for survivor 106.
 
 RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
 assertions (runs mut-3 and mut-5) and in one line of the egress queue
@@ -141,6 +132,7 @@ the GDS (KLayout) and run the testbench in CI (Verilator).
     make gray-report        # every Gray bus of both routed levels, build/handoff/gray_report.rst
     make handoff            # hand-off views of both levels in build/handoff, each read back
     make gray-report-selftest handoff-selftest
+    python3 scripts/size_by_part.py celle_d2d build/celle_d2d/final.def   # routed size by part
     make model              # protocol model checks, outside CI
     make model-selftest     # the models with one rule broken, which must fail
     make sim                # scan shift of both levels, reset run of the top
@@ -173,4 +165,5 @@ missing. The SDC files are written by the timer from the committed
 constraints, so their port reference pins stand resolved and they need no
 part of the sign-off installation. Each view is read back once, and the
 hand-off SDC must time the netlist as the committed constraints do (run
-handoff-1). The views come from layouts that are not signed off.
+handoff-1). Run rel-3 built them in its clean clone from the signed-off
+layouts link-14 and top-41.
