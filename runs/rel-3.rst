@@ -106,6 +106,25 @@ placed cells that sign-off counts (91,273 in the partition, 55,387 at the
 top). Given a DEF cut off inside its components, it stops with an error
 (read 56,608 components of 281,825) and prints no table.
 
+Bench run times
+---------------
+
+Sign-off notes that the partition's twelve runs took 59 s together and the
+top's 65 s, over the 40 s it suggests, since gate-level runs and mutants
+repeat them. Each run was repeated alone with the partition's bench binary
+of this run, one thread each and twelve side by side on an otherwise idle
+machine:
+
+::
+
+   errors 10.0 s   workload 8.6   reset_tx 8.6   credits 7.0   counters 6.5
+   reset_lane 5.2  loop 5.1       lock 4.9       reset_all 3.9 reset_core 3.8
+   fences 2.9      random 2.9     (69 s together)
+
+No run stands out: reaching 40 s would need about 40% less simulated time
+across the runs, which would change what the runs measure and catch, and
+was not tried.
+
 Not run
 -------
 

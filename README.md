@@ -94,7 +94,10 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   write that the top counted and the partition answered with status 1 is
   also reported lost at its domain's next fence.
 - The testbench runs take 59 s in the partition's bench check and 65 s in
-  the top's, over the 40 s that sign-off suggests (rel-3).
+  the top's, over the 40 s that sign-off suggests (rel-3). No run stands
+  out (2.9 to 10.0 s each, record rel-3), and sign-off repeats them for
+  gate-level runs and mutants, which is why the function runs are the
+  longest steps of CI.
 - CI passes from a clean clone (record ci-5, commit 305fff5, 32 steps) in
   63 minutes against an aim of 30; the partition's function run is now the
   last step to end.
