@@ -37,7 +37,10 @@ partition passed 28 checks and the top 29, the lock check among them at
 both. The layouts repeat exactly: both levels' netlists equal those of the
 working build, and the GDS files differ only in their date fields.
 ``make handoff gray-report`` then built every hand-off view in the same
-clone and read each back with no failure.
+clone and read each back with no failure. Sign-off's DRC checks a fifth of
+each die's windows; further draws at that commit (record drc-1) passed too
+and bring the windows checked to 201 of 242 in the partition and 564 of
+1,729 at the top.
 
 .. list-table::
    :header-rows: 1

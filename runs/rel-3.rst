@@ -130,4 +130,4 @@ Not run
 
 The release bars (``signoff run --release``) were not run. DRC ran on the
 windows that sign-off draws (49 of 242 in the partition, 346 of 1,729 at the
-top), as in every earlier run.
+top), as in every earlier run; record drc-1 adds further draws.

@@ -519,3 +519,13 @@ router's count at the end, area the core area in um2.
      - 0
      - 91,273 / 55,387
      - `rel-3: make signoff in one piece from a clean clone of commit 58b0ed9 <rel-3.rst>`_
+   * - drc-1 (link-14, top-41)
+     - both
+     - sign-off DRC on further window draws, seeds 2 to 9 and 2 to 3
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 
+     - `drc-1: DRC on further window draws of the release layouts <drc-1.rst>`_

@@ -44,7 +44,7 @@ fence bound (3.7120 and 3.7193 cycles per flit, fences in 5 cycles, rel-3).
 | core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +21.8 ps, hold +3.5 ps) | rel-3 | met |
 | core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +22.2 ps, hold +7.9 ps) | rel-3 | met |
 | Static IR | 1.0% partition, 2.0% top | partition 0.22%; top 1.55% on VDD and 1.69% on VSS, with the partitions at 35.0 mW each | rel-3 | met |
-| DRC, LVS, electrical, routing | sign-off checks | all pass at both levels | rel-3 | met |
+| DRC, LVS, electrical, routing | sign-off checks | all pass at both levels; DRC also on further draws of windows, together 201 of 242 in the partition and 564 of 1,729 at the top | rel-3, drc-1 | met |
 | Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | rel-3 | met |
 | core_clk insertion / skew (own check) | 650 ps / 120 ps | 617.3 ps / 60.0 ps flat at SS | rel-3 | met |
 | core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 363.8 ps / 247.5 ps at SS (259.5 ps alone) | rel-3 | met |
