@@ -292,11 +292,14 @@ slot order, one flit each. Together they are a group. The next written flit
 after a group's data is a header or credit flit, which closes the group. A
 header flit whose slots carry no data (``READ`` and ``WRITE_CPL`` only) needs
 no closing flit, and its slots take effect once its own CRC has passed.
+``WRITE_CPL`` slots take effect once their own header flit's CRC has passed,
+whether or not it opens a group.
 
 Any other sequence received is a protocol error and takes the link down: mixed
 sync headers or type bytes in one flit, an unknown type, a data flit that no
 slot announced, a control flit where a data flit is due, a request opcode or
-an unknown read identifier from the far end.
+an unknown read identifier from the far end. A closing flit that fails its
+CRC or carries a protocol error drops the group's staged data.
 
 CRC chain
 ~~~~~~~~~
@@ -464,7 +467,8 @@ Receive path
 Per lane, on the lane clock: the block is aligned by a 66-way selection from
 the word on the pins and the registered word before it, checked for idle and
 marker, descrambled and written into the lane buffer on the edge that
-registers the word. The selection reads the pins, so the receive side of the
+registers the word. A block at offset 0 lies wholly in the registered word
+and is written one lane edge later. The selection reads the pins, so the receive side of the
 credit loop holds one lane cycle less than with a second input register.
 
 Per link, on ``core_clk``: deskew drops entries from each lane until every
@@ -555,7 +559,7 @@ A completion reaches the top with a fixed latency. The top registers it on
 the seventh ``core_clk`` edge after the first ``core_clk`` edge that follows
 the lane clock edge on which the last of the link's eight lanes writes the
 flit's last block into its lane buffer (the edge that registers the word
-holding the block's last bit). Each earlier completion in the same control
+holding the block's last bit, or the next lane edge for a block at offset 0). Each earlier completion in the same control
 flit adds one edge, since the completion channel carries one a cycle. These
 counts were read from an RTL simulation of the fences run, with the lane
 buffer writes and the top's completion register printed side by side.
@@ -606,7 +610,7 @@ are used, which is the reason for their two-period maximum delay.
    * - ``0x00C``
      - ``MARKER_INTERVAL``
      - read, write
-     - [11:0] flit slots between markers, reset 1024; a value below 16 is
+     - [11:0] flit slots from one marker to the next, reset 1024; a value below 16 is
        taken as 16. Change it only while the links are disabled.
    * - ``0x010``
      - ``CRC_INJECT``
@@ -628,7 +632,8 @@ are used, which is the reason for their two-period maximum delay.
    * - ``0x108 + 0x20n``
      - ``LINK_DOWNS``
      - read
-     - [15:0] times the link went down, saturating
+     - [15:0] times the link left up or initialising for down (each restart
+       of the exchange counts), saturating
    * - ``0x10C + 0x20n``
      - ``STRANDED_WRITES``
      - read
@@ -965,7 +970,7 @@ Budgets
      - 2560 ps / 689.655 ps
    * - with markers at 1024
      - 3.716 core cycles
-     - one slot in 1025 carries a marker
+     - one slot in 1024 carries a marker
    * - bound held by the testbench
      - 3.72 core cycles
      - also covers a lane clock 100 ppm slow
