@@ -151,7 +151,7 @@ the partition.
    * - ``cpl_valid``, ``cpl_domain``
      - out
      - 1, 8
-     - one write completion of the current epoch; no back-pressure
+     - one write completion; no back-pressure
    * - ``ctl_enable``
      - in
      - 1
@@ -184,8 +184,9 @@ the partition.
 
 A response occupies two consecutive beats of one link, never interleaved with
 another response of that link. ``sts_link_up`` and ``cpl_valid`` have the same
-latency to the partition's ports, so the top sees every completion of an epoch
-before it sees the link go down.
+latency to the partition's ports. Completions taken from flits before the link
+went down still leave, one a cycle, up to four cycles after ``sts_link_up``
+falls, and the top applies them before it strands the link's writes.
 
 Where requests meet
 -------------------

@@ -88,7 +88,9 @@ Deskew to decoder
      - 1
      - one-cycle pulse: lock lost, buffer overflow or marker out of lockstep
 
-Deskew starts again by itself after ``lane_fault``.
+Deskew starts again by itself after ``lane_fault``, from markers written
+after the fault: it drops every head for 40 cycles first, which empties a
+full lane buffer.
 
 Decoder to link control and scheduler
 -------------------------------------

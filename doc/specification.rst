@@ -436,6 +436,8 @@ When a link goes down, the partition:
 * answers every request in its header queue, and every read in its read
   table, once, with an error response (status 1), and returns their credits;
 * drops staged receive data and the responses of the open group;
+* still delivers, one a cycle, the completions it took from flits before the
+  link went down;
 * answers every request that arrives while the link is not up with an error
   response;
 * drops later ``READ_RSP`` and ``WRITE_CPL`` slots whose epoch is not the link
@@ -447,8 +449,8 @@ arrive after it wait in the header queue behind them and are sent only once
 every entry from before the link went down has been answered, since the
 scheduler reads the queue from its head.
 
-The top, on seeing ``sts_link_up`` fall for link n, after every completion and
-increment of that link issued before it has been applied:
+The top, on seeing ``sts_link_up`` fall for link n, once ``cpl_valid`` of that
+link is low and every completion and increment of the link has been applied:
 
 * adds the link's outstanding writes to its stranded-write count;
 * sets the lost-write flag of each domain whose counter on link n is not zero;
@@ -468,13 +470,16 @@ Per lane, on the lane clock: the block is aligned by a 66-way selection from
 the word on the pins and the registered word before it, checked for idle and
 marker, descrambled and written into the lane buffer on the edge that
 registers the word. A block at offset 0 lies wholly in the registered word
-and is written one lane edge later. The selection reads the pins, so the receive side of the
-credit loop holds one lane cycle less than with a second input register.
+and is written one lane edge later. The selection reads the pins, so the
+receive side of the credit loop holds one lane cycle less than with a second
+input register.
 
 Per link, on ``core_clk``: deskew drops entries from each lane until every
 lane's head carries the marker flag, then reads all eight lanes in lockstep,
 one flit per cycle at most. A later flit whose marker flags differ takes the
-link down. The decoder checks flit kinds and the CRC chain, stages up to three
+link down. After any lane fault (lost lock, an overflow or a marker mismatch),
+also one during alignment, deskew drops every entry for 40 cycles, so it
+aligns only on markers written after the fault. The decoder checks flit kinds and the CRC chain, stages up to three
 data flits until the group is closed, returns credits, sends read responses
 to the top in two 256-bit beats, and sends completions of the current epoch to
 the top on the completion channel.

@@ -22,6 +22,12 @@ module deskew (
   // shorter than the closest markers (16 slots, 59 cycles).
   localparam int ALIGN_WAIT = 32;
 
+  // After a fault every head is dropped for this many cycles, so alignment
+  // reads only markers written after it. A full buffer (17 entries) empties
+  // in 24 cycles while a write lands every lane cycle, and the entries
+  // written before the fault cross no later than the fault itself.
+  localparam int SETTLE_CYCLES = 40;
+
   logic [7:0] head_marker;
   logic       all_valid;
   logic       all_marked;
@@ -37,6 +43,8 @@ module deskew (
   logic [7:0] drop;
   logic [7:0] locked_previous;
   logic [$clog2(ALIGN_WAIT)-1:0] wait_count;
+  logic [$clog2(SETTLE_CYCLES+1)-1:0] settle_count;
+  logic       settling;
 
   // flit view of the heads
   for (genvar k = 0; k < 8; k++) begin : g_lane
@@ -62,15 +70,17 @@ module deskew (
   assign fault = mismatch | lock_lost | (|lane_overflow);
 
   // alignment on the marker flag
-  assign align_done = !deskewed & all_locked & all_marked;
+  assign settling = settle_count != '0;
+  assign align_done = !deskewed & !settling & all_locked & all_marked;
   assign wait_over = wait_count == ($clog2(ALIGN_WAIT))'(ALIGN_WAIT - 1);
-  assign drop = head_valid & (~head_marker | {8{wait_over & !align_done}});
+  assign drop = head_valid & (~head_marker | {8{settling | (wait_over & !align_done)}});
   assign read = deskewed ? {8{flit_read}} : drop;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       deskewed <= 1'b0;
       wait_count <= '0;
+      settle_count <= '0;
       locked_previous <= '0;
       lane_fault <= 1'b0;
     end else begin
@@ -79,7 +89,12 @@ module deskew (
       end else if (align_done) begin
         deskewed <= 1'b1;
       end
-      if (deskewed || !any_marked || wait_over || align_done) begin
+      if (fault) begin
+        settle_count <= ($clog2(SETTLE_CYCLES+1))'(SETTLE_CYCLES);
+      end else if (settling) begin
+        settle_count <= settle_count - 1'b1;
+      end
+      if (deskewed || settling || !any_marked || wait_over || align_done) begin
         wait_count <= '0;
       end else begin
         wait_count <= wait_count + 1'b1;

@@ -617,7 +617,9 @@ module rx_decode
   logic [1:0] cpl_write;
   logic       cpl_pop;
 
-  assign cpl_valid = (cpl_count != 3'd0) && link_up;
+  // Completions queued before the link went down still leave, up to four
+  // cycles after it, and the top's drain waits for them.
+  assign cpl_valid = cpl_count != 3'd0;
   assign cpl_domain = cpl_queue[cpl_read];
   assign cpl_pop = cpl_valid;
 
@@ -629,15 +631,11 @@ module rx_decode
       cpl_read <= '0;
       cpl_write <= '0;
       cpl_count <= '0;
-    end else if (!link_up) begin
-      cpl_read <= '0;
-      cpl_write <= '0;
-      cpl_count <= '0;
     end else begin
       logic [1:0] pushed;
       pushed = 2'd0;
       for (int s = 0; s < 3; s++) begin
-        if (verdict_act && verdict_cpl[s]) begin
+        if (link_up && verdict_act && verdict_cpl[s]) begin
           cpl_queue[cpl_write + pushed] <= verdict_domain[s];
           pushed = pushed + 2'd1;
         end
