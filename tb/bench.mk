@@ -53,7 +53,13 @@ BENCH_RESET_BAD := +test=reset_first,+bad=closed:'before the counters were clear
 	+test=reset_first,+bad=status:'was answered with status 1' \
 	+test=reset_sweep,+reset=lane,+bad=sweep:'went down at the far end|answered with an error while the link was up' \
 	+test=errors,+bad=ready:'keeps [0-9]+ credits while rsp_ready is low' \
-	+test=credits,+bad=held:'the request port never stopped'
+	+test=credits,+bad=held:'the request port never stopped' \
+	+test=errors,+bad=burst_fence:'was released with fence_error, though its completion' \
+	+test=errors,+bad=burst_stranded:'STRANDED_WRITES of link [0-9]+ grew by 0 after a good header flit' \
+	+test=lock,+bad=overrun_up:'is not up [0-9]+ ns after its far end came up' \
+	+test=lock,+bad=overrun_lanes:'is up after the lane buffer overflow with lanes locked' \
+	+test=lock,+bad=overrun_again:'went down again after it came up from the lane buffer overflow' \
+	+test=lock,+bad=overrun_downs:'grew by only [0-9]+ for the lane buffer overflow'
 
 .PHONY: bench-resets bench-resets-selftest
 bench-resets: $(BENCH_DIR)/obj/bench

@@ -419,6 +419,33 @@ module celle_d2d_tb;
     endcase
   endtask
 
+  task automatic far_completion_burst(int link, bit reads_first);
+    case (link)
+      0: u_far0.send_completion_burst(reads_first);
+      1: u_far1.send_completion_burst(reads_first);
+      2: u_far2.send_completion_burst(reads_first);
+      default: u_far3.send_completion_burst(reads_first);
+    endcase
+  endtask
+
+  task automatic far_overrun(int link, int phase);
+    case (link)
+      0: u_far0.overrun_credits(phase);
+      1: u_far1.overrun_credits(phase);
+      2: u_far2.overrun_credits(phase);
+      default: u_far3.overrun_credits(phase);
+    endcase
+  endtask
+
+  function automatic int far_burst_stage(int link);
+    case (link)
+      0: return u_far0.burst_stage;
+      1: return u_far1.burst_stage;
+      2: return u_far2.burst_stage;
+      default: return u_far3.burst_stage;
+    endcase
+  endfunction
+
   task automatic far_restart_after_ack(int link);
     case (link)
       0: u_far0.restart_after_ack();
@@ -2076,6 +2103,63 @@ module celle_d2d_tb;
     strict_access(link, 120 + link);
   endtask
 
+  // The far end answers three writes of fresh domains with one header flit of three completions,
+  // with or without three read answers and their data ahead of it, and follows it with a data flit
+  // that no slot announced. The header flit passed its CRC before the protocol error, so all three
+  // completions must be applied before the link is stranded: STRANDED_WRITES stays as it was and
+  // every fence is released without fence_error.
+  task automatic completion_burst_case(int link, bit reads_first, int round, int domain);
+    logic [57:0] lines [3];
+    logic [511:0] values [3];
+    logic [31:0] stranded, now;
+    step($sformatf("three completions on link %0d ahead of a protocol error, %0s, round %0d", link,
+                   reads_first ? "after read data" : "alone", round), 8000.0);
+    read_link_register(STRANDED_WRITES_ADDRESS, link, stranded);
+    expect_failure(link, 1'b0);
+    far_completion_burst(link, reads_first);
+    if (reads_first)
+      for (int i = 0; i < 3; i++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), domain));
+    for (int i = 0; i < 3; i++) begin
+      lines[i] = line_on_link({26'($urandom), 32'($urandom)}, link);
+      push_write(lines[i], domain + i, values[i]);
+    end
+    // bad input: a fourth write, whose completion is left behind the burst and lost
+    if (bad_input == "burst_fence") push_write(line_on_link({26'($urandom), 32'($urandom)}, link), domain + 2, values[0]);
+    wait_down(link, 2000.0);
+    if (far_burst_stage(link) != 0) fail($sformatf("far end %0d went down before it sent the completions of link %0d", link, link));
+    wait_far(link, 1'b1);
+    wait_links_up(4'(1 << link));
+    read_link_register(STRANDED_WRITES_ADDRESS, link, now);
+    for (int i = 0; i < 3; i++) void'(push(OP_FENCE, pick_line(4'hF), domain + i));
+    wait_fences();
+    $display("link %0d, %0s, round %0d: STRANDED_WRITES grew by %0d, fence errors %b%b%b", link, reads_first ? "after read data" : "alone", round,
+             now - stranded, release_error[domain], release_error[domain + 1], release_error[domain + 2]);
+    for (int i = 0; i < 3; i++)
+      if (release_error[domain + i])
+        fail($sformatf("the fence of domain %0d was released with fence_error, though its completion on link %0d came in a good header flit ahead of the protocol error",
+                       domain + i, link));
+    // bad input: one of the three writes expected stranded
+    if (now != stranded + ((bad_input == "burst_stranded") ? 1 : 0))
+      fail($sformatf("STRANDED_WRITES of link %0d grew by %0d after a good header flit of three completions was followed by a protocol error",
+                     link, now - stranded));
+    wait_answers();
+    #300;
+    recover_links(4'(1 << link));
+  endtask
+
+  // The loss depends on where the flits fall against the core clock, so every link takes the
+  // burst in two rounds, with and without read data ahead of the completions.
+  task automatic completion_bursts();
+    int domain = 160;
+    quiesce();
+    for (int round = 0; round < 2; round++)
+      for (int reads_first = 0; reads_first < 2; reads_first++)
+        for (int n = 0; n < 4; n++) begin
+          completion_burst_case(n, reads_first, round, domain);
+          domain += 3;
+        end
+  endtask
+
   task automatic run_errors();
     step("bring-up", 6000.0);
     bring_up(4'hF);
@@ -2089,6 +2173,7 @@ module celle_d2d_tb;
     violation_case(0, 1);
     violation_case(0, 2);
     violation_case(0, 3);
+    completion_bursts();
     overflow_case(3, 2);
     overflow_case(2, 2);
     disabled_link_case($urandom_range(3));
@@ -2297,6 +2382,108 @@ module celle_d2d_tb;
     recovery_held_case(1);
   endtask
 
+  // The far end fills the lane buffers of a link whose response port is stalled, then sends header
+  // flits and read data past its credits from the given slot of its marker interval, so that the
+  // least skewed lanes overflow first. Once it has restarted on the block's init flits and behaves,
+  // the link must come up once, in lockstep on all lanes, and carry traffic without going down.
+  task automatic overrun_case(int link, int phase, int domain);
+    logic [31:0] downs, downs_up, now, status;
+    int far_mark;
+    real limit, far_up_at;
+    step($sformatf("far end %0d sends past its credits from slot %0d of %0d", link, phase, marker_interval), 12000.0);
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs);
+    rsp_mode = 2;
+    for (int i = 0; i < 40; i++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
+    wait_port_idle();
+    limit = $realtime + 2000.0;
+    while (far_spendable_credits(link) > 0 && $realtime < limit) @(posedge core_clk);
+    if (far_spendable_credits(link) > 0)
+      fail($sformatf("far end %0d keeps %0d credits while rsp_ready is low, %0d read answers waiting", link, far_credits(link), far_reads_waiting(link)));
+    expect_failure(link, 1'b0);
+    // bad input: the far end keeps to its credits, so no lane overflows
+    if (bad_input != "overrun") far_overrun(link, phase);
+    wait_down(link, 2000.0);
+    rsp_mode = 0;
+    wait_far(link, 1'b1);
+    far_up_at = $realtime;
+    far_mark = far_downs[link];
+    // bad input: the link disabled once its far end is up
+    if (bad_input == "overrun_up") register_write(LINK_ENABLE_ADDRESS, 32'(4'hF & ~(4'h1 << link)));
+    do read_link_register(LINK_STATUS_ADDRESS, link, status); while (!status[0] && $realtime < far_up_at + 2000.0);
+    if (!status[0])
+      fail($sformatf("link %0d is not up %0.0f ns after its far end came up from the lane buffer overflow (LINK_STATUS %h)",
+                     link, $realtime - far_up_at, status));
+    // bad input: one lane expected without block lock
+    if (status[17:10] != ((bad_input == "overrun_lanes") ? 8'h7F : 8'hFF) || !status[18])
+      fail($sformatf("link %0d is up after the lane buffer overflow with lanes locked %b and deskewed %b", link, status[17:10], status[18]));
+    read_link_register(LINK_DOWNS_ADDRESS, link, downs_up);
+    wait_answers();
+
+    // traffic on the link that came back
+    traffic(45, 45, 10, 0, 0.4, 4'(1 << link));
+    wait_cycles(750);
+    // bad input: the far end restarts during the traffic
+    if (bad_input == "overrun_again") far_restart(link);
+    wait_cycles(750);
+    quiesce();
+    fence_open_domains();
+    read_link_register(LINK_DOWNS_ADDRESS, link, now);
+    if (far_downs[link] != far_mark || now[15:0] != downs_up[15:0])
+      fail($sformatf("link %0d went down again after it came up from the lane buffer overflow (LINK_DOWNS grew by %0d, far end down %0d times)",
+                     link, now[15:0] - downs_up[15:0], far_downs[link] - far_mark));
+    // bad input: a hundred increments expected
+    if (downs_up[15:0] - downs[15:0] < ((bad_input == "overrun_downs") ? 16'd100 : 16'd1))
+      fail($sformatf("LINK_DOWNS of link %0d grew by only %0d for the lane buffer overflow", link, downs_up[15:0] - downs[15:0]));
+    recover_links(4'(1 << link));
+    strict_access(link, domain);
+  endtask
+
+  // New lane skews and a new MARKER_INTERVAL need every link disabled at both ends.
+  task automatic reconfigure_links(int interval);
+    register_write(LINK_ENABLE_ADDRESS, 32'h0);
+    for (int n = 0; n < 4; n++) begin
+      expect_failure(n, 1'b0);
+      far_enable(n, 1'b0);
+      for (int k = 0; k < 8; k++) lane_skew[n][k] = $urandom_range(3);
+      lane_skew[n][$urandom_range(3)] = 0;
+      lane_skew[n][4 + $urandom_range(3)] = 3;
+      far_configure(n, interval, lane_skew[n], lane_offset[n]);
+    end
+    marker_interval = interval;
+    bring_up(4'hF);
+  endtask
+
+  // Every link overflows once at each of two marker intervals, with new lane skews for each. The far
+  // end is armed once it is out of credits and starts sending past them from zero to seven slots
+  // after the next marker, a different number in each case. That marker's flag then rides on the
+  // first block past the credits, which still fits in every lane buffer, and the blocks after it
+  // overflow the least skewed lanes first.
+  task automatic overruns();
+    int fixed_link = -1;
+    int fixed_after = -1;
+    int domain = 130;
+    void'($value$plusargs("overrun_link=%d", fixed_link));
+    void'($value$plusargs("overrun_after=%d", fixed_after));
+    traffic_on = 1'b0;
+    quiesce();
+    fence_open_domains();
+    for (int round = 0; round < 2; round++) begin
+      int interval = 64 + $urandom_range(63);
+      step($sformatf("MARKER_INTERVAL %0d and new lane skews", interval), 8000.0);
+      reconfigure_links(interval);
+      for (int n = 0; n < 4; n++) begin
+        // the far end counts its marker slot as 1
+        int after = fixed_after >= 0 ? fixed_after : 4 * round + n;
+        int phase = 2 + after;
+        if (fixed_link >= 0 && n != fixed_link) continue;
+        $display("link %0d lane skews %0d %0d %0d %0d %0d %0d %0d %0d, overrun from slot %0d of %0d", n, lane_skew[n][0], lane_skew[n][1],
+                 lane_skew[n][2], lane_skew[n][3], lane_skew[n][4], lane_skew[n][5], lane_skew[n][6], lane_skew[n][7], phase, interval);
+        overrun_case(n, phase, domain);
+        domain++;
+      end
+    end
+  endtask
+
   task automatic run_lock();
     logic [31:0] status;
     step("block lock on idles", 12000.0);
@@ -2327,6 +2514,7 @@ module celle_d2d_tb;
     for (int i = 0; i < 16; i++) hot_lines.push_back({26'($urandom), 32'($urandom)});
     traffic(45, 45, 5, 5, 0.6, 4'hF);
     wait_cycles(400);
+    overruns();
   endtask
 
   task automatic run_loop();
@@ -2569,7 +2757,9 @@ module celle_d2d_tb;
   //              writes to link 2 with LINK_RESET swept over eight core cycles against it
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
   //              far-end protocol errors, lane buffer overflows at exactly LANE_BUFFER_DEPTH + 1
-  //              entries (lane 2 of links 2 and 3), reads and writes to a disabled link
+  //              entries (lane 2 of links 2 and 3), reads and writes to a disabled link, a header flit
+  //              of three completions followed by an unannounced data flit on every link, twice with
+  //              and twice without read data ahead of it
   //   fences, counters and random bring the links up with a far end that acknowledges late
   //   Every run checks the link counters and the lock hold-off after reset and the credit balance
   //   of every link at the end, and reset_tx keeps block lock through 15 invalid sync headers.
@@ -2577,7 +2767,9 @@ module celle_d2d_tb;
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
   //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
   //   reset_all  R7 (every reset together from a random start)
-  //   lock       block lock at random offsets on idles, MARKER_INTERVAL below its minimum
+  //   lock       block lock at random offsets on idles, MARKER_INTERVAL below its minimum, then lane
+  //              buffer overflows by a far end that sends past its credits, once on every link at
+  //              each of two marker intervals from 64 to 127 with new lane skews
   //   loop       R15 (full rate at depth LANE_BUFFER_DEPTH, rate falls beyond it)
   //   random     mixed traffic with back-pressure
   //   recovery_held  LINK_RESET with the queued requests' error answers held at a stalled response

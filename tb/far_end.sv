@@ -92,6 +92,10 @@ module far_end
   completion_sent_t completions_sent [$];
   int abandoned_epoch = -1;
   int abandoned_flits = 0;
+  int burst_stage = 0;
+  bit burst_reads = 1'b0;
+  int overrun_phase = -1;
+  bit overrunning = 1'b0;
 
   // init exchange
   int proposal = (START_EPOCH + 1) % 256;
@@ -246,6 +250,9 @@ module far_end
     received_match = 1'b0;
     sent_match = 1'b0;
     init_wait = INIT_SPACING;
+    burst_stage = 0;
+    overrun_phase = -1;
+    overrunning = 1'b0;
     update_credits_held();
   endtask
 
@@ -365,6 +372,21 @@ module far_end
   task automatic restart();
     if (enabled)
       link_down();
+  endtask
+
+  // Three write completions held back and sent together in one header flit, with three read
+  // answers and their data ahead of it if asked, then in the next flit slot a data flit that no
+  // slot announced.
+  task automatic send_completion_burst(bit reads_first);
+    burst_reads = reads_first;
+    burst_stage = 1;
+  endtask
+
+  // Header flits and their data go out whatever the credits, from the slot at the given place
+  // in the marker interval until this end goes down.
+  task automatic overrun_credits(int phase);
+    overrun_phase = phase;
+    overrunning = 1'b0;
   endtask
 
   // restart once, right after the next init flit that acknowledges a proposal
@@ -802,20 +824,22 @@ module far_end
     int read_index;
     int completion_index;
     int data;
+    int limit;
     read_index = 0;
     completion_index = 0;
     data = 0;
     count = 0;
     slots = '{default: '0};
-    while (count < 3) begin
+    limit = overrunning ? 1 << 20 : DEPTH;
+    while (count < 3 && burst_stage == 0) begin
       bit read_fits;
       bit completion_fits;
       read_fits = read_index < read_responses.size()
         && read_responses[read_index].ready <= now
-        && outstanding + 1 + data + 1 <= DEPTH;
+        && outstanding + 1 + data + 1 <= limit;
       completion_fits = !completions_held && completion_index < completions.size()
         && completions[completion_index].ready <= now
-        && outstanding + 1 + data <= DEPTH;
+        && outstanding + 1 + data <= limit;
       if (read_fits && completion_fits) begin
         if (completions[completion_index].ready < read_responses[read_index].ready)
           read_fits = 1'b0;
@@ -872,12 +896,69 @@ module far_end
     vector[511:480] = crc;
   endtask
 
+  function automatic bit burst_due(longint now);
+    if (completions.size() < 3 || completions[2].ready > now)
+      return 1'b0;
+    if (burst_reads && (read_responses.size() < 3 || read_responses[2].ready > now))
+      return 1'b0;
+    // room for the whole sequence, so that no credit check can hold back its last flit
+    return outstanding + (burst_reads ? 6 : 2) <= DEPTH;
+  endfunction
+
   task automatic schedule_up(longint now);
     int count;
     int owed;
     owed = slots_read - credit_count_sent;
 
-    if (violation == VIOLATION_DATA && tx_line_index >= tx_line_count && outstanding < DEPTH) begin
+    if (overrun_phase >= 0 && marker_count == overrun_phase)
+      overrunning = 1'b1;
+
+    if (burst_stage == 1 && tx_line_index >= tx_line_count && burst_due(now)) begin
+      tx_slots = '{default: '0};
+      if (burst_reads) begin
+        for (int i = 0; i < 3; i++) begin
+          response_t response;
+          response = read_responses.pop_front();
+          tx_slots[i] = response.slot;
+          tx_lines[i] = response.line;
+          if (read_id_epoch[int'(response.slot[14:9])] == int'(response.slot[8:1]))
+            read_id_epoch[int'(response.slot[14:9])] = -1;
+        end
+        tx_line_count = 3;
+        tx_line_index = 0;
+        tx_group_open = 1'b1;
+        burst_stage = 2;
+      end else begin
+        for (int i = 0; i < 3; i++)
+          tx_slots[i] = completions.pop_front().slot;
+        burst_stage = 3;
+      end
+      tx_vector = control_flit(TYPE_HEADER, tx_slots, slots_read, epoch, 1'b0);
+      tx_control = 1'b1;
+      tx_written = 1'b1;
+      seal_control(tx_vector, tx_crc);
+      tx_crc = CRC_INIT;
+      credit_count_sent = slots_read;
+    end else if (burst_stage == 2 && tx_line_index >= tx_line_count) begin
+      tx_slots = '{default: '0};
+      for (int i = 0; i < 3; i++)
+        tx_slots[i] = completions.pop_front().slot;
+      tx_vector = control_flit(TYPE_HEADER, tx_slots, slots_read, epoch, 1'b0);
+      tx_group_open = 1'b0;
+      tx_control = 1'b1;
+      tx_written = 1'b1;
+      seal_control(tx_vector, tx_crc);
+      tx_crc = CRC_INIT;
+      credit_count_sent = slots_read;
+      burst_stage = 3;
+    end else if (burst_stage == 3) begin
+      burst_stage = 0;
+      for (int i = 0; i < 16; i++)
+        tx_vector[32*i +: 32] = $urandom;
+      tx_crc = crc_flit(tx_crc, tx_vector);
+      tx_written = 1'b1;
+      $display("%t far_end %0d: data flit that no slot announced, after a header flit of three completions", $realtime, LINK);
+    end else if (violation == VIOLATION_DATA && tx_line_index >= tx_line_count && outstanding < DEPTH) begin
       violation = VIOLATION_NONE;
       for (int i = 0; i < 16; i++)
         tx_vector[32*i +: 32] = $urandom;
