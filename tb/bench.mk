@@ -42,11 +42,12 @@ bench: $(BENCH_DIR)/obj/bench
 	grep -h '^FIGURE' $(BENCH_DIR)/run.*.log || true; \
 	exit $$failed
 
-# Reset runs outside the sign-off list, which holds twelve runs at most: a request in the first
-# cycle after each reset, and each reset at its minimum in every core cycle of a clock crossing.
+# Runs outside the sign-off list, which holds twelve runs at most: a request in the first cycle
+# after each reset, each reset at its minimum in every core cycle of a clock crossing, and lane
+# buffer overflows by a far end that sends past its credits.
 BENCH_RESET_RUNS := +test=reset_first +test=reset_first,+core_alone \
 	+test=reset_sweep,+reset=lane +test=reset_sweep,+reset=tx,+offsets=24 \
-	+test=reset_sweep,+reset=core +test=reset_sweep,+reset=all
+	+test=reset_sweep,+reset=core +test=reset_sweep,+reset=all +test=overrun
 
 # one wrong expectation or wrong stimulus for each new check, and the line that its failure must print
 BENCH_RESET_BAD := +test=reset_first,+bad=closed:'before the counters were cleared' \
@@ -56,10 +57,10 @@ BENCH_RESET_BAD := +test=reset_first,+bad=closed:'before the counters were clear
 	+test=credits,+bad=held:'the request port never stopped' \
 	+test=errors,+bad=burst_fence:'was released with fence_error, though its completion' \
 	+test=errors,+bad=burst_stranded:'STRANDED_WRITES of link [0-9]+ grew by 0 after a good header flit' \
-	+test=lock,+bad=overrun_up:'is not up [0-9]+ ns after its far end came up' \
-	+test=lock,+bad=overrun_lanes:'is up after the lane buffer overflow with lanes locked' \
-	+test=lock,+bad=overrun_again:'went down again after it came up from the lane buffer overflow' \
-	+test=lock,+bad=overrun_downs:'grew by only [0-9]+ for the lane buffer overflow'
+	+test=overrun,+bad=overrun_up:'is not up [0-9]+ ns after its far end came up' \
+	+test=overrun,+bad=overrun_lanes:'is up after the lane buffer overflow with lanes locked' \
+	+test=overrun,+bad=overrun_again:'went down again after it came up from the lane buffer overflow' \
+	+test=overrun,+bad=overrun_downs:'grew by only [0-9]+ for the lane buffer overflow'
 
 .PHONY: bench-resets bench-resets-selftest
 bench-resets: $(BENCH_DIR)/obj/bench

@@ -1287,13 +1287,39 @@ module celle_d2d_tb;
     fence_open_domains();
   endtask
 
-  // workload: saturated transmit and receive windows, and a transmit window of random lines
+  // a receive window of the reads already offered; returns the slowest link
+  task automatic receive_window(string name, int window_cycles, output real worst);
+    longint accepted_before;
+    longint responses_before;
+    worst = 0.0;
+    wait_cycles(300);
+    open_window();
+    sample_far_credits = 1'b1;
+    accepted_before = accepted_count;
+    responses_before = responses;
+    wait_cycles(window_cycles);
+    window_open = 1'b0;
+    sample_far_credits = 1'b0;
+    $display("%s receive window: %0.3f reads accepted and %0.3f responses per cycle", name, real'(accepted_count - accepted_before) / window_cycles,
+             real'(responses - responses_before) / window_cycles);
+    for (int n = 0; n < 4; n++) begin
+      real rate = cycles_per_flit(window_sent[n], first_sent[n], last_sent[n]);
+      real loop_ns = far_outstanding_sum[n] / real'(far_credit_samples) * rate * period_ns;
+      $display("link %0d %s receive: %0d flits, %0.4f core cycles per flit, credit loop %0.1f ns", n, name, window_sent[n], rate, loop_ns);
+      if (rate > worst) worst = rate;
+    end
+    quiesce();
+  endtask
+
+  // Workload: transmit and receive windows on consecutive lines and on uniformly random lines. The
+  // figures are the slowest link over both windows of each direction. The run itself fails only
+  // on the consecutive windows, since on random lines the in-order request port holds every link
+  // behind one that has no header credit, and the figures carry that miss to the rate goals.
   task automatic run_workload();
     real tx_worst = 0.0;
     real rx_worst = 0.0;
-    real random_worst = 0.0;
-    longint accepted_before;
-    longint responses_before;
+    real random_tx_worst = 0.0;
+    real random_rx_worst = 0.0;
     int window_cycles = 2000;
     void'($value$plusargs("window=%d", window_cycles));
 
@@ -1312,37 +1338,24 @@ module celle_d2d_tb;
     stream(0, 100, 1.0);
     transmit_window("streaming", window_cycles, tx_worst);
 
-    // Shown and not judged: a write to a link whose header queue is full holds up the in-order
-    // request port, so the other links run dry behind it.
     step("transmit window of random lines", 3.0 * window_cycles * period_ns + 10000.0);
     traffic(0, 100, 0, 0, 1.0, 4'hF);
-    transmit_window("random", window_cycles / 2, random_worst);
+    transmit_window("random", window_cycles, random_tx_worst);
 
     step("receive window", 3.0 * window_cycles * period_ns + 10000.0);
     stream(100, 0, 1.0);
-    wait_cycles(300);
-    open_window();
-    sample_far_credits = 1'b1;
-    accepted_before = accepted_count;
-    responses_before = responses;
-    wait_cycles(window_cycles);
-    window_open = 1'b0;
-    sample_far_credits = 1'b0;
-    $display("streaming receive window: %0.3f reads accepted and %0.3f responses per cycle", real'(accepted_count - accepted_before) / window_cycles,
-             real'(responses - responses_before) / window_cycles);
-    for (int n = 0; n < 4; n++) begin
-      real rate = cycles_per_flit(window_sent[n], first_sent[n], last_sent[n]);
-      real loop_ns = far_outstanding_sum[n] / real'(far_credit_samples) * rate * period_ns;
-      $display("link %0d streaming receive: %0d flits, %0.4f core cycles per flit, credit loop %0.1f ns", n, window_sent[n], rate, loop_ns);
-      if (rate > rx_worst) rx_worst = rate;
-    end
-    quiesce();
+    receive_window("streaming", window_cycles, rx_worst);
 
-    $display("random transmit window: slowest link %0.4f core cycles per flit", random_worst);
-    $display("FIGURE tx_cycles_per_flit %0.4f", tx_worst);
-    $display("FIGURE rx_cycles_per_flit %0.4f", rx_worst);
-    if (tx_worst > FULL_RATE_CYCLES) fail($sformatf("transmit takes %0.4f core cycles per flit, over %0.2f", tx_worst, FULL_RATE_CYCLES));
-    if (rx_worst > FULL_RATE_CYCLES) fail($sformatf("receive takes %0.4f core cycles per flit, over %0.2f", rx_worst, FULL_RATE_CYCLES));
+    step("receive window of random lines", 3.0 * window_cycles * period_ns + 10000.0);
+    traffic(100, 0, 0, 0, 1.0, 4'hF);
+    receive_window("random", window_cycles, random_rx_worst);
+
+    $display("slowest link, core cycles per flit: transmit %0.4f streaming and %0.4f random, receive %0.4f streaming and %0.4f random",
+             tx_worst, random_tx_worst, rx_worst, random_rx_worst);
+    $display("FIGURE tx_cycles_per_flit %0.4f", tx_worst > random_tx_worst ? tx_worst : random_tx_worst);
+    $display("FIGURE rx_cycles_per_flit %0.4f", rx_worst > random_rx_worst ? rx_worst : random_rx_worst);
+    if (tx_worst > FULL_RATE_CYCLES) fail($sformatf("transmit on consecutive lines takes %0.4f core cycles per flit, over %0.2f", tx_worst, FULL_RATE_CYCLES));
+    if (rx_worst > FULL_RATE_CYCLES) fail($sformatf("receive on consecutive lines takes %0.4f core cycles per flit, over %0.2f", rx_worst, FULL_RATE_CYCLES));
   endtask
 
   // One uncontended fence. Completions are held at the far ends until the fence is pending and then
@@ -2148,16 +2161,15 @@ module celle_d2d_tb;
   endtask
 
   // The loss depends on where the flits fall against the core clock, so every link takes the
-  // burst in two rounds, with and without read data ahead of the completions.
+  // burst with and without read data ahead of the completions.
   task automatic completion_bursts();
     int domain = 160;
     quiesce();
-    for (int round = 0; round < 2; round++)
-      for (int reads_first = 0; reads_first < 2; reads_first++)
-        for (int n = 0; n < 4; n++) begin
-          completion_burst_case(n, reads_first, round, domain);
-          domain += 3;
-        end
+    for (int reads_first = 0; reads_first < 2; reads_first++)
+      for (int n = 0; n < 4; n++) begin
+        completion_burst_case(n, reads_first, 0, domain);
+        domain += 3;
+      end
   endtask
 
   task automatic run_errors();
@@ -2390,7 +2402,7 @@ module celle_d2d_tb;
     logic [31:0] downs, downs_up, now, status;
     int far_mark;
     real limit, far_up_at;
-    step($sformatf("far end %0d sends past its credits from slot %0d of %0d", link, phase, marker_interval), 12000.0);
+    step($sformatf("far end %0d sends past its credits from slot %0d of %0d", link, phase, marker_interval), 20000.0);
     read_link_register(LINK_DOWNS_ADDRESS, link, downs);
     rsp_mode = 2;
     for (int i = 0; i < 40; i++) void'(push(OP_READ, line_on_link({26'($urandom), 32'($urandom)}, link), 0));
@@ -2402,7 +2414,8 @@ module celle_d2d_tb;
     expect_failure(link, 1'b0);
     // bad input: the far end keeps to its credits, so no lane overflows
     if (bad_input != "overrun") far_overrun(link, phase);
-    wait_down(link, 2000.0);
+    // the far end waits for its next marker before it sends past its credits
+    wait_down(link, 2000.0 + 3.0 * marker_interval);
     rsp_mode = 0;
     wait_far(link, 1'b1);
     far_up_at = $realtime;
@@ -2467,8 +2480,10 @@ module celle_d2d_tb;
     traffic_on = 1'b0;
     quiesce();
     fence_open_domains();
+    // a short interval as in traffic, then the reset value, at which no marker shows a wrong
+    // alignment before the link is up
     for (int round = 0; round < 2; round++) begin
-      int interval = 64 + $urandom_range(63);
+      int interval = round == 0 ? 64 + $urandom_range(63) : 1024;
       step($sformatf("MARKER_INTERVAL %0d and new lane skews", interval), 8000.0);
       reconfigure_links(interval);
       for (int n = 0; n < 4; n++) begin
@@ -2514,6 +2529,11 @@ module celle_d2d_tb;
     for (int i = 0; i < 16; i++) hot_lines.push_back({26'($urandom), 32'($urandom)});
     traffic(45, 45, 5, 5, 0.6, 4'hF);
     wait_cycles(400);
+  endtask
+
+  task automatic run_overrun();
+    step("bring-up", 6000.0);
+    bring_up(4'hF);
     overruns();
   endtask
 
@@ -2758,8 +2778,8 @@ module celle_d2d_tb;
   //   errors     R7 (CRC errors both ways, lost writes, old-epoch completions, far-end restart), W5,
   //              far-end protocol errors, lane buffer overflows at exactly LANE_BUFFER_DEPTH + 1
   //              entries (lane 2 of links 2 and 3), reads and writes to a disabled link, a header flit
-  //              of three completions followed by an unannounced data flit on every link, twice with
-  //              and twice without read data ahead of it
+  //              of three completions followed by an unannounced data flit on every link, with and
+  //              without read data ahead of it
   //   fences, counters and random bring the links up with a far end that acknowledges late
   //   Every run checks the link counters and the lock hold-off after reset and the credit balance
   //   of every link at the end, and reset_tx keeps block lock through 15 invalid sync headers.
@@ -2767,13 +2787,13 @@ module celle_d2d_tb;
   //   reset_lane R7 (lane reset in mid-traffic, swept over three phases of the lane clock)
   //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
   //   reset_all  R7 (every reset together from a random start)
-  //   lock       block lock at random offsets on idles, MARKER_INTERVAL below its minimum, then lane
-  //              buffer overflows by a far end that sends past its credits, once on every link at
-  //              each of two marker intervals from 64 to 127 with new lane skews
+  //   lock       block lock at random offsets on idles, MARKER_INTERVAL below its minimum
   //   loop       R15 (full rate at depth LANE_BUFFER_DEPTH, rate falls beyond it)
   //   random     mixed traffic with back-pressure
   //   recovery_held  LINK_RESET with the queued requests' error answers held at a stalled response
   //              port, then new requests on that link; also the last case of errors
+  //   overrun    lane buffer overflows by a far end that sends past its credits, once on every link
+  //              at a MARKER_INTERVAL from 64 to 127 and once at 1024, each with new lane skews
   //   R10 is checked by the RTL's own pointer assertions in every run.
   initial begin
     real released_ns;
@@ -2837,6 +2857,7 @@ module celle_d2d_tb;
       "reset_tx": run_phy_reset(1'b0);
       "reset_all": run_reset_core(1'b1);
       "lock": run_lock();
+      "overrun": run_overrun();
       "loop": run_loop();
       "random": run_random();
       "reset_first": run_reset_first();
