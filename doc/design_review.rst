@@ -92,11 +92,13 @@ Findings
    * - R11
      - One flit every 3.7 core cycles is below the link's own 3.712.
      - moderate
-     - Held at 3.72 or less.
-     - bench figures ``tx_cycles_per_flit``, ``rx_cycles_per_flit`` on
-       streaming addresses: 3.7120 and 3.7193 under make bench and in the
-       sign-off bench runs of runs rel-2 and rel-3, met; the window of random addresses reaches
-       3.86 through head-of-line blocking and is printed, not judged
+     - 3.72 or less required; met with consecutive lines only.
+     - open: bench figures ``tx_cycles_per_flit`` 3.7823 and
+       ``rx_cycles_per_flit`` 3.7613, the slowest link over the workload
+       run's windows of consecutive and uniformly random lines (run rel-4);
+       the consecutive windows alone give 3.7120 and 3.7193. The in-order
+       request port holds every link behind one that has no header, line or
+       staging credit. Listed in ``signoff/pending``
    * - R12
      - Only the head fence was evaluated, so a drained fence waited behind
        another.

@@ -534,9 +534,13 @@ every 3.74 to 3.77 core cycles. A queueing estimate that counts a link as
 losing only when its queue is empty gives the idle slots alone, and so
 understates the loss. With streaming addresses every link always has work,
 and a third of the groups still carry two writes, so the four links send
-0.782 writes a cycle (run rate-1). The link rate is stated for a link that
-has work, as a flit every 3.72 core cycles, and is measured with line
-addresses that spread evenly over the links.
+0.782 writes a cycle (run rate-1).
+
+The rate of requirement 3, a flit every 3.72 core cycles on every link in
+each direction, is met with consecutive line addresses and missed with
+uniformly random ones. In the workload run (run rel-4) the slowest link takes
+3.7120 core cycles a flit to transmit and 3.7193 to receive on consecutive
+lines, and 3.7823 and 3.7613 on random lines.
 
 Counters and fences
 -------------------
@@ -976,9 +980,10 @@ Budgets
    * - with markers at 1024
      - 3.716 core cycles
      - one slot in 1024 carries a marker
-   * - bound held by the testbench
+   * - bound of requirement 3
      - 3.72 core cycles
-     - also covers a lane clock 100 ppm slow
+     - also covers a lane clock 100 ppm slow; missed on random line
+       addresses (Request port)
    * - credit loop at depth 16
      - 40.96 ns
      - 16 flit slots; budget 9 + 13 + 7.7 + 11 = 40.7 ns

@@ -14,8 +14,9 @@ mkdir -p "$out"
 names=()
 declare -A verdict seconds
 
-# step NAME COMMAND...: a sign-off run passes on SIGNOFF PASS alone, any other
-# step on exit 0
+# step NAME COMMAND...: a sign-off run passes on SIGNOFF PASS alone and is
+# OPEN on SIGNOFF OPEN, which still fails the target; any other step passes on
+# exit 0
 step() {
   local name="$1"
   shift
@@ -34,16 +35,17 @@ step() {
   verdict[$name]=FAIL
   case "$name" in
     signoff-*)
-      if [ "$status" -eq 0 ] && [ "$(grep -E '^SIGNOFF ' "$log" | tail -n 1 | cut -d' ' -f2)" = PASS ]; then
-        verdict[$name]=PASS
-      fi
+      case "$status $(grep -E '^SIGNOFF ' "$log" | tail -n 1 | cut -d' ' -f2)" in
+        "0 PASS") verdict[$name]=PASS ;;
+        "0 OPEN") verdict[$name]=OPEN ;;
+      esac
       ;;
     *)
       [ "$status" -eq 0 ] && verdict[$name]=PASS
       ;;
   esac
   echo "${verdict[$name]} ${name} (${seconds[$name]} s, exit ${status}), log in ${log}"
-  if [ "${verdict[$name]}" = FAIL ]; then
+  if [ "${verdict[$name]}" != PASS ]; then
     tail -n 10 "$log" | sed 's/^/    /'
   fi
 }
@@ -99,7 +101,7 @@ failed=0
 } > "$summary"
 
 for name in "${names[@]}"; do
-  [ "${verdict[$name]}" = FAIL ] && failed=$((failed + 1))
+  [ "${verdict[$name]}" = PASS ] || failed=$((failed + 1))
 done
 
 echo
