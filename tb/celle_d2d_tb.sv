@@ -2466,11 +2466,10 @@ module celle_d2d_tb;
     bring_up(4'hF);
   endtask
 
-  // Every link overflows once at each of two marker intervals, with new lane skews for each. The far
-  // end is armed once it is out of credits and starts sending past them from zero to seven slots
-  // after the next marker, a different number in each case. That marker's flag then rides on the
-  // first block past the credits, which still fits in every lane buffer, and the blocks after it
-  // overflow the least skewed lanes first.
+  // Every link overflows three times, with new lane skews for each. The far end is armed once it is
+  // out of credits and starts sending past them from zero to seven slots after the next marker. That
+  // marker's flag then rides on the first block past the credits, which still fits in every lane
+  // buffer, and the blocks after it overflow the least skewed lanes first.
   task automatic overruns();
     int fixed_link = -1;
     int fixed_after = -1;
@@ -2480,15 +2479,15 @@ module celle_d2d_tb;
     traffic_on = 1'b0;
     quiesce();
     fence_open_domains();
-    // a short interval as in traffic, then the reset value, at which no marker shows a wrong
+    // a short interval as in traffic, then twice the reset value, at which no marker shows a wrong
     // alignment before the link is up
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       int interval = round == 0 ? 64 + $urandom_range(63) : 1024;
       step($sformatf("MARKER_INTERVAL %0d and new lane skews", interval), 8000.0);
       reconfigure_links(interval);
       for (int n = 0; n < 4; n++) begin
         // the far end counts its marker slot as 1
-        int after = fixed_after >= 0 ? fixed_after : 4 * round + n;
+        int after = fixed_after >= 0 ? fixed_after : (4 * round + n) % 8;
         int phase = 2 + after;
         if (fixed_link >= 0 && n != fixed_link) continue;
         $display("link %0d lane skews %0d %0d %0d %0d %0d %0d %0d %0d, overrun from slot %0d of %0d", n, lane_skew[n][0], lane_skew[n][1],
@@ -2793,7 +2792,7 @@ module celle_d2d_tb;
   //   recovery_held  LINK_RESET with the queued requests' error answers held at a stalled response
   //              port, then new requests on that link; also the last case of errors
   //   overrun    lane buffer overflows by a far end that sends past its credits, once on every link
-  //              at a MARKER_INTERVAL from 64 to 127 and once at 1024, each with new lane skews
+  //              at a MARKER_INTERVAL from 64 to 127 and twice at 1024, each with new lane skews
   //   R10 is checked by the RTL's own pointer assertions in every run.
   initial begin
     real released_ns;
