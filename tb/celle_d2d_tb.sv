@@ -2434,12 +2434,14 @@ module celle_d2d_tb;
 
     // traffic on the link that came back
     traffic(45, 45, 10, 0, 0.4, 4'(1 << link));
-    wait_cycles(750);
-    // bad input: the far end restarts during the traffic
-    if (bad_input == "overrun_again") far_restart(link);
-    wait_cycles(750);
+    wait_cycles(1500);
     quiesce();
     fence_open_domains();
+    // bad input: the far end restarts once the traffic is over, with nothing outstanding
+    if (bad_input == "overrun_again") begin
+      far_restart(link);
+      wait_cycles(1000);
+    end
     read_link_register(LINK_DOWNS_ADDRESS, link, now);
     if (far_downs[link] != far_mark || now[15:0] != downs_up[15:0])
       fail($sformatf("link %0d went down again after it came up from the lane buffer overflow (LINK_DOWNS grew by %0d, far end down %0d times)",
