@@ -1,5 +1,7 @@
 include = "signoff/d2d_link.limits.toml"
 design = "designs/d2d_link.json"
+# the timing audit at SS ran past the default hour in a whole run (rel-4)
+patience = 3
 
 [files]
 synth = "build/d2d_link/synth.v"
