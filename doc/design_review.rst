@@ -73,7 +73,7 @@ Findings
        ``sts_*`` miss setup and ``ctl_*`` miss hold.
      - serious
      - Top sinks balanced to the partitions' internal arrival.
-     - flat timing and own clock check of layouts link-14 and top-41 (own checks of runs rel-2 and rel-3): modes func and shift met flat at SS and FF, core_clk skew 60.0 ps over every core sink of all levels; met
+     - flat timing and own clock check of layouts link-15 and top-42 (record checks-8): modes func and shift met flat at SS and FF, core_clk skew 66.3 ps over every core sink of all levels; met
    * - R9
      - 250 ps from the corner pin to a partition pin is not reachable over
        845 um.
@@ -82,7 +82,7 @@ Findings
        floorplan in the specification as 390 ps to the pins and 260 ps
        inside, with no root buffer between each level's clock pin and its
        test mux.
-     - own clock check at SS, layouts link-14 and top-41 (own checks of runs rel-2 and rel-3, record top-35): 351.5 to 363.8 ps to the pins and 246.6 to 247.5 ps inside; 617.3 ps in all against 650 ps (661.0 ps before the root buffers were taken out, after three changes to the top's trunk and the memories' clocks); met
+     - own clock check at SS, layouts link-15 and top-42 (records checks-8 and top-35): 335.3 to 373.8 ps to the pins and 242.0 to 242.5 ps inside; 615.8 ps in all against 650 ps (661.0 ps on top-40 before the root buffers were taken out, after three changes to the top's trunk and the memories' clocks); met
    * - R10
      - Gray pointers of a depth that is not a power of two change several
        bits at the wrap.
@@ -93,8 +93,8 @@ Findings
      - One flit every 3.7 core cycles is below the link's own 3.712.
      - moderate
      - 3.72 or less required; met with consecutive lines only.
-     - open: bench figures ``tx_cycles_per_flit`` 3.7823 and
-       ``rx_cycles_per_flit`` 3.7613, the slowest link over the workload
+     - open: bench figures ``tx_cycles_per_flit`` 3.8114 and
+       ``rx_cycles_per_flit`` 3.7967, the slowest link over the workload
        run's windows of consecutive and uniformly random lines (run rel-4);
        the consecutive windows alone give 3.7120 and 3.7193. The in-order
        request port holds every link behind one that has no header, line or
@@ -111,8 +111,7 @@ Findings
      - moderate
      - Registered ready, with an input register at the pins and one skid
        entry behind it; the address hash reads the input register.
-     - sign-off slack of the top's whole runs in rel-2 and rel-3 (layout top-41): every
-       slack item passes, setup +22.2 ps on ``req_hdr[74]``; the repair stage's
+     - sign-off slack of the top's layout checks in rel-4b (layout top-42): every slack item passes, setup +17.0 ps on ``req_data[30]``; the repair stage's
        probes extract as sign-off does since top-26, and read the fabric
        input ``req_data[340]`` within 1.2 ps of sign-off (record top-26);
        met
@@ -120,7 +119,7 @@ Findings
      - An M8 and M9 mesh breaks the top's M7 limit.
      - moderate
      - The top grid ends at M7.
-     - sign-off ``ir`` of the top's whole runs in rel-2 and rel-3 with the partitions at their 35.0 mW: 1.55% on VDD and 1.69% on VSS (1.70% on top-34, run ir-1), with the grid ending at M7; the 3.80% of top-22 came from the partition's abstract, whose whole-length supply pins the solver ties at their centres, and from the counter memories standing between the feed columns; met
+     - sign-off ``ir`` of the top's whole runs in rel-2 and rel-3 (layout top-41) with the partitions at their 35.0 mW: 1.55% on VDD and 1.69% on VSS (1.70% on top-34, run ir-1); not run on layout top-42, whose partitions draw 35.94 mW each (rel-4), with the grid ending at M7; the 3.80% of top-22 came from the partition's abstract, whose whole-length supply pins the solver ties at their centres, and from the counter memories standing between the feed columns; met
    * - R15
      - The transmit share of the credit loop left out the wait for a
        control slot and the FIFO latency.
@@ -133,7 +132,7 @@ Findings
        tracks.
      - moderate
      - Counter SRAMs against the strip's south edge.
-     - global route and router of layout top-22 (record top-22): 972 gcell edges over their adjusted capacity, all with free tracks, and 0 router violations with the memories on the south edge and the wider grid; sign-off ``routing`` and ``drc`` pass on layout top-41 (runs rel-2 and rel-3); met
+     - global route and router of layout top-22 (record top-22): 972 gcell edges over their adjusted capacity, all with free tracks, and 0 router violations with the memories on the south edge and the wider grid; sign-off ``routing`` and ``drc`` pass on layout top-41 (runs rel-2 and rel-3); not run on layout top-42 (rel-4 stopped before them); met on top-41
 
 Second set of cases
 -------------------

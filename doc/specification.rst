@@ -540,7 +540,7 @@ The rate of requirement 3, a flit every 3.72 core cycles on every link in
 each direction, is met with consecutive line addresses and missed with
 uniformly random ones. In the workload run (run rel-4) the slowest link takes
 3.7120 core cycles a flit to transmit and 3.7193 to receive on consecutive
-lines, and 3.7823 and 3.7613 on random lines.
+lines, and 3.8114 and 3.7967 on random lines.
 
 Counters and fences
 -------------------
@@ -891,7 +891,7 @@ Size
 ----
 
 The estimates of 76,000 instances for the partition and 30,000 for the top
-count the synthesised logic of each level. Synthesis gives 71,772 cells for
+count the synthesised logic of each level. Synthesis gives 71,709 cells for
 the partition and 31,692 for the top (four partitions and four memories
 among them). Layout adds the cells below, none of which the RTL holds, so
 the routed top is close to twice its estimate while its logic stays at it.
@@ -899,8 +899,8 @@ The locked ``cells`` values are a ceiling at twice each estimate, since
 synthesis settings alone move a count by half.
 
 The tables below are written by ``scripts/size_by_part.py`` from the final
-DEFs of run rel-3 (layouts link-14 and top-41). Their totals without taps
-and macros equal the placed cells that sign-off counts (55,387 and 91,273).
+DEFs of run rel-4 (layouts link-15 and top-42). Their totals without taps
+and macros equal the placed cells that sign-off counts (54,976 and 91,259).
 At the top, the bus repeaters and slew buffers serve the 512-bit egress and
 response buses, which run up to 900 um along the strip. Hold cells sit
 where fabric inputs and partition outputs meet registers whose clock comes
@@ -915,27 +915,27 @@ mode shift. Taps stand every 25 um of each row.
    * - Part
      - Instances
    * - synthesised logic
-     - 31,446
+     - 31,064
    * - logic restructured by timing repair
-     - 643
+     - 1,146
    * - bus repeaters and slew buffers
-     - 11,566
+     - 11,620
    * - hold cells
-     - 4,447
+     - 4,005
    * - port buffers
-     - 5,705
+     - 5,689
    * - clock trees
-     - 813
+     - 687
    * - scan buffers
-     - 767
+     - 765
    * - taps
      - 6,019
    * - macros
      - 8
    * - total, fill and decap cells not counted
-     - 61,414
+     - 61,003
    * - without taps and macros
-     - 55,387
+     - 54,976
 
 .. list-table:: Routed d2d_link, instances by part (scripts/size_by_part.py)
    :header-rows: 1
@@ -943,17 +943,17 @@ mode shift. Taps stand every 25 um of each row.
    * - Part
      - Instances
    * - synthesised logic
-     - 71,054
+     - 69,141
    * - logic restructured by timing repair
-     - 154
+     - 2,982
    * - bus repeaters and slew buffers
-     - 7,628
+     - 7,308
    * - hold cells
-     - 8,504
+     - 7,720
    * - port buffers
-     - 2,124
+     - 2,123
    * - clock trees
-     - 1,809
+     - 1,985
    * - scan buffers
      - 0
    * - taps
@@ -961,9 +961,9 @@ mode shift. Taps stand every 25 um of each row.
    * - macros
      - 2
    * - total, fill and decap cells not counted
-     - 93,764
+     - 93,750
    * - without taps and macros
-     - 91,273
+     - 91,259
 
 Budgets
 -------

@@ -529,3 +529,13 @@ router's count at the end, area the core area in um2.
      - 0
      - 
      - `drc-1: DRC on further window draws of the release layouts <drc-1.rst>`_
+   * - rel-4 (link-15, top-42)
+     - both
+     - make signoff from a clean clone; partition 24 checks pass and the timing audit stops at its time-out; top's whole run stopped unfinished
+     - +31.5 / +17.0
+     - 0
+     - +3.3 / +5.7
+     - not read
+     - 0 / not run
+     - 91,259 / 54,976
+     - `rel-4: make signoff from a clean clone of commit 71c4d0e <rel-4.rst>`_
