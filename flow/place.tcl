@@ -38,6 +38,80 @@ set keep_resize [expr {$level == "celle_d2d" ? 0 : 1}]
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow $keep_resize \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# the partition's scan output buffers go to the free site nearest their pins:
+# placed by wire length alone, one stood beside its chain's last flip-flop,
+# 275 um of wire from its pin, and gave the pin 278 ps of slew at the pin's
+# own load, over the top's limit once the top's wire was added (layout
+# top-42); repair then buffers the wire from the flip-flop to it
+if {$level == "d2d_link"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  proc in_macro {x y macros} {
+    foreach box $macros {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![regexp {^scan_port_buffer_} [$driver getName]]} {
+      error "place: [$bterm getName] is not driven by its scan port buffer"
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # candidates: straight in from the pin, then beside or beyond any macro in the way
+    set near_x [expr {min(max($pin_x, [$core xMin] + 1000), [$core xMax] - 2000)}]
+    set near_y [expr {min(max($pin_y, [$core yMin] + 300), [$core yMax] - 1000)}]
+    set candidates [list [list $near_x $near_y]]
+    foreach macro $macros {
+      lappend candidates [list [expr {[$macro xMin] - 2000}] $near_y] \
+        [list [expr {[$macro xMax] + 1000}] $near_y] \
+        [list $near_x [expr {[$macro yMax] + 1000}]] \
+        [list $near_x [expr {[$macro yMin] - 1000}]]
+    }
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+      lassign $candidate x y
+      if {$x < [$core xMin] || $x > [$core xMax] - 1000 || $y < [$core yMin] || $y > [$core yMax] - 300} {
+        continue
+      }
+      if {[in_macro $x $y $macros] || [in_macro [expr {$x + 1000}] [expr {$y + 300}] $macros]} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best == ""} {
+      error "place: no free site for the buffer of [$bterm getName]"
+    }
+    $driver setLocation {*}$best
+    incr moved
+  }
+  puts "place: $moved scan output buffers moved beside their pins"
+}
+
 # the partitions' scan outputs cross the strip to their ports, and the routed
 # wire from the partition pin to the first repair buffer, jogging along the
 # partition's edge, reached 514 ps of slew (run top-14); each gets a kept

@@ -194,9 +194,19 @@ foreach domain $domains {
     }
 
     # a chain never ends on the first stage of a synchroniser
-    set last [lindex $members end]
-    if {[regexp {stage1} [$last getName]] && [llength $members] > 1} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    # (the last member that is not one moves to the end, since two first
+    # stages can stand next to each other in location order)
+    if {[regexp {stage1} [[lindex $members end] getName]]} {
+      for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
+        if {![regexp {stage1} [[lindex $members $i] getName]]} {
+          break
+        }
+      }
+      if {$i >= 0} {
+        set tail_flop [lindex $members $i]
+        set members [lreplace $members $i $i]
+        lappend members $tail_flop
+      }
     }
 
     set input_bterm [lindex [lindex $scan_inputs $chain] 1]
