@@ -113,8 +113,20 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/route.odb
 # both levels keep the same targets since the extraction takes the kit's via
 # resistances, as sign-off does
 ECO_TARGETS_d2d_link := SETUP_TARGET=5.0 HOLD_TARGET=3.0 SLEW_TARGET=300
-ECO_TARGETS_celle_d2d := SETUP_TARGET=5.0 HOLD_TARGET=3.0 SLEW_TARGET=300
+# the top's setup target is higher: the flat timing of the top with the
+# partitions (own check) takes the port budgets' reference pin over the
+# partitions' registers too, and read fabric input paths 13.8 ps worse than
+# the probes (-8.5 ps at req_data[299], layout top-43)
+ECO_TARGETS_celle_d2d := SETUP_TARGET=20.0 HOLD_TARGET=3.0 SLEW_TARGET=300
 ECO_PROBES := func:SS func:FF shift:SS shift:FF
+
+# the targets' content stamp, so that a changed target redoes the probes and
+# the repair rounds
+build/%/eco.targets: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(ECO_TARGETS_$*) $(ECO_PROBES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PRECIOUS: build/%/eco.targets
 
 # $(1) stage (route, eco1 or final), $(2) report prefix, $(3) level
 define probe_sessions
@@ -130,14 +142,14 @@ define probe_sessions
 	@touch $@
 endef
 
-build/%/probes.done: build/%/route.odb flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
+build/%/probes.done: build/%/route.odb build/%/eco.targets flow/eco_probe.tcl $(FLOW_SCRIPTS_COMMON)
 	$(call probe_sessions,route,probe,$*)
 
 # the same sessions after each repair round
-build/%/eco1_probes.done: build/%/eco1.odb flow/eco_probe.tcl
+build/%/eco1_probes.done: build/%/eco1.odb build/%/eco.targets flow/eco_probe.tcl
 	$(call probe_sessions,eco1,eco1_probe,$*)
 
-build/%/final_probes.done: build/%/eco.odb flow/eco_probe.tcl
+build/%/final_probes.done: build/%/eco.odb build/%/eco.targets flow/eco_probe.tcl
 	$(call probe_sessions,final,final_probe,$*)
 
 .PHONY: $(addprefix probe-final-,$(FLOW_LEVELS))
@@ -147,10 +159,10 @@ $(addprefix probe-final-,$(FLOW_LEVELS)): probe-final-%: build/%/final_probes.do
 
 # repair of the routed layout in two rounds; the second writes the final
 # netlist, DEF and parasitics
-build/%/eco1.odb: build/%/route.odb build/%/probes.done flow/eco.tcl flow/extraction.tcl
+build/%/eco1.odb: build/%/route.odb build/%/probes.done build/%/eco.targets flow/eco.tcl flow/extraction.tcl
 	$(call flow_env,$*) $(ECO_TARGETS_$*) ECO_ROUND=1 $(PNR) -exit flow/eco.tcl > build/$*/eco1.log 2>&1 || (tail -20 build/$*/eco1.log; exit 1)
 
-build/%/eco.odb: build/%/eco1.odb build/%/eco1_probes.done flow/eco.tcl flow/extraction.tcl
+build/%/eco.odb: build/%/eco1.odb build/%/eco1_probes.done build/%/eco.targets flow/eco.tcl flow/extraction.tcl
 	$(call flow_env,$*) $(ECO_TARGETS_$*) ECO_ROUND=2 $(PNR) -exit flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))

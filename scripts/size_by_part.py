@@ -18,7 +18,7 @@ PARTS = [
     ("hold cells", r"(hold|eco_hold)\d"),
     ("port buffers", r"(input|output)\d"),
     ("clock trees", r"(clkbuf_|cts|.*_shift_delay)"),
-    ("scan buffers", r"(scan_exit|eco_scan_delay|eco_scan_drive)\d"),
+    ("scan buffers", r"(scan_exit|eco_scan_delay|eco_scan_drive)\d|scan_(port|in)_buffer_\d"),
     ("taps", None),
     ("macros", None),
 ]
