@@ -212,7 +212,22 @@ failures=()
 echo
 cat "$out/record.txt"
 
+# the failed steps' own lines once more at the end, where a shortened copy
+# of this output still shows them: a sign-off run's failing checks with
+# their detail lines, any other step's last lines
 if [ "${#failures[@]}" -gt 0 ]; then
+  for name in "${failures[@]}"; do
+    echo "== ${name}"
+    log="$out/${name}.log"
+    if [ ! -s "$log" ]; then
+      echo "    (no log)"
+    elif [ -n "${verdict_line[$name]}" ] && grep -qE '^(FAIL|ERROR) |^SIGNOFF ' "$log"; then
+      awk '/^(FAIL|ERROR) / {show = 1; print; next} /^[A-Z/]+ / {show = 0} /^SIGNOFF / {print; next} show && /^ / {print}' "$log" \
+        | head -40 | sed 's/^/    /'
+    else
+      tail -15 "$log" | sed 's/^/    /'
+    fi
+  done
   echo "failed steps: ${failures[*]}"
 fi
 echo "${passed} passed, ${failed} failed"
