@@ -73,7 +73,7 @@ Findings
        ``sts_*`` miss setup and ``ctl_*`` miss hold.
      - serious
      - Top sinks balanced to the partitions' internal arrival.
-     - flat timing and own clock check of layouts link-15 and top-42 (record checks-8): modes func and shift met flat at SS and FF, core_clk skew 66.3 ps over every core sink of all levels; met
+     - flat timing and own clock check of layouts link-16 and top-44 (record rel-5): modes func and shift met flat at SS and FF (func SS setup +5.8 ps, func FF hold +1.6 ps), core_clk skew 91.1 ps over every core sink of all levels; met
    * - R9
      - 250 ps from the corner pin to a partition pin is not reachable over
        845 um.
@@ -82,7 +82,7 @@ Findings
        floorplan in the specification as 390 ps to the pins and 260 ps
        inside, with no root buffer between each level's clock pin and its
        test mux.
-     - own clock check at SS, layouts link-15 and top-42 (records checks-8 and top-35): 335.3 to 373.8 ps to the pins and 242.0 to 242.5 ps inside; 615.8 ps in all against 650 ps (661.0 ps on top-40 before the root buffers were taken out, after three changes to the top's trunk and the memories' clocks); met
+     - own clock check at SS, layouts link-16 and top-44 (records rel-5 and top-35): 345.3 to 381.4 ps to the pins and 258.5 to 259.9 ps inside in place; 639.9 ps in all against 650 ps (661.0 ps on top-40 before the root buffers were taken out, after three changes to the top's trunk and the memories' clocks); met in place. The partition alone reads 272.7 ps to its line store memory's clock pin, over the 260 ps share, and fails its own clock check there (open)
    * - R10
      - Gray pointers of a depth that is not a power of two change several
        bits at the wrap.
@@ -95,7 +95,7 @@ Findings
      - 3.72 or less required; met with consecutive lines only.
      - open: bench figures ``tx_cycles_per_flit`` 3.8114 and
        ``rx_cycles_per_flit`` 3.7967, the slowest link over the workload
-       run's windows of consecutive and uniformly random lines (run rel-4);
+       run's windows of consecutive and uniformly random lines (runs rel-4 and rel-5);
        the consecutive windows alone give 3.7120 and 3.7193. The in-order
        request port holds every link behind one that has no header, line or
        staging credit. Listed in ``signoff/pending``
@@ -111,7 +111,7 @@ Findings
      - moderate
      - Registered ready, with an input register at the pins and one skid
        entry behind it; the address hash reads the input register.
-     - sign-off slack of the top's layout checks in rel-4b (layout top-42): every slack item passes, setup +17.0 ps on ``req_data[30]``; the repair stage's
+     - sign-off slack of the top in rel-5 (layout top-44): every slack item passes, setup +16.5 ps; the repair stage aims at 20 ps, since the own flat timing read fabric inputs 13.8 ps worse than its probes on top-43; the repair stage's
        probes extract as sign-off does since top-26, and read the fabric
        input ``req_data[340]`` within 1.2 ps of sign-off (record top-26);
        met

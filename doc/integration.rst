@@ -8,12 +8,8 @@ time the block. Port behaviour is in the interface document, and the
 register map and reset effects are in the specification.
 
 Every figure names the run record that made it. The figures are those of
-layouts link-15 and top-42 of run rel-4, one ``make signoff`` from a clean
-clone of commit 71c4d0e, unless a row says otherwise. Neither level has a SIGNOFF PASS
-from this RTL yet: the partition's whole run passed 24 checks and stopped its
-timing audit at the time-out, and the top's whole run did not finish (see
-Open items). The own-check figures are those of record checks-8, on layouts
-equal to rel-4's.
+layouts link-16 and top-44 of run rel-5, unless a row says otherwise. The
+partition has SIGNOFF PASS on link-16; the top's whole run on top-44 had not ended when this page was written (see Open items).
 
 Outline and pins
 ----------------
@@ -44,7 +40,7 @@ Outline and pins
 The outline is set by the partitions' row and a strip of top logic below
 it, and moves with every rebuild of the partition. The figures above are
 those of layouts link-10 and top-22; link-11, top-34, link-14, top-40,
-top-41, link-15 and top-42 have the same outline.
+top-41, link-15, top-42, link-16 and top-44 have the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -92,32 +88,32 @@ of the routed layout, from the entry pin to the register clock pins.
      - Run
    * - ``core_clk``
      - west edge, south end
-     - 549.5 to 615.8 ps
-     - 379.6 to 436.1 ps
-     - 66.3 / 56.5 ps
+     - 548.8 to 639.9 ps
+     - 371.3 to 449.5 ps
+     - 91.1 / 78.2 ps
      - 650 ps insertion, 120 ps skew
-     - checks-8
+     - rel-5
    * - ``core_clk`` to each partition pin
      - (inside the top)
-     - 335.3 to 373.8 ps
-     - 239.2 to 274.9 ps
+     - 345.3 to 381.4 ps
+     - 242.1 to 283.4 ps
      -
      - 390 ps (derived)
-     - checks-8
+     - rel-5
    * - ``core_clk`` inside a partition
      - partition south edge
-     - 242.0 to 242.5 ps (latest sink)
-     - 160.9 to 161.3 ps
+     - 258.5 to 259.9 ps (latest sink)
+     - 166.1 to 166.5 ps
      -
      - 260 ps (derived)
-     - checks-8
+     - rel-5
    * - ``phy<n>_rx_clk<k>``, ``phy<n>_tx_clk``
      - north edge beside the lane, partition middle
-     - worst 218.1 ps
-     - worst 145.1 ps
-     - 9.8 / 11.6 ps
+     - worst 215.1 ps
+     - worst 143.1 ps
+     - 9.9 / 8.7 ps
      - 380 ps insertion, 60 ps skew
-     - checks-8
+     - rel-5
    * - ``scan_clk``
      - east edge
      - not measured
@@ -126,11 +122,11 @@ of the routed layout, from the entry pin to the register clock pins.
      - shift only, 10 ns
      -
 
-These are layouts link-15 and top-42 (own checks of record checks-8). The core
+These are layouts link-16 and top-44 (own checks of record rel-5). The core
 clock's latest sink lies in ``u_link3``, the partition farthest from the
-clock pin, 34.2 ps inside the 650 ps limit. The compute die should take the
+clock pin, 10.1 ps inside the 650 ps limit. The compute die should take the
 mean register arrival, not the worst, as its balance point, and leave the
-block's 66.3 ps of skew inside its own 120 ps. In mode shift, delay cells
+block's 91.1 ps of skew inside its own 120 ps. In mode shift, delay cells
 before each partition's ``scan_clk`` pin bring the partitions' shift clock
 close to the top's registers at SS (record top-35).
 
@@ -146,9 +142,9 @@ top. Its timing views take each clock pin as the start of the clock, so the
 clock's own insertion inside the partition is not visible in them. The top
 balances its own sinks to the partitions' internal arrival and keeps the
 sum within the specification's 650 ps, so the insertion from each clock pin
-is given here, from the routed partition (layout link-15) alone and from
-each instance in the flat top (layout top-42), in the own checks of record
-checks-8. Figures are midpoints of the early and late rising arrivals.
+is given here, from the routed partition (layout link-16) alone and from
+each instance in the flat top (layout top-44), in the own checks of record
+rel-5. Figures are midpoints of the early and late rising arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -159,29 +155,30 @@ checks-8. Figures are midpoints of the early and late rising arrivals.
      - In place, latest sink
    * - ``core_clk``
      - SS
-     - 226.5 to 254.3 ps
-     - 242.0 to 242.5 ps
+     - 233.3 to 272.7 ps
+     - 258.5 to 259.9 ps
    * - ``core_clk``
      - FF
-     - 146.1 to 166.7 ps
-     - 160.9 to 161.3 ps
+     - 147.0 to 172.6 ps
+     - 166.1 to 166.5 ps
    * - ``rx_clk<k>``
      - SS
-     - 162.6 to 216.5 ps
-     - 164.3 to 218.1 ps
+     - 163.9 to 213.3 ps
+     - 165.5 to 215.1 ps
    * - ``tx_clk``
      - SS
-     - 136.3 to 140.5 ps
-     - 137.8 to 142.0 ps
+     - 138.5 to 143.6 ps
+     - 139.9 to 145.1 ps
 
-In layout link-15 the latest ``core_clk`` sinks, by late arrival at SS, are
-registers of the header queue (``u_tx_path.u_egress_queue.g_entry[12]``),
-read from the routed partition alone in a timing session of the own checks'
-setup (record checks-8). The top's share of the
-core clock insertion is set from these figures: 260 ps is allowed inside
-the partition and 390 ps up to its ``core_clk`` pin. A partition whose tree
-grows past 260 ps at SS fails its own clock check. In mode shift the top must
-bring each partition's ``scan_clk`` pin 87.5 ps ahead of its ``core_clk``
+In layout link-16 the latest ``core_clk`` sink of the partition alone at SS
+is the clock pin of the line store memory ``u_line_low`` (272.7 ps), which
+the tree step hangs on the nearest leaf net of the register tree (record
+rel-5). The top's share of the core clock insertion was set from earlier
+layouts: 260 ps is allowed inside the partition and 390 ps up to its
+``core_clk`` pin. A partition whose tree grows past 260 ps at SS fails its
+own clock check, and link-16 fails it alone, though in place it stays
+within 260 ps (see Open items). In mode shift the top must
+bring each partition's ``scan_clk`` pin 94.5 ps ahead of its ``core_clk``
 pin, the lead that the partition's views give in
 ``d2d_link_shift_lead.txt``.
 
@@ -210,19 +207,18 @@ since their drops add: 1.0% inside a partition and 2.0% in the top grid.
      - Run
    * - partition
      - 1.0%
-     - 0.20% (1.4 mV), 35.94 mW a partition
-     - rel-4 sign-off
+     - 0.19% (1.3 mV), 35.58 mW a partition
+     - rel-5 sign-off
    * - top grid, with the partitions' power
      - 2.0%
-     - 1.55% on VDD and 1.69% on VSS on layout top-41 (rel-3 sign-off), not
-       run on top-42; at the partitions' pins 0.5 to 0.6% on top-26
+     - 1.55% on VDD and 1.69% on VSS on layout top-41 (rel-3 sign-off), not yet read on top-44; at the partitions' pins 0.5 to 0.6% on top-26
        (record ir-1)
      - rel-3, ir-1
    * - whole block
      - 3.0%
-     - at most 0.6% + 0.20% at a partition's cells, 1.69% in the strip
-       (top-41)
-     - rel-3, rel-4, ir-1
+     - at most 0.6% + 0.19% at a partition's cells, 1.69% (top-41) in the
+       strip
+     - rel-3, rel-5, ir-1
 
 The supply lands from the compute die's grid every 40 um in both
 directions, on the M7 strap of each supply nearest each landing point
@@ -402,22 +398,24 @@ the outcome of every case where requests meet.
 Open items
 ----------
 
-Sign-off of both levels from this RTL is open (run rel-4, README).
-``signoff/pending`` holds the top's electrical check and its two rate
-goals. In layout top-42 the slew at each partition's ``scan_out[19]`` pin is
-0.3355 ns against 0.32 ns at SS and TT (run rel-4b), since the partition's
-view gives that output 278 ps at the smallest load of its table. The pin is
-inside the block, so the compute die does not see it, but the block fails
-its electrical check until the partition drives it harder.
+The partition has SIGNOFF PASS on layout link-16 (run rel-5); the top's whole run on top-44 had not ended when this page was written. ``signoff/pending`` holds the top's two rate
+goals.
 
 With uniformly random line addresses the workload run's slowest link takes
-3.8114 core cycles a flit to transmit and 3.7967 to receive (run rel-4), over
+3.8114 core cycles a flit to transmit and 3.7967 to receive (run rel-5), over
 the 3.72 of requirement 3, because the request port issues in order and holds every
 link behind one that has no header, line or staging credit. With
 consecutive line addresses, which reach the four links in turn, the rate is
 met (3.7120 and 3.7193).
 
+The partition's own clock check fails on its share alone (272.7 ps against
+260 ps at SS, the line store memory's clock pin). In place the latest sink
+inside each partition is at most 259.9 ps after its pin and the block's
+latest sink 639.9 ps, inside the specification's 650 ps, so the compute
+die's balance point and the figures above stand; a later partition layout
+may move the memory's clock pin earlier and change them.
+
 Open outside ``signoff/pending``, since no sign-off check measures them:
 the mutant survivors that show at no port under legal stimulus (partition
-9, 13, 19 and 25, and 94 and 97 in control, rel-4; top 7 and 28 in rel-3,
-not rerun on this RTL; records mut-3, top-35 and mut-5).
+9, 13, 19 and 25, and 94 and 97 in control, rel-5; top 7 and 28 in rel-3, not yet read on this RTL;
+records mut-3, top-35 and mut-5).

@@ -538,7 +538,7 @@ and a third of the groups still carry two writes, so the four links send
 
 The rate of requirement 3, a flit every 3.72 core cycles on every link in
 each direction, is met with consecutive line addresses and missed with
-uniformly random ones. In the workload run (run rel-4) the slowest link takes
+uniformly random ones. In the workload run (runs rel-4 and rel-5) the slowest link takes
 3.7120 core cycles a flit to transmit and 3.7193 to receive on consecutive
 lines, and 3.8114 and 3.7967 on random lines.
 
@@ -803,7 +803,9 @@ figure rounded up (254.5 ps on layout link-13, 259.5 ps on link-14). The top
 then has 390 ps to each partition pin, which the trunk meets with 25.8 ps to
 spare at the farthest pin. The own clock check holds every partition to
 260 ps inside, the top to 390 ps at each partition pin and each partition's
-latest sink to 650 ps.
+latest sink to 650 ps. Layout link-16 breaks the share alone (272.7 ps to
+the line store memory's clock pin at SS) and keeps it in place (at most
+259.9 ps, latest sink of the block 639.9 ps, run rel-5).
 
 Before the root buffers were taken out (layouts link-11 and top-34), the
 pin buffers took 20 ps in the partition and 17 ps at the top, the
@@ -899,15 +901,16 @@ The locked ``cells`` values are a ceiling at twice each estimate, since
 synthesis settings alone move a count by half.
 
 The tables below are written by ``scripts/size_by_part.py`` from the final
-DEFs of run rel-4 (layouts link-15 and top-42). Their totals without taps
-and macros equal the placed cells that sign-off counts (54,976 and 91,259).
+DEFs of run rel-5 (layouts link-16 and top-44). Their totals without taps
+and macros equal the placed cells that sign-off counts (54,580 and 90,145).
 At the top, the bus repeaters and slew buffers serve the 512-bit egress and
 response buses, which run up to 900 um along the strip. Hold cells sit
 where fabric inputs and partition outputs meet registers whose clock comes
 later than their budgets' mean reference, mostly at FF. Every port has a
-buffer, 4,232 of them at the PHY ports in the north gap, and the scan buffers
-drive the partitions' scan outputs and delay the scan inputs for hold in
-mode shift. Taps stand every 25 um of each row.
+buffer, 4,232 of them at the PHY ports in the north gap. At the top the
+scan buffers drive the partitions' scan outputs and delay the scan inputs
+for hold in mode shift; in the partition they are the scan ports' own
+buffers, the output buffers at the free site nearest their pins. Taps stand every 25 um of each row.
 
 .. list-table:: Routed celle_d2d, instances by part (scripts/size_by_part.py)
    :header-rows: 1
@@ -915,27 +918,27 @@ mode shift. Taps stand every 25 um of each row.
    * - Part
      - Instances
    * - synthesised logic
-     - 31,064
+     - 30,875
    * - logic restructured by timing repair
-     - 1,146
+     - 2,131
    * - bus repeaters and slew buffers
-     - 11,620
+     - 11,236
    * - hold cells
-     - 4,005
+     - 3,048
    * - port buffers
-     - 5,689
+     - 5,697
    * - clock trees
-     - 687
+     - 804
    * - scan buffers
-     - 765
+     - 789
    * - taps
      - 6,019
    * - macros
      - 8
    * - total, fill and decap cells not counted
-     - 61,003
+     - 60,607
    * - without taps and macros
-     - 54,976
+     - 54,580
 
 .. list-table:: Routed d2d_link, instances by part (scripts/size_by_part.py)
    :header-rows: 1
@@ -943,27 +946,27 @@ mode shift. Taps stand every 25 um of each row.
    * - Part
      - Instances
    * - synthesised logic
-     - 69,141
+     - 69,984
    * - logic restructured by timing repair
-     - 2,982
+     - 1,610
    * - bus repeaters and slew buffers
-     - 7,308
+     - 7,443
    * - hold cells
-     - 7,720
+     - 6,988
    * - port buffers
      - 2,123
    * - clock trees
-     - 1,985
+     - 1,933
    * - scan buffers
-     - 0
+     - 64
    * - taps
      - 2,489
    * - macros
      - 2
    * - total, fill and decap cells not counted
-     - 93,750
+     - 92,636
    * - without taps and macros
-     - 91,259
+     - 90,145
 
 Budgets
 -------

@@ -539,3 +539,33 @@ router's count at the end, area the core area in um2.
      - 0 / not run
      - 91,259 / 54,976
      - `rel-4: make signoff from a clean clone of commit 71c4d0e <rel-4.rst>`_
+   * - link-16
+     - partition
+     - routed and repaired, scan output buffers beside their pins; views
+     - +26.6
+     - 0
+     - +4.8
+     - not read
+     - 0
+     - 90,145
+     - `rel-5: layouts link-16 and top-44, and the whole sign-off of both levels <rel-5.rst>`_
+   * - top-43
+     - top
+     - routed and repaired; sign-off slack and electrical alone pass but the pending row; own flat timing fails setup by 8.5 ps
+     - -7.5
+     - -375.4
+     - +8.9
+     - not read
+     - 0
+     - 54,804
+     - `rel-5: layouts link-16 and top-44, and the whole sign-off of both levels <rel-5.rst>`_
+   * - top-44
+     - top
+     - top-43 repaired again at a 20 ps setup target; sign-off slack and electrical alone; own checks
+     - +7.5
+     - 0
+     - +8.9
+     - not read
+     - 0
+     - 54,580
+     - `rel-5: layouts link-16 and top-44, and the whole sign-off of both levels <rel-5.rst>`_

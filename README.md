@@ -11,24 +11,15 @@ of two 64x256 SRAMs. The top (`celle_d2d`) holds the fabric ports, the
 broadcast egress bus, the response merge, write counters for 256 ordering
 domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
-![Routed top, layout top-42: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
+![Routed top, layout top-44: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
 
 Only a SIGNOFF PASS of the machine's `signoff` command signs a level off.
-Every figure below comes from run rel-4, one `make signoff` from a clean
-clone of commit 71c4d0e (layouts link-15 and top-42), unless its row names
-another run. In that run the partition's whole sign-off passed 24 checks and
-failed four (clocks, sdc, constrained and exceptions) on one cause: its
-timing audit at SS was stopped by the default one-hour time-out. With the
-partition's patience raised to 3 (commit a26245f), those four checks
-ran alone (rel-4a) and had not ended 68 minutes into their three-hour
-allowance when that run was stopped for the end of the session. The top's whole run was stopped
-unfinished, since it could not end before the end of the session; in a
-partial run of its layout checks (rel-4b) 12 checks (LVS and slack among them) pass and electrical
-fails on the slew at each partition's `scan_out[19]` pin (0.3355 ns against
-0.32 ns), which `signoff/pending` lists. Neither level has a
-SIGNOFF PASS from this RTL yet. Later commits change only the `overrun` run
-and its self-test, which are outside the sign-off list, the partition's
-patience, the pending list and documents.
+Every figure below comes from run rel-5 (layouts link-16 and top-44, the
+steps of `make signoff` one after the other in the working tree: the
+partition's whole run at commit 50d6011, the top's at 1480945), unless
+its row names another run. The partition has SIGNOFF PASS: all 28 checks of its whole run pass (180 minutes at 8 threads).
+The top's whole run started at 13:28 UTC at commit 1480945 and had not ended at this commit; 14 of its checks had passed by then (slack, electrical, LVS, equiv, crossings and corners among them) and none had failed. Later commits change only documents and run
+records.
 
 ## Releases
 
@@ -39,86 +30,74 @@ went down before they had left the completion queue, and a lane buffer
 overflow during alignment could leave the lanes out of step. Its rate
 criterion was judged on consecutive line addresses only.
 
-Commit 71c4d0e, with both mends, is the candidate for release 1.1
-(`doc/release.rst`), and is not declared a release. Neither level has a
-SIGNOFF PASS from this RTL (run rel-4), and the workload figures miss exit
-criterion 3 with uniformly random line addresses (3.8114 and 3.7967 core
-cycles a flit against 3.72), for which the top's two rate goals stand in
-`signoff/pending`. The Gray report is within its limits at SS and FF (worst
-bit 187.9 ps, skew 48.9 ps, record checks-8).
+Commit 1480945, with both mends and the new layouts, is the candidate for release 1.1 (`doc/release.rst`), and is not declared a release: the top's whole run on it had not ended at this commit, and the workload figures miss exit criterion 3 with uniformly random line addresses (3.8114 and 3.7967 core cycles a flit against 3.72), for which the top's two rate goals stand in `signoff/pending`. The Gray report is within its limits at SS and FF (worst bit 199.7 ps, skew 65.6 ps, record rel-5).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; clocks, sdc, constrained and exceptions stopped at the audit's time-out, not ended in 68 minutes alone | rel-4, rel-4a | not met |
-| Sign-off, top | SIGNOFF PASS | whole run stopped unfinished; in a partial run 12 checks (LVS and slack among them) pass and electrical fails at the partitions' `scan_out[19]` (slew 0.3355 ns against 0.32) | rel-4, rel-4b | not met |
-| Partition size | about 76,000 instances (synthesised logic) | 71,709 synthesised, 91,259 routed | rel-4 | met; routed size by part in the specification |
-| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 54,976 routed (bus repeaters, port buffers, hold cells, scan buffers) | rel-4 | met; routed size by part in the specification |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every check (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
+| Sign-off, top | SIGNOFF PASS | whole run not ended at this commit; 14 checks pass so far (slack, electrical, LVS, equiv among them), none failed | rel-5 | open |
+| Partition size | about 76,000 instances (synthesised logic) | 71,709 synthesised, 90,145 routed | rel-5 | met; routed size by part in the specification |
+| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 54,580 routed (bus repeaters, port buffers, hold cells, scan buffers) | rel-5 | met; routed size by part in the specification |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +31.5 ps, hold +3.3 ps) | rel-4 | met |
-| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +17.0 ps, hold +5.7 ps) | rel-4b | met |
-| Static IR | 1.0% partition, 2.0% top | partition 0.20% at 35.94 mW; top not run on top-42 | rel-4 | partition met; top open |
-| DRC, LVS, electrical, routing | sign-off checks | partition: all pass (DRC on sign-off's 49 of 242 windows); top: LVS passes, electrical fails at the partitions' `scan_out[19]` pins (in `signoff/pending`), DRC and routing not run on top-42 | rel-4, rel-4b | partition met; top open |
-| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass | checks-8 | met |
-| core_clk insertion / skew (own check) | 650 ps / 120 ps | 615.8 ps / 66.3 ps flat at SS | checks-8 | met |
-| core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 373.8 ps / 242.5 ps at SS (254.3 ps alone) | checks-8 | met |
-| Lane and tx insertion / skew | 380 ps / 60 ps | 218.1 ps / 9.8 ps flat at SS | checks-8 | met |
-| Gray bus bit delay / skew | 480 ps / 200 ps | 187.9 ps / 48.9 ps at SS, 86.3 ps / 21.7 ps at FF, all 72 buses flat | checks-8 | met |
-| SLVT share | <= 35% | 7.4% partition, 14.4% top | checks-8 | met |
-| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.8114 / 3.7967 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone) | rel-4 bench | not met; in `signoff/pending` |
-| Fence release | <= 6 cycles | 5 in every trial | rel-4 bench | met |
-| Coverage | 90% of lines and branches | partition 99.1% / 98.1%; top not run on this RTL | rel-4 | partition met; top open |
-| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top not run on this RTL | rel-4 | partition met; top open |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top not run on this RTL | rel-4 | partition met; top open; survivors under Status |
-| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top (longest 963), all shift | checks-8 | met |
-| Control outputs after reset | no X or Z | 86 of 86 known after release | checks-8 | met |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +16.5 ps, hold +1.4 ps) | rel-5 | met |
+| Static IR | 1.0% partition, 2.0% top | partition 0.19% at 35.58 mW; top not yet read on top-44 | rel-5 | partition met; top open |
+| DRC, LVS, electrical, routing | sign-off checks | partition: all pass (DRC on sign-off's 49 of 242 windows); top: LVS and electrical pass; DRC and routing not yet read | rel-5 | partition met; top open |
+| Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass (func SS setup +5.8 ps, func FF hold +1.6 ps) | rel-5 | met |
+| core_clk insertion / skew (own check) | 650 ps / 120 ps | 639.9 ps / 91.1 ps flat at SS | rel-5 | met |
+| core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 381.4 ps / 259.9 ps in place at SS; 272.7 ps in the partition alone | rel-5 | in place met; alone **not met** (Status) |
+| Lane and tx insertion / skew | 380 ps / 60 ps | 215.1 ps / 9.9 ps flat at SS | rel-5 | met |
+| Gray bus bit delay / skew | 480 ps / 200 ps | 199.7 ps / 65.6 ps at SS, 93.2 ps / 31.8 ps at FF, all 72 buses flat | rel-5 | met |
+| SLVT share | <= 35% | 6.4% partition, 14.5% top | rel-5 | met |
+| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.8114 / 3.7967 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone) | rel-5 bench | not met; in `signoff/pending` |
+| Fence release | <= 6 cycles | 5 in every trial | rel-5 bench | met |
+| Coverage | 90% of lines and branches | partition 99.1% / 98.1%; top not yet read on this RTL | rel-5 | partition met; top open |
+| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top not yet read on this RTL | rel-5 | partition met; top open |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top not yet read on this RTL | rel-5 | partition met; top open; survivors under Status |
+| Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top (longest 963), all shift, none ends on a synchroniser's first stage | rel-5 | met |
+| Control outputs after reset | no X or Z | 86 of 86 known after release | rel-5 | met |
 
 ## Status
 
-`signoff/pending` holds three rows: the top's electrical check and its two
-rate goals.
-
-In layout top-42 the slew at each partition's `scan_out[19]` pin, and at the
-input of the buffer that the repair stage puts beside it, is 0.3355 ns
-against the 0.32 ns limit at SS and TT in both modes (rel-4b, 8 pins). The
-partition's timing view gives that output 278 ps of transition at the
-smallest load of its table (44.4 fF, the pin's own capacitance) and about
-11 ps more for each further fF, so the top's short wire and buffer take it
-over the limit. The partition's own sign-off, with its port load, passes
-(rel-4). A stronger driver at that pin inside the partition, and a new
-layout of both levels, would mend it; neither is made.
+`signoff/pending` holds two rows: the top's rate goals.
 
 The workload run's figures are the slowest link over its windows of
 consecutive and of uniformly random line addresses: 3.8114 core cycles a
-flit to transmit and 3.7967 to receive (rel-4), over the 3.72 of
-requirement 3. With consecutive
-lines alone the links meet it (3.7120 and 3.7193). The request port issues
-in order, so a request whose link has no header, line or staging credit
-holds every request behind it, also those for other links, which then run
-short of headers and send groups of one or two writes (record rate-1, where
-the port took 0.728 writes a cycle against 0.808 with full groups). Record
-rate-1 proposes two RTL changes (a third slot without a spare header, and
-eight staging credits); neither is made, and neither is shown to reach 3.72.
+flit to transmit and 3.7967 to receive (rel-5, as in rel-4), over the 3.72
+of requirement 3. With consecutive lines alone the links meet it (3.7120 and
+3.7193). The request port issues in order, so a request whose link has no
+header, line or staging credit holds every request behind it, also those
+for other links, which then run short of headers and send groups of one or
+two writes (record rate-1, where the port took 0.728 writes a cycle against
+0.808 with full groups). Record rate-1 proposes two RTL changes (a third
+slot without a spare header, and eight staging credits); neither is made,
+and neither is shown to reach 3.72.
 
-Sign-off of both levels from this RTL is open. The partition's four audit
-checks need a whole run with the raised patience (alone they had not
-ended after 68 minutes when run rel-4a was stopped), and the top's whole run, stopped in rel-4, must run to its end.
-Until then the top's bench, coverage, gate-level, mutant, power, IR, DRC,
-routing, audit, levels and goals checks have not run on this RTL, and the
-two rate rows have not been seen against the top's goals check.
+The top's whole run on top-44 (rel-5) had not ended at this commit. Until it ends, its bench, coverage, gate-level, mutant, power, IR, DRC, routing, audit, levels and goals checks have not been read on this RTL, and the two rate rows have not been seen against the top's goals check.
+
+The partition's own clock check fails on its share alone: in layout link-16
+the line store memory `u_line_low`'s clock pin, the tree's latest sink, is
+272.7 ps after the partition's `core_clk` pin at SS when the partition is
+timed alone, against the 260 ps share that the specification derives for it
+(record rel-5). In place, with the top's tree driving the pin, the latest
+sink in every partition is 258.5 to 259.9 ps after the pin and the block's
+latest sink 639.9 ps, inside the 650 ps limit, and both levels' slack
+passes. Moving the memory's clock pin to an earlier net of the partition's
+tree needs a new partition layout and sign-off of both levels; it is not
+made.
 
 Open and not in `signoff/pending`, since no sign-off check measures them:
 
-- Mutant survivors. In the partition (rel-4), 9, 13, 19 and 25 of the
-  all-modules draw and 94 and 97 of the control draw, the same mutants as
-  95 and 98 of rel-3 under new numbers. None shows at the ports under
-  stimulus that the specification allows, by the reasoning and cycle traces
-  of records mut-3, top-35 and mut-5, which are not proofs. Each has an RTL
-  assertion of the intended behaviour that catches it in RTL runs (25 only
-  with the transmit FIFO held full), but sign-off's mutant check strips
-  assertions, so they count as survivors there. The top's mutants have not
-  run on this RTL (7 and 28 survived in rel-3).
+- Mutant survivors. In the partition (rel-5), 9, 13, 19 and 25 of the
+  all-modules draw and 94 and 97 of the control draw, the same as in rel-4
+  and as 95 and 98 of rel-3. None shows at the ports under stimulus that
+  the specification allows, by the reasoning and cycle traces of records
+  mut-3, top-35 and mut-5, which are not proofs. Each has an RTL assertion
+  of the intended behaviour that catches it in RTL runs (25 only with the
+  transmit FIFO held full), but sign-off's mutant check strips assertions,
+  so they count as survivors there. The top's mutants have not been read on this RTL (7 and 28 survived in rel-3).
 - Testbench weaknesses: the reference model accepts either `fence_error`
   value for writes to a link around its failure, so lost-write flags are
   judged exactly only in the cases that check them (record mut-4); nothing
@@ -131,21 +110,25 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   in most draws (at 64 to 127 the next marker shows the wrong alignment
   before the link comes up), and it is outside the sign-off list, so
   sign-off's mutants and gate-level runs do not run it (record fn-2).
-- The testbench runs took 132 s in the partition's bench check (rel-4),
+- The testbench runs took 151 s in the partition's bench check (rel-5),
   against 59 s in rel-3 and the 40 s that sign-off suggests. The workload
   run's random windows and the errors run's completion cases add simulated
-  time, and other runs loaded the machine during the first part of that
-  check. Sign-off repeats the runs for gate-level runs and mutants, so the
-  partition's whole run took 120 minutes against 66 in rel-3.
-- CI passed from a clean clone at commit 305fff5 (record ci-5, 32 steps) in
-  63 minutes against an aim of 30. The longer `errors` and `workload` runs
-  and the new `overrun` run add to it; CI has not been run on this commit
-  here.
+  time. Sign-off repeats the runs for gate-level runs and mutants, and the
+  testbench builds took most of the partition's whole run (180
+  minutes, against 66 in rel-3).
+- CI failed at commit 17edb12 on two steps. The floorplan check found a
+  chain that ended on a synchroniser's first stage, which layout link-15
+  had too; the stitch is mended (commit 50d6011, record rel-5). The
+  partition's function step failed for a cause that the shortened CI
+  output did not show; the same command passed on this machine (record
+  rel-5), and CI now repeats each failed step's lines at the end of its
+  output. CI took 139 minutes there, against an aim of 30, and has not
+  run on this commit here.
 
-Closed since the last version of this page: the two partition defects of
-record fn-2 (completions lost at a link down, lanes out of step after an
-overflow), with cases that fail on the RTL of commit b65f1e8 and pass with
-the mend; the workload figures now judge the random windows too.
+Closed since the last version of this page: the slew at each partition's
+`scan_out[19]` pin at the top (the partition's scan output buffers now
+stand beside their pins, commit 50d6011), and the sign-off of the
+partition on the mended RTL.
 
 RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
 assertions (runs mut-3 and mut-5), in one line of the egress queue (commit
@@ -210,6 +193,6 @@ missing. The SDC files are written by the timer from the committed
 constraints, so their port reference pins stand resolved and they need no
 part of the sign-off installation. Each view is read back once, and the
 hand-off SDC must time the netlist as the committed constraints do (run
-handoff-1). In the clean clone of run rel-4, `make handoff gray-report
-HANDOFF_THREADS=2` built them from layouts link-15 and top-42 and read each
-back with no failure, in 7 minutes. Those layouts have no SIGNOFF PASS yet.
+handoff-1). In run rel-5, `make handoff gray-report HANDOFF_THREADS=2`
+built them from layouts link-16 and top-44 and read each back with no
+failure, in 8 minutes. The partition's layout has SIGNOFF PASS; the top's whole run had not ended at this commit.
