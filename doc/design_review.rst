@@ -119,7 +119,7 @@ Findings
      - An M8 and M9 mesh breaks the top's M7 limit.
      - moderate
      - The top grid ends at M7.
-     - sign-off ``ir`` of the top's whole runs in rel-2 and rel-3 (layout top-41) with the partitions at their 35.0 mW: 1.55% on VDD and 1.69% on VSS (1.70% on top-34, run ir-1); not run on layout top-42, whose partitions draw 35.94 mW each (rel-4), with the grid ending at M7; the 3.80% of top-22 came from the partition's abstract, whose whole-length supply pins the solver ties at their centres, and from the counter memories standing between the feed columns; met
+     - sign-off ``ir`` of the top's whole run in rel-5 (layout top-44) with the partitions at their 35.58 mW: 1.56% on VDD and 1.71% on VSS (1.55% and 1.69% on top-41 in rel-3, 1.70% on top-34, run ir-1), with the grid ending at M7; the 3.80% of top-22 came from the partition's abstract, whose whole-length supply pins the solver ties at their centres, and from the counter memories standing between the feed columns; met
    * - R15
      - The transmit share of the credit loop left out the wait for a
        control slot and the FIFO latency.

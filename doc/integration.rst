@@ -9,7 +9,7 @@ register map and reset effects are in the specification.
 
 Every figure names the run record that made it. The figures are those of
 layouts link-16 and top-44 of run rel-5, unless a row says otherwise. The
-partition has SIGNOFF PASS on link-16; the top's whole run on top-44 had not ended when this page was written (see Open items).
+partition has SIGNOFF PASS on link-16; the top's whole run on top-44 ends SIGNOFF OPEN, every check passing but its two rate goals (see Open items).
 
 Outline and pins
 ----------------
@@ -211,14 +211,14 @@ since their drops add: 1.0% inside a partition and 2.0% in the top grid.
      - rel-5 sign-off
    * - top grid, with the partitions' power
      - 2.0%
-     - 1.55% on VDD and 1.69% on VSS on layout top-41 (rel-3 sign-off), not yet read on top-44; at the partitions' pins 0.5 to 0.6% on top-26
+     - 1.56% on VDD and 1.71% on VSS on layout top-44 (rel-5 sign-off, 207 mW); at the partitions' pins 0.5 to 0.6% on top-26
        (record ir-1)
-     - rel-3, ir-1
+     - rel-5, ir-1
    * - whole block
      - 3.0%
-     - at most 0.6% + 0.19% at a partition's cells, 1.69% (top-41) in the
+     - at most 0.6% + 0.19% at a partition's cells, 1.71% in the
        strip
-     - rel-3, rel-5, ir-1
+     - rel-5, rel-5, ir-1
 
 The supply lands from the compute die's grid every 40 um in both
 directions, on the M7 strap of each supply nearest each landing point
@@ -398,7 +398,7 @@ the outcome of every case where requests meet.
 Open items
 ----------
 
-The partition has SIGNOFF PASS on layout link-16 (run rel-5); the top's whole run on top-44 had not ended when this page was written. ``signoff/pending`` holds the top's two rate
+The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN on top-44 (run rel-5): every check passes but goals, which fails only on the rows of ``signoff/pending``. ``signoff/pending`` holds the top's two rate
 goals.
 
 With uniformly random line addresses the workload run's slowest link takes
@@ -417,5 +417,5 @@ may move the memory's clock pin earlier and change them.
 
 Open outside ``signoff/pending``, since no sign-off check measures them:
 the mutant survivors that show at no port under legal stimulus (partition
-9, 13, 19 and 25, and 94 and 97 in control, rel-5; top 7 and 28 in rel-3, not yet read on this RTL;
+9, 13, 19 and 25, and 94 and 97 in control, rel-5; top 7 and 28 in rel-5;
 records mut-3, top-35 and mut-5).

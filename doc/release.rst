@@ -4,7 +4,7 @@ Release 1.1 candidate
 The design at commit 1480945 is the candidate for release 1.1: the RTL, the
 constraints and the flow that build layouts link-16 (``d2d_link``) and
 top-44 (``celle_d2d``). It is not declared a release. In run rel-5 the
-partition has SIGNOFF PASS; the top's whole run had not ended at this commit. The top's two rate goals fail
+partition has SIGNOFF PASS; the top's whole run ends SIGNOFF OPEN, every check passing but the rate goals. The top's two rate goals fail
 with uniformly random line addresses and stand in ``signoff/pending``, so
 exit criterion 3 is missed.
 
@@ -47,7 +47,7 @@ Run rel-5 ran the steps of ``make signoff`` one after the other in the
 working tree with the lock folder beside it: both layouts (24 minutes, and
 4 more for the top's second repair), the partition's whole run at commit
 50d6011 (180 minutes, SIGNOFF PASS), the top's whole run at commit
-1480945 (not ended at this commit), the own checks (every check passes but the
+1480945 (149 minutes, SIGNOFF OPEN on the rate goals alone), the own checks (every check passes but the
 partition's own clock check alone, which fails on its 260 ps share at
 272.7 ps), the scan and reset simulations (pass), and ``make handoff
 gray-report HANDOFF_THREADS=2``, which built every hand-off view of link-16
@@ -61,7 +61,7 @@ clean clone; the layouts of a clean clone are built by the same commands.
      - Result
      - Run
    * - sign-off at every level
-     - open: the partition has SIGNOFF PASS; the top's whole run had not ended
+     - partition met (SIGNOFF PASS); top not met: SIGNOFF OPEN, every check passing but goals, which fails on the two rate rows of ``signoff/pending``
      - rel-5
    * - Gray report within 480 ps a bit and 200 ps a bus at SS and FF
      - met: worst bit 199.7 ps, worst skew 65.6 ps at SS (93.2 ps and
@@ -88,16 +88,16 @@ clean clone; the layouts of a clean clone are built by the same commands.
      - +16.5 ps / +1.4 ps
    * - static IR drop (limit 1.0% / 2.0%)
      - 0.19%
-     - not yet read on top-44
+     - 1.56% on VDD and 1.71% on VSS at 207 mW
    * - power
      - 35.58 mW
-     - not yet read on top-44
+     - 207 mW
    * - mutants, all / control
      - 26 of 30 and 18 of 20
-     - not yet read on this RTL
+     - 28 of 30 and 20 of 20
    * - gate-level runs
      - 24 of 24
-     - not yet read on this RTL
+     - 24 of 24
 
 Open items
 ----------
@@ -124,7 +124,7 @@ Open items
      - partition 9, 13, 19 and 25 (all modules) and 94 and 97 (control): none
        shows at the ports under stimulus that the specification allows, by
        reasoning and cycle traces, which are not proofs. RTL assertions catch
-       them in RTL runs only, since sign-off strips assertions. The top's mutants have not been read on this RTL
+       them in RTL runs only, since sign-off strips assertions. At the top: 7 and 28 of the all-modules draw survive, the places of 7 and 28 in rel-3
      - rel-5, top-35, mut-5
    * - Testbench run time
      - 151 s in the partition's bench check, over the 40 s that sign-off

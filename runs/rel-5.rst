@@ -196,7 +196,52 @@ of the control draw, as in rel-4. The excerpt is
 Top sign-off
 ------------
 
-``signoff run signoff/celle_d2d.toml --record -j 14`` at commit 1480945 on layout top-44, started at 13:28 UTC once the partition's run had ended. It had not ended when this record was written; by 14:45 UTC lock, size, structure, placement, design, grid, crossings, equiv, parasitics, electrical (13 of 13 items), slack (39 of 39), corners, rtl and LVS had passed and none had failed.
+``signoff run signoff/celle_d2d.toml --record -j 14`` at commit 1480945 on
+layout top-44, started at 13:28 UTC once the partition's run had ended:
+SIGNOFF OPEN in 8,922 s (149 minutes). 28 checks pass; goals is open, failing
+only on the two rate rows of ``signoff/pending`` (3.8114 and 3.7967 core
+cycles a flit against 3.72); frozen, antenna, rebuilt, faults and record do
+not apply. The four timing-audit checks ended at 8,701 s, within the
+patience of 3 (the audit of mode func at SS ran single-threaded for about
+two hours).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel-5 (top-44)
+     - rel-3 (top-41)
+   * - setup / hold slack
+     - +16.5 / +1.4 ps
+     - +22.2 / +7.9 ps
+   * - static IR drop, VDD / VSS
+     - 1.56% / 1.71%
+     - 1.55% / 1.69%
+   * - power
+     - 206.97 mW
+     - 202 mW
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - mutants, all / control
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 20 of 20
+   * - coverage, lines / branches
+     - 99.2% / 98.2%
+     - not read here
+   * - DRC
+     - 0 on 346 of 1,729 windows
+     - 0
+   * - bench: cycles per flit (transmit / receive), fence release
+     - 3.8114 / 3.7967, 5 cycles
+     - 3.7120 / 3.7193, 5 cycles
+   * - wire length
+     - 1,434,100 um
+     - 1,419,500 um
+
+The survivors are 7 (``u_link3``'s egress queue memory enable) and 28
+(a lane reset synchroniser's first stage never reset), the places of 7 and
+28 in rel-3. The excerpt is ``runs/signoff/rel-5-celle_d2d.txt``.
 
 CI's function step of the partition
 ------------------------------------

@@ -569,3 +569,13 @@ router's count at the end, area the core area in um2.
      - 0
      - 54,580
      - `rel-5: layouts link-16 and top-44, and the whole sign-off of both levels <rel-5.rst>`_
+   * - rel-5 (link-16, top-44)
+     - both
+     - whole sign-off runs in the working tree: partition SIGNOFF PASS, top SIGNOFF OPEN on its two pending rate goals alone; own checks, simulations, hand-off views
+     - +32.5 / +16.5
+     - 0
+     - +2.8 / +1.4
+     - not read
+     - 0 / 0
+     - 90,145 / 54,580
+     - `rel-5: layouts link-16 and top-44, and the whole sign-off of both levels <rel-5.rst>`_

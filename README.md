@@ -18,7 +18,7 @@ Every figure below comes from run rel-5 (layouts link-16 and top-44, the
 steps of `make signoff` one after the other in the working tree: the
 partition's whole run at commit 50d6011, the top's at 1480945), unless
 its row names another run. The partition has SIGNOFF PASS: all 28 checks of its whole run pass (180 minutes at 8 threads).
-The top's whole run started at 13:28 UTC at commit 1480945 and had not ended at this commit; 14 of its checks had passed by then (slack, electrical, LVS, equiv, crossings and corners among them) and none had failed. Later commits change only documents and run
+The top's whole run at commit 1480945 (149 minutes at 14 threads) ended SIGNOFF OPEN: 28 checks pass (slack, electrical, LVS, DRC on 346 of 1,729 windows, IR, audit, levels, gate-level 24 of 24, mutants 28 of 30 and 20 of 20 among them) and goals is open only on the two rate rows of `signoff/pending`. Later commits change only documents and run
 records.
 
 ## Releases
@@ -30,21 +30,21 @@ went down before they had left the completion queue, and a lane buffer
 overflow during alignment could leave the lanes out of step. Its rate
 criterion was judged on consecutive line addresses only.
 
-Commit 1480945, with both mends and the new layouts, is the candidate for release 1.1 (`doc/release.rst`), and is not declared a release: the top's whole run on it had not ended at this commit, and the workload figures miss exit criterion 3 with uniformly random line addresses (3.8114 and 3.7967 core cycles a flit against 3.72), for which the top's two rate goals stand in `signoff/pending`. The Gray report is within its limits at SS and FF (worst bit 199.7 ps, skew 65.6 ps, record rel-5).
+Commit 1480945, with both mends and the new layouts, is the candidate for release 1.1 (`doc/release.rst`), and is not declared a release: the top's whole run ends SIGNOFF OPEN on its two rate goals, which stand in `signoff/pending`, since the workload figures miss exit criterion 3 with uniformly random line addresses (3.8114 and 3.7967 core cycles a flit against 3.72). Every other check of both levels passes. The Gray report is within its limits at SS and FF (worst bit 199.7 ps, skew 65.6 ps, record rel-5).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every check (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
-| Sign-off, top | SIGNOFF PASS | whole run not ended at this commit; 14 checks pass so far (slack, electrical, LVS, equiv among them), none failed | rel-5 | open |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: every check passes but goals, which fails only on the two rate rows of `signoff/pending` | rel-5 | not met (rate goals, in `signoff/pending`) |
 | Partition size | about 76,000 instances (synthesised logic) | 71,709 synthesised, 90,145 routed | rel-5 | met; routed size by part in the specification |
 | Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 54,580 routed (bus repeaters, port buffers, hold cells, scan buffers) | rel-5 | met; routed size by part in the specification |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
 | core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
 | core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +16.5 ps, hold +1.4 ps) | rel-5 | met |
-| Static IR | 1.0% partition, 2.0% top | partition 0.19% at 35.58 mW; top not yet read on top-44 | rel-5 | partition met; top open |
-| DRC, LVS, electrical, routing | sign-off checks | partition: all pass (DRC on sign-off's 49 of 242 windows); top: LVS and electrical pass; DRC and routing not yet read | rel-5 | partition met; top open |
+| Static IR | 1.0% partition, 2.0% top | partition 0.19% at 35.58 mW; top 1.56% on VDD and 1.71% on VSS at 207 mW | rel-5 | met |
+| DRC, LVS, electrical, routing | sign-off checks | partition: all pass (DRC on sign-off's 49 of 242 windows); top: all pass (DRC on sign-off's window draw) | rel-5 | met |
 | Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass (func SS setup +5.8 ps, func FF hold +1.6 ps) | rel-5 | met |
 | core_clk insertion / skew (own check) | 650 ps / 120 ps | 639.9 ps / 91.1 ps flat at SS | rel-5 | met |
 | core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 381.4 ps / 259.9 ps in place at SS; 272.7 ps in the partition alone | rel-5 | in place met; alone **not met** (Status) |
@@ -53,9 +53,9 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 | SLVT share | <= 35% | 6.4% partition, 14.5% top | rel-5 | met |
 | `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.8114 / 3.7967 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone) | rel-5 bench | not met; in `signoff/pending` |
 | Fence release | <= 6 cycles | 5 in every trial | rel-5 bench | met |
-| Coverage | 90% of lines and branches | partition 99.1% / 98.1%; top not yet read on this RTL | rel-5 | partition met; top open |
-| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top not yet read on this RTL | rel-5 | partition met; top open |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top not yet read on this RTL | rel-5 | partition met; top open; survivors under Status |
+| Coverage | 90% of lines and branches | partition 99.1% / 98.1%; top 99.2% / 98.2% | rel-5 | met |
+| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-5 | met |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | rel-5 | met; survivors under Status |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top (longest 963), all shift, none ends on a synchroniser's first stage | rel-5 | met |
 | Control outputs after reset | no X or Z | 86 of 86 known after release | rel-5 | met |
 
@@ -75,7 +75,7 @@ two writes (record rate-1, where the port took 0.728 writes a cycle against
 slot without a spare header, and eight staging credits); neither is made,
 and neither is shown to reach 3.72.
 
-The top's whole run on top-44 (rel-5) had not ended at this commit. Until it ends, its bench, coverage, gate-level, mutant, power, IR, DRC, routing, audit, levels and goals checks have not been read on this RTL, and the two rate rows have not been seen against the top's goals check.
+The top's whole run on top-44 (rel-5) ends SIGNOFF OPEN: every check passes except goals, which fails only on the two rows above. Its timing audit, which ran past the hour in earlier whole runs, ended within the top's patience of 3.
 
 The partition's own clock check fails on its share alone: in layout link-16
 the line store memory `u_line_low`'s clock pin, the tree's latest sink, is
@@ -97,7 +97,7 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   mut-3, top-35 and mut-5, which are not proofs. Each has an RTL assertion
   of the intended behaviour that catches it in RTL runs (25 only with the
   transmit FIFO held full), but sign-off's mutant check strips assertions,
-  so they count as survivors there. The top's mutants have not been read on this RTL (7 and 28 survived in rel-3).
+  so they count as survivors there. At the top (rel-5) 7 and 28 of the all-modules draw survive, the places of 7 and 28 in rel-3.
 - Testbench weaknesses: the reference model accepts either `fence_error`
   value for writes to a link around its failure, so lost-write flags are
   judged exactly only in the cases that check them (record mut-4); nothing
@@ -127,8 +127,9 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
 
 Closed since the last version of this page: the slew at each partition's
 `scan_out[19]` pin at the top (the partition's scan output buffers now
-stand beside their pins, commit 50d6011), and the sign-off of the
-partition on the mended RTL.
+stand beside their pins, commit 50d6011); the whole sign-off of both
+levels on the mended RTL (partition SIGNOFF PASS, top SIGNOFF OPEN on the
+two rate goals alone).
 
 RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
 assertions (runs mut-3 and mut-5), in one line of the egress queue (commit
@@ -195,4 +196,4 @@ part of the sign-off installation. Each view is read back once, and the
 hand-off SDC must time the netlist as the committed constraints do (run
 handoff-1). In run rel-5, `make handoff gray-report HANDOFF_THREADS=2`
 built them from layouts link-16 and top-44 and read each back with no
-failure, in 8 minutes. The partition's layout has SIGNOFF PASS; the top's whole run had not ended at this commit.
+failure, in 8 minutes. The partition's layout has SIGNOFF PASS, and the top's SIGNOFF OPEN on its two rate goals alone.
