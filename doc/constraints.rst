@@ -28,7 +28,9 @@ Modes
      - 1
      - 1
      - ``scan_clk``
-     - none
+     - every reset port at 1; at the top also ``core_clk``, the lane and
+       transmit clock pins, ``req_valid``, ``req_hdr``, ``req_data``,
+       ``rsp_ready``, ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` at 0
 
 The clock names are the port names. All clocks are asynchronous to each other,
 and no clock groups are declared: every path between two clocks keeps a
@@ -253,9 +255,16 @@ Case analysis
 and scan flop. In ``func`` mode ``scan_clk`` and ``scan_in`` are also held at
 0, because no register is clocked by the scan clock and ``scan_en`` keeps the
 scan inputs from every flop. The scan outputs get only a maximum delay in
-``func`` mode, with their hold check cut, since no clock samples them there. Resets are never held by case analysis: in
-``shift`` mode the reset synchronisers pass their inputs through, and the
-reset ports are timed as data against ``scan_clk``.
+``func`` mode, with their hold check cut, since no clock samples them there.
+In ``shift`` mode both levels hold every reset port at 1, since the tester
+holds the resets inactive while the chains shift, so no reset synchroniser
+sees an edge and their removal checks have no meaning. The top also holds
+``core_clk``, the lane and transmit clock pins at 0, since the tester holds
+the functional clocks low and the partitions' views would otherwise switch
+their clock pins with no clock, and holds ``req_valid``, ``req_hdr``,
+``req_data``, ``rsp_ready``, ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` at 0,
+which the tester holds while the chains shift (``scan_en`` keeps them from
+every flip-flop anyway).
 
 The kit's scan flip-flop gives its D pin a setup and hold check with no
 condition beside the two checks conditioned on SE at 0, and SI alike for SE

@@ -336,7 +336,10 @@ and fF, and the clock names are the port names.
    * - ``shift``
      - ``constraints/celle_d2d_shift.sdc``
      - 1, 1
-     - ``scan_clk`` (10 ns) alone
+     - ``scan_clk`` (10 ns) alone; the tester holds every reset port at 1,
+       ``core_clk``, the lane and transmit clocks at 0, and ``req_valid``,
+       ``req_hdr``, ``req_data``, ``rsp_ready``, ``cfg_addr``, ``cfg_write``
+       and ``cfg_wdata`` at 0 while the chains shift
 
 The port budgets that the compute die must meet in mode ``func`` are:
 

@@ -223,7 +223,8 @@ Lane buffer
 ~~~~~~~~~~~
 
 A lane buffer has D + 1 entries of 66 bits: a control flag (sync was ``10``),
-the marker flag and the descrambled payload. It is written on the lane clock
+the marker flag and the descrambled payload. An invalid sync header is stored
+as data and counts only toward block lock. It is written on the lane clock
 and read on ``core_clk``. Entries are flip-flops, one clock gate a row.
 Each pointer counts modulo 2(D + 1) and crosses in a Gray code that is cyclic
 for this even modulus: position ``p`` is sent as ``bin2gray(p + (2^n - 2(D+1))/2)``
@@ -296,7 +297,7 @@ no closing flit, and its slots take effect once its own CRC has passed.
 whether or not it opens a group.
 
 Any other sequence received is a protocol error and takes the link down: mixed
-sync headers or type bytes in one flit, an unknown type, a data flit that no
+control flags (sync ``10`` on some lanes only) or type bytes in one flit, an unknown type, a data flit that no
 slot announced, a control flit where a data flit is due, a request opcode or
 an unknown read identifier from the far end. A closing flit that fails its
 CRC or carries a protocol error drops the group's staged data.
@@ -424,8 +425,10 @@ An initialising end follows no CRC chain. It checks the CRC of every init
 flit, and of a header or credit flit only when that flit directly follows
 another control flit, whose chain starts from the start value. A header or
 credit flit after data flits may close a group sent before this end went down,
-so it is dropped unchecked unless it carries the own proposal. A CRC failure
-while initialising counts in ``CRC_ERRORS`` like one while up.
+so it is dropped unchecked unless it carries the own proposal. A restart
+clears this, so the flit right after the control flit that caused it is
+dropped unchecked. A CRC failure while initialising counts in ``CRC_ERRORS``
+like one while up.
 
 After ``core_rst_n`` the near end's last epoch is zero, but it takes the far
 end's larger proposal, so no epoch of before the reset is used again. The
@@ -525,16 +528,20 @@ header flit past its first slot only while another header stays queued, so
 a group of three needs four queued headers. Under head-of-line blocking the
 links that the port is not waiting for run short of headers, and their
 groups shrink before their slots go idle. In the workload run's
-random-address window (10,000 cycles, run rate-1) the port accepted 0.728
-writes a cycle. Header credits held it in 25% of the cycles and staging
-credits in 2.2%. The links' groups averaged 2.15 to 2.47 writes, which costs
+random-address window (10,000 cycles; far ends at +100, -100, +50 and 0 ppm
+answering reads after 20 ns, lanes skewed 0 to 3 blocks, markers every 1,024
+slots) the port accepted 0.714 to 0.740
+writes a cycle over twelve starts (run rate-2). In one of them (run rate-1,
+0.728) header credits held it in 25% of the cycles and staging credits in
+2.2%. The links' groups averaged 2.15 to 2.47 writes, which costs
 about 7% (g / (g + 1) of 0.68 to 0.71 against 0.75). Idle slots (about
 1.1%) and credit flits (about 1.5%) cost 2.5%, and the links sent a flit
 every 3.74 to 3.77 core cycles. A queueing estimate that counts a link as
 losing only when its queue is empty gives the idle slots alone, and so
 understates the loss. With streaming addresses every link always has work,
 and a third of the groups still carry two writes, so the four links send
-0.782 writes a cycle (run rate-1).
+0.770 to 0.780 writes a cycle over twelve starts (20,000 cycles each, run
+rate-2).
 
 The rate of requirement 3, a flit every 3.72 core cycles on every link in
 each direction, is met with consecutive line addresses and missed with
@@ -692,6 +699,13 @@ reset synchroniser of its own beside the fabric pins, whose asynchronous
 assertion closes the port whatever the port registers hold. A crossing is reset on both sides when
 either side's reset is asserted. In ``test_mode`` the reset synchronisers pass
 their input through, so that scan controls every flip-flop.
+
+While the transmit domain of link n is in reset, every lane of
+``phy<n>_tx_data`` carries the idle block (never its complement) in every
+slot. The transmit reset synchroniser releases the domain on the second
+rising edge of ``phy<n>_tx_clk`` after the last of ``phy<n>_tx_rst_n`` and the
+core reset is released at its input, and the marker that starts the sequence
+of markers, idles and flits is sent on the third.
 
 Clocks and modes
 ----------------

@@ -70,8 +70,8 @@ of requirement 3. With consecutive lines alone the links meet it (3.7120 and
 3.7193). The request port issues in order, so a request whose link has no
 header, line or staging credit holds every request behind it, also those
 for other links, which then run short of headers and send groups of one or
-two writes (record rate-1, where the port took 0.728 writes a cycle against
-0.808 with full groups). Record rate-1 proposes two RTL changes (a third
+two writes (record rate-1; the port took 0.714 to 0.740 writes a cycle over
+twelve starts, record rate-2, against 0.808 with full groups). Record rate-1 proposes two RTL changes (a third
 slot without a spare header, and eight staging credits); neither is made,
 and neither is shown to reach 3.72.
 
