@@ -45,10 +45,15 @@ add_signoff() {
 
 # The function runs start first with their threads pinned, so that the top's,
 # the longest step, is not left with the cores that synthesis leaves free.
+# The partition's step leaves out its mutant check, which the whole sign-off
+# runs: one of its draw's survivors, which no input reaches, counts as caught
+# only when sign-off's proof of it ends within its CPU time, and in CI it did
+# not (record ci-6). The top's mutant check, which CI runs, draws over the
+# partition's RTL too.
 add_signoff function-celle_d2d "$top_function_threads" "$top_function_threads" "" \
   signoff run signoff/celle_d2d.toml --only lock,design,bench,coverage,mutants -j @T@ --out "$out/signoff-celle_d2d"
 add_signoff function-d2d_link "$link_function_threads" "$link_function_threads" "" \
-  signoff run signoff/d2d_link.toml --only lock,design,bench,coverage,mutants -j @T@ --out "$out/signoff-d2d_link"
+  signoff run signoff/d2d_link.toml --only lock,design,bench,coverage -j @T@ --out "$out/signoff-d2d_link"
 
 # layout chain, which is the longest path
 lt=$layout_threads
