@@ -139,9 +139,9 @@ Open items
        outside the sign-off list
      - mut-4, mut-5, fn-2
    * - CI
-     - failed at commit 17edb12 on the floorplan check (a chain ending on a
-       synchroniser's first stage, mended) and on the partition's function
-       step, whose cause the shortened output did not show and which passed
-       on this machine; 139 minutes against an aim of 30; not run at this
-       commit
-     - rel-5
+     - failed at commit 7791cf4 on the partition's mutant check alone (25 of
+       30: sign-off's proof of mutant 27, which no input reaches, did not
+       end within its CPU limit there; it did here, 26 of 30). CI now leaves
+       that check to the whole sign-off; whether it passes in CI's
+       environment is open. 134 minutes against an aim of 30
+     - ci-6

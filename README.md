@@ -18,8 +18,8 @@ Every figure below comes from run rel-5 (layouts link-16 and top-44, the
 steps of `make signoff` one after the other in the working tree: the
 partition's whole run at commit 50d6011, the top's at 1480945), unless
 its row names another run. The partition has SIGNOFF PASS: all 28 checks of its whole run pass (180 minutes at 8 threads).
-The top's whole run at commit 1480945 (149 minutes at 14 threads) ended SIGNOFF OPEN: 28 checks pass (slack, electrical, LVS, DRC on 346 of 1,729 windows, IR, audit, levels, gate-level 24 of 24, mutants 28 of 30 and 20 of 20 among them) and goals is open only on the two rate rows of `signoff/pending`. Later commits change only documents and run
-records.
+The top's whole run at commit 1480945 (149 minutes at 14 threads) ended SIGNOFF OPEN: 28 checks pass (slack, electrical, LVS, DRC on 346 of 1,729 windows, IR, audit, levels, gate-level 24 of 24, mutants 28 of 30 and 20 of 20 among them) and goals is open only on the two rate rows of `signoff/pending`. Later commits change only documents, run
+records and the CI script.
 
 ## Releases
 
@@ -92,7 +92,8 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
 
 - Mutant survivors. In the partition (rel-5), 9, 13, 19 and 25 of the
   all-modules draw and 94 and 97 of the control draw, the same as in rel-4
-  and as 95 and 98 of rel-3. None shows at the ports under stimulus that
+  and as 95 and 98 of rel-3; 27 is set aside or proved equivalent by
+  sign-off here, and was a survivor in CI (record ci-6). None shows at the ports under stimulus that
   the specification allows, by the reasoning and cycle traces of records
   mut-3, top-35 and mut-5, which are not proofs. Each has an RTL assertion
   of the intended behaviour that catches it in RTL runs (25 only with the
@@ -116,14 +117,16 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   time. Sign-off repeats the runs for gate-level runs and mutants, and the
   testbench builds took most of the partition's whole run (180
   minutes, against 66 in rel-3).
-- CI failed at commit 17edb12 on two steps. The floorplan check found a
-  chain that ended on a synchroniser's first stage, which layout link-15
-  had too; the stitch is mended (commit 50d6011, record rel-5). The
-  partition's function step failed for a cause that the shortened CI
-  output did not show; the same command passed on this machine (record
-  rel-5), and CI now repeats each failed step's lines at the end of its
-  output. CI took 139 minutes there, against an aim of 30, and has not
-  run on this commit here.
+- CI leaves out the partition's mutant check, which the partition's whole
+  sign-off keeps (record ci-6). CI at commit 7791cf4 failed on it alone:
+  25 of 30 caught, since sign-off's own proof of mutant 27 (a bit of the
+  egress queue's pop count that no input reaches) did not end within its
+  34 s CPU limit there, while here it ended within it in every run and
+  the check caught 26 of 30. Whether the check passes in CI's environment
+  is open. The top's mutant check, which CI keeps, draws over the
+  partition's RTL too. CI took 134 minutes at 7791cf4 against an aim of 30;
+  its longest step is now the top's function run (89 minutes there). CI
+  has not been run on this commit here.
 
 Closed since the last version of this page: the slew at each partition's
 `scan_out[19]` pin at the top (the partition's scan output buffers now
