@@ -143,5 +143,6 @@ Open items
        30: sign-off's proof of mutant 27, which no input reaches, did not
        end within its CPU limit there; it did here, 26 of 30). CI now leaves
        that check to the whole sign-off; whether it passes in CI's
-       environment is open. 134 minutes against an aim of 30
+       environment is open. The test command passed all 32 steps here in
+       82 minutes (commit 1bdbb3b), against an aim of 30
      - ci-6

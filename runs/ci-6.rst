@@ -66,9 +66,25 @@ sign-off run keeps it (``make signoff``; rel-5: 26 of 30 and 18 of 20), and
 the top's function step in CI keeps its own mutant check, whose draw covers
 the partition's RTL in the four links as well. Whether the partition's check
 passes in CI's environment is open: it depends on the time sign-off's proof
-of mutant 27 takes there. In so-fn-pat6 the checks that the step keeps had
-ended at 2,464 s with 6 threads, and CI's longest step becomes the top's
-function run (5,318 s at 7791cf4). This CI has not been run here.
+of mutant 27 takes there.
+
+``.ci/run`` in a fresh clone of commit 1bdbb3b, with an empty build folder,
+an empty HOME and ``CI=true``, on this machine with no other work: all 32
+steps passed in 4,918 s (82 min); the machine had at most 20 GB in use.
+
+::
+
+   function-celle_d2d           PASS         0     4681        6
+   function-d2d_link            PASS         0     3731        3
+   bench-resets                 PASS      1909     2928        2
+   bench-resets-rejects         PASS      4837       81        1
+   duration 4918 s (81 min 58 s)
+   32 passed, 0 failed
+
+The partition's function step (lock not applicable in the clone; design,
+bench with 52 of 52 items and coverage passed) ended at 3,731 s, most of it
+in building the bench. The top's step, now the longest, caught 28 of 30
+(survivors 7 and 28) and ended at 4,681 s. The aim of 30 minutes is not met.
 
 CI's failure of the partition's function step at commit 17edb12 was not
 shown in its shortened output (record rel-5); a survivor count like this

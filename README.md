@@ -124,9 +124,9 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   34 s CPU limit there, while here it ended within it in every run and
   the check caught 26 of 30. Whether the check passes in CI's environment
   is open. The top's mutant check, which CI keeps, draws over the
-  partition's RTL too. CI took 134 minutes at 7791cf4 against an aim of 30;
-  its longest step is now the top's function run (89 minutes there). CI
-  has not been run on this commit here.
+  partition's RTL too. The test command passed all 32 steps in 82 minutes
+  in a fresh clone of commit 1bdbb3b here (record ci-6), against an aim of
+  30; its longest step is the top's function run (78 minutes).
 
 Closed since the last version of this page: the slew at each partition's
 `scan_out[19]` pin at the top (the partition's scan output buffers now
