@@ -98,7 +98,9 @@ Findings
        run's windows of consecutive and uniformly random lines (runs rel-4 and rel-5);
        the consecutive windows alone give 3.7120 and 3.7193. The in-order
        request port holds every link behind one that has no header, line or
-       staging credit. Listed in ``signoff/pending``
+       staging credit. Listed in ``signoff/pending``. Bounds over the far
+       end's read delay are in the specification's Request port section
+       (run rate-3)
    * - R12
      - Only the head fence was evaluated, so a drained fence waited behind
        another.
@@ -126,7 +128,11 @@ Findings
      - moderate
      - Credits ride on the quiet direction; budget 40.7 ns.
      - bench run ``loop`` (passes: 3.7120 at the default turnaround, 8.3
-       to 8.4 with the loop beyond the buffer)
+       to 8.4 with the loop beyond the buffer). Open: with the far end
+       reading 6 to 8 ns after a flit's arrival, the loop still inside the
+       buffer (at most 39.5 ns), consecutive lines miss 3.72 on receive, and
+       at 8 ns on transmit (up to 3.7927 and 3.7398, run rate-3), through the
+       in-order request port; the ``loop`` run checks no delay in between
    * - R16
      - Counter SRAMs block M1 to M4 and would cut the strip's horizontal
        tracks.

@@ -404,12 +404,13 @@ Open items
 The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN on top-44 (run rel-5): every check passes but goals, which fails only on the rows of ``signoff/pending``. ``signoff/pending`` holds the top's two rate
 goals.
 
-With uniformly random line addresses the workload run's slowest link takes
-3.8114 core cycles a flit to transmit and 3.7967 to receive (run rel-5), over
-the 3.72 of requirement 3, because the request port issues in order and holds every
-link behind one that has no header, line or staging credit. With
-consecutive line addresses, which reach the four links in turn, the rate is
-met (3.7120 and 3.7193).
+The rate of requirement 3 (a flit every 3.72 core cycles) depends on how
+soon the far end reads the flits it receives, because the request port
+issues in order and a longer read delay leaves fewer header credits. The
+specification's Request port section gives the slowest link's rate for far
+ends that read within 4 ns and within 8 ns of a flit's arrival (runs rel-5,
+rate-2 and rate-3). A far end that reads 6 ns or more after arrival can
+lose the rate on consecutive line addresses too.
 
 The partition's own clock check fails on its share alone (272.7 ps against
 260 ps at SS, the line store memory's clock pin). In place the latest sink

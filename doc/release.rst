@@ -72,7 +72,8 @@ clean clone; the layouts of a clean clone are built by the same commands.
        cycles
      - not met: on consecutive line addresses 3.7120 transmit and 3.7193
        receive cycles per flit, but on uniformly random ones 3.8114 and
-       3.7967 on the slowest link; fences released in 5 cycles. The bench
+       3.7967 on the slowest link (bounds under Open items); fences
+       released in 5 cycles. The bench
        skews each link's lanes by 0 to 3 blocks and runs the links' far ends
        at +100, -100, +50 and 0 ppm
      - rel-5 bench
@@ -109,11 +110,17 @@ Open items
      - Figure and cause
      - Run
    * - Rate with uniformly random line addresses (``signoff/pending``)
-     - 3.8114 transmit and 3.7967 receive core cycles a flit on the slowest
-       link, against 3.72: the in-order request port holds every link behind
-       one that has no header, line or staging credit. Two RTL changes are
-       proposed (record rate-1), not made
-     - rel-5, rate-1
+     - At most 3.85 core cycles a flit in each direction on the slowest
+       link, against 3.72, with the far end reading each received flit
+       within 4 ns of its arrival (sign-off's own figures 3.8114 transmit
+       and 3.7967 receive). With the far end reading up to 8 ns after
+       arrival, the credit loop inside the buffer, at most 4.15 on random
+       lines and 3.80 on consecutive lines, which miss 3.72 on receive from
+       6 ns. The in-order request port holds every link behind one that has
+       no header, line or staging credit, and a longer read delay leaves
+       fewer header credits. Two RTL changes are proposed (record rate-1),
+       not made
+     - rel-5, rate-1, rate-2, rate-3
    * - Partition clock share (own check)
      - 272.7 ps from the partition's ``core_clk`` pin to the line store
        memory's clock pin at SS with the partition alone, against the 260 ps

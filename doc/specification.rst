@@ -378,7 +378,8 @@ flit slots about L - 1 credits are outstanding when a header flit is due at
 full rate, so the header flit can carry D - L writes: three at a loop of 13
 slots (33.3 ns), one at 15 slots (38.4 ns). When fewer fit, it carries those
 that fit, so the write rate falls before the flit rate does. A loop longer
-than D + 1 slots lowers the flit rate in proportion.
+than D + 1 slots lowers the flit rate in proportion. Under the in-order
+request port the flit rate falls earlier, as given under Request port.
 
 Link state
 ----------
@@ -544,10 +545,19 @@ and a third of the groups still carry two writes, so the four links send
 rate-2).
 
 The rate of requirement 3, a flit every 3.72 core cycles on every link in
-each direction, is met with consecutive line addresses and missed with
-uniformly random ones. In the workload run (runs rel-4 and rel-5) the slowest link takes
-3.7120 core cycles a flit to transmit and 3.7193 to receive on consecutive
-lines, and 3.8114 and 3.7967 on random lines.
+each direction, is met with consecutive line addresses only while the far
+end reads each received flit within 5 ns of its arrival. The workload run's
+far ends read after 4 ns. There the slowest link takes at most 3.85 core
+cycles a flit in each direction on uniformly random lines (runs rel-5,
+rate-2 and rate-3, 25 starts). With the far end reading up to 8 ns after
+arrival, and the credit loop still inside the buffer (at most 39.5 ns), it
+takes at most 4.15 in each direction on random lines and 3.80 on
+consecutive lines (run rate-3, twelve starts at each delay from 4 to
+8 ns). From 6 ns consecutive lines miss on receive in some starts, and at
+8 ns on transmit too, which requirement 6 does not allow. A longer read
+delay leaves fewer writes to a header flit (D - L) and fewer header
+credits, and the in-order port then holds every link behind the one that
+waits.
 
 Counters and fences
 -------------------

@@ -30,7 +30,7 @@ went down before they had left the completion queue, and a lane buffer
 overflow during alignment could leave the lanes out of step. Its rate
 criterion was judged on consecutive line addresses only.
 
-Commit 1480945, with both mends and the new layouts, is the candidate for release 1.1 (`doc/release.rst`), and is not declared a release: the top's whole run ends SIGNOFF OPEN on its two rate goals, which stand in `signoff/pending`, since the workload figures miss exit criterion 3 with uniformly random line addresses (3.8114 and 3.7967 core cycles a flit against 3.72). Every other check of both levels passes. The Gray report is within its limits at SS and FF (worst bit 199.7 ps, skew 65.6 ps, record rel-5).
+Commit 1480945, with both mends and the new layouts, is the candidate for release 1.1 (`doc/release.rst`), and is not declared a release: the top's whole run ends SIGNOFF OPEN on its two rate goals, which stand in `signoff/pending`, since the workload figures miss exit criterion 3 with uniformly random line addresses (the size of the miss is under Status). Every other check of both levels passes. The Gray report is within its limits at SS and FF (worst bit 199.7 ps, skew 65.6 ps, record rel-5).
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 | Lane and tx insertion / skew | 380 ps / 60 ps | 215.1 ps / 9.9 ps flat at SS | rel-5 | met |
 | Gray bus bit delay / skew | 480 ps / 200 ps | 199.7 ps / 65.6 ps at SS, 93.2 ps / 31.8 ps at FF, all 72 buses flat | rel-5 | met |
 | SLVT share | <= 35% | 6.4% partition, 14.5% top | rel-5 | met |
-| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.8114 / 3.7967 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone) | rel-5 bench | not met; in `signoff/pending` |
+| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.8114 / 3.7967 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone) | rel-5 bench | not met, bounds under Status; in `signoff/pending` |
 | Fence release | <= 6 cycles | 5 in every trial | rel-5 bench | met |
 | Coverage | 90% of lines and branches | partition 99.1% / 98.1%; top 99.2% / 98.2% | rel-5 | met |
 | Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-5 | met |
@@ -63,15 +63,27 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 
 `signoff/pending` holds two rows: the top's rate goals.
 
-The workload run's figures are the slowest link over its windows of
-consecutive and of uniformly random line addresses: 3.8114 core cycles a
-flit to transmit and 3.7967 to receive (rel-5, as in rel-4), over the 3.72
-of requirement 3. With consecutive lines alone the links meet it (3.7120 and
-3.7193). The request port issues in order, so a request whose link has no
+Requirement 3 asks for a flit every 3.72 core cycles on every link in each
+direction. With uniformly random line addresses the slowest link takes at
+most 3.85 core cycles a flit in each direction while the far end reads each
+received flit within 4 ns of its arrival, as the workload run's far ends do
+(records rate-2 and rate-3 and run rel-5, 25 starts; sign-off's own figures
+are 3.8114 and 3.7967 in rel-5). With the far end reading up to 8 ns after
+arrival, the credit loop still inside the buffer (at most 39.5 ns), it
+takes at most 4.15 in each direction on random lines and 3.80 on
+consecutive lines (record rate-3). Consecutive lines meet 3.72 up to a read
+delay of 5 ns, so requirement 6 (the full rate while the loop fits the
+buffer) is missed from 6 ns. The bench's `loop` run checks only the default
+delay and one beyond the buffer, so no sign-off run sees this.
+
+The request port issues in order, so a request whose link has no
 header, line or staging credit holds every request behind it, also those
 for other links, which then run short of headers and send groups of one or
 two writes (record rate-1; the port took 0.714 to 0.740 writes a cycle over
-twelve starts, record rate-2, against 0.808 with full groups). Record rate-1 proposes two RTL changes (a third
+twelve starts, record rate-2, against 0.808 with full groups). A longer
+far-end read delay leaves fewer writes to a header flit and fewer header
+credits, and the same hold then binds on consecutive lines too (record
+rate-3). Record rate-1 proposes two RTL changes (a third
 slot without a spare header, and eight staging credits); neither is made,
 and neither is shown to reach 3.72.
 
