@@ -98,9 +98,9 @@ Findings
        run's windows of consecutive and uniformly random lines (runs rel-4 and rel-5);
        the consecutive windows alone give 3.7120 and 3.7193. The in-order
        request port holds every link behind one that has no header, line or
-       staging credit. Listed in ``signoff/pending``. Bounds over the far
-       end's read delay are in the specification's Request port section
-       (run rate-3)
+       staging credit. Listed in ``signoff/pending``. Bounds for loops
+       inside the buffer are in the specification's Request port section
+       (runs rate-3 and rate-4)
    * - R12
      - Only the head fence was evaluated, so a drained fence waited behind
        another.
@@ -128,11 +128,16 @@ Findings
      - moderate
      - Credits ride on the quiet direction; budget 40.7 ns.
      - bench run ``loop`` (passes: 3.7120 at the default turnaround, 8.3
-       to 8.4 with the loop beyond the buffer). Open: with the far end
-       reading 6 to 8 ns after a flit's arrival, the loop still inside the
-       buffer (at most 39.5 ns), consecutive lines miss 3.72 on receive, and
-       at 8 ns on transmit (up to 3.7927 and 3.7398, run rate-3), through the
-       in-order request port; the ``loop`` run checks no delay in between
+       to 8.4 with the loop beyond the buffer). Open: with every loop
+       inside the buffer, consecutive lines can miss 3.72 once a loop
+       passes 38.8 ns in transmit or 35.3 ns in receive (up to 3.8492 and
+       3.9496, runs rate-3 and rate-4). Idle slots come from the in-order
+       request port and from links that owe one credit and have no header
+       they can send. Returning that credit at once (run rate-5) does not
+       reach 3.72 near the buffer and, at both ends, trades the writes for
+       credit flits, since a header spends its data flits' credits; the
+       credit rules need changing. The ``loop`` run checks no delay between
+       the default and the buffer
    * - R16
      - Counter SRAMs block M1 to M4 and would cut the strip's horizontal
        tracks.

@@ -404,13 +404,15 @@ Open items
 The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN on top-44 (run rel-5): every check passes but goals, which fails only on the rows of ``signoff/pending``. ``signoff/pending`` holds the top's two rate
 goals.
 
-The rate of requirement 3 (a flit every 3.72 core cycles) depends on how
-soon the far end reads the flits it receives, because the request port
-issues in order and a longer read delay leaves fewer header credits. The
-specification's Request port section gives the slowest link's rate for far
-ends that read within 4 ns and within 8 ns of a flit's arrival (runs rel-5,
-rate-2 and rate-3). A far end that reads 6 ns or more after arrival can
-lose the rate on consecutive line addresses too.
+The rate of requirement 3 (a flit every 3.72 core cycles) depends on the
+credit loop, which depends on how soon the far end reads the flits it
+receives and returns their credits. The specification's Request port
+section gives the slowest link's rate for windows in which every link's
+loop is inside the buffer (records rate-3 and rate-4). Consecutive line
+addresses can miss the rate once the loop passes 38.8 ns in transmit or
+35.3 ns in receive, still inside the buffer, and uniformly random ones miss
+it at every loop measured. No write or read rate is promised beyond the
+flit rate.
 
 The partition's own clock check fails on its share alone (272.7 ps against
 260 ps at SS, the line store memory's clock pin). In place the latest sink

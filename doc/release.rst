@@ -110,17 +110,20 @@ Open items
      - Figure and cause
      - Run
    * - Rate with uniformly random line addresses (``signoff/pending``)
-     - At most 3.85 core cycles a flit in each direction on the slowest
-       link, against 3.72, with the far end reading each received flit
-       within 4 ns of its arrival (sign-off's own figures 3.8114 transmit
-       and 3.7967 receive). With the far end reading up to 8 ns after
-       arrival, the credit loop inside the buffer, at most 4.15 on random
-       lines and 3.80 on consecutive lines, which miss 3.72 on receive from
-       6 ns. The in-order request port holds every link behind one that has
-       no header, line or staging credit, and a longer read delay leaves
-       fewer header credits. Two RTL changes are proposed (record rate-1),
-       not made
-     - rel-5, rate-1, rate-2, rate-3
+     - While all four links' credit loops in a direction are inside the
+       buffer (40.96 ns), at most 4.23 core cycles a flit in each direction
+       on the slowest link with uniformly random lines, against 3.72
+       (sign-off's own figures 3.8114 transmit and 3.7967 receive).
+       Consecutive lines meet 3.72 while the loops are at most 38.8 ns in
+       transmit and 35.3 ns in receive, and can miss it with longer loops
+       inside the buffer (up to 3.8492 and 3.9496), against requirement 6.
+       The in-order request port holds every link behind one that has no
+       header, line or staging credit, and a link that owes one credit and
+       has no header it can send leaves its slot idle. Returning that credit
+       at once was tried (record rate-5) and is not made; near the buffer it
+       trades writes for credit flits. Two RTL changes are proposed (record
+       rate-1), not made
+     - rel-5, rate-1, rate-3, rate-4, rate-5
    * - Partition clock share (own check)
      - 272.7 ps from the partition's ``core_clk`` pin to the line store
        memory's clock pin at SS with the partition alone, against the 260 ps

@@ -377,9 +377,15 @@ skew and 11 ns for the far end and channel, 40.7 ns in all. With a loop of L
 flit slots about L - 1 credits are outstanding when a header flit is due at
 full rate, so the header flit can carry D - L writes: three at a loop of 13
 slots (33.3 ns), one at 15 slots (38.4 ns). When fewer fit, it carries those
-that fit, so the write rate falls before the flit rate does. A loop longer
-than D + 1 slots lowers the flit rate in proportion. Under the in-order
-request port the flit rate falls earlier, as given under Request port.
+that fit, so the write rate falls first. A loop longer than D + 1 slots
+lowers the flit rate in proportion, even with every slot written. Under
+these rules the flit rate also falls inside the buffer, as given under
+Request port. A link whose header does not fit, or that has none, and that
+owes only one credit leaves its slot idle, and the in-order request port
+then holds every link behind one that waits. Filling such slots with credit
+flits keeps about L credits outstanding on average, while a header with one
+write needs at most D - 2, so near the buffer those credit flits take the
+room that the writes need (record rate-5, design review R15).
 
 Link state
 ----------
@@ -528,36 +534,58 @@ links carry 4 x 3/4 / 3.712 = 0.808 writes a cycle. The scheduler fills a
 header flit past its first slot only while another header stays queued, so
 a group of three needs four queued headers. Under head-of-line blocking the
 links that the port is not waiting for run short of headers, and their
-groups shrink before their slots go idle. In the workload run's
-random-address window (10,000 cycles; far ends at +100, -100, +50 and 0 ppm
-answering reads after 20 ns, lanes skewed 0 to 3 blocks, markers every 1,024
-slots) the port accepted 0.714 to 0.740
-writes a cycle over twelve starts (run rate-2). In one of them (run rate-1,
-0.728) header credits held it in 25% of the cycles and staging credits in
-2.2%. The links' groups averaged 2.15 to 2.47 writes, which costs
-about 7% (g / (g + 1) of 0.68 to 0.71 against 0.75). Idle slots (about
-1.1%) and credit flits (about 1.5%) cost 2.5%, and the links sent a flit
-every 3.74 to 3.77 core cycles. A queueing estimate that counts a link as
-losing only when its queue is empty gives the idle slots alone, and so
-understates the loss. With streaming addresses every link always has work,
-and a third of the groups still carry two writes, so the four links send
-0.770 to 0.780 writes a cycle over twelve starts (20,000 cycles each, run
-rate-2).
+groups shrink before their slots go idle. A longer credit loop leaves fewer
+writes to a header flit (D - L, see Credits), and the groups shrink further.
 
-The rate of requirement 3, a flit every 3.72 core cycles on every link in
-each direction, is met with consecutive line addresses only while the far
-end reads each received flit within 5 ns of its arrival. The workload run's
-far ends read after 4 ns. There the slowest link takes at most 3.85 core
-cycles a flit in each direction on uniformly random lines (runs rel-5,
-rate-2 and rate-3, 25 starts). With the far end reading up to 8 ns after
-arrival, and the credit loop still inside the buffer (at most 39.5 ns), it
-takes at most 4.15 in each direction on random lines and 3.80 on
-consecutive lines (run rate-3, twelve starts at each delay from 4 to
-8 ns). From 6 ns consecutive lines miss on receive in some starts, and at
-8 ns on transmit too, which requirement 6 does not allow. A longer read
-delay leaves fewer writes to a header flit (D - L) and fewer header
-credits, and the in-order port then holds every link behind the one that
-waits.
+No write or read rate is promised beyond the flit rate of requirement 3 and
+the group rules of the Credits section. The rates below are typical of the
+workload run (one request offered each cycle, far ends at +100, -100, +50
+and 0 ppm answering reads after 20 ns, lanes skewed 0 to 3 blocks, markers
+every 1,024 slots, windows of 10,000 cycles), twelve starts at each far-end
+read delay (records rate-3 and rate-4). They fall as the far end reads its
+received flits later, and they hold for that far end only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Far end reads a flit after
+     - Writes a cycle, consecutive / random lines
+     - Reads a cycle, consecutive / random lines
+   * - 4 ns (the workload run's)
+     - 0.760 to 0.783 / 0.722 to 0.749
+     - 0.754 to 0.761 / 0.702 to 0.738
+   * - 6 ns
+     - 0.565 to 0.609 / 0.548 to 0.576
+     - 0.719 to 0.735 / 0.680 to 0.709
+   * - 8 ns
+     - 0.495 to 0.527 / 0.466 to 0.496
+     - 0.574 to 0.649 / 0.556 to 0.664
+   * - 10 ns
+     - 0.429 to 0.468 / 0.418 to 0.448
+     - 0.514 to 0.577 / 0.513 to 0.586
+
+The flit rate is given against the credit loop, which the read delay does
+not fix. The loop of one link and direction is the bench's figure: the
+sender's outstanding credits, averaged over the window, times its flit
+interval, which by Little's law is the mean time from spending a credit to
+counting its return, both ends included. A window counts as inside the
+buffer when the loops of all four links in that direction are at most
+40.96 ns. Over the windows of records rate-3 and rate-4 (read delays of 4 to
+12 ns, 74 transmit and 88 receive windows of random lines inside the
+buffer):
+
+* on uniformly random lines the slowest link takes at most 4.23 core cycles
+  a flit in each direction (highest 4.2215 in transmit and 4.1346 in
+  receive), against 3.72;
+* on consecutive lines every link meets 3.72 in every window whose four
+  loops are at most 38.8 ns in transmit and 35.3 ns in receive. Windows
+  inside the buffer with longer loops can miss it, and took up to 3.8492 in
+  transmit and 3.9496 in receive, which requirement 6 does not allow
+  (design review R15).
+
+These bounds are the highest figures measured with the bench's far end,
+which returns credits under the rules of the Credits section. They are not
+a proof, and another far end at the same loop can take longer.
 
 Counters and fences
 -------------------

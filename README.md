@@ -64,28 +64,42 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 `signoff/pending` holds two rows: the top's rate goals.
 
 Requirement 3 asks for a flit every 3.72 core cycles on every link in each
-direction. With uniformly random line addresses the slowest link takes at
-most 3.85 core cycles a flit in each direction while the far end reads each
-received flit within 4 ns of its arrival, as the workload run's far ends do
-(records rate-2 and rate-3 and run rel-5, 25 starts; sign-off's own figures
-are 3.8114 and 3.7967 in rel-5). With the far end reading up to 8 ns after
-arrival, the credit loop still inside the buffer (at most 39.5 ns), it
-takes at most 4.15 in each direction on random lines and 3.80 on
-consecutive lines (record rate-3). Consecutive lines meet 3.72 up to a read
-delay of 5 ns, so requirement 6 (the full rate while the loop fits the
-buffer) is missed from 6 ns. The bench's `loop` run checks only the default
-delay and one beyond the buffer, so no sign-off run sees this.
+direction, and requirement 6 for that rate while the credit loop fits the
+buffer (40.96 ns). The figures below are the bench's, over the workload
+run's windows of records rate-3 and rate-4 (108 starts, far ends reading 4
+to 12 ns after a flit's arrival) in which all four links' loops in a
+direction were inside the buffer. The loop is the bench's figure: credits
+outstanding at the sender times the flit interval, both ends included.
 
-The request port issues in order, so a request whose link has no
-header, line or staging credit holds every request behind it, also those
-for other links, which then run short of headers and send groups of one or
-two writes (record rate-1; the port took 0.714 to 0.740 writes a cycle over
-twelve starts, record rate-2, against 0.808 with full groups). A longer
-far-end read delay leaves fewer writes to a header flit and fewer header
-credits, and the same hold then binds on consecutive lines too (record
-rate-3). Record rate-1 proposes two RTL changes (a third
-slot without a spare header, and eight staging credits); neither is made,
-and neither is shown to reach 3.72.
+- Uniformly random lines: the slowest link takes at most 4.23 core cycles a
+  flit in each direction (highest 4.2215 transmit, 4.1346 receive).
+  Sign-off's own figures, in the workload run's windows of 2,000 cycles at
+  its own far end, are 3.8114 and 3.7967 (rel-5).
+- Consecutive lines: every link meets 3.72 while all four loops are at most
+  38.8 ns in transmit and 35.3 ns in receive. With longer loops inside the
+  buffer some windows miss, up to 3.8492 in transmit and 3.9496 in receive,
+  so requirement 6 is missed. The bench's `loop` run checks only the
+  default read delay and one beyond the buffer, so no sign-off run sees
+  this.
+
+The slots lost are idle slots. The request port issues in order, so a
+request whose link has no header, line or staging credit holds every
+request behind it, also those for other links, which then run short of
+headers and send groups of one or two writes (record rate-1). A link whose
+header does not fit, or that has none, and that owes only one credit
+leaves its slot idle, and a longer loop leaves fewer writes to a header
+flit. Record rate-5 tried returning that one credit in a credit flit: it
+lifts the random-line figures and the receive rate at a 7 ns read delay,
+but misses near the buffer, and at both ends it trades the writes for
+credit flits (0.020 writes a cycle at 10 ns against 0.429). Near the
+buffer a header that spends its data flits' credits leaves a link either
+its flit rate or its write rate, so meeting requirement 6 needs a change
+of the credit rules (data flits spending their own credits, with credit
+flits allowed inside a group), which is not made. No write or read rate is
+promised beyond the flit rate, and the specification's Request port
+section gives typical figures. Record rate-1 proposes two RTL changes (a
+third slot without a spare header, and eight staging credits); neither is
+made.
 
 The top's whole run on top-44 (rel-5) ends SIGNOFF OPEN: every check passes except goals, which fails only on the two rows above. Its timing audit, which ran past the hour in earlier whole runs, ended within the top's patience of 3.
 
