@@ -210,10 +210,11 @@ begin
   return n;
 end;
 
--- credit rule of a header flit: the flit and its data flits
+-- credit rule of a header flit: the flit alone, since each data flit
+-- spends its own credit as it goes
 function fits(s: side_t; data: slot_count_t): boolean;
 begin
-  return transmit[s].outstanding + 1 + data <= DEPTH;
+  return transmit[s].outstanding + 1 <= DEPTH;
 end;
 
 -- leading headers that fit the next header flit
@@ -660,12 +661,16 @@ begin
     go_down(s);
     return;
   end;
-  assert receive[s].expected = 0 "control flit where a data flit is due";
+  assert receive[s].expected = 0 | f.kind = CREDIT "header flit where a data flit is due";
+  assert transmit[s].outstanding >= f.credits "more credits returned than spent";
+  transmit[s].outstanding := transmit[s].outstanding - f.credits;
+  -- a credit flit between data flits leaves the group open
+  if receive[s].expected > 0 then
+    return;
+  end;
   if receive[s].open then
     deliver(s);
   end;
-  assert transmit[s].outstanding >= f.credits "more credits returned than spent";
-  transmit[s].outstanding := transmit[s].outstanding - f.credits;
   if f.kind = HEADER then
     receive[s].used := f.used;
     receive[s].slot := f.slot;
@@ -682,7 +687,14 @@ end;
 
 function data_ready(s: side_t): boolean;
 begin
-  return sending(s) & transmit[s].due > 0;
+  return sending(s) & transmit[s].due > 0 & transmit[s].outstanding < DEPTH;
+end;
+
+-- a data flit without a credit lets a credit flit of two or more go first
+function group_credit_ready(s: side_t): boolean;
+begin
+  return sending(s) & transmit[s].due > 0 & transmit[s].outstanding >= DEPTH
+    & transmit[s].owed >= 2 & transmit[s].outstanding <= DEPTH;
 end;
 
 function header_ready(s: side_t): boolean;
@@ -1027,6 +1039,39 @@ ruleset s: side_t do
     f.bad := false;
     transmit[s].owed := 0;
     transmit[s].closing := false;
+    send_credited(s, f);
+  end;
+
+  rule "send credit flit inside a group"
+    group_credit_ready(s)
+  ==>
+  var f: flit_t;
+  begin
+    undefine f;
+    f.kind := CREDIT;
+    f.used := 0;
+    f.proposal := link[s].epoch;
+    f.credits := transmit[s].owed;
+    f.bad := false;
+    transmit[s].owed := 0;
+    send_credited(s, f);
+  end;
+
+  -- the near end may return a single owed credit in a slot that would stay
+  -- idle; the far end keeps it for its next header
+  rule "send single credit flit"
+    s = NEAR & sending(s) & transmit[s].due = 0 & !transmit[s].closing & take(s) = 0
+    & transmit[s].owed = 1 & transmit[s].outstanding < DEPTH
+  ==>
+  var f: flit_t;
+  begin
+    undefine f;
+    f.kind := CREDIT;
+    f.used := 0;
+    f.proposal := link[s].epoch;
+    f.credits := transmit[s].owed;
+    f.bad := false;
+    transmit[s].owed := 0;
     send_credited(s, f);
   end;
 

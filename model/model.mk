@@ -25,7 +25,7 @@ model-counter:
 # bypass of a read on the write edge
 model-selftest:
 	@mkdir -p $(MODEL_DIR)/selftest
-	@sed 's/return transmit\[s\].outstanding + 1 + data <= DEPTH;/return transmit[s].outstanding + data <= DEPTH;/' \
+	@sed 's/return transmit\[s\].outstanding + 1 <= DEPTH;/return transmit[s].outstanding <= DEPTH;/' \
 	  model/link.m > $(MODEL_DIR)/selftest/link_credit.m
 	@! cmp -s model/link.m $(MODEL_DIR)/selftest/link_credit.m || { echo "model selftest: FAIL, credit rule not found"; exit 1; }
 	@$(MODEL_RUN) link_credit $(MODEL_DIR)/selftest/link_credit.m $(MODEL_DIR)/selftest "extra entry taken by a flit other than a credit flit"

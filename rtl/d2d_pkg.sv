@@ -8,7 +8,7 @@ package d2d_pkg;
   localparam int HDR_CREDITS = 16;
   localparam int LINE_CREDITS = 64;
   localparam int STAGE_CREDITS = 4;
-  localparam int RSP_CREDITS = 4;
+  localparam int RSP_CREDITS = 6;
 
   // link protocol
   localparam int READ_IDS = 32;

@@ -16,20 +16,31 @@ module response_link_buffer (
   output logic         rsp_credit
 );
 
-  // the four beats of credit are held in the beat register at the quarter
-  // point, the first half of a line and one whole line; a beat waits in the
-  // beat register only while the line is full, and a second beat always
-  // finds its first in the half register
+  // The six beats of credit are held in the beat register at the quarter
+  // point, the first half of a line and two whole lines, the head line read
+  // by the merge. A beat waits in the beat register only while both lines
+  // are full, and a second beat always finds its first in the half register.
   logic         beat_held;
   logic         beat_present;
   logic [255:0] half_data;
   logic         half_load;
-  logic         line_load;
+  logic         line_room;
+  logic         line_take;
+  logic         head_from_beat;
+  logic         head_from_next;
+  logic         next_load;
+  logic         next_valid;
+  logic [95:0]  next_hdr;
+  logic [511:0] next_data;
   logic [2:0]   owed;
 
   assign beat_present = beat_valid | beat_held;
   assign half_load = beat_present & !beat_last;
-  assign line_load = beat_present & beat_last & !line_valid;
+  assign line_room = !next_valid | pop;
+  assign line_take = beat_present & beat_last & line_room;
+  assign head_from_next = pop & next_valid;
+  assign head_from_beat = line_take & (!line_valid | (pop & !next_valid));
+  assign next_load = line_take & !head_from_beat;
 
   top_data_register #(
     .WIDTH(256)
@@ -43,11 +54,21 @@ module response_link_buffer (
 
   top_data_register #(
     .WIDTH(608)
+  ) u_next (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(next_load),
+    .d({beat_hdr, beat_data, half_data}),
+    .q({next_hdr, next_data})
+  );
+
+  top_data_register #(
+    .WIDTH(608)
   ) u_line (
     .clk(clk),
     .scan_en(scan_en),
-    .load(line_load),
-    .d({beat_hdr, beat_data, half_data}),
+    .load(head_from_beat | head_from_next),
+    .d(head_from_next ? {next_hdr, next_data} : {beat_hdr, beat_data, half_data}),
     .q({line_hdr, line_data})
   );
 
@@ -55,13 +76,11 @@ module response_link_buffer (
     if (reset) begin
       beat_held <= 1'b0;
       line_valid <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
-      beat_held <= beat_present & beat_last & line_valid;
-      if (line_load) begin
-        line_valid <= 1'b1;
-      end else if (pop) begin
-        line_valid <= 1'b0;
-      end
+      beat_held <= beat_present & beat_last & !line_room;
+      line_valid <= head_from_beat | head_from_next | (line_valid & !pop);
+      next_valid <= next_load | (next_valid & !pop);
     end
   end
 

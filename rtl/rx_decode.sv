@@ -326,8 +326,13 @@ module rx_decode
                      && !(slot_claim[1] && slot_claim[2] && (slot_id[1] == slot_id[2]));
   assign slots_ok = slots_packed && slots_unique && (slot_bad == 3'b000);
 
+  // a credit flit may stand between the data flits of a group, which it leaves open
+  logic mid_credit;
+
+  assign mid_credit = type_credit && (data_due != 2'd0);
+
   always_comb begin
-    protocol_ok = held_all_control && (type_header || type_credit || type_init) && (data_due == 2'd0);
+    protocol_ok = held_all_control && (type_header || type_credit || type_init) && ((data_due == 2'd0) || type_credit);
     if (type_header && !slots_ok) begin
       protocol_ok = 1'b0;
     end
@@ -345,6 +350,7 @@ module rx_decode
   logic       verdict_crc_ok;
   logic       verdict_protocol_ok;
   logic       verdict_closes;
+  logic       verdict_returns;
   logic       verdict_init;
   logic       verdict_checked;
   logic       verdict_own;
@@ -364,6 +370,7 @@ module rx_decode
       verdict_crc_ok <= 1'b0;
       verdict_protocol_ok <= 1'b0;
       verdict_closes <= 1'b0;
+      verdict_returns <= 1'b0;
       verdict_init <= 1'b0;
       verdict_checked <= 1'b0;
       verdict_own <= 1'b0;
@@ -384,7 +391,8 @@ module rx_decode
         verdict_active <= active;
         verdict_crc_ok <= crc_ok;
         verdict_protocol_ok <= protocol_ok;
-        verdict_closes <= type_header || type_credit;
+        verdict_closes <= type_header || (type_credit && !mid_credit);
+        verdict_returns <= type_header || type_credit;
         verdict_init <= type_init;
         verdict_checked <= link_init && (held_init_kind || chain_fresh);
         verdict_credit <= content[CONTENT_CREDIT_LSB +: 8];
@@ -410,7 +418,7 @@ module rx_decode
   // a header or credit flit of the own proposal while initialising comes
   // from an end that came up on an acknowledge of an earlier attempt
   assign init_restart = verdict_own;
-  assign credit_count_valid = verdict_act && verdict_closes;
+  assign credit_count_valid = verdict_act && verdict_returns;
   assign credit_count = verdict_credit;
   assign commit = verdict_act && verdict_closes;
   assign claim_valid = verdict_claim & {3{verdict_act}};
@@ -441,7 +449,7 @@ module rx_decode
       for (int g = 0; g < STAGE_ENTRIES; g++) begin
         group_id[g] <= '0;
       end
-    end else if (control_leave) begin
+    end else if (control_leave && !mid_credit) begin
       logic [1:0] count;
       count = 2'd0;
       group_stale <= '0;
@@ -527,7 +535,7 @@ module rx_decode
       if (verdict_act && verdict_closes) begin
         committed_next = stage_committed + stage_closing - 2'(response_pop);
       end
-      if (control_leave) begin
+      if (control_leave && !mid_credit) begin
         closing_next = stage_open;
         open_next = '0;
       end else begin

@@ -107,7 +107,6 @@ module tx_path
     .slots_read(slots_read),
     .crc_inject(crc_inject),
     .credits_held(credits_held),
-    .egress_arrival(egress_valid),
     .queue_count(queue_count),
     .queue_writes(queue_writes),
     .queue_hdr0(queue_hdr0),

@@ -20,7 +20,6 @@ module tx_scheduler
   input  logic         crc_inject,
   output logic [4:0]   credits_held,
 
-  input  logic         egress_arrival,
   input  logic [4:0]   queue_count,
   input  logic [2:0]   queue_writes,
   input  logic [95:0]  queue_hdr0,
@@ -49,28 +48,24 @@ module tx_scheduler
   // init spacing in core cycles, 3.712 core cycles a flit slot
   localparam int INIT_PERIOD = (INIT_SPACING * 3712 + 999) / 1000;
   localparam int TIMER_BITS = $clog2(INIT_PERIOD);
+  localparam int ACTIVE_CYCLES = 128;
 
   logic [1:0]   slot_count;
-  logic [1:0]   slot_writes;
   logic [2:0]   slot_read;
   logic [4:0]   slot_id [3];
   logic         alloc_pending;
   logic         sealed;
-  logic         claim_idle;
-  logic         alloc_ready_last;
-  logic         alloc_ready_rise;
   logic         seal_now;
   logic [95:0]  entry_hdr;
   logic         entry_write;
   logic         entry_present;
   logic         entry_spare;
-  logic         entry_credit;
   logic         entry_ready;
   logic         claim_write;
   logic         start_alloc;
   logic         alloc_transfer;
   logic [1:0]   prefix_writes [4];
-  logic [2:0]   prefix_fits;
+  logic         flit_credit;
   logic [1:0]   send_count;
   logic [1:0]   send_writes;
 
@@ -81,6 +76,8 @@ module tx_scheduler
   logic [4:0]   returned;
   logic [7:0]   credit_sent;
   logic         owed_two;
+  logic         owed_one;
+  logic [6:0]   active_timer;
   logic         credit_allowed;
 
   logic [1:0]   data_remaining;
@@ -140,31 +137,16 @@ module tx_scheduler
   // past the first slot a write joins only while another entry stays queued,
   // so a link short of writes sends smaller groups rather than idle slots
   assign entry_spare = (slot_count == 2'd0) || !entry_write || (5'(slot_count) + 5'd2 <= queue_count);
-  // writes join whatever the credits, and the header flit takes as many as fit
-  // when it goes. A read joins only while the slots before it fit, so the
-  // slots left behind are always writes.
-  assign entry_credit = entry_write || ((6'(outstanding_now) + 6'(slot_writes) + 6'd1) <= 6'(CREDITS));
-  assign entry_ready = link_up && entry_present && entry_spare && entry_credit && !alloc_pending && (entry_write || alloc_ready);
+  assign entry_ready = link_up && entry_present && entry_spare && !alloc_pending && (entry_write || alloc_ready);
 
-  // leading slots that fit with their data flits
+  // every flit spends one credit as it goes, the header flit for itself alone
   assign prefix_writes[0] = 2'd0;
   for (genvar j = 0; j < 3; j++) begin : g_prefix
     assign prefix_writes[j+1] = prefix_writes[j] + 2'(!slot_read[j]);
-    assign prefix_fits[j] = (slot_count > 2'(j)) && ((6'(outstanding_now) + 6'(prefix_writes[j+1]) + 6'd1) <= 6'(CREDITS));
   end
 
-  always_comb begin
-    if (prefix_fits[2]) begin
-      send_count = 2'd3;
-    end else if (prefix_fits[1]) begin
-      send_count = 2'd2;
-    end else if (prefix_fits[0]) begin
-      send_count = 2'd1;
-    end else begin
-      send_count = 2'd0;
-    end
-  end
-
+  assign flit_credit = outstanding_now < 5'(CREDITS);
+  assign send_count = flit_credit ? slot_count : 2'd0;
   assign send_writes = prefix_writes[send_count];
 
   // a flit chosen in the same cycle goes first, the claim is made again next cycle
@@ -175,15 +157,6 @@ module tx_scheduler
   assign seal_now = ((slot_count != '0) && !alloc_pending && !entry_ready) ||
                     ((claim_write || alloc_transfer) && ((slot_count == 2'd2) || (5'(slot_count) + 5'd1 >= queue_count)));
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      alloc_ready_last <= 1'b0;
-    end else begin
-      alloc_ready_last <= alloc_ready;
-    end
-  end
-
-  assign alloc_ready_rise = alloc_ready && !alloc_ready_last;
   assign alloc_valid = alloc_pending && link_up;
   assign alloc_transfer = alloc_valid && alloc_ready;
   assign queue_claim = alloc_transfer;
@@ -192,21 +165,15 @@ module tx_scheduler
   always_ff @(posedge clk) begin
     if (reset || !link_up) begin
       slot_count <= '0;
-      slot_writes <= '0;
       alloc_pending <= 1'b0;
       sealed <= 1'b0;
-      claim_idle <= 1'b0;
     end else begin
       alloc_pending <= start_alloc;
       sealed <= !issue_header && (sealed || seal_now);
-      // no entry could be claimed, and nothing has happened that could let one
-      claim_idle <= !entry_ready && !egress_arrival && !credit_count_valid && !issue_header;
       if (issue_header) begin
         slot_count <= slot_count - send_count;
-        slot_writes <= slot_writes - send_writes;
       end else if (claim_write) begin
         slot_count <= slot_count + 2'd1;
-        slot_writes <= slot_writes + 2'd1;
       end else if (alloc_transfer) begin
         slot_count <= slot_count + 2'd1;
       end
@@ -256,13 +223,13 @@ module tx_scheduler
   logic [4:0] sent_credit;
 
   assign returned_next = credit_count_valid ? credit_count[4:0] : returned;
-  assign sent_header = sent + 5'd1 + 5'(send_writes);
+  assign sent_header = sent + 5'd1;
   assign sent_credit = sent + 5'd1;
 
   always_comb begin
     if (issue_header) begin
       outstanding_next = sent_header - returned_next;
-    end else if (issue_credit) begin
+    end else if (issue_credit || issue_data) begin
       outstanding_next = sent_credit - returned_next;
     end else begin
       outstanding_next = sent - returned_next;
@@ -279,10 +246,11 @@ module tx_scheduler
       returned <= '0;
       credit_sent <= '0;
       owed_two <= 1'b0;
+      owed_one <= 1'b0;
     end else begin
       if (issue_header) begin
         sent <= sent_header;
-      end else if (issue_credit) begin
+      end else if (issue_credit || issue_data) begin
         sent <= sent_credit;
       end
       outstanding <= outstanding_next;
@@ -291,6 +259,7 @@ module tx_scheduler
         credit_sent <= slots_read;
       end
       owed_two <= !(issue_header || issue_credit) && ((slots_read - credit_sent) >= 8'd2);
+      owed_one <= !(issue_header || issue_credit) && (slots_read != credit_sent) && (active_timer != '0);
     end
   end
 
@@ -301,6 +270,19 @@ module tx_scheduler
       credits_held <= '0;
     end else begin
       credits_held <= 5'(CREDITS) - outstanding;
+    end
+  end
+
+  // A single owed credit goes in a slot that would stay idle only for
+  // ACTIVE_CYCLES after the last header or data flit, so that two quiet ends
+  // that both return single credits stop trading credit flits.
+  always_ff @(posedge clk) begin
+    if (reset || !link_up) begin
+      active_timer <= '0;
+    end else if (issue_header || issue_data) begin
+      active_timer <= 7'(ACTIVE_CYCLES - 1);
+    end else if (active_timer != '0) begin
+      active_timer <= active_timer - 7'd1;
     end
   end
 
@@ -354,9 +336,14 @@ module tx_scheduler
   end
 
   // flit choice
-  assign data_ready = link_up && (data_remaining != '0) && line_waiting;
+  // A data flit without a credit waits in its group. If two credits are owed
+  // by then, a credit flit goes into the extra entry, so that two ends that
+  // both wait in a group still return each other's credits.
+  assign data_ready = link_up && (data_remaining != '0) && line_waiting && flit_credit;
   assign header_ready = link_up && sealed && !alloc_pending && (data_remaining == '0) && (send_count != '0);
-  assign credit_ready = link_up && (send_count == '0) && !alloc_pending && claim_idle && !alloc_ready_rise && (data_remaining == '0) && (needs_close || owed_two) && credit_allowed;
+  assign credit_ready = link_up && credit_allowed &&
+                        ((!header_ready && (data_remaining == '0) && (needs_close || owed_two || owed_one)) ||
+                         ((data_remaining != '0) && !flit_credit && owed_two));
   assign init_ready = !link_up && link_init && (init_timer == '0);
 
   // a local copy keeps the link state off the fifo write, which enables the
@@ -398,7 +385,7 @@ module tx_scheduler
   always_comb begin
     content = '0;
     for (int j = 0; j < 3; j++) begin
-      if (2'(j) < send_count) begin
+      if (header_ready && (2'(j) < send_count)) begin
         content[SLOT_BITS*j] = 1'b1;
         content[SLOT_BITS*j+1 +: 8] = link_epoch;
         content[SLOT_BITS*j+9 +: 6] = slot_read[j] ? {1'b0, slot_id[j]} : 6'h0;
@@ -417,7 +404,7 @@ module tx_scheduler
   always_comb begin
     if (!link_up) begin
       flit_type = TYPE_INIT;
-    end else if (send_count != '0) begin
+    end else if (header_ready) begin
       flit_type = TYPE_HEADER;
     end else begin
       flit_type = TYPE_CREDIT;
@@ -603,7 +590,9 @@ module tx_scheduler
   end
   assign reset_seen = (reset_seen_edges == 3'd4);
 
-  header_within_credits: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue_header |-> (6'(outstanding_now) + 6'(send_writes) + 6'd1 <= 6'(CREDITS)));
+  header_within_credits: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue_header |-> (outstanding_now < 5'(CREDITS)));
+  data_within_credits: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue_data |-> (outstanding_now < 5'(CREDITS)));
+  credit_flit_returns_credit: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue_credit |-> (needs_close || (slots_read != credit_sent)));
   credit_flit_within_credits: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) issue_credit |-> credit_allowed);
   outstanding_bound: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) outstanding <= 5'(CREDITS + 1));
   one_choice: assert property (@(posedge clk) disable iff (!reset_seen || (reset !== 1'b0)) $onehot0({data_ready, header_ready, credit_ready, init_ready}));

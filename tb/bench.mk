@@ -60,7 +60,8 @@ BENCH_RESET_BAD := +test=reset_first,+bad=closed:'before the counters were clear
 	+test=overrun,+bad=overrun_up:'is not up [0-9]+ ns after its far end came up' \
 	+test=overrun,+bad=overrun_lanes:'is up after the lane buffer overflow with lanes locked' \
 	+test=overrun,+bad=overrun_again:'went down again after it came up from the lane buffer overflow' \
-	+test=overrun,+bad=overrun_downs:'grew by only [0-9]+ for the lane buffer overflow'
+	+test=overrun,+bad=overrun_downs:'grew by only [0-9]+ for the lane buffer overflow' \
+	+test=loop,+bad=single_window:'link [0-9] went down at the far end'
 
 .PHONY: bench-resets bench-resets-selftest
 bench-resets: $(BENCH_DIR)/obj/bench

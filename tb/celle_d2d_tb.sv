@@ -1953,7 +1953,7 @@ module celle_d2d_tb;
     string rule;
     case (kind)
       1: rule = "a data flit that no slot announced";
-      2: rule = "a credit flit where a data flit is due";
+      2: rule = "a header flit where a data flit is due";
       default: rule = "type bytes that differ between lanes";
     endcase
     step($sformatf("far end %0d sends %s", link, rule), 8000.0);
@@ -2538,39 +2538,66 @@ module celle_d2d_tb;
     overruns();
   endtask
 
+  // one window of consecutive writes (transmit) or reads (receive) at a far-end turnaround
+  task automatic loop_window(int turnaround_ns, bit reads, int window_cycles, output real rate [4], output real loop_ns [4]);
+    for (int n = 0; n < 4; n++) far_turnaround(n, turnaround_ns);
+    if (reads) stream(100, 0, 1.0);
+    else stream(0, 100, 1.0);
+    wait_cycles(300);
+    open_window();
+    if (reads) sample_far_credits = 1'b1;
+    else start_credit_poll();
+    wait_cycles(window_cycles);
+    window_open = 1'b0;
+    if (reads) sample_far_credits = 1'b0;
+    else stop_credit_poll();
+    for (int n = 0; n < 4; n++) begin
+      if (reads) begin
+        rate[n] = cycles_per_flit(window_sent[n], first_sent[n], last_sent[n]);
+        loop_ns[n] = far_outstanding_sum[n] / real'(far_credit_samples > 0 ? far_credit_samples : 1) * rate[n] * period_ns;
+      end else begin
+        rate[n] = cycles_per_flit(window_received[n], first_received[n], last_received[n]);
+        loop_ns[n] = block_outstanding_sum[n] / real'(block_credit_samples[n] > 0 ? block_credit_samples[n] : 1) * rate[n] * period_ns;
+      end
+      $display("far-end turnaround %0d ns, %s, link %0d: credit loop %0.1f ns, %0.4f core cycles per flit", turnaround_ns,
+               reads ? "reads" : "writes", n, loop_ns[n], rate[n]);
+    end
+    quiesce();
+    if (!reads) fence_open_domains();
+  endtask
+
+  // Full rate at the default turnaround, and in both directions at a turnaround that brings the
+  // loop near the buffer; then a falling rate with the loop beyond it. The long windows hold about
+  // three markers, so that one marker slot does not read as a rate miss.
   task automatic run_loop();
-    real rate [2][4];
-    real loop_ns [2][4];
+    int turnarounds [3] = '{4, 10, 10};
+    bit reads [3] = '{1'b0, 1'b0, 1'b1};
+    int windows [3] = '{1000, 10000, 10000};
+    real rate [4];
+    real loop_ns [4];
     real worst = 0.0;
     real best_slow = 1.0e6;
-    int window_cycles = 1000;
     step("bring-up", 12000.0);
     bring_up(4'hF);
-    for (int setting = 0; setting < 2; setting++) begin
-      step(setting == 0 ? "loop at default turnaround" : "loop beyond the buffer", 3.0 * window_cycles * period_ns + 10000.0);
-      for (int n = 0; n < 4; n++) far_turnaround(n, setting == 0 ? 4 : 60);
-      stream(0, 100, 1.0);
-      wait_cycles(200);
-      open_window();
-      start_credit_poll();
-      wait_cycles(window_cycles);
-      window_open = 1'b0;
-      stop_credit_poll();
+    for (int i = 0; i < 3; i++) begin
+      step($sformatf("%s at turnaround %0d ns", reads[i] ? "reads" : "writes", turnarounds[i]), 3.0 * windows[i] * period_ns + 10000.0);
+      loop_window(turnarounds[i], reads[i], windows[i], rate, loop_ns);
       for (int n = 0; n < 4; n++) begin
-        rate[setting][n] = cycles_per_flit(window_received[n], first_received[n], last_received[n]);
-        loop_ns[setting][n] = block_outstanding_sum[n] / real'(block_credit_samples[n] > 0 ? block_credit_samples[n] : 1) * rate[setting][n] * period_ns;
-        $display("far-end turnaround %0d ns, link %0d: credit loop %0.1f ns, %0.4f core cycles per flit", setting == 0 ? 4 : 60, n, loop_ns[setting][n], rate[setting][n]);
+        if (loop_ns[n] > LANE_BUFFER_DEPTH * LANE_PERIOD_NS)
+          fail($sformatf("link %0d: the turnaround of %0d ns gave a loop of %0.1f ns, beyond the buffer", n, turnarounds[i], loop_ns[n]));
+        if (rate[n] > FULL_RATE_CYCLES)
+          fail($sformatf("link %0d %s at a loop of %0.1f ns (turnaround %0d ns, depth %0d): %0.4f cycles per flit, over %0.2f", n,
+                         reads[i] ? "receives" : "transmits", loop_ns[n], turnarounds[i], LANE_BUFFER_DEPTH, rate[n], FULL_RATE_CYCLES));
+        if (rate[n] > worst) worst = rate[n];
       end
-      quiesce();
-      fence_open_domains();
+    end
+    step("writes beyond the buffer", 3.0 * 1000 * period_ns + 10000.0);
+    loop_window(60, 1'b0, 1000, rate, loop_ns);
+    for (int n = 0; n < 4; n++) begin
+      if (rate[n] < best_slow) best_slow = rate[n];
+      if (loop_ns[n] <= LANE_BUFFER_DEPTH * LANE_PERIOD_NS) fail($sformatf("link %0d: the raised turnaround gave a loop of only %0.1f ns", n, loop_ns[n]));
     end
     for (int n = 0; n < 4; n++) far_turnaround(n, 4);
-    for (int n = 0; n < 4; n++) begin
-      if (rate[0][n] > worst) worst = rate[0][n];
-      if (rate[1][n] < best_slow) best_slow = rate[1][n];
-      if (loop_ns[1][n] <= LANE_BUFFER_DEPTH * LANE_PERIOD_NS) fail($sformatf("link %0d: the raised turnaround gave a loop of only %0.1f ns", n, loop_ns[1][n]));
-    end
-    if (worst > FULL_RATE_CYCLES) fail($sformatf("the credit loop at depth %0d does not hold full rate: %0.4f cycles per flit", LANE_BUFFER_DEPTH, worst));
     if (best_slow < 1.2 * worst) fail($sformatf("the rate did not fall with the loop beyond the buffer: %0.4f against %0.4f", best_slow, worst));
   endtask
 
@@ -2804,6 +2831,13 @@ module celle_d2d_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("bad=%s", bad_input));
     core_alone_start = $test$plusargs("core_alone");
+    // a far end that allows no single-credit flit at all
+    if (bad_input == "single_window") begin
+      u_far0.single_credit_window_ps = 0;
+      u_far1.single_credit_window_ps = 0;
+      u_far2.single_credit_window_ps = 0;
+      u_far3.single_credit_window_ps = 0;
+    end
     for (int d = 0; d < 256; d++) begin
       release_count[d] = 0;
       release_cycle[d] = 0;

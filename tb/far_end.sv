@@ -78,6 +78,11 @@ module far_end
   int skew [LANES] = '{default: 0};
   int offset [LANES] = '{default: 0};
   longint turnaround_ps = 4000;
+  // arrival of the near end's last header or data flit; a credit flit that returns one
+  // credit and closes no group must come within 48 slots of it (128 core cycles and the
+  // transmit FIFO, with margin)
+  longint single_credit_window_ps = 48 * 2560;
+  longint traffic_arrival = -1;
   longint response_latency_ps = 20000;
   bit read_paused = 1'b0;
   bit completions_held = 1'b0;
@@ -264,6 +269,7 @@ module far_end
     credit_count_sent = 0;
     dut_count_received = 0;
     dut_credited = 0;
+    traffic_arrival = -1;
     tx_crc = CRC_INIT;
     rx_crc = CRC_INIT;
     receive_buffer.delete();
@@ -479,9 +485,9 @@ module far_end
       protocol_error("header flit with no valid slot");
       return;
     end
-    // a group with data keeps one credit for its closing flit; a group
-    // without data needs no closing flit and takes effect at once
-    if (bound + 1 + data > DEPTH) begin
+    // a header flit spends one credit, and each of its data flits one more as
+    // it goes; a group without data needs no closing flit and takes effect at once
+    if (bound + 1 > DEPTH) begin
       protocol_error("header flit sent beyond its credits");
       return;
     end
@@ -507,8 +513,13 @@ module far_end
         protocol_error("data flit that no slot announced");
         return;
       end
+      if (entry.bound + 1 > DEPTH) begin
+        protocol_error("data flit sent beyond its credits");
+        return;
+      end
       rx_lines[rx_line_count] = entry.vector;
       rx_line_count++;
+      traffic_arrival = entry.arrival;
       rx_data_due--;
       rx_crc = crc_flit(rx_crc, entry.vector);
       return;
@@ -543,8 +554,8 @@ module far_end
       protocol_error("unknown flit type");
       return;
     end
-    if (rx_data_due != 0) begin
-      protocol_error("control flit where a data flit is due");
+    if (rx_data_due != 0 && kind != TYPE_CREDIT) begin
+      protocol_error("header flit where a data flit is due");
       return;
     end
     expected = crc_flit(rx_crc, zeroed);
@@ -571,9 +582,31 @@ module far_end
     dut_count_received = int'(content[CONTENT_CREDIT_LSB +: 8]);
     update_credits_held();
 
+    // a credit flit between the data flits of a group leaves it open
+    if (kind == TYPE_CREDIT && rx_data_due != 0) begin
+      if (returned < 2) begin
+        protocol_error("credit flit inside a group that returns fewer than two credits");
+        return;
+      end
+      if (entry.bound > DEPTH) begin
+        protocol_error("credit flit sent beyond its credits");
+        return;
+      end
+      for (int i = 0; i < 3; i++)
+        if (content[111*i]) begin
+          protocol_error("credit flit with a valid slot");
+          return;
+        end
+      return;
+    end
+
     if (kind == TYPE_CREDIT) begin
-      if (!rx_group_open && returned < 2) begin
-        protocol_error("credit flit that closes no group and returns fewer than two credits");
+      if (!rx_group_open && returned < 1) begin
+        protocol_error("credit flit that closes no group and returns no credit");
+        return;
+      end
+      if (!rx_group_open && returned == 1 && (traffic_arrival < 0 || entry.arrival - traffic_arrival > single_credit_window_ps)) begin
+        protocol_error($sformatf("credit flit that returns one credit %0d ns after the last header or data flit", (entry.arrival - traffic_arrival) / 1000));
         return;
       end
       if (entry.bound > DEPTH || (entry.bound == DEPTH && returned < 2)) begin
@@ -586,6 +619,7 @@ module far_end
       accept_group(now);
 
     if (kind == TYPE_HEADER) begin
+      traffic_arrival = entry.arrival;
       decode_header_slots(content, entry.bound, now);
     end else begin
       for (int i = 0; i < 3; i++)
@@ -836,10 +870,10 @@ module far_end
       bit completion_fits;
       read_fits = read_index < read_responses.size()
         && read_responses[read_index].ready <= now
-        && outstanding + 1 + data + 1 <= limit;
+        && outstanding + 1 <= limit;
       completion_fits = !completions_held && completion_index < completions.size()
         && completions[completion_index].ready <= now
-        && outstanding + 1 + data <= limit;
+        && outstanding + 1 <= limit;
       if (read_fits && completion_fits) begin
         if (completions[completion_index].ready < read_responses[read_index].ready)
           read_fits = 1'b0;
@@ -968,7 +1002,7 @@ module far_end
     end else if (violation == VIOLATION_EARLY_CLOSE && tx_line_index == 0 && tx_line_count > 0) begin
       violation = VIOLATION_NONE;
       tx_slots = '{default: '0};
-      tx_vector = control_flit(TYPE_CREDIT, tx_slots, slots_read, epoch, 1'b0);
+      tx_vector = control_flit(TYPE_HEADER, tx_slots, slots_read, epoch, 1'b0);
       tx_line_count = 0;
       tx_group_open = 1'b0;
       tx_control = 1'b1;
@@ -976,12 +1010,24 @@ module far_end
       seal_control(tx_vector, tx_crc);
       tx_crc = CRC_INIT;
       credit_count_sent = slots_read;
-      $display("%t far_end %0d: credit flit where a data flit is due", $realtime, LINK);
+      $display("%t far_end %0d: header flit where a data flit is due", $realtime, LINK);
     end else if (tx_line_index < tx_line_count) begin
-      tx_vector = tx_lines[tx_line_index];
-      tx_line_index++;
-      tx_crc = crc_flit(tx_crc, tx_vector);
-      tx_written = 1'b1;
+      // a data flit waits for its credit, and a credit flit that returns two
+      // or more may go in the meantime, into the extra entry if need be
+      if (overrunning || outstanding < DEPTH) begin
+        tx_vector = tx_lines[tx_line_index];
+        tx_line_index++;
+        tx_crc = crc_flit(tx_crc, tx_vector);
+        tx_written = 1'b1;
+      end else if (owed >= 2 && outstanding <= DEPTH) begin
+        tx_slots = '{default: '0};
+        tx_vector = control_flit(TYPE_CREDIT, tx_slots, slots_read, epoch, 1'b0);
+        tx_control = 1'b1;
+        tx_written = 1'b1;
+        seal_control(tx_vector, tx_crc);
+        tx_crc = CRC_INIT;
+        credit_count_sent = slots_read;
+      end
     end else begin
       choose_responses(now, tx_slots, count);
       if (count > 0) begin
