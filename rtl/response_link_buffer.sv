@@ -20,6 +20,9 @@ module response_link_buffer (
   // point, the first half of a line and two whole lines, the head line read
   // by the merge. A beat waits in the beat register only while both lines
   // are full, and a second beat always finds its first in the half register.
+  // The line registers load from their own state alone, so that the merge's
+  // pop, which follows rsp_ready, reaches only the head's valid flag; a
+  // popped head stays empty for one cycle before the second line moves up.
   logic         beat_held;
   logic         beat_present;
   logic [255:0] half_data;
@@ -36,10 +39,10 @@ module response_link_buffer (
 
   assign beat_present = beat_valid | beat_held;
   assign half_load = beat_present & !beat_last;
-  assign line_room = !next_valid | pop;
+  assign line_room = !next_valid | !line_valid;
   assign line_take = beat_present & beat_last & line_room;
-  assign head_from_next = pop & next_valid;
-  assign head_from_beat = line_take & (!line_valid | (pop & !next_valid));
+  assign head_from_next = !line_valid & next_valid;
+  assign head_from_beat = line_take & !line_valid & !next_valid;
   assign next_load = line_take & !head_from_beat;
 
   top_data_register #(
@@ -80,7 +83,7 @@ module response_link_buffer (
     end else begin
       beat_held <= beat_present & beat_last & !line_room;
       line_valid <= head_from_beat | head_from_next | (line_valid & !pop);
-      next_valid <= next_load | (next_valid & !pop);
+      next_valid <= next_load | (next_valid & !head_from_next);
     end
   end
 
