@@ -87,13 +87,19 @@ module response_link_buffer (
     end
   end
 
-  // a popped line frees two beats, returned one pulse a cycle
+  // A popped line frees two beats, returned one pulse a cycle. The pop is
+  // registered first, so that rsp_ready reaches no counter; the credits
+  // come back one cycle later for it.
+  logic popped;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      popped <= 1'b0;
       owed <= 3'd0;
       rsp_credit <= 1'b0;
     end else begin
-      owed <= owed + (pop ? 3'd2 : 3'd0) - ((owed != 3'd0) ? 3'd1 : 3'd0);
+      popped <= pop;
+      owed <= owed + (popped ? 3'd2 : 3'd0) - ((owed != 3'd0) ? 3'd1 : 3'd0);
       rsp_credit <= (owed != 3'd0);
     end
   end
