@@ -127,17 +127,16 @@ Findings
        control slot and the FIFO latency.
      - moderate
      - Credits ride on the quiet direction; budget 40.7 ns.
-     - bench run ``loop`` (passes: 3.7120 at the default turnaround, 8.3
-       to 8.4 with the loop beyond the buffer). Open: with every loop
-       inside the buffer, consecutive lines can miss 3.72 once a loop
-       passes 38.8 ns in transmit or 35.3 ns in receive (up to 3.8492 and
-       3.9496, runs rate-3 and rate-4). Idle slots come from the in-order
-       request port and from links that owe one credit and have no header
-       they can send. Returning that credit at once (run rate-5) does not
-       reach 3.72 near the buffer and, at both ends, trades the writes for
-       credit flits, since a header spends its data flits' credits; the
-       credit rules need changing. The ``loop`` run checks no delay between
-       the default and the buffer
+     - bench run ``loop`` (passes: 3.7120 at the default turnaround; at a
+       10 ns far-end read delay, with every loop inside the buffer, at most
+       3.7189 on writes (loops 38.6 to 40.1 ns) and 3.7185 on reads, three
+       starts, run rate-6; 8.3 to 8.4 with the loop beyond the buffer). The
+       loop run failed on the RTL of commit e569cdf, 3.7384 to 3.7595 on
+       writes at 10 ns (three starts). Later finding: with a header flit
+       spending its data flits' credits, a link near the buffer kept either
+       its flit rate or its write rate (runs rate-3 to rate-5); fixed by
+       per-flit credits, credit flits inside a group, single credits in idle
+       slots and six response beats (run rate-6)
    * - R16
      - Counter SRAMs block M1 to M4 and would cut the strip's horizontal
        tracks.
@@ -282,5 +281,7 @@ Found during the work
        once, which the deadlock argument ruled out.
      - minor
      - D of at least 3 is stated (the range is 4 to 16), and the argument
-       is corrected; the link does not stop.
+       is corrected; the link does not stop. Since each flit spends its own
+       credit (run rate-6) a header flit needs one credit, and the argument
+       holds from D = 2.
      - link model at D = 3

@@ -8,8 +8,12 @@ time the block. Port behaviour is in the interface document, and the
 register map and reset effects are in the specification.
 
 Every figure names the run record that made it. The figures are those of
-layouts link-16 and top-44 of run rel-5, unless a row says otherwise. The
-partition has SIGNOFF PASS on link-16; the top's whole run on top-44 ends SIGNOFF OPEN, every check passing but its two rate goals (see Open items).
+layouts link-16 and top-44 of run rel-5, unless a row says otherwise, and
+belong to the RTL of commit 1480945. The link credit rules and the top's
+response buffer changed since (commits 4c2e546 to ae49bf9); the partition
+of that RTL is laid out as link-17 (run rel-6), and the top has no
+repaired layout of it yet, so outline, pins, timing and power of the
+current RTL are not yet given here (see Open items).
 
 Outline and pins
 ----------------
@@ -369,6 +373,18 @@ Every path between two asynchronous clocks is bounded by a maximum delay
 (480 ps for lane and transmit crossings), with its hold check cut. The
 constraints document gives every exception with its reason.
 
+Far end of each link
+--------------------
+
+The memory die's end of each link must follow the specification's Flits,
+CRC chain and Credits sections. Each flit spends its own credit, a data
+flit without a credit waits, and a credit flit may stand between the data
+flits of a group. A far end built to rules under which a header flit
+spends its data flits' credits and a credit flit closes every group takes
+such a credit flit for a protocol error. The far end need not return single
+credits, which this block does in idle slots for 128 core cycles after its
+last header or data flit.
+
 Rules for the fabric ports
 --------------------------
 
@@ -401,17 +417,22 @@ the outcome of every case where requests meet.
 Open items
 ----------
 
-The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN on top-44 (run rel-5): every check passes but goals, which fails only on the rows of ``signoff/pending``. ``signoff/pending`` holds the top's two rate
-goals.
+The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN
+on top-44 (run rel-5), every check passing but goals, which fails only on
+the rows of ``signoff/pending`` (the top's two rate goals). These are runs
+of the RTL of commit 1480945. For the current RTL the partition's whole
+sign-off on link-17 is run rel-6, and the top is neither laid out nor
+signed off (record rel-6).
 
 The rate of requirement 3 (a flit every 3.72 core cycles) depends on the
 credit loop, which depends on how soon the far end reads the flits it
 receives and returns their credits. The specification's Request port
 section gives the slowest link's rate for windows in which every link's
-loop is inside the buffer (records rate-3 and rate-4). Consecutive line
-addresses can miss the rate once the loop passes 38.8 ns in transmit or
-35.3 ns in receive, still inside the buffer, and uniformly random ones miss
-it at every loop measured. No write or read rate is promised beyond the
+loop is inside the buffer (record rate-6). Consecutive line addresses keep
+the rate in transmit at every such loop and in receive up to 37.9 ns, and
+can miss it in receive at loops of about 40 ns. Uniformly random addresses
+miss it at every loop measured, by up to 3.78 core cycles a flit in
+transmit and 3.93 in receive. No write or read rate is promised beyond the
 flit rate.
 
 The partition's own clock check fails on its share alone (272.7 ps against

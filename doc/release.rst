@@ -1,12 +1,21 @@
 Release 1.1 candidate
 =====================
 
-The design at commit 1480945 is the candidate for release 1.1: the RTL, the
-constraints and the flow that build layouts link-16 (``d2d_link``) and
-top-44 (``celle_d2d``). It is not declared a release. In run rel-5 the
-partition has SIGNOFF PASS; the top's whole run ends SIGNOFF OPEN, every check passing but the rate goals. The top's two rate goals fail
-with uniformly random line addresses and stand in ``signoff/pending``, so
-exit criterion 3 is missed.
+The design at commit 1480945 was the candidate for release 1.1: the RTL,
+the constraints and the flow that build layouts link-16 (``d2d_link``) and
+top-44 (``celle_d2d``). It was not declared a release. In run rel-5 the
+partition has SIGNOFF PASS; the top's whole run ends SIGNOFF OPEN, every
+check passing but the rate goals, which fail with uniformly random line
+addresses and stand in ``signoff/pending``, so exit criterion 3 is missed.
+
+Commits 4c2e546, 510a9ae and ae49bf9 change the link's credit rules and the
+top's response buffer (record rate-6), so that candidate's layouts no
+longer match the RTL. The partition of the new RTL has its whole sign-off
+in run rel-6 on layout link-17; the top has no repaired layout of it yet
+and no sign-off (record rel-6). No candidate stands until both levels of
+the current RTL are signed off. The sections below describe the candidate
+of commit 1480945 and run rel-5, except the open items, which give the
+current figures.
 
 Release 1.0, declared at commit 58b0ed9 (run rel-3, both levels SIGNOFF
 PASS), stands as it was signed off, with two defects of the partition that
@@ -110,20 +119,17 @@ Open items
      - Figure and cause
      - Run
    * - Rate with uniformly random line addresses (``signoff/pending``)
-     - While all four links' credit loops in a direction are inside the
-       buffer (40.96 ns), at most 4.23 core cycles a flit in each direction
-       on the slowest link with uniformly random lines, against 3.72
-       (sign-off's own figures 3.8114 transmit and 3.7967 receive).
-       Consecutive lines meet 3.72 while the loops are at most 38.8 ns in
-       transmit and 35.3 ns in receive, and can miss it with longer loops
-       inside the buffer (up to 3.8492 and 3.9496), against requirement 6.
-       The in-order request port holds every link behind one that has no
-       header, line or staging credit, and a link that owes one credit and
-       has no header it can send leaves its slot idle. Returning that credit
-       at once was tried (record rate-5) and is not made; near the buffer it
-       trades writes for credit flits. Two RTL changes are proposed (record
+     - On uniformly random lines the slowest link takes at most 3.78 core
+       cycles a flit in transmit and 3.93 in receive while all four links'
+       credit loops are inside the buffer (40.96 ns), against 3.72; the
+       bench's own figures for commit 4c2e546 are 3.7329 and 3.8045. The
+       in-order request port holds every link behind one that has no
+       header, line or staging credit. On consecutive lines the rate holds
+       in transmit at every loop inside the buffer and in receive up to
+       37.9 ns, and misses in receive at loops of 39.9 to 40.4 ns (3.8879 to
+       3.9031), against requirement 6. Two RTL changes are proposed (record
        rate-1), not made
-     - rel-5, rate-1, rate-3, rate-4, rate-5
+     - rate-1, rate-6
    * - Partition clock share (own check)
      - 272.7 ps from the partition's ``core_clk`` pin to the line store
        memory's clock pin at SS with the partition alone, against the 260 ps

@@ -58,7 +58,7 @@ Constants
      - 4
      - write staging entries of a partition
    * - ``RSP_CREDITS``
-     - 4
+     - 6
      - response beats the top can take from one partition
    * - ``READ_IDS``
      - 32
@@ -289,8 +289,9 @@ and epoch of their request, and ``WRITE_CPL`` slots, which return the epoch of
 their write and carry its domain. Valid slots are packed from slot 0.
 
 The data flits of a header flit's ``WRITE`` or ``READ_RSP`` slots follow it in
-slot order, one flit each. Together they are a group. The next written flit
-after a group's data is a header or credit flit, which closes the group. A
+slot order, one flit each. Together they are a group. Credit flits may stand
+between them, and leave the group open. The next header or credit flit
+after a group's last data flit closes the group. A
 header flit whose slots carry no data (``READ`` and ``WRITE_CPL`` only) needs
 no closing flit, and its slots take effect once its own CRC has passed.
 ``WRITE_CPL`` slots take effect once their own header flit's CRC has passed,
@@ -298,7 +299,7 @@ whether or not it opens a group.
 
 Any other sequence received is a protocol error and takes the link down: mixed
 control flags (sync ``10`` on some lanes only) or type bytes in one flit, an unknown type, a data flit that no
-slot announced, a control flit where a data flit is due, a request opcode or
+slot announced, a header flit where a data flit is due, a request opcode or
 an unknown read identifier from the far end. A closing flit that fails its
 CRC or carries a protocol error drops the group's staged data.
 
@@ -328,64 +329,57 @@ not had returned is its outstanding count.
 * The receiver returns a credit when its core side reads a flit slot, by the
   cumulative credit count of the next header or credit flit it sends. Init
   flits read while the link is up are not counted.
-* A header flit is sent only when the outstanding count leaves room for the
-  flit itself and the data flits of its slots:
-  ``outstanding + 1 + data <= D``. Its data credits are spent with it, so a
-  group is never stopped by credits once it starts. When the waiting headers
-  do not all fit, the header flit carries the leading ones that do.
+* Every written flit but an init flit spends one credit as it goes. A
+  header or data flit is written only while ``outstanding < D``. A header
+  flit spends no credit for its data flits, which take theirs one at a
+  time, so a group can wait for credits between its data flits.
 * The closing flit takes a credit like any other flit. A header flit closes
-  the group when one fits. When no header is waiting, a credit flit closes it
-  as soon as ``outstanding < D``, or at ``outstanding = D`` when it returns at
-  least two credits. A header counts as waiting only when it could be sent
-  now, so a header held back by credits or by a full read table never holds
-  back a credit flit.
+  the group when one is waiting. When no header is waiting, a credit flit
+  closes it as soon as ``outstanding < D``, or at ``outstanding = D`` when it
+  returns at least two credits. A header counts as waiting only when it
+  could be sent now, so a header held back by credits or by a full read
+  table never holds back a credit flit.
 * When no header is waiting and at least two credits are owed, a credit flit
-  is sent. One owed credit waits for the next header, to avoid two quiet ends
-  trading credit flits for ever.
+  is sent. An end may also return a single owed credit in a slot that would
+  otherwise stay idle. This block does so only for 128 core cycles after its
+  last header or data flit, so that two quiet ends that both return single
+  credits stop trading credit flits. An end that does not return single
+  credits keeps one owed credit for its next header.
+* A data flit that finds no credit waits. A credit flit that returns at
+  least two credits may be written while it waits, and the group stays open.
 * A sender with no credit left may send one credit flit that returns at least
   two credits into the extra entry (``outstanding <= D`` before it), so its
   outstanding count can reach D + 1. No other flit uses that entry.
 
-Both ends can be out of credits with a group open, each waiting to send its
-closing flit, but the link never stops there. A receiver reads its lane
-buffers without waiting for its own transmit side: the decoder waits only for
-staging room, which the top's response credits free, and for the completion
-queue, which drains without back-pressure. Once every flit in flight has been
-read, each end owes exactly the other end's outstanding count. An end at
-outstanding D therefore leaves the other end owing D credits, at least two,
-and the other end can send a credit flit, into its extra entry if need be,
+Both ends can be out of credits with a group open, each waiting to send a
+data flit or its closing flit, but the link never stops there. A receiver
+reads its lane buffers without waiting for its own transmit side: the
+decoder waits only for staging room, which the top's response credits free,
+and for the completion queue, which drains without back-pressure. Once
+every flit in flight has been read, each end owes exactly the other end's
+outstanding count. An end at outstanding D therefore leaves the other end
+owing D credits, at least two, and the other end can send a credit flit,
+inside its group or as its closing flit, into its extra entry if need be,
 unless it already stands at D + 1. Both ends can stand at D + 1 at the same
 time, each having sent a credit flit at D before reading the other's, but
 only while one of those credit flits is still in flight: reading it brings
 that end back below D. With every flit read, at most one end stands at
-D + 1. So at least one end
-sends a credit flit, which closes its own group and returns at least two
-credits, and the other end can then close its group too. A group is never
-stopped in mid-data, because its data credits were spent with its header flit.
-A receiver may hold a group's data in its staging until the closing flit finds
-a credit.
+D + 1. So at least one end sends a credit flit that returns at least two
+credits, and the other end can then go on. A receiver may hold a group's
+data in its staging until the closing flit arrives.
 
-The argument needs D of at least 3. At D = 2 an end at outstanding 1 with a
-``READ_RSP`` to send needs two credits for the header flit and its data flit,
-while the other end, owing the one credit, waits for a header of its own that
-never comes.
+The argument holds for any D of at least 2. The link model checks it at
+D = 3, and the range of ``LANE_BUFFER_DEPTH`` is 4 to 16.
 
 The credit loop at depth 16 is 40.96 ns (16 flit slots of 2.56 ns). Its
 budget is 9 ns on the receive side (lane pin to slot read), 13 ns on the
 transmit side (slot read to transmit pin), 7.7 ns for three blocks of lane
 skew and 11 ns for the far end and channel, 40.7 ns in all. With a loop of L
-flit slots about L - 1 credits are outstanding when a header flit is due at
-full rate, so the header flit can carry D - L writes: three at a loop of 13
-slots (33.3 ns), one at 15 slots (38.4 ns). When fewer fit, it carries those
-that fit, so the write rate falls first. A loop longer than D + 1 slots
-lowers the flit rate in proportion, even with every slot written. Under
-these rules the flit rate also falls inside the buffer, as given under
-Request port. A link whose header does not fit, or that has none, and that
-owes only one credit leaves its slot idle, and the in-order request port
-then holds every link behind one that waits. Filling such slots with credit
-flits keeps about L credits outstanding on average, while a header with one
-write needs at most D - 2, so near the buffer those credit flits take the
-room that the writes need (record rate-5, design review R15).
+flit slots about L credits are outstanding at full rate, one for each flit
+in flight, so every flit finds its credit and the full rate holds, groups
+of three writes included, while L is at most D. A longer loop lowers the
+flit rate in proportion. The in-order request port can still leave a link
+short of requests, as given under Request port.
 
 Link state
 ----------
@@ -492,7 +486,16 @@ also one during alignment, deskew drops every entry for 40 cycles, so it
 aligns only on markers written after the fault. The decoder checks flit kinds and the CRC chain, stages up to three
 data flits until the group is closed, returns credits, sends read responses
 to the top in two 256-bit beats, and sends completions of the current epoch to
-the top on the completion channel.
+the top on the completion channel. The top takes ``RSP_CREDITS`` = 6 beats
+from each partition: two whole lines, the first half of a third and one
+beat waiting. The lines load from the buffer's own state, and the merge's
+take is registered before it returns credits, so that ``rsp_ready`` reaches
+only the head line's valid flag. A beat's credit then returns to the
+partition about twelve core cycles after the partition sent it, and three
+responses in flight let a partition send one about every four cycles,
+faster than the one in 4.95 cycles of full groups at the full flit rate
+(three responses in four slots of 3.712 cycles). Four beats held a
+partition to one response in 5.3 cycles (record rate-6).
 
 Transmit path
 -------------
@@ -534,16 +537,15 @@ links carry 4 x 3/4 / 3.712 = 0.808 writes a cycle. The scheduler fills a
 header flit past its first slot only while another header stays queued, so
 a group of three needs four queued headers. Under head-of-line blocking the
 links that the port is not waiting for run short of headers, and their
-groups shrink before their slots go idle. A longer credit loop leaves fewer
-writes to a header flit (D - L, see Credits), and the groups shrink further.
+groups shrink before their slots go idle. With consecutive line addresses
+every link always has work, and the groups stay full.
 
 No write or read rate is promised beyond the flit rate of requirement 3 and
 the group rules of the Credits section. The rates below are typical of the
 workload run (one request offered each cycle, far ends at +100, -100, +50
 and 0 ppm answering reads after 20 ns, lanes skewed 0 to 3 blocks, markers
-every 1,024 slots, windows of 10,000 cycles), twelve starts at each far-end
-read delay (records rate-3 and rate-4). They fall as the far end reads its
-received flits later, and they hold for that far end only.
+every 1,024 slots, windows of 10,000 cycles), four starts at each far-end
+read delay (record rate-6), and hold for that far end only.
 
 .. list-table::
    :header-rows: 1
@@ -552,17 +554,20 @@ received flits later, and they hold for that far end only.
      - Writes a cycle, consecutive / random lines
      - Reads a cycle, consecutive / random lines
    * - 4 ns (the workload run's)
-     - 0.760 to 0.783 / 0.722 to 0.749
-     - 0.754 to 0.761 / 0.702 to 0.738
+     - 0.807 to 0.808 / 0.744 to 0.771
+     - 0.811 / 0.763 to 0.790
    * - 6 ns
-     - 0.565 to 0.609 / 0.548 to 0.576
-     - 0.719 to 0.735 / 0.680 to 0.709
+     - 0.807 to 0.808 / 0.744 to 0.770
+     - 0.811 / 0.768 to 0.782
    * - 8 ns
-     - 0.495 to 0.527 / 0.466 to 0.496
-     - 0.574 to 0.649 / 0.556 to 0.664
+     - 0.807 to 0.808 / 0.750 to 0.771
+     - 0.811 / 0.763 to 0.778
    * - 10 ns
-     - 0.429 to 0.468 / 0.418 to 0.448
-     - 0.514 to 0.577 / 0.513 to 0.586
+     - 0.756 to 0.787 / 0.721 to 0.734
+     - 0.810 to 0.811 / 0.775 to 0.778
+   * - 12 ns
+     - 0.724 to 0.752 / 0.692 to 0.731
+     - 0.752 to 0.753 / 0.715 to 0.738
 
 The flit rate is given against the credit loop, which the read delay does
 not fix. The loop of one link and direction is the bench's figure: the
@@ -570,22 +575,24 @@ sender's outstanding credits, averaged over the window, times its flit
 interval, which by Little's law is the mean time from spending a credit to
 counting its return, both ends included. A window counts as inside the
 buffer when the loops of all four links in that direction are at most
-40.96 ns. Over the windows of records rate-3 and rate-4 (read delays of 4 to
-12 ns, 74 transmit and 88 receive windows of random lines inside the
-buffer):
+40.96 ns. Record rate-6 made 20 windows of each direction and kind of
+lines, at read delays of 4 to 12 ns, all inside the buffer but the four
+consecutive transmit windows at 12 ns. Over those inside:
 
-* on uniformly random lines the slowest link takes at most 4.23 core cycles
-  a flit in each direction (highest 4.2215 in transmit and 4.1346 in
-  receive), against 3.72;
-* on consecutive lines every link meets 3.72 in every window whose four
-  loops are at most 38.8 ns in transmit and 35.3 ns in receive. Windows
-  inside the buffer with longer loops can miss it, and took up to 3.8492 in
-  transmit and 3.9496 in receive, which requirement 6 does not allow
-  (design review R15).
+* on consecutive lines every link meets 3.72 in transmit in every window
+  inside the buffer (loops up to 40.1 ns, at most 3.7175), and in receive
+  while the four loops are at most 37.9 ns (3.7151). The four receive
+  windows at a 12 ns read delay, with loops of 39.9 to 40.4 ns, took 3.8879
+  to 3.9031, which requirement 6 does not allow (design review R15);
+* on uniformly random lines the slowest link takes at most 3.78 core cycles
+  a flit in transmit and 3.93 in receive (highest 3.7737 and 3.9283), and
+  at most 3.81 in receive while the loops are at most 37.9 ns (3.8038),
+  against 3.72.
 
 These bounds are the highest figures measured with the bench's far end,
-which returns credits under the rules of the Credits section. They are not
-a proof, and another far end at the same loop can take longer.
+which returns credits under the rules of the Credits section and keeps a
+single owed credit for its next header. They are not a proof, and another
+far end at the same loop can take longer.
 
 Counters and fences
 -------------------

@@ -579,3 +579,43 @@ router's count at the end, area the core area in um2.
      - 0 / 0
      - 90,145 / 54,580
      - `rel-5: layouts link-16 and top-44, and the whole sign-off of both levels <rel-5.rst>`_
+   * - link-17
+     - partition
+     - routed and repaired, RTL of commit 4c2e546 (per-flit credits); views
+     - +35.3
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - 88,533
+     - `rel-6: layouts link-17 and top-47 of the per-flit credit rules <rel-6.rst>`_
+   * - top-45
+     - top
+     - routed and repaired, RTL of commit 4c2e546; setup missed from ``rsp_ready`` into the second response line
+     - -42.0
+     - -547.7
+     - -1.4
+     - not read
+     - not read
+     - 66,961
+     - `rel-6: layouts link-17 and top-47 of the per-flit credit rules <rel-6.rst>`_
+   * - top-46
+     - top
+     - routed and repaired, RTL of commit 510a9ae; setup missed from ``rsp_ready`` into the response credit counter
+     - -11.3
+     - -30.1
+     - +3.4
+     - not read
+     - not read
+     - 63,645
+     - `rel-6: layouts link-17 and top-47 of the per-flit credit rules <rel-6.rst>`_
+   * - top-47
+     - top
+     - RTL of commit ae49bf9; 3,436 hold buffers at route, the first repair round's detailed route left 83 shorts and extraction stopped
+     - -238.4 (global route)
+     - not read
+     - not read
+     - not read
+     - 83 shorts
+     - 54,916 (placed)
+     - `rel-6: layouts link-17 and top-47 of the per-flit credit rules <rel-6.rst>`_

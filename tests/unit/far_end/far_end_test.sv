@@ -478,8 +478,8 @@ module far_end_test #(
       fail($sformatf("far end flit type %h", kind));
       return;
     end
-    if (near_data_due != 0)
-      fail("far end control flit where a data flit is due");
+    if (near_data_due != 0 && kind != TYPE_CREDIT)
+      fail("far end header flit where a data flit is due");
     if (serial_crc(near_rx_crc, zeroed) != entry.vector[511:480]) begin
       near_crc_errors++;
       $display("%t near end: crc failure on a far end flit", $realtime);
@@ -497,6 +497,15 @@ module far_end_test #(
       fail("far end returned more credits than spent");
     near_outstanding -= returned;
     near_count_received = int'(content[340:333]);
+
+    // a credit flit between the data flits of a group leaves it open
+    if (kind == TYPE_CREDIT && near_data_due != 0) begin
+      if (returned < 2)
+        fail("far end credit flit inside a group returns fewer than two");
+      if (entry.bound > check_depth)
+        fail("far end credit flit without a credit");
+      return;
+    end
 
     if (kind == TYPE_CREDIT) begin
       if (!near_rx_open && returned < 2)
@@ -536,7 +545,7 @@ module far_end_test #(
     end
     if (near_rx_count == 0)
       fail("far end header flit with no valid slot");
-    if (entry.bound + 1 + data > check_depth)
+    if (entry.bound + 1 > check_depth)
       fail($sformatf("far end header flit at %0d outstanding with %0d data flits", entry.bound, data));
     near_rx_open = 1'b1;
     near_data_due = data;

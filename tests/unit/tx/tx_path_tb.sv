@@ -656,8 +656,8 @@ module tx_path_tb;
       if (valid_slots != 0) begin
         fail("credit flit with a slot");
       end
-      if (!last_written_data && 8'(credit_field - last_credit_field) < 8'd2) begin
-        fail("credit flit that neither closes a group nor returns two credits");
+      if (!last_written_data && 8'(credit_field - last_credit_field) == 8'd0) begin
+        fail("credit flit that neither closes a group nor returns a credit");
       end
     end
 
@@ -671,7 +671,7 @@ module tx_path_tb;
     if (link_up) begin
       int outstanding_before;
       outstanding_before = pin_flits_up - delivered;
-      if (flit_type == TYPE_HEADER && outstanding_before + 1 + writes > D) begin
+      if (flit_type == TYPE_HEADER && outstanding_before + 1 > D) begin
         credit_violations++;
         fail($sformatf("header flit with %0d writes sent at outstanding %0d", writes, outstanding_before));
       end

@@ -14,12 +14,20 @@ domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 ![Routed top, layout top-44: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
 
 Only a SIGNOFF PASS of the machine's `signoff` command signs a level off.
-Every figure below comes from run rel-5 (layouts link-16 and top-44, the
-steps of `make signoff` one after the other in the working tree: the
-partition's whole run at commit 50d6011, the top's at 1480945), unless
-its row names another run. The partition has SIGNOFF PASS: all 28 checks of its whole run pass (180 minutes at 8 threads).
-The top's whole run at commit 1480945 (149 minutes at 14 threads) ended SIGNOFF OPEN: 28 checks pass (slack, electrical, LVS, DRC on 346 of 1,729 windows, IR, audit, levels, gate-level 24 of 24, mutants 28 of 30 and 20 of 20 among them) and goals is open only on the two rate rows of `signoff/pending`. Later commits change only documents, run
-records and the CI script.
+
+The RTL of this commit is not signed off at the top. Commit 4c2e546 changed
+the link's credit rules (every flit spends its own credit, a credit flit
+may stand inside a group, the block returns single credits in idle slots)
+and gave the top two response lines per partition (six response beats),
+and commits 510a9ae and ae49bf9 took the response buffer's registers off
+`rsp_ready` (records rate-6 and rel-6). Partition layout link-17 of that
+RTL has its whole sign-off in run rel-6 (the result is under Status). The
+top has no layout of the RTL of commit ae49bf9 yet: in layout top-47 the
+first repair round left 83 shorts and stopped (record rel-6), and the top's
+whole sign-off has not run. Unless a row names rel-6 or rate-6, the figures
+below come from run rel-5 (layouts link-16 and top-44, RTL of commit
+1480945), in which the partition had SIGNOFF PASS and the top SIGNOFF OPEN
+on its two rate goals alone, and they are not figures of the current RTL.
 
 ## Releases
 
@@ -38,8 +46,8 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every check (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: every check passes but goals, which fails only on the two rate rows of `signoff/pending` | rel-5 | not met (rate goals, in `signoff/pending`) |
-| Partition size | about 76,000 instances (synthesised logic) | 71,709 synthesised, 90,145 routed | rel-5 | met; routed size by part in the specification |
-| Top size | about 30,000 instances (synthesised logic) | 31,692 synthesised, 54,580 routed (bus repeaters, port buffers, hold cells, scan buffers) | rel-5 | met; routed size by part in the specification |
+| Partition size | about 76,000 instances (synthesised logic) | 71,431 synthesised, 88,533 routed (link-17) | rel-6 | met; routed size by part in the specification (rel-5) |
+| Top size | about 30,000 instances (synthesised logic) | 36,665 synthesised at commit ae49bf9, 4,900 more than in rel-5 for the second response line of each partition; 54,580 routed in rel-5 | rel-6 | over the estimate by 22%, for function; no routed top of the current RTL |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
 | core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
 | core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +16.5 ps, hold +1.4 ps) | rel-5 | met |
@@ -51,7 +59,8 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 | Lane and tx insertion / skew | 380 ps / 60 ps | 215.1 ps / 9.9 ps flat at SS | rel-5 | met |
 | Gray bus bit delay / skew | 480 ps / 200 ps | 199.7 ps / 65.6 ps at SS, 93.2 ps / 31.8 ps at FF, all 72 buses flat | rel-5 | met |
 | SLVT share | <= 35% | 6.4% partition, 14.5% top | rel-5 | met |
-| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.8114 / 3.7967 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone) | rel-5 bench | not met, bounds under Status; in `signoff/pending` |
+| `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7329 / 3.8045 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone), bench of commit ae49bf9; 3.8114 / 3.7967 in rel-5 | rate-6 | not met, bounds under Status; in `signoff/pending` |
+| Full rate while the credit loop fits the buffer (requirement 6) | <= 3.72 at loops up to 40.96 ns | consecutive lines: transmit at most 3.7175 up to 40.1 ns; receive 3.7151 up to 37.9 ns, but 3.8879 to 3.9031 at 39.9 to 40.4 ns | rate-6 | transmit met; receive **not met** near the buffer |
 | Fence release | <= 6 cycles | 5 in every trial | rel-5 bench | met |
 | Coverage | 90% of lines and branches | partition 99.1% / 98.1%; top 99.2% / 98.2% | rel-5 | met |
 | Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-5 | met |
@@ -65,43 +74,48 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 
 Requirement 3 asks for a flit every 3.72 core cycles on every link in each
 direction, and requirement 6 for that rate while the credit loop fits the
-buffer (40.96 ns). The figures below are the bench's, over the workload
-run's windows of records rate-3 and rate-4 (108 starts, far ends reading 4
-to 12 ns after a flit's arrival) in which all four links' loops in a
-direction were inside the buffer. The loop is the bench's figure: credits
-outstanding at the sender times the flit interval, both ends included.
+buffer (40.96 ns). Since commit 4c2e546 every flit spends its own credit, a
+credit flit may stand inside a group, the block returns single credits in
+idle slots and the top takes six response beats from each partition
+(record rate-6). The figures below are the bench's, over the workload run's
+windows of record rate-6 (20 starts, far ends reading 4 to 12 ns after a
+flit's arrival) in which all four links' loops in a direction were inside
+the buffer. The loop is the bench's figure: credits outstanding at the
+sender times the flit interval, both ends included.
 
-- Uniformly random lines: the slowest link takes at most 4.23 core cycles a
-  flit in each direction (highest 4.2215 transmit, 4.1346 receive).
-  Sign-off's own figures, in the workload run's windows of 2,000 cycles at
-  its own far end, are 3.8114 and 3.7967 (rel-5).
-- Consecutive lines: every link meets 3.72 while all four loops are at most
-  38.8 ns in transmit and 35.3 ns in receive. With longer loops inside the
-  buffer some windows miss, up to 3.8492 in transmit and 3.9496 in receive,
-  so requirement 6 is missed. The bench's `loop` run checks only the
-  default read delay and one beyond the buffer, so no sign-off run sees
-  this.
+- Consecutive lines: every link meets 3.72 in transmit at every loop
+  inside the buffer (up to 40.1 ns, at most 3.7175), and in receive while
+  the loops are at most 37.9 ns. The receive windows at a 12 ns read delay,
+  with loops of 39.9 to 40.4 ns, took 3.8879 to 3.9031, so requirement 6 is
+  still missed in receive near the buffer. The bench's `loop` run checks
+  writes and reads at a 10 ns read delay (receive loops up to 37.7 ns), and
+  so does not see this.
+- Uniformly random lines: the slowest link takes at most 3.78 core cycles a
+  flit in transmit and 3.93 in receive (3.81 while the loops are at most
+  37.9 ns). The bench's own figures, in the workload run's windows of 2,000
+  cycles, are 3.7329 and 3.8045 for commit 4c2e546 (3.8114 and 3.7967 in
+  rel-5).
 
-The slots lost are idle slots. The request port issues in order, so a
-request whose link has no header, line or staging credit holds every
-request behind it, also those for other links, which then run short of
-headers and send groups of one or two writes (record rate-1). A link whose
-header does not fit, or that has none, and that owes only one credit
-leaves its slot idle, and a longer loop leaves fewer writes to a header
-flit. Record rate-5 tried returning that one credit in a credit flit: it
-lifts the random-line figures and the receive rate at a 7 ns read delay,
-but misses near the buffer, and at both ends it trades the writes for
-credit flits (0.020 writes a cycle at 10 ns against 0.429). Near the
-buffer a header that spends its data flits' credits leaves a link either
-its flit rate or its write rate, so meeting requirement 6 needs a change
-of the credit rules (data flits spending their own credits, with credit
-flits allowed inside a group), which is not made. No write or read rate is
-promised beyond the flit rate, and the specification's Request port
-section gives typical figures. Record rate-1 proposes two RTL changes (a
-third slot without a spare header, and eight staging credits); neither is
-made.
+On random lines the request port issues in order, so a request whose link
+has no header, line or staging credit holds every request behind it, also
+those for other links, which then run short of headers and send smaller
+groups (record rate-1). No write or read rate is promised beyond the flit
+rate; the specification's Request port section gives typical figures
+(0.807 writes and 0.811 reads a cycle on consecutive lines at the workload
+run's read delay). Record rate-1 proposes two RTL changes (a third slot
+without a spare header, and eight staging credits); neither is made.
 
-The top's whole run on top-44 (rel-5) ends SIGNOFF OPEN: every check passes except goals, which fails only on the two rows above. Its timing audit, which ran past the hour in earlier whole runs, ended within the top's patience of 3.
+The top of the current RTL is open. Its first layout, top-45 (commit
+4c2e546), missed setup by 42.0 ps from `rsp_ready` into the new response
+line, and top-46 (commit 510a9ae) by 11.3 ps into the response credit
+counter; both paths are now registered (commit ae49bf9). In top-47 the
+route stage inserted 3,436 hold buffers, setup fell from +6.5 ps after the
+clock tree to -238.4 ps, and the first repair round's detailed route left
+83 shorts, so extraction stopped and the layout has no repaired database
+(record rel-6). The cause of the hold buffers, mostly on the egress buses
+into the partitions of layout link-17, is not found. The top's whole
+sign-off therefore has not run on the current RTL; in rel-5 it ended
+SIGNOFF OPEN on the two rate rows above alone.
 
 The partition's own clock check fails on its share alone: in layout link-16
 the line store memory `u_line_low`'s clock pin, the tree's latest sink, is
@@ -115,6 +129,16 @@ tree needs a new partition layout and sign-off of both levels; it is not
 made.
 
 Open and not in `signoff/pending`, since no sign-off check measures them:
+
+- The unit benches under `tests/unit`, outside CI and sign-off, were
+  written for the credit rules before commit 4c2e546. The far-end model's
+  own bench was brought to the new rules; the transmit path's bench, whose
+  two credit checks were changed, ran seed 1 for over 40 minutes without
+  ending and was stopped, so it is a listed miss, not investigated.
+- Every `make` call that reaches the partition's views redoes the
+  partition's second repair round and its views, with the same output,
+  though no input changed (record rel-6); naming `build/d2d_link/eco.odb`
+  with `make -o` avoids it. The cause in the flow's make rules is not found.
 
 - Mutant survivors. In the partition (rel-5), 9, 13, 19 and 25 of the
   all-modules draw and 94 and 97 of the control draw, the same as in rel-4
@@ -154,16 +178,18 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   in a fresh clone of commit 1bdbb3b here (record ci-6), against an aim of
   30; its longest step is the top's function run (78 minutes).
 
-Closed since the last version of this page: the slew at each partition's
-`scan_out[19]` pin at the top (the partition's scan output buffers now
-stand beside their pins, commit 50d6011); the whole sign-off of both
-levels on the mended RTL (partition SIGNOFF PASS, top SIGNOFF OPEN on the
-two rate goals alone).
+Closed since the last version of this page: consecutive lines hold the
+full rate in transmit at every credit loop inside the buffer, and in
+receive up to 37.9 ns, where they missed from 38.9 ns and 35.4 ns (record
+rate-6); the rate bounds are given against the credit loop rather than the
+far end's read delay, and write and read rates as typical figures.
 
 RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
 assertions (runs mut-3 and mut-5), in one line of the egress queue (commit
 2e9bc04, a defect found by the testbench run `recovery_held`), and in the
-decoder's completion queue and in deskew (commit 865cc78, record fn-2).
+decoder's completion queue and in deskew (commit 865cc78, record fn-2), and
+in the link's credit rules and the top's response buffer (commits 4c2e546,
+510a9ae and ae49bf9, record rate-6).
 `runs/table.rst` lists the layouts, and `runs/*.rst` records each run that
 decided something; `runs/signoff/` keeps excerpts of the sign-off runs.
 
