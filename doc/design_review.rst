@@ -98,9 +98,10 @@ Findings
        run's windows of consecutive and uniformly random lines (runs rel-4 and rel-5);
        the consecutive windows alone give 3.7120 and 3.7193. The in-order
        request port holds every link behind one that has no header, line or
-       staging credit. Listed in ``signoff/pending``. Bounds for loops
-       inside the buffer are in the specification's Request port section
-       (runs rate-3 and rate-4)
+       staging credit. Listed in ``signoff/pending``. With the per-flit
+       credit rules the same bench run gives 3.7329 and 3.8045 (run rate-6,
+       not signed off at the top). Bounds for loops inside the buffer are in
+       the specification's Request port section (run rate-6)
    * - R12
      - Only the head fence was evaluated, so a drained fence waited behind
        another.
