@@ -421,7 +421,7 @@ The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN
 on top-44 (run rel-5), every check passing but goals, which fails only on
 the rows of ``signoff/pending`` (the top's two rate goals). These are runs
 of the RTL of commit 1480945. For the current RTL the partition's whole
-sign-off on link-17 is run rel-6, and the top is neither laid out nor
+sign-off on link-17 (run rel-6) was stopped without a verdict, and the top is neither laid out nor
 signed off (record rel-6).
 
 The rate of requirement 3 (a flit every 3.72 core cycles) depends on the

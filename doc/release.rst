@@ -10,8 +10,8 @@ addresses and stand in ``signoff/pending``, so exit criterion 3 is missed.
 
 Commits 4c2e546, 510a9ae and ae49bf9 change the link's credit rules and the
 top's response buffer (record rate-6), so that candidate's layouts no
-longer match the RTL. The partition of the new RTL has its whole sign-off
-in run rel-6 on layout link-17; the top has no repaired layout of it yet
+longer match the RTL. The whole sign-off of the new RTL's partition (layout link-17, run rel-6)
+was stopped without a verdict, every ended check passing but mutants; the top has no repaired layout of it yet
 and no sign-off (record rel-6). No candidate stands until both levels of
 the current RTL are signed off. The sections below describe the candidate
 of commit 1480945 and run rel-5, except the open items, which give the

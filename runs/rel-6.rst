@@ -69,7 +69,25 @@ named the partition's repaired database with ``-o``. The cause in
 Partition sign-off
 ------------------
 
-PARTITION_SIGNOFF
+``signoff run signoff/d2d_link.toml --record -j 8`` in the working tree,
+started at 06:22 UTC at commit 4c2e546, beside the top's layouts, the rate
+starts of record rate-6 and, from 07:45, the top's function checks. The
+testbench, gate-level and mutant builds read the RTL before 06:35, before
+commit 510a9ae changed the top's response buffer in the working tree.
+
+It was stopped at about 10,500 s, before the session's end, with the four
+timing-audit checks (clocks, sdc, constrained, exceptions) unfinished, so
+it has no verdict. Of the checks that ended, every one passes but mutants:
+lock, placement, size (71,228 of 152,000 cells planned), grid, structure,
+design, crossings, LVS, macros, electrical, parasitics, slack (45 of 45),
+corners, equiv, power, coverage, bench (25 of 25, runs 176 s), rtl, IR,
+routing, DRC (49 of 242 windows) and gatesim (24 of 24). Mutants caught 25
+of 30 of the all-modules draw (83.3% against 85%) and passed the control
+draw. The survivors are 9, 13, 19, 25 and 97 as in rel-5, 94, and 27, the
+egress queue's pop count bit that no input reaches: sign-off's proof of it
+did not end within its CPU limit under this load, as in CI's run of record
+ci-6, where rel-5 proved it. The excerpt is
+``runs/signoff/rel-6-d2d_link.txt``.
 
 Top
 ---
@@ -77,7 +95,7 @@ Top
 The top's function checks of commit ae49bf9 (``signoff run
 signoff/celle_d2d.toml --only lock,design,bench,coverage,mutants -j 4``,
 the command of CI's step ``function-celle_d2d``) ran beside the partition's
-whole run: TOP_FUNCTION. Nothing else of the top was run.
+whole run: lock, design and bench (52 of 52 items) pass; coverage and mutants had not ended when the run was stopped with the partition's, so they have no result. Nothing else of the top was run.
 
 What was not run
 ----------------

@@ -15,13 +15,15 @@ domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
 Only a SIGNOFF PASS of the machine's `signoff` command signs a level off.
 
-The RTL of this commit is not signed off at the top. Commit 4c2e546 changed
+The RTL of this commit is not signed off at either level. Commit 4c2e546 changed
 the link's credit rules (every flit spends its own credit, a credit flit
 may stand inside a group, the block returns single credits in idle slots)
 and gave the top two response lines per partition (six response beats),
 and commits 510a9ae and ae49bf9 took the response buffer's registers off
 `rsp_ready` (records rate-6 and rel-6). Partition layout link-17 of that
-RTL has its whole sign-off in run rel-6 (the result is under Status). The
+RTL had its whole sign-off started in run rel-6, which was stopped
+without a verdict: every check that ended passes but mutants (targets
+table). The
 top has no layout of the RTL of commit ae49bf9 yet: in layout top-47 the
 first repair round left 83 shorts and stopped (record rel-6), and the top's
 whole sign-off has not run. Unless a row names rel-6 or rate-6, the figures
@@ -44,8 +46,8 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, every check (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: every check passes but goals, which fails only on the two rate rows of `signoff/pending` | rel-5 | not met (rate goals, in `signoff/pending`) |
+| Sign-off, partition | SIGNOFF PASS | link-17 (current RTL): no verdict, run stopped with the timing audit unfinished; every ended check passes but mutants, 25 of 30 (83.3% against 85%, survivor 27 unproved under load). rel-5 (link-16): SIGNOFF PASS | rel-6 | **not met** for the current RTL |
+| Sign-off, top | SIGNOFF PASS | current RTL: no repaired layout, not run (bench of the function checks 52 of 52). rel-5 (top-44): SIGNOFF OPEN on the two rate rows of `signoff/pending` alone | rel-6 | **not met** |
 | Partition size | about 76,000 instances (synthesised logic) | 71,431 synthesised, 88,533 routed (link-17) | rel-6 | met; routed size by part in the specification (rel-5) |
 | Top size | about 30,000 instances (synthesised logic) | 36,665 synthesised at commit ae49bf9, 4,900 more than in rel-5 for the second response line of each partition; 54,580 routed in rel-5 | rel-6 | over the estimate by 22%, for function; no routed top of the current RTL |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
