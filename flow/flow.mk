@@ -3,7 +3,9 @@
 
 FLOW_THREADS ?= 8
 PLACE_DENSITY_d2d_link ?= 0.72
-PLACE_DENSITY_celle_d2d ?= 0.60
+# the top's logic is mostly wire: at 0.60 the centre packed its pins past
+# the tracks above them
+PLACE_DENSITY_celle_d2d ?= 0.45
 DRAW ?= openroad -exit
 
 FLOW_SCRIPTS_COMMON := flow/settings.tcl flow/read_design.tcl flow/scenes.tcl

@@ -43,4 +43,6 @@ set link_utilization 0.68
 set link_top_layer M6
 set top_top_layer M7
 set channel_width 12.0
-set strip_height 70.0
+# the strip is sized by its horizontal wires: 2,138 cross its busiest cut
+# in layout top-46, and at 70 um global route overflowed by the centre
+set strip_height 100.0
