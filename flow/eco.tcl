@@ -274,6 +274,35 @@ dict for {name slew} $slew_drivers {
   set inst [$block findInst $name]
   set master [expr {$inst == "NULL" ? "" : [[$inst getMaster] getName]}]
   set original $master
+  # a scan flop of the top that drives a far load gets a buffer beside it for
+  # its loads over 10 um away, so that the next flop's scan input keeps its
+  # short wire and its hold (SDFHx1 drivers of 34 um wires reached 346 ps at
+  # sign-off, layout top-48)
+  if {$level == "celle_d2d" && $inst != "NULL" && $name ni $removed && [regexp {^SDFHx\d+_ASAP7_75t_(R|L|SL)$} $master whole vt]} {
+    set net [[$inst findITerm QN] getNet]
+    lassign [$inst getLocation] flop_x flop_y
+    set far {}
+    foreach pin [get_pins -of_objects [get_nets -quiet [$net getName]]] {
+      if {[get_property $pin direction] != "input"} {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] load_x load_y
+      if {abs($load_x - $flop_x) + abs($load_y - $flop_y) > 10000} {
+        lappend far $pin
+      }
+    }
+    if {[llength $far] == 0 || [llength [$net getBTerms]] > 0} {
+      puts "eco: slew [format %.1f $slew] ps on the net of $name ($original), no far load, left"
+      continue
+    }
+    lappend touched [$net getName]
+    set drive [insert_buffer -load_pins $far -buffer_cell BUFx6f_ASAP7_75t_$vt \
+      -location [list [expr {$flop_x / 1000.0}] [expr {$flop_y / 1000.0}]] -buffer_name eco_register_drive -net_name eco_register_drive]
+    lappend inserted [get_name $drive]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins [get_name $drive]/Y]]]
+    puts "eco: $name ($original) at [format %.1f $slew] ps gets a buffer beside it for [llength $far] far loads"
+    continue
+  }
   # a delay cell that drives a long wire becomes a buffer
   if {[regexp {^HB\dxp67_ASAP7_75t_(R|L|SL)$} $master whole vt]} {
     set master BUFx1_ASAP7_75t_$vt
