@@ -137,7 +137,12 @@ Findings
        spending its data flits' credits, a link near the buffer kept either
        its flit rate or its write rate (runs rate-3 to rate-5); fixed by
        per-flit credits, credit flits inside a group, single credits in idle
-       slots and six response beats (run rate-6)
+       slots and six response beats (run rate-6). Open: consecutive reads
+       at a 12 ns read delay (loops 39.9 to 40.4 ns as the bench measures
+       them) take up to 3.9031 core cycles a flit; the block's own part of
+       each credit's round trip is at most 18.4 ns against its 22 ns, and
+       the far end's and channel's 26.8 to 29.0 ns against 18.7 ns (run
+       rate-7); the loop run does not reach that delay
    * - R16
      - Counter SRAMs block M1 to M4 and would cut the strip's horizontal
        tracks.

@@ -11,9 +11,9 @@ Every figure names the run record that made it. The figures are those of
 layouts link-16 and top-44 of run rel-5, unless a row says otherwise, and
 belong to the RTL of commit 1480945. The link credit rules and the top's
 response buffer changed since (commits 4c2e546 to ae49bf9); the partition
-of that RTL is laid out as link-17 (run rel-6), and the top has no
-repaired layout of it yet, so outline, pins, timing and power of the
-current RTL are not yet given here (see Open items).
+of that RTL is laid out as link-17 (run rel-6) and the top as top-48 on a
+taller strip (record strip-1). The top outline below is that of top-48;
+timing and power of the current RTL are given under Open items.
 
 Outline and pins
 ----------------
@@ -25,9 +25,9 @@ Outline and pins
      - Value
      - Run
    * - Top outline
-     - 906.6 x 184.1 um (166,940 um2), a rectangle with its long side
+     - 906.6 x 214.1 um (194,114 um2), a rectangle with its long side
        east to west
-     - top-22 sign-off
+     - layout top-48
    * - Partition outline
      - 217.1 x 109.6 um (23,802 um2), four in a row on the north edge in R0,
        link 0 at the west end
@@ -42,9 +42,10 @@ Outline and pins
      - handoff-1 (layouts link-10 and top-25)
 
 The outline is set by the partitions' row and a strip of top logic below
-it, and moves with every rebuild of the partition. The figures above are
-those of layouts link-10 and top-22; link-11, top-34, link-14, top-40,
-top-41, link-15, top-42, link-16 and top-44 have the same outline.
+it, and moves with every rebuild of the partition. The partition outline is
+that of layout link-10, and every later partition layout up to link-17 has
+the same. The top's strip is 100 um tall from layout top-48 on (70 um
+before, 906.6 x 184.1 um).
 
 .. list-table::
    :header-rows: 1
@@ -421,8 +422,11 @@ The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN
 on top-44 (run rel-5), every check passing but goals, which fails only on
 the rows of ``signoff/pending`` (the top's two rate goals). These are runs
 of the RTL of commit 1480945. For the current RTL the partition's whole
-sign-off on link-17 (run rel-6) was stopped without a verdict, and the top is neither laid out nor
-signed off (record rel-6).
+sign-off on link-17 (run rel-7) ends SIGNOFF FAIL on mutants alone (25 of
+30 caught, 83.3% against 85%, since sign-off's proof that mutant 27 changes
+nothing did not end within its CPU limit), and the top's layout top-48 has
+had only sign-off's slack and electrical checks, which pass (setup +21.4 ps,
+hold +4.2 ps, run rel-7).
 
 The rate of requirement 3 (a flit every 3.72 core cycles) depends on the
 credit loop, which depends on how soon the far end reads the flits it
@@ -430,7 +434,10 @@ receives and returns their credits. The specification's Request port
 section gives the slowest link's rate for windows in which every link's
 loop is inside the buffer (record rate-6). Consecutive line addresses keep
 the rate in transmit at every such loop and in receive up to 37.9 ns, and
-can miss it in receive at loops of about 40 ns. Uniformly random addresses
+can miss it in receive at loops of about 40 ns, where in the bench the far
+end and channel took 26.8 to 29.0 ns of the round trip, over their 18.7 ns
+budget, and the block at most 18.4 ns of its 22 ns (record rate-7).
+Uniformly random addresses
 miss it at every loop measured, by up to 3.78 core cycles a flit in
 transmit and 3.93 in receive. No write or read rate is promised beyond the
 flit rate.

@@ -10,9 +10,12 @@ addresses and stand in ``signoff/pending``, so exit criterion 3 is missed.
 
 Commits 4c2e546, 510a9ae and ae49bf9 change the link's credit rules and the
 top's response buffer (record rate-6), so that candidate's layouts no
-longer match the RTL. The whole sign-off of the new RTL's partition (layout link-17, run rel-6)
-was stopped without a verdict, every ended check passing but mutants; the top has no repaired layout of it yet
-and no sign-off (record rel-6). No candidate stands until both levels of
+longer match the RTL. The whole sign-off of the new RTL's partition (layout
+link-17, run rel-7) ends SIGNOFF FAIL on mutants alone, 25 of 30 caught,
+since sign-off's proof that mutant 27 changes nothing did not end within its
+CPU limit. The top's layout top-48 (records strip-1 and rel-7) has had
+only sign-off's slack and electrical checks, which pass; its whole sign-off
+has not run. No candidate stands until both levels of
 the current RTL are signed off. The sections below describe the candidate
 of commit 1480945 and run rel-5, except the open items, which give the
 current figures.
@@ -127,9 +130,11 @@ Open items
        header, line or staging credit. On consecutive lines the rate holds
        in transmit at every loop inside the buffer and in receive up to
        37.9 ns, and misses in receive at loops of 39.9 to 40.4 ns (3.8879 to
-       3.9031), against requirement 6. Two RTL changes are proposed (record
-       rate-1), not made
-     - rate-1, rate-6
+       3.9031), against requirement 6, where the far end and channel take
+       26.8 to 29.0 ns of the round trip against their 18.7 ns and the block
+       at most 18.4 ns against its 22 ns. Two RTL changes are proposed
+       (record rate-1) and a third tried (record rate-7), none made
+     - rate-1, rate-6, rate-7
    * - Partition clock share (own check)
      - 272.7 ps from the partition's ``core_clk`` pin to the line store
        memory's clock pin at SS with the partition alone, against the 260 ps

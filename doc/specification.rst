@@ -583,7 +583,14 @@ consecutive transmit windows at 12 ns. Over those inside:
   inside the buffer (loops up to 40.1 ns, at most 3.7175), and in receive
   while the four loops are at most 37.9 ns (3.7151). The four receive
   windows at a 12 ns read delay, with loops of 39.9 to 40.4 ns, took 3.8879
-  to 3.9031, which requirement 6 does not allow (design review R15);
+  to 3.9031, which requirement 6 does not allow (design review R15).
+  Followed flit by flit (record rate-7), the mean round trip to the slot in
+  which the far end spends the returned credit was 40.7 to 41.2 ns on the
+  three slow links, since the bench's figure leaves out the far end's wait
+  for its own transmit slot, and 43.5 ns at the 99th percentile. The far
+  end and channel took 26.8 to 29.0 ns of it, against their 18.7 ns of the
+  budget, and the block 12.1 to 13.0 ns on average and at most 18.4 ns,
+  against its 22 ns;
 * on uniformly random lines the slowest link takes at most 3.78 core cycles
   a flit in transmit and 3.93 in receive (highest 3.7737 and 3.9283), and
   at most 3.81 in receive while the loops are at most 37.9 ns (3.8038),
@@ -920,7 +927,7 @@ The die is a long rectangle. The four partitions sit in a row on its north
 edge, in R0. Each partition pin lies on the partition's own M5 track, so
 every partition origin must fall on a whole number of M5 pitches (0.048 um)
 as well as sites (0.054 um), that is on a 0.432 um grid. The channels are
-the widest that keep this grid within 12 um, 11.826 um. A strip of 70 um
+the widest that keep this grid within 12 um, 11.826 um. A strip of 100 um
 below the partitions holds all of the top logic, and the rows beside the
 partitions are removed; the rows of the gap above them hold the PHY port
 buffers. PHY pins stand on the die's north edge straight above the partition
@@ -934,19 +941,24 @@ centred under a column of the compute die's supply landing points (x = 260,
 Strip height
 ~~~~~~~~~~~~
 
-The strip is sized by its horizontal tracks, not by its cells, which fill
-about 14% of it. The busiest vertical cut lies between x = 400 and 540 um,
-where the egress buses leave the request port for the four links and the
-response buses, completions and control come back to the merge. In the
-routed top (layout top-26, ``scripts/strip_cut.py``) 813 wires cross it on
-M4 and 509 on M6, 1,322 in all. Per micron of height the strip has 20.8 M4
-tracks (0.048 um pitch) and 15.6 M6 tracks (0.064 um pitch), of which the
-supply straps (0.576 um pairs every 4.32 um) take 31%, so 31.6 horizontal
-signal tracks a micron. Held to 60% of them at the busiest cut, where the
-router still leaves room for the vertical layers' vias and the repair
-stage's buffers, the cut needs 1,322 / (0.6 x 31.6) = 69.7 um, and the strip
-is 70 um. No other height was built, so the 60% figure itself was not
-judged at global route.
+The strip is sized by its horizontal wires, not by its cells. The busiest
+vertical cut lies near the die's centre (x = 480 um), where the egress buses
+leave the request port for the four links and the response buses,
+completions and control come back to the merge. In the routed top (layout
+top-48, ``scripts/strip_cut.py``) 2,299 wires cross it: 965 on M4, 564 on M6
+and 770 on M2. Per micron of height the strip has 20.8 M4 tracks (0.048 um
+pitch) and 15.6 M6 tracks (0.064 um pitch), of which the supply straps
+(0.576 um pairs every 4.32 um) take 31%, so 31.6 horizontal signal tracks a
+micron on M4 and M6. A strip of 100 um has 3,160 of them, and the busiest
+cut fills 48% of these, with M2 carrying the rest.
+
+The height was chosen at global route, from one netlist and one set of
+partition views (record strip-1). The top placed at a density of 0.45
+overflowed 809 gcell edges with a 70 um strip, 196 with 85 um and 25 with
+100 um, and its setup slack after the repair on global routes was -93.4,
+-31.8 and +10.3 ps. Layouts up to top-47 were built on a 70 um strip at a
+density of 0.60, and top-47 overflowed 2,975 edges and left 83 shorts after
+its first repair round.
 
 Size
 ----

@@ -16,7 +16,7 @@ celle_d2d,synth_cells,31692
 celle_d2d,timed_endpoints,62618
 celle_d2d,wire_length_um,1.43412e+06
 d2d_link,bench_fence_release_cycles,5
-d2d_link,bench_rx_cycles_per_flit,3.7755
+d2d_link,bench_rx_cycles_per_flit,3.7678
 d2d_link,bench_tx_cycles_per_flit,3.7259
 d2d_link,cell_area_um2,15307.1
 d2d_link,core_area_um2,23101.1
@@ -26,7 +26,7 @@ d2d_link,exceptions,19
 d2d_link,hold_slack_ns,0.00315
 d2d_link,max_delays_ns,0.48
 d2d_link,period_ns,0.689655
-d2d_link,power_mw,35.4882
+d2d_link,power_mw,35.4884
 d2d_link,setup_slack_ns,0.046534
 d2d_link,synth_cells,71429
 d2d_link,timed_endpoints,106482

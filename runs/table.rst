@@ -619,3 +619,13 @@ router's count at the end, area the core area in um2.
      - 83 shorts
      - 54,916 (placed)
      - `rel-6: layouts link-17 and top-47 of the per-flit credit rules <rel-6.rst>`_
+   * - top-48
+     - top
+     - RTL of commit ae49bf9 on a 100 um strip at density 0.45 (commit f2c25da), repaired with the far-load rule of commit c3fe763; routed and repaired
+     - +14.7
+     - 0
+     - +6.5
+     - 25 edges at the first global route, 5,403 after its repair (all with free tracks)
+     - 0
+     - 61,919
+     - `strip-1: the top's strip height and placement density, and layout top-48 <strip-1.rst>`_

@@ -11,7 +11,7 @@ of two 64x256 SRAMs. The top (`celle_d2d`) holds the fabric ports, the
 broadcast egress bus, the response merge, write counters for 256 ordering
 domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
-![Routed top, layout top-44: four partitions on the north edge, top logic in the strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
+![Routed top, layout top-48: four partitions on the north edge, top logic in the 100 um strip below, the counter memories under the supply columns](doc/layout_celle_d2d.png)
 
 Only a SIGNOFF PASS of the machine's `signoff` command signs a level off.
 
@@ -20,16 +20,20 @@ the link's credit rules (every flit spends its own credit, a credit flit
 may stand inside a group, the block returns single credits in idle slots)
 and gave the top two response lines per partition (six response beats),
 and commits 510a9ae and ae49bf9 took the response buffer's registers off
-`rsp_ready` (records rate-6 and rel-6). Partition layout link-17 of that
-RTL had its whole sign-off started in run rel-6, which was stopped
-without a verdict: every check that ended passes but mutants (targets
-table). The
-top has no layout of the RTL of commit ae49bf9 yet: in layout top-47 the
-first repair round left 83 shorts and stopped (record rel-6), and the top's
-whole sign-off has not run. Unless a row names rel-6 or rate-6, the figures
-below come from run rel-5 (layouts link-16 and top-44, RTL of commit
-1480945), in which the partition had SIGNOFF PASS and the top SIGNOFF OPEN
-on its two rate goals alone, and they are not figures of the current RTL.
+`rsp_ready` (records rate-6 and rel-6); the partition's RTL is unchanged
+since commit 4c2e546. Partition layout link-17 of that RTL had
+its whole sign-off in run rel-7: SIGNOFF FAIL on mutants alone, 25 of 30
+caught (83.3% against 85%), since sign-off's proof that mutant 27 changes
+nothing did not end within its CPU limit; every other check passes. The top's strip is 100 um tall and its
+placement density 0.45 since commit f2c25da (record strip-1), since on the
+70 um strip layout top-47 and CI's run of commit 43e2ad5 ended in 83
+shorts. Layout top-48 of this commit is routed and repaired, and sign-off's
+slack and electrical checks pass on it (setup +21.4 ps, hold +4.2 ps, run
+rel-7), as do CI's own checks of the top; the top's whole sign-off, its DRC,
+LVS, power and IR have not run on it. Rows that name rel-5 give figures
+of layouts link-16 and top-44 (RTL of commit 1480945), in which the
+partition had SIGNOFF PASS and the top SIGNOFF OPEN on its two rate goals
+alone; they are not figures of the current RTL.
 
 ## Releases
 
@@ -46,15 +50,15 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | link-17 (current RTL): no verdict, run stopped with the timing audit unfinished; every ended check passes but mutants, 25 of 30 (83.3% against 85%, survivor 27 unproved under load). rel-5 (link-16): SIGNOFF PASS | rel-6 | **not met** for the current RTL |
-| Sign-off, top | SIGNOFF PASS | current RTL: no repaired layout, not run (bench of the function checks 52 of 52). rel-5 (top-44): SIGNOFF OPEN on the two rate rows of `signoff/pending` alone | rel-6 | **not met** |
-| Partition size | about 76,000 instances (synthesised logic) | 71,431 synthesised, 88,533 routed (link-17) | rel-6 | met; routed size by part in the specification (rel-5) |
-| Top size | about 30,000 instances (synthesised logic) | 36,665 synthesised at commit ae49bf9, 4,900 more than in rel-5 for the second response line of each partition; 54,580 routed in rel-5 | rel-6 | over the estimate by 22%, for function; no routed top of the current RTL |
+| Sign-off, partition | SIGNOFF PASS | link-17 (current RTL): SIGNOFF FAIL on mutants alone, 25 of 30 (83.3% against 85%, survivor 27 unproved within sign-off's CPU limit); the other 27 checks pass. rel-5 (link-16): SIGNOFF PASS | rel-7 | **not met** for the current RTL |
+| Sign-off, top | SIGNOFF PASS | top-48 (current RTL): whole run not made; slack and electrical pass, CI's checks of the top pass (function checks 52 of 52 in rel-6). rel-5 (top-44): SIGNOFF OPEN on the two rate rows of `signoff/pending` alone | rel-7 | **not met** |
+| Partition size | about 76,000 instances (synthesised logic) | 71,429 synthesised (sign-off's count), 88,533 routed (link-17) | rel-7 | met; routed size by part in the specification (rel-5) |
+| Top size | about 30,000 instances (synthesised logic) | 36,665 synthesised at commit ae49bf9, 4,900 more than in rel-5 for the second response line of each partition; 61,919 routed (top-48, 906.6 x 214.1 um) | strip-1 | over the estimate by 22%, for function |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
-| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +32.5 ps, hold +2.8 ps) | rel-5 | met |
-| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +16.5 ps, hold +1.4 ps) | rel-5 | met |
-| Static IR | 1.0% partition, 2.0% top | partition 0.19% at 35.58 mW; top 1.56% on VDD and 1.71% on VSS at 207 mW | rel-5 | met |
-| DRC, LVS, electrical, routing | sign-off checks | partition: all pass (DRC on sign-off's 49 of 242 windows); top: all pass (DRC on sign-off's window draw) | rel-5 | met |
+| core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +46.5 ps, hold +3.2 ps, link-17) | rel-7 | met |
+| core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +21.4 ps, hold +4.2 ps, top-48) | rel-7 | met |
+| Static IR | 1.0% partition, 2.0% top | partition 0.18% on VDD and 0.17% on VSS at 35.49 mW (link-17, rel-7); top 1.56% on VDD and 1.71% on VSS at 207 mW (top-44, rel-5), not run on top-48 | rel-7, rel-5 | partition met; top not run on the current layout |
+| DRC, LVS, electrical, routing | sign-off checks | partition link-17: all pass (DRC on sign-off's 49 of 242 windows, rel-7); top-48: electrical passes, router 0 violations, DRC, LVS and routing not run (top-44 passed all in rel-5) | rel-7 | partition met; top open |
 | Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass (func SS setup +5.8 ps, func FF hold +1.6 ps) | rel-5 | met |
 | core_clk insertion / skew (own check) | 650 ps / 120 ps | 639.9 ps / 91.1 ps flat at SS | rel-5 | met |
 | core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 381.4 ps / 259.9 ps in place at SS; 272.7 ps in the partition alone | rel-5 | in place met; alone **not met** (Status) |
@@ -89,9 +93,16 @@ sender times the flit interval, both ends included.
   inside the buffer (up to 40.1 ns, at most 3.7175), and in receive while
   the loops are at most 37.9 ns. The receive windows at a 12 ns read delay,
   with loops of 39.9 to 40.4 ns, took 3.8879 to 3.9031, so requirement 6 is
-  still missed in receive near the buffer. The bench's `loop` run checks
-  writes and reads at a 10 ns read delay (receive loops up to 37.7 ns), and
-  so does not see this.
+  still missed in receive near the buffer. Followed flit by flit (record
+  rate-7), the mean round trip to the slot in which the far end spends a
+  returned credit is 40.7 to 41.2 ns on the three slow links (43.5 ns at
+  the 99th percentile): the far end and channel take 26.8 to 29.0 ns of it,
+  over their 18.7 ns of the budget, and the block 12.1 to 13.0 ns on
+  average and at most 18.4 ns, inside its 22 ns. A change of the transmit
+  scheduler that holds 3.72 there was tried and not adopted, since it fails
+  the `loop` run at 10 ns and lowers random-line rates (record rate-7). The
+  bench's `loop` run checks writes and reads at a 10 ns read delay (receive
+  loops up to 37.7 ns), and so does not see this miss.
 - Uniformly random lines: the slowest link takes at most 3.78 core cycles a
   flit in transmit and 3.93 in receive (3.81 while the loops are at most
   37.9 ns). The bench's own figures, in the workload run's windows of 2,000
@@ -107,17 +118,22 @@ rate; the specification's Request port section gives typical figures
 run's read delay). Record rate-1 proposes two RTL changes (a third slot
 without a spare header, and eight staging credits); neither is made.
 
-The top of the current RTL is open. Its first layout, top-45 (commit
-4c2e546), missed setup by 42.0 ps from `rsp_ready` into the new response
-line, and top-46 (commit 510a9ae) by 11.3 ps into the response credit
-counter; both paths are now registered (commit ae49bf9). In top-47 the
-route stage inserted 3,436 hold buffers, setup fell from +6.5 ps after the
-clock tree to -238.4 ps, and the first repair round's detailed route left
-83 shorts, so extraction stopped and the layout has no repaired database
-(record rel-6). The cause of the hold buffers, mostly on the egress buses
-into the partitions of layout link-17, is not found. The top's whole
-sign-off therefore has not run on the current RTL; in rel-5 it ended
-SIGNOFF OPEN on the two rate rows above alone.
+The top of the current RTL is laid out but not signed off. Its first
+layouts, top-45 and top-46, missed setup from `rsp_ready` into the response
+buffer by 42.0 and 11.3 ps; both paths are registered since commit ae49bf9
+(record rel-6). On the 70 um strip, layout top-47 overflowed 2,975 gcell
+edges at its first global route, lost setup on the global routes (-578.8
+ps before repair), took 3,436 hold buffers and ended with 83 shorts. The
+routed top-46 carries 2,138 horizontal wires across its busiest cut, where
+the strip was sized for 1,322 (record strip-1). With a 100 um strip and a
+density of 0.45, layout top-48 (906.6 x 214.1 um) overflowed 25 edges at
+its first global route and routed with no violation; the repair rounds end
+at +14.7 ps setup and +6.5 ps hold in the flow's own timing.
+Sign-off's electrical check first failed on six pins over the slew limit
+(0.3463 ns against 0.32 ns), all behind weak scan flip-flops of the link
+stages that drive a buffer 30 to 40 um away; since commit c3fe763 the repair
+rounds give such a flop a buffer beside it for its far loads, and the check
+passes (records strip-1 and rel-7).
 
 The partition's own clock check fails on its share alone: in layout link-16
 the line store memory `u_line_low`'s clock pin, the tree's latest sink, is
@@ -144,8 +160,10 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
 
 - Mutant survivors. In the partition (rel-5), 9, 13, 19 and 25 of the
   all-modules draw and 94 and 97 of the control draw, the same as in rel-4
-  and as 95 and 98 of rel-3; 27 is set aside or proved equivalent by
-  sign-off here, and was a survivor in CI (record ci-6). None shows at the ports under stimulus that
+  and as 95 and 98 of rel-3; 27 was proved equivalent by sign-off in
+  rel-5, and survived in CI (record ci-6) and in runs rel-6 and rel-7,
+  where that proof did not end within its CPU limit, which alone fails the
+  partition's sign-off of link-17. None shows at the ports under stimulus that
   the specification allows, by the reasoning and cycle traces of records
   mut-3, top-35 and mut-5, which are not proofs. Each has an RTL assertion
   of the intended behaviour that catches it in RTL runs (25 only with the
@@ -180,11 +198,10 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   in a fresh clone of commit 1bdbb3b here (record ci-6), against an aim of
   30; its longest step is the top's function run (78 minutes).
 
-Closed since the last version of this page: consecutive lines hold the
-full rate in transmit at every credit loop inside the buffer, and in
-receive up to 37.9 ns, where they missed from 38.9 ns and 35.4 ns (record
-rate-6); the rate bounds are given against the credit loop rather than the
-far end's read delay, and write and read rates as typical figures.
+Closed since the last version of this page: the top of the current RTL
+routes again, on a 100 um strip at a placement density of 0.45, with
+sign-off's slack and electrical checks passing (records strip-1 and
+rel-7); the partition's whole sign-off of link-17 ran to its end (rel-7).
 
 RTL freeze was declared at commit 9cb9101. Since then the RTL has changed in
 assertions (runs mut-3 and mut-5), in one line of the egress queue (commit
