@@ -328,6 +328,25 @@ module celle_d2d_tb;
     endcase
   endtask
 
+  task automatic far_loop_measure(int link, bit on);
+    case (link)
+      0: u_far0.loop_measure(on);
+      1: u_far1.loop_measure(on);
+      2: u_far2.loop_measure(on);
+      default: u_far3.loop_measure(on);
+    endcase
+  endtask
+
+  // the credit loop of a link at the pins over the window, in ns: the far end's share and the block's
+  function automatic void pin_loop(int link, output real far_ns, output real block_ns);
+    case (link)
+      0: u_far0.loop_shares(far_ns, block_ns);
+      1: u_far1.loop_shares(far_ns, block_ns);
+      2: u_far2.loop_shares(far_ns, block_ns);
+      default: u_far3.loop_shares(far_ns, block_ns);
+    endcase
+  endfunction
+
   task automatic far_turnaround(int link, int ns);
     case (link)
       0: u_far0.set_turnaround(ns);
@@ -1255,6 +1274,7 @@ module celle_d2d_tb;
       far_outstanding_sum[n] = 0.0;
     end
     far_credit_samples = 0;
+    for (int n = 0; n < 4; n++) far_loop_measure(n, 1'b1);
     window_open = 1'b1;
   endtask
 
@@ -1279,8 +1299,11 @@ module celle_d2d_tb;
     for (int n = 0; n < 4; n++) begin
       real rate = cycles_per_flit(window_received[n], first_received[n], last_received[n]);
       real loop_ns = block_outstanding_sum[n] / real'(block_credit_samples[n] > 0 ? block_credit_samples[n] : 1) * rate * period_ns;
-      $display("link %0d %s transmit: %0d flits, %0.4f core cycles per flit, credit loop %0.1f ns from %0d credit samples",
-               n, name, window_received[n], rate, loop_ns, block_credit_samples[n]);
+      real far_ns, block_ns;
+      far_loop_measure(n, 1'b0);
+      pin_loop(n, far_ns, block_ns);
+      $display("link %0d %s transmit: %0d flits, %0.4f core cycles per flit, credit loop %0.1f ns at the pins (far end %0.1f, block %0.1f), sender's loop %0.1f ns from %0d credit samples",
+               n, name, window_received[n], rate, far_ns + block_ns, far_ns, block_ns, loop_ns, block_credit_samples[n]);
       if (rate > worst) worst = rate;
     end
     quiesce();
@@ -1305,7 +1328,11 @@ module celle_d2d_tb;
     for (int n = 0; n < 4; n++) begin
       real rate = cycles_per_flit(window_sent[n], first_sent[n], last_sent[n]);
       real loop_ns = far_outstanding_sum[n] / real'(far_credit_samples) * rate * period_ns;
-      $display("link %0d %s receive: %0d flits, %0.4f core cycles per flit, credit loop %0.1f ns", n, name, window_sent[n], rate, loop_ns);
+      real far_ns, block_ns;
+      far_loop_measure(n, 1'b0);
+      pin_loop(n, far_ns, block_ns);
+      $display("link %0d %s receive: %0d flits, %0.4f core cycles per flit, credit loop %0.1f ns at the pins (far end %0.1f, block %0.1f), sender's loop %0.1f ns",
+               n, name, window_sent[n], rate, far_ns + block_ns, far_ns, block_ns, loop_ns);
       if (rate > worst) worst = rate;
     end
     quiesce();
@@ -2538,7 +2565,9 @@ module celle_d2d_tb;
     overruns();
   endtask
 
-  // one window of consecutive writes (transmit) or reads (receive) at a far-end turnaround
+  // One window of consecutive writes (transmit) or reads (receive) at a far-end turnaround. The loop
+  // returned for each link is the one taken at the pins, the far end's share and the block's; the
+  // sender's own figure (its mean outstanding credits times its flit interval) is printed beside it.
   task automatic loop_window(int turnaround_ns, bit reads, int window_cycles, output real rate [4], output real loop_ns [4]);
     for (int n = 0; n < 4; n++) far_turnaround(n, turnaround_ns);
     if (reads) stream(100, 0, 1.0);
@@ -2552,50 +2581,64 @@ module celle_d2d_tb;
     if (reads) sample_far_credits = 1'b0;
     else stop_credit_poll();
     for (int n = 0; n < 4; n++) begin
+      real sender_ns;
+      real far_ns;
+      real block_ns;
       if (reads) begin
         rate[n] = cycles_per_flit(window_sent[n], first_sent[n], last_sent[n]);
-        loop_ns[n] = far_outstanding_sum[n] / real'(far_credit_samples > 0 ? far_credit_samples : 1) * rate[n] * period_ns;
+        sender_ns = far_outstanding_sum[n] / real'(far_credit_samples > 0 ? far_credit_samples : 1) * rate[n] * period_ns;
       end else begin
         rate[n] = cycles_per_flit(window_received[n], first_received[n], last_received[n]);
-        loop_ns[n] = block_outstanding_sum[n] / real'(block_credit_samples[n] > 0 ? block_credit_samples[n] : 1) * rate[n] * period_ns;
+        sender_ns = block_outstanding_sum[n] / real'(block_credit_samples[n] > 0 ? block_credit_samples[n] : 1) * rate[n] * period_ns;
       end
-      $display("far-end turnaround %0d ns, %s, link %0d: credit loop %0.1f ns, %0.4f core cycles per flit", turnaround_ns,
-               reads ? "reads" : "writes", n, loop_ns[n], rate[n]);
+      far_loop_measure(n, 1'b0);
+      pin_loop(n, far_ns, block_ns);
+      loop_ns[n] = far_ns + block_ns;
+      $display("far-end turnaround %0d ns, %s, link %0d: credit loop %0.1f ns at the pins (far end %0.1f, block %0.1f), sender's loop %0.1f ns, %0.4f core cycles per flit, %s",
+               turnaround_ns, reads ? "reads" : "writes", n, loop_ns[n], far_ns, block_ns, sender_ns, rate[n],
+               loop_ns[n] <= LANE_BUFFER_DEPTH * LANE_PERIOD_NS ? "inside the buffer" : "beyond the buffer");
     end
     quiesce();
     if (!reads) fence_open_domains();
   endtask
 
-  // Full rate at the default turnaround, and in both directions at a turnaround that brings the
-  // loop near the buffer; then a falling rate with the loop beyond it. The long windows hold about
-  // three markers, so that one marker slot does not read as a rate miss.
+  // Full rate in both directions wherever a link's credit loop fits the buffer, at far-end
+  // turnarounds from the default up to ones that take the loop past it, then a falling rate with
+  // the loop far beyond it. Only links whose loop fits are judged, and each direction must have one
+  // judged loop within 3 ns of the buffer. The windows hold about three markers, so that one marker
+  // slot does not read as a rate miss.
   task automatic run_loop();
-    int turnarounds [3] = '{4, 10, 10};
-    bit reads [3] = '{1'b0, 1'b0, 1'b1};
-    int windows [3] = '{1000, 10000, 10000};
+    int turnarounds [4] = '{4, 6, 8, 10};
+    real buffer_ns = LANE_BUFFER_DEPTH * LANE_PERIOD_NS;
     real rate [4];
     real loop_ns [4];
     real worst = 0.0;
     real best_slow = 1.0e6;
+    real nearest [2] = '{0.0, 0.0};
     step("bring-up", 12000.0);
     bring_up(4'hF);
-    for (int i = 0; i < 3; i++) begin
-      step($sformatf("%s at turnaround %0d ns", reads[i] ? "reads" : "writes", turnarounds[i]), 3.0 * windows[i] * period_ns + 10000.0);
-      loop_window(turnarounds[i], reads[i], windows[i], rate, loop_ns);
-      for (int n = 0; n < 4; n++) begin
-        if (loop_ns[n] > LANE_BUFFER_DEPTH * LANE_PERIOD_NS)
-          fail($sformatf("link %0d: the turnaround of %0d ns gave a loop of %0.1f ns, beyond the buffer", n, turnarounds[i], loop_ns[n]));
-        if (rate[n] > FULL_RATE_CYCLES)
-          fail($sformatf("link %0d %s at a loop of %0.1f ns (turnaround %0d ns, depth %0d): %0.4f cycles per flit, over %0.2f", n,
-                         reads[i] ? "receives" : "transmits", loop_ns[n], turnarounds[i], LANE_BUFFER_DEPTH, rate[n], FULL_RATE_CYCLES));
-        if (rate[n] > worst) worst = rate[n];
+    for (int direction = 0; direction < 2; direction++) begin
+      bit reads = direction == 1;
+      for (int i = 0; i < 4; i++) begin
+        step($sformatf("%s at turnaround %0d ns", reads ? "reads" : "writes", turnarounds[i]), 3.0 * 10000 * period_ns + 10000.0);
+        loop_window(turnarounds[i], reads, 10000, rate, loop_ns);
+        for (int n = 0; n < 4; n++) begin
+          if (loop_ns[n] > buffer_ns) continue;
+          if (rate[n] > FULL_RATE_CYCLES)
+            fail($sformatf("link %0d %s at a loop of %0.1f ns (turnaround %0d ns, depth %0d): %0.4f cycles per flit, over %0.2f", n,
+                           reads ? "receives" : "transmits", loop_ns[n], turnarounds[i], LANE_BUFFER_DEPTH, rate[n], FULL_RATE_CYCLES));
+          if (rate[n] > worst) worst = rate[n];
+          if (loop_ns[n] > nearest[direction]) nearest[direction] = loop_ns[n];
+        end
       end
+      if (nearest[direction] < buffer_ns - 3.0)
+        fail($sformatf("no %s window had a loop within 3 ns of the buffer (nearest %0.1f ns)", reads ? "receive" : "transmit", nearest[direction]));
     end
     step("writes beyond the buffer", 3.0 * 1000 * period_ns + 10000.0);
     loop_window(60, 1'b0, 1000, rate, loop_ns);
     for (int n = 0; n < 4; n++) begin
       if (rate[n] < best_slow) best_slow = rate[n];
-      if (loop_ns[n] <= LANE_BUFFER_DEPTH * LANE_PERIOD_NS) fail($sformatf("link %0d: the raised turnaround gave a loop of only %0.1f ns", n, loop_ns[n]));
+      if (loop_ns[n] <= buffer_ns) fail($sformatf("link %0d: the raised turnaround gave a loop of only %0.1f ns", n, loop_ns[n]));
     end
     for (int n = 0; n < 4; n++) far_turnaround(n, 4);
     if (best_slow < 1.2 * worst) fail($sformatf("the rate did not fall with the loop beyond the buffer: %0.4f against %0.4f", best_slow, worst));
@@ -2816,7 +2859,8 @@ module celle_d2d_tb;
   //   reset_tx   R7 (transmit reset likewise), LINK_RESET in mid-traffic
   //   reset_all  R7 (every reset together from a random start)
   //   lock       block lock at random offsets on idles, MARKER_INTERVAL below its minimum
-  //   loop       R15 (full rate at depth LANE_BUFFER_DEPTH, rate falls beyond it)
+  //   loop       R15 (full rate at depth LANE_BUFFER_DEPTH wherever the loop at the pins fits the buffer,
+  //              writes and reads at turnarounds of 4 to 10 ns; the rate falls beyond it)
   //   random     mixed traffic with back-pressure
   //   recovery_held  LINK_RESET with the queued requests' error answers held at a stalled response
   //              port, then new requests on that link; also the last case of errors

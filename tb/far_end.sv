@@ -147,6 +147,17 @@ module far_end
   int read_id_epoch [READ_IDS] = '{default: -1};
   int open_group_slots = 0;
 
+  // credit loop at the pins, in ps: the far end's share runs from a dut flit's arrival here to the
+  // lane write edge at the dut of the flit that returns its credit, the dut's share from that edge
+  // for a flit of this end to the arrival here of the dut flit that returns its credit
+  bit loop_measuring = 1'b0;
+  longint far_arrivals [$];
+  longint near_arrivals [$];
+  longint far_share_sum = 0;
+  longint far_share_count = 0;
+  longint near_share_sum = 0;
+  longint near_share_count = 0;
+
   logic [31:0] crc_table [256];
   bit crc_table_ready = 1'b0;
 
@@ -239,6 +250,8 @@ module far_end
 
   task automatic link_down();
     link_up = 1'b0;
+    far_arrivals.delete();
+    near_arrivals.delete();
     receive_buffer.delete();
     buffer_credited = 0;
     rx_group_open = 1'b0;
@@ -274,8 +287,26 @@ module far_end
     rx_crc = CRC_INIT;
     receive_buffer.delete();
     buffer_credited = 0;
+    far_arrivals.delete();
+    near_arrivals.delete();
     update_credits_held();
   endtask
+
+  task automatic loop_measure(bit on);
+    loop_measuring = on;
+    if (on) begin
+      far_share_sum = 0;
+      far_share_count = 0;
+      near_share_sum = 0;
+      near_share_count = 0;
+    end
+  endtask
+
+  // mean shares in ns since the measurement was turned on
+  function automatic void loop_shares(output real far_ns, output real near_ns);
+    far_ns = far_share_count > 0 ? real'(far_share_sum) / real'(far_share_count) / 1000.0 : 1.0e6;
+    near_ns = near_share_count > 0 ? real'(near_share_sum) / real'(near_share_count) / 1000.0 : 1.0e6;
+  endfunction
 
   task automatic protocol_error(string reason);
     protocol_errors++;
@@ -580,6 +611,13 @@ module far_end
     end
     outstanding -= returned;
     dut_count_received = int'(content[CONTENT_CREDIT_LSB +: 8]);
+    for (int i = 0; i < returned && near_arrivals.size() > 0; i++) begin
+      longint sent_edge = near_arrivals.pop_front();
+      if (loop_measuring) begin
+        near_share_sum += entry.arrival - sent_edge;
+        near_share_count++;
+      end
+    end
     update_credits_held();
 
     // a credit flit between the data flits of a group leaves it open
@@ -794,6 +832,7 @@ module far_end
         rx_entry.bound = int'(dut_credited) - credit_count_sent;
         dut_credited++;
         buffer_credited++;
+        far_arrivals.push_back(now);
       end
       receive_buffer.push_back(rx_entry);
     end else begin
@@ -942,7 +981,9 @@ module far_end
   task automatic schedule_up(longint now);
     int count;
     int owed;
+    int count_before;
     owed = slots_read - credit_count_sent;
+    count_before = credit_count_sent;
 
     if (overrun_phase >= 0 && marker_count == overrun_phase)
       overrunning = 1'b1;
@@ -1054,6 +1095,15 @@ module far_end
     end
 
     if (tx_written) begin
+      longint edge_at_dut = write_edge_ps(slot_number);
+      for (int i = 0; i < credit_count_sent - count_before && far_arrivals.size() > 0; i++) begin
+        longint arrival = far_arrivals.pop_front();
+        if (loop_measuring) begin
+          far_share_sum += edge_at_dut - arrival;
+          far_share_count++;
+        end
+      end
+      near_arrivals.push_back(edge_at_dut);
       outstanding++;
       flits_sent++;
       update_credits_held();
