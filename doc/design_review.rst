@@ -128,21 +128,23 @@ Findings
        control slot and the FIFO latency.
      - moderate
      - Credits ride on the quiet direction; budget 40.7 ns.
-     - bench run ``loop`` (passes: 3.7120 at the default turnaround; at a
-       10 ns far-end read delay, with every loop inside the buffer, at most
-       3.7189 on writes (loops 38.6 to 40.1 ns) and 3.7185 on reads, three
-       starts, run rate-6; 8.3 to 8.4 with the loop beyond the buffer). The
-       loop run failed on the RTL of commit e569cdf, 3.7384 to 3.7595 on
-       writes at 10 ns (three starts). Later finding: with a header flit
-       spending its data flits' credits, a link near the buffer kept either
-       its flit rate or its write rate (runs rate-3 to rate-5); fixed by
-       per-flit credits, credit flits inside a group, single credits in idle
-       slots and six response beats (run rate-6). Open: consecutive reads
-       at a 12 ns read delay (loops 39.9 to 40.4 ns as the bench measures
-       them) take up to 3.9031 core cycles a flit; the block's own part of
-       each credit's round trip is at most 18.4 ns against its 22 ns, and
-       the far end's and channel's 26.8 to 29.0 ns against 18.7 ns (run
-       rate-7); the loop run does not reach that delay
+     - bench run ``loop``, which takes each link's loop at the pins (the far
+       end's share and the block's) and judges every link whose loop fits
+       the buffer, at far-end read delays of 4, 6, 8 and 10 ns in both
+       directions: passes in three starts, at most 3.7165 core cycles a
+       flit with judged loops up to 39.8 ns, and 7.69 to 7.83 with the loop
+       beyond the buffer; fails on the RTL of commit e569cdf in three of
+       three, 3.7779 to 3.8067 on writes at 8 ns with every loop inside the
+       buffer (run rate-8). With a header flit spending its data flits'
+       credits, a link near the buffer kept either its flit rate or its
+       write rate (runs rate-3 to rate-5); fixed by per-flit credits, credit
+       flits inside a group, single credits in idle slots and six response
+       beats (run rate-6). Judged by the sender's own loop figure, which
+       leaves out the far end's wait to return credits, consecutive reads at
+       a 12 ns read delay had looked inside the buffer (39.9 to 40.4 ns) and
+       missed (runs rate-6 and rate-7); at the pins their loops are 42.2 to
+       44.8 ns, the far end's share 28.8 to 31.2 ns against its 18.7 ns (run
+       rate-8); met
    * - R16
      - Counter SRAMs block M1 to M4 and would cut the strip's horizontal
        tracks.

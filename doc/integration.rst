@@ -430,16 +430,16 @@ hold +4.2 ps, run rel-7).
 
 The rate of requirement 3 (a flit every 3.72 core cycles) depends on the
 credit loop, which depends on how soon the far end reads the flits it
-receives and returns their credits. The specification's Request port
-section gives the slowest link's rate for windows in which every link's
-loop is inside the buffer (record rate-6). Consecutive line addresses keep
-the rate in transmit at every such loop and in receive up to 37.9 ns, and
-can miss it in receive at loops of about 40 ns, where in the bench the far
-end and channel took 26.8 to 29.0 ns of the round trip, over their 18.7 ns
-budget, and the block at most 18.4 ns of its 22 ns (record rate-7).
-Uniformly random addresses
-miss it at every loop measured, by up to 3.78 core cycles a flit in
-transmit and 3.93 in receive. No write or read rate is promised beyond the
+receives and returns their credits. The loop is taken at the pins, as the
+far end's share and the block's (specification, Credits), and the far end's
+share of the budget is 18.7 ns for the skew, the channel and the far end
+itself. In the bench, consecutive line addresses keep the rate in both
+directions on every link whose loop fits the buffer (record rate-8); with
+the far end reading 12 ns after arrival its share reached 26.6 to 31.2 ns,
+the loops 42.2 to 46.2 ns, and the rate fell to 3.90 core cycles a flit.
+Uniformly random addresses miss it with the loop inside the buffer, by up
+to 3.74 core cycles a flit in transmit and 3.80 in receive, since the
+request port issues in order. No write or read rate is promised beyond the
 flit rate.
 
 The partition's own clock check fails on its share alone (272.7 ps against

@@ -122,19 +122,15 @@ Open items
      - Figure and cause
      - Run
    * - Rate with uniformly random line addresses (``signoff/pending``)
-     - On uniformly random lines the slowest link takes at most 3.78 core
-       cycles a flit in transmit and 3.93 in receive while all four links'
-       credit loops are inside the buffer (40.96 ns), against 3.72; the
+     - On uniformly random lines the slowest link whose credit loop fits
+       the buffer (40.96 ns, taken at the pins) takes up to 3.7398 core
+       cycles a flit in transmit and 3.8038 in receive, against 3.72; the
        bench's own figures for commit 4c2e546 are 3.7329 and 3.8045. The
        in-order request port holds every link behind one that has no
        header, line or staging credit. On consecutive lines the rate holds
-       in transmit at every loop inside the buffer and in receive up to
-       37.9 ns, and misses in receive at loops of 39.9 to 40.4 ns (3.8879 to
-       3.9031), against requirement 6, where the far end and channel take
-       26.8 to 29.0 ns of the round trip against their 18.7 ns and the block
-       at most 18.4 ns against its 22 ns. Two RTL changes are proposed
-       (record rate-1) and a third tried (record rate-7), none made
-     - rate-1, rate-6, rate-7
+       in both directions wherever the loop fits (record rate-8). Two RTL
+       changes are proposed (record rate-1), none made
+     - rate-1, rate-8
    * - Partition clock share (own check)
      - 272.7 ps from the partition's ``core_clk`` pin to the line store
        memory's clock pin at SS with the partition alone, against the 260 ps

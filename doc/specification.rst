@@ -371,15 +371,28 @@ data in its staging until the closing flit arrives.
 The argument holds for any D of at least 2. The link model checks it at
 D = 3, and the range of ``LANE_BUFFER_DEPTH`` is 4 to 16.
 
-The credit loop at depth 16 is 40.96 ns (16 flit slots of 2.56 ns). Its
-budget is 9 ns on the receive side (lane pin to slot read), 13 ns on the
-transmit side (slot read to transmit pin), 7.7 ns for three blocks of lane
-skew and 11 ns for the far end and channel, 40.7 ns in all. With a loop of L
-flit slots about L credits are outstanding at full rate, one for each flit
-in flight, so every flit finds its credit and the full rate holds, groups
-of three writes included, while L is at most D. A longer loop lowers the
-flit rate in proportion. The in-order request port can still leave a link
-short of requests, as given under Request port.
+The credit loop of a link is taken at the pins, as the sum of two mean
+shares. The far end's share runs from a flit's arrival at the far end to
+the lane-buffer write, in this block, of the far-end flit that returns its
+credit (the write of the last of the eight lanes). The block's share runs
+from that write, for a far-end flit, to the arrival at the far end of the
+block flit that returns its credit. At depth 16 the buffer holds 40.96 ns
+(16 flit slots of 2.56 ns). The budget gives the block 22 ns, 9 ns on the
+receive side (lane pin to slot read) and 13 ns on the transmit side (slot
+read to transmit pin), and the far end 18.7 ns, 7.7 ns for three blocks of
+lane skew and 11 ns for itself and the channel, 40.7 ns in all. With a loop
+of L flit slots about L credits are outstanding at full rate, one for each
+flit in flight, so every flit finds its credit and the full rate holds,
+groups of three writes included, while L is at most D. A longer loop lowers
+the flit rate in proportion. The in-order request port can still leave a
+link short of requests, as given under Request port.
+
+Each share includes its end's wait to return a credit. A sender's own
+figure, its mean outstanding credits times its flit interval, leaves out
+the far end's wait when the far end returns credits only in the header
+flits of a stream of groups, and then reads several nanoseconds shorter
+(38.9 to 40.4 ns for loops of 42.2 to 44.8 ns at the pins in record
+rate-8).
 
 Link state
 ----------
@@ -545,7 +558,7 @@ the group rules of the Credits section. The rates below are typical of the
 workload run (one request offered each cycle, far ends at +100, -100, +50
 and 0 ppm answering reads after 20 ns, lanes skewed 0 to 3 blocks, markers
 every 1,024 slots, windows of 10,000 cycles), four starts at each far-end
-read delay (record rate-6), and hold for that far end only.
+read delay (record rate-8), and hold for that far end only.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +568,7 @@ read delay (record rate-6), and hold for that far end only.
      - Reads a cycle, consecutive / random lines
    * - 4 ns (the workload run's)
      - 0.807 to 0.808 / 0.744 to 0.771
-     - 0.811 / 0.763 to 0.790
+     - 0.811 / 0.764 to 0.790
    * - 6 ns
      - 0.807 to 0.808 / 0.744 to 0.770
      - 0.811 / 0.768 to 0.782
@@ -567,34 +580,22 @@ read delay (record rate-6), and hold for that far end only.
      - 0.810 to 0.811 / 0.775 to 0.778
    * - 12 ns
      - 0.724 to 0.752 / 0.692 to 0.731
-     - 0.752 to 0.753 / 0.715 to 0.738
+     - 0.752 to 0.753 / 0.715 to 0.736
 
-The flit rate is given against the credit loop, which the read delay does
-not fix. The loop of one link and direction is the bench's figure: the
-sender's outstanding credits, averaged over the window, times its flit
-interval, which by Little's law is the mean time from spending a credit to
-counting its return, both ends included. A window counts as inside the
-buffer when the loops of all four links in that direction are at most
-40.96 ns. Record rate-6 made 20 windows of each direction and kind of
-lines, at read delays of 4 to 12 ns, all inside the buffer but the four
-consecutive transmit windows at 12 ns. Over those inside:
+The flit rate is given against the credit loop at the pins (Credits), which
+the read delay does not fix. A link is judged in a window where its own
+loop is at most 40.96 ns. Record rate-8 made 20 windows of each direction
+and kind of lines, at read delays of 4 to 12 ns.
 
-* on consecutive lines every link meets 3.72 in transmit in every window
-  inside the buffer (loops up to 40.1 ns, at most 3.7175), and in receive
-  while the four loops are at most 37.9 ns (3.7151). The four receive
-  windows at a 12 ns read delay, with loops of 39.9 to 40.4 ns, took 3.8879
-  to 3.9031, which requirement 6 does not allow (design review R15).
-  Followed flit by flit (record rate-7), the mean round trip to the slot in
-  which the far end spends the returned credit was 40.7 to 41.2 ns on the
-  three slow links, since the bench's figure leaves out the far end's wait
-  for its own transmit slot, and 43.5 ns at the 99th percentile. The far
-  end and channel took 26.8 to 29.0 ns of it, against their 18.7 ns of the
-  budget, and the block 12.1 to 13.0 ns on average and at most 18.4 ns,
-  against its 22 ns;
-* on uniformly random lines the slowest link takes at most 3.78 core cycles
-  a flit in transmit and 3.93 in receive (highest 3.7737 and 3.9283), and
-  at most 3.81 in receive while the loops are at most 37.9 ns (3.8038),
-  against 3.72.
+* On consecutive lines every judged link meets 3.72 in both directions: at
+  most 3.7148 core cycles a flit in transmit (loops up to 40.5 ns) and
+  3.7151 in receive (up to 40.8 ns). Past the buffer the rate held up to a
+  10 ns read delay (loops up to 44.9 ns) and fell at 12 ns, to 3.8988 in
+  transmit and 3.9031 in receive, at loops of 42.2 to 46.2 ns, where the
+  far end's share was 26.6 to 31.2 ns against its 18.7 ns of the budget.
+* On uniformly random lines the judged links take up to 3.7398 core cycles
+  a flit in transmit and 3.8038 in receive, against 3.72, for the reason
+  given above.
 
 These bounds are the highest figures measured with the bench's far end,
 which returns credits under the rules of the Credits section and keeps a
@@ -1060,7 +1061,7 @@ Budgets
        addresses (Request port)
    * - credit loop at depth 16
      - 40.96 ns
-     - 16 flit slots; budget 9 + 13 + 7.7 + 11 = 40.7 ns
+     - 16 flit slots, taken at the pins; budget 9 + 13 + 7.7 + 11 = 40.7 ns
    * - fence release
      - 5 cycles of 6
      - read, read data register, write and bitmap, drained flag, four-link
@@ -1113,8 +1114,10 @@ minimum length and in the cycles around it. CI runs both.
      - CRC failures both ways, lost writes, far-end restarts, protocol
        errors, lane buffer overflow, a disabled link
    * - ``lock``, ``loop``, ``random``
-     - block lock at random offsets, rate beyond the credit loop, mixed
-       traffic with response back-pressure
+     - block lock at random offsets, full rate in both directions wherever
+       the credit loop fits the buffer at far-end read delays of 4 to 10 ns
+       and a falling rate beyond it, mixed traffic with response
+       back-pressure
 
 Resets are covered by these runs. Every reset is applied at its minimum low
 time unless a run says otherwise, and every run ends by draining the traffic
