@@ -418,15 +418,14 @@ the outcome of every case where requests meet.
 Open items
 ----------
 
-The partition has SIGNOFF PASS on layout link-16 and the top SIGNOFF OPEN
-on top-44 (run rel-5), every check passing but goals, which fails only on
-the rows of ``signoff/pending`` (the top's two rate goals). These are runs
-of the RTL of commit 1480945. For the current RTL the partition's whole
-sign-off on link-17 (run rel-7) ends SIGNOFF FAIL on mutants alone (25 of
-30 caught, 83.3% against 85%, since sign-off's proof that mutant 27 changes
-nothing did not end within its CPU limit), and the top's layout top-48 has
-had only sign-off's slack and electrical checks, which pass (setup +21.4 ps,
-hold +4.2 ps, run rel-7).
+The partition's layout link-17, of the current RTL, has SIGNOFF PASS (run
+rel-8). The top's layout top-48 had its checks in two runs rather than one
+whole run (run rel-8): DRC fails on rule M6.W.3 at two M6 pads of the top
+grid over partition ``u_link0``'s west edge (``signoff/pending``), the function run had passed bench and coverage
+but not ended, and the other checks pass (setup +21.4 ps, hold +4.2 ps, static IR 1.59%,
+LVS). The top is therefore not signed off; its rate goals stay open in
+``signoff/pending`` as well. The last top with a whole run is top-44 (RTL
+of commit 1480945, run rel-5, SIGNOFF OPEN on the rate goals alone).
 
 The rate of requirement 3 (a flit every 3.72 core cycles) depends on the
 credit loop, which depends on how soon the far end reads the flits it

@@ -10,12 +10,9 @@ addresses and stand in ``signoff/pending``, so exit criterion 3 is missed.
 
 Commits 4c2e546, 510a9ae and ae49bf9 change the link's credit rules and the
 top's response buffer (record rate-6), so that candidate's layouts no
-longer match the RTL. The whole sign-off of the new RTL's partition (layout
-link-17, run rel-7) ends SIGNOFF FAIL on mutants alone, 25 of 30 caught,
-since sign-off's proof that mutant 27 changes nothing did not end within its
-CPU limit. The top's layout top-48 (records strip-1 and rel-7) has had
-only sign-off's slack and electrical checks, which pass; its whole sign-off
-has not run. No candidate stands until both levels of
+longer match the RTL. The new RTL's partition (layout link-17) has SIGNOFF
+PASS in run rel-8. The top's layout top-48 fails sign-off's DRC on two M6
+pads of its grid (rule M6.W.3, run rel-8), so no candidate stands until both levels of
 the current RTL are signed off. The sections below describe the candidate
 of commit 1480945 and run rel-5, except the open items, which give the
 current figures.
@@ -131,6 +128,12 @@ Open items
        in both directions wherever the loop fits (record rate-8). Two RTL
        changes are proposed (record rate-1), none made
      - rate-1, rate-8
+   * - Top DRC (``signoff/pending``)
+     - Rule M6.W.3 on four marker edges of layout top-48: two M6 pads of
+       0.544 x 0.576 um where the top grid joins its west-edge M5 strap to
+       the M7 strap over partition ``u_link0``'s west edge, found in 401 of
+       the die's 2,002 windows; not mended
+     - rel-8
    * - Partition clock share (own check)
      - 272.7 ps from the partition's ``core_clk`` pin to the line store
        memory's clock pin at SS with the partition alone, against the 260 ps

@@ -15,25 +15,25 @@ domains in four 64x64 two-port SRAMs, the fence unit and the register port.
 
 Only a SIGNOFF PASS of the machine's `signoff` command signs a level off.
 
-The RTL of this commit is not signed off at either level. Commit 4c2e546 changed
+The partition of this commit is signed off and the top is not. Commit 4c2e546 changed
 the link's credit rules (every flit spends its own credit, a credit flit
 may stand inside a group, the block returns single credits in idle slots)
 and gave the top two response lines per partition (six response beats),
 and commits 510a9ae and ae49bf9 took the response buffer's registers off
 `rsp_ready` (records rate-6 and rel-6); the partition's RTL is unchanged
-since commit 4c2e546. Partition layout link-17 of that RTL had
-its whole sign-off in run rel-7: SIGNOFF FAIL on mutants alone, 25 of 30
-caught (83.3% against 85%), since sign-off's proof that mutant 27 changes
-nothing did not end within its CPU limit; every other check passes. The top's strip is 100 um tall and its
-placement density 0.45 since commit f2c25da (record strip-1), since on the
-70 um strip layout top-47 and CI's run of commit 43e2ad5 ended in 83
-shorts. Layout top-48 of this commit is routed and repaired, and sign-off's
-slack and electrical checks pass on it (setup +21.4 ps, hold +4.2 ps, run
-rel-7), as do CI's own checks of the top; the top's whole sign-off, its DRC,
-LVS, power and IR have not run on it. Rows that name rel-5 give figures
-of layouts link-16 and top-44 (RTL of commit 1480945), in which the
-partition had SIGNOFF PASS and the top SIGNOFF OPEN on its two rate goals
-alone; they are not figures of the current RTL.
+since commit 4c2e546. Since commit bc797f3 the testbench takes the credit
+loop at the pins and its `loop` run sweeps both directions (record rate-8).
+With that testbench, partition layout link-17 has SIGNOFF PASS (run rel-8),
+all 28 checks that apply passing, mutants 26 of 30 and 18 of 20.
+The top's layout top-48 (strip of 100 um and placement density 0.45 since
+commit f2c25da, record strip-1) had its checks in two runs rather than one
+whole run: DRC fails on two M6 pads of the top grid at a partition's edge
+(Status, `signoff/pending`), the function run passes bench (52 of 52) and
+coverage but its mutant and gate-level checks had not ended at this commit,
+and every other check passes (setup +21.4 ps, hold +4.2 ps, IR 1.59%, LVS). Rows that name rel-5
+give figures of layouts link-16 and top-44 (RTL of commit 1480945), in which
+the partition had SIGNOFF PASS and the top SIGNOFF OPEN on its two rate
+goals alone; they are not figures of the current RTL.
 
 ## Releases
 
@@ -50,15 +50,15 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | link-17 (current RTL): SIGNOFF FAIL on mutants alone, 25 of 30 (83.3% against 85%, survivor 27 unproved within sign-off's CPU limit); the other 27 checks pass. rel-5 (link-16): SIGNOFF PASS | rel-7 | **not met** for the current RTL |
-| Sign-off, top | SIGNOFF PASS | top-48 (current RTL): whole run not made; slack and electrical pass, CI's checks of the top pass (function checks 52 of 52 in rel-6). rel-5 (top-44): SIGNOFF OPEN on the two rate rows of `signoff/pending` alone | rel-7 | **not met** |
+| Sign-off, partition | SIGNOFF PASS | link-17 (current RTL), testbench of commit bc797f3: SIGNOFF PASS, 28 checks pass | rel-8 | met |
+| Sign-off, top | SIGNOFF PASS | top-48 (current RTL), in two runs, not one whole run: the layout, logic and timing run passes 20 checks and fails DRC (rule M6.W.3, 4 marker edges at partition u_link0's west edge, Status); the function run: bench 52 of 52 and coverage pass, mutants and gatesim not ended at this commit. rel-5 (top-44): SIGNOFF OPEN on the two rate rows of `signoff/pending` alone | rel-8 | **not met** |
 | Partition size | about 76,000 instances (synthesised logic) | 71,429 synthesised (sign-off's count), 88,533 routed (link-17) | rel-7 | met; routed size by part in the specification (rel-5) |
 | Top size | about 30,000 instances (synthesised logic) | 36,665 synthesised at commit ae49bf9, 4,900 more than in rel-5 for the second response line of each partition; 61,919 routed (top-48, 906.6 x 214.1 um) | strip-1 | over the estimate by 22%, for function |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
 | core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +46.5 ps, hold +3.2 ps, link-17) | rel-7 | met |
 | core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +21.4 ps, hold +4.2 ps, top-48) | rel-7 | met |
-| Static IR | 1.0% partition, 2.0% top | partition 0.18% on VDD and 0.17% on VSS at 35.49 mW (link-17, rel-7); top 1.56% on VDD and 1.71% on VSS at 207 mW (top-44, rel-5), not run on top-48 | rel-7, rel-5 | partition met; top not run on the current layout |
-| DRC, LVS, electrical, routing | sign-off checks | partition link-17: all pass (DRC on sign-off's 49 of 242 windows, rel-7); top-48: electrical passes, router 0 violations, DRC, LVS and routing not run (top-44 passed all in rel-5) | rel-7 | partition met; top open |
+| Static IR | 1.0% partition, 2.0% top | partition 0.18% on VDD and 0.17% on VSS at 35.5 mW (link-17); top 1.48% on VDD and 1.59% on VSS at 209.6 mW (top-48) | rel-8 | met |
+| DRC, LVS, electrical, routing | sign-off checks | partition link-17: all pass (DRC on sign-off's 49 of 242 windows); top-48: LVS, electrical and routing pass, DRC fails on rule M6.W.3 (4 marker edges on sign-off's 401 of 2,002 windows) | rel-8 | partition met; top **not met** (DRC) |
 | Flat timing, top with the partitions (own check) | >= 0 in modes func and shift, SS and FF | all four sessions pass (func SS setup +5.8 ps, func FF hold +1.6 ps) | rel-5 | met |
 | core_clk insertion / skew (own check) | 650 ps / 120 ps | 639.9 ps / 91.1 ps flat at SS | rel-5 | met |
 | core_clk to a partition pin / inside it | 390 ps / 260 ps (derived in the specification) | up to 381.4 ps / 259.9 ps in place at SS; 272.7 ps in the partition alone | rel-5 | in place met; alone **not met** (Status) |
@@ -68,15 +68,15 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 | `tx_cycles_per_flit` / `rx_cycles_per_flit` | <= 3.72 | 3.7329 / 3.8045 on the slowest link over consecutive and random lines (3.7120 / 3.7193 on consecutive lines alone), bench of commit ae49bf9; 3.8114 / 3.7967 in rel-5 | rate-6 | not met, bounds under Status; in `signoff/pending` |
 | Full rate while the credit loop fits the buffer (requirement 6) | <= 3.72 at loops up to 40.96 ns, taken at the pins | consecutive lines, read delays 4 to 12 ns: every link whose loop fits at most 3.7148 in transmit (loops up to 40.5 ns) and 3.7151 in receive (up to 40.8 ns); past the buffer up to 3.9031 (loops 42.2 to 46.2 ns); bench run `loop` passes | rate-8 | met |
 | Fence release | <= 6 cycles | 5 in every trial | rel-5 bench | met |
-| Coverage | 90% of lines and branches | partition 99.1% / 98.1%; top 99.2% / 98.2% | rel-5 | met |
-| Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 | rel-5 | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | rel-5 | met; survivors under Status |
+| Coverage | 90% of lines and branches | partition 99.1% / 98.1% (rel-8); top 99.2% / 98.2% (rel-5) | rel-8, rel-5 | met |
+| Gate-level simulation | sign-off `gatesim` | partition 24 of 24 (rel-8); top 24 of 24 (rel-5), not ended on top-48 | rel-8, rel-5 | partition met; top open |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20 (rel-8); top 28 of 30 and 20 of 20 (rel-5), not ended on top-48 | rel-8, rel-5 | partition met; top open; survivors under Status |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top (longest 963), all shift, none ends on a synchroniser's first stage | rel-5 | met |
 | Control outputs after reset | no X or Z | 86 of 86 known after release | rel-5 | met |
 
 ## Status
 
-`signoff/pending` holds two rows: the top's rate goals.
+`signoff/pending` holds three rows: the top's two rate goals and its DRC.
 
 Requirement 3 asks for a flit every 3.72 core cycles on every link in each
 direction, and requirement 6 for that rate while the credit loop fits the
@@ -135,6 +135,17 @@ stages that drive a buffer 30 to 40 um away; since commit c3fe763 the repair
 rounds give such a flop a buffer beside it for its far loads, and the check
 passes (records strip-1 and rel-7).
 
+Sign-off's DRC fails on layout top-48 (run rel-8, `signoff/pending`): rule
+M6.W.3 flags two M6 pads of 0.544 x 0.576 um at x = 1.216 to 1.760 um, y =
+204.3 and 208.6 um. There the top grid joins its west-edge M5 strap to the
+M7 strap that runs over partition `u_link0`'s west edge, and the partition's
+outline keeps the M6 strap out, so only the pads of the via stack are left.
+The deck ran on 401 of the die's 2,002 windows, so the same pads may stand
+at other partition edges; whether top-44, whose DRC passed in rel-5 on the
+windows drawn there, had them was not looked at. The grid script is not changed yet; the mend (no M5 to M7
+stack inside a partition's outline, or pads wide enough to pass) needs a new
+top layout and its sign-off.
+
 The partition's own clock check fails on its share alone: in layout link-16
 the line store memory `u_line_low`'s clock pin, the tree's latest sink, is
 272.7 ps after the partition's `core_clk` pin at SS when the partition is
@@ -158,12 +169,13 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   though no input changed (record rel-6); naming `build/d2d_link/eco.odb`
   with `make -o` avoids it. The cause in the flow's make rules is not found.
 
-- Mutant survivors. In the partition (rel-5), 9, 13, 19 and 25 of the
-  all-modules draw and 94 and 97 of the control draw, the same as in rel-4
-  and as 95 and 98 of rel-3; 27 was proved equivalent by sign-off in
-  rel-5, and survived in CI (record ci-6) and in runs rel-6 and rel-7,
-  where that proof did not end within its CPU limit, which alone fails the
-  partition's sign-off of link-17. None shows at the ports under stimulus that
+- Mutant survivors. In the partition (rel-8, as in rel-5), 9, 13, 19 and 25
+  of the all-modules draw and 94 and 97 of the control draw, the same as in
+  rel-4 and as 95 and 98 of rel-3. Mutant 27 (a bit of the egress queue's
+  pop count that no input reaches) was proved equivalent by sign-off in
+  rel-5 and rel-8; in CI (record ci-6) and in runs rel-6 and rel-7 that
+  proof did not end within its CPU limit, the mutant counted as a survivor,
+  and the partition's mutant check failed at 25 of 30. None shows at the ports under stimulus that
   the specification allows, by the reasoning and cycle traces of records
   mut-3, top-35 and mut-5, which are not proofs. Each has an RTL assertion
   of the intended behaviour that catches it in RTL runs (25 only with the
@@ -181,12 +193,13 @@ Open and not in `signoff/pending`, since no sign-off check measures them:
   in most draws (at 64 to 127 the next marker shows the wrong alignment
   before the link comes up), and it is outside the sign-off list, so
   sign-off's mutants and gate-level runs do not run it (record fn-2).
-- The testbench runs took 151 s in the partition's bench check (rel-5),
-  against 59 s in rel-3 and the 40 s that sign-off suggests. The workload
-  run's random windows and the errors run's completion cases add simulated
-  time. Sign-off repeats the runs for gate-level runs and mutants, and the
-  testbench builds took most of the partition's whole run (180
-  minutes, against 66 in rel-3).
+- The testbench runs took 206 s in the partition's bench check (rel-8),
+  against 164 s in rel-7, 59 s in rel-3 and the 40 s that sign-off
+  suggests. The loop run's eight long windows, the workload run's random
+  windows and the errors run's completion cases add simulated time.
+  Sign-off repeats the runs for gate-level runs and mutants, and the
+  testbench builds took most of the partition's whole run (234 minutes in
+  rel-8 beside two runs of the top, against 66 in rel-3).
 - CI leaves out the partition's mutant check, which the partition's whole
   sign-off keeps (record ci-6). CI at commit 7791cf4 failed on it alone:
   25 of 30 caught, since sign-off's own proof of mutant 27 (a bit of the
