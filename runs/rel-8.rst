@@ -52,9 +52,9 @@ With the partition's run of this record in ``build/signoff/d2d_link``,
 
 ``signoff run signoff/celle_d2d.toml --only
 design,bench,coverage,mutants,gatesim,goals -j 4 --out build/so-top48-fn``
-from 23:28 UTC: design 14 of 14, bench 52 of 52 (the runs took 166 s) and
-coverage pass; the mutant and gate-level checks had not ended when this
-record was written.
+from 23:28 UTC: design 14 of 14, bench 52 of 52 (the runs took 166 s),
+coverage and gatesim 24 of 24 pass; the mutant check had not ended when
+this record was written.
 
 Excerpts: ``runs/signoff/rel-8-d2d_link.txt``,
 ``runs/signoff/rel-8-celle_d2d-layout.txt`` and
