@@ -421,8 +421,9 @@ Open items
 The partition's layout link-17, of the current RTL, has SIGNOFF PASS (run
 rel-8). The top's layout top-48 had its checks in two runs rather than one
 whole run (run rel-8): DRC fails on rule M6.W.3 at two M6 pads of the top
-grid over partition ``u_link0``'s west edge (``signoff/pending``), the function run had passed bench, coverage and
-gate-level runs but not ended, and the other checks pass (setup +21.4 ps, hold +4.2 ps, static IR 1.59%,
+grid over partition ``u_link0``'s west edge (``signoff/pending``), the goals miss the die area (194,110 um2 against
+167,000, since the strip is 100 um tall) and the rate goals, and the other
+checks pass, mutants and gate-level runs included (setup +21.4 ps, hold +4.2 ps, static IR 1.59%,
 LVS). The top is therefore not signed off; its rate goals stay open in
 ``signoff/pending`` as well. The last top with a whole run is top-44 (RTL
 of commit 1480945, run rel-5, SIGNOFF OPEN on the rate goals alone).

@@ -134,6 +134,12 @@ Open items
        the M7 strap over partition ``u_link0``'s west edge, found in 401 of
        the die's 2,002 windows; not mended
      - rel-8
+   * - Top die area (``signoff/pending``)
+     - 194,110 um2 (906.6 x 214.1 um, layout top-48) against the goal of
+       167,000: the strip below the partitions is 100 um since commit
+       f2c25da, since the 70 um strip overflowed at global route (record
+       strip-1)
+     - rel-8, strip-1
    * - Partition clock share (own check)
      - 272.7 ps from the partition's ``core_clk`` pin to the line store
        memory's clock pin at SS with the partition alone, against the 260 ps

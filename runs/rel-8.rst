@@ -53,8 +53,15 @@ With the partition's run of this record in ``build/signoff/d2d_link``,
 ``signoff run signoff/celle_d2d.toml --only
 design,bench,coverage,mutants,gatesim,goals -j 4 --out build/so-top48-fn``
 from 23:28 UTC: design 14 of 14, bench 52 of 52 (the runs took 166 s),
-coverage and gatesim 24 of 24 pass; the mutant check had not ended when
-this record was written.
+coverage (99.2% of lines, 98.4% of branches), gatesim 24 of 24 and mutants
+(28 of 30 of the all-modules draw, 20 of 20 of the control draw) pass. Goals
+fail: the two rate rows that ``signoff/pending`` lists (the bench's figures
+3.7259 and 3.7678 against 3.72, on random lines), and the die area, which
+this run could not read since it had no layout checks; the layout run gives
+194,110 um2 (906.6 x 214.1 um) against the goal of 167,000. The die grew
+with the 100 um strip of commit f2c25da (record strip-1); the 70 um strip
+met the goal but did not route. The row stands in ``signoff/pending``.
+Fence release 5 cycles against 6.
 
 Excerpts: ``runs/signoff/rel-8-d2d_link.txt``,
 ``runs/signoff/rel-8-celle_d2d-layout.txt`` and

@@ -28,9 +28,10 @@ all 28 checks that apply passing, mutants 26 of 30 and 18 of 20.
 The top's layout top-48 (strip of 100 um and placement density 0.45 since
 commit f2c25da, record strip-1) had its checks in two runs rather than one
 whole run: DRC fails on two M6 pads of the top grid at a partition's edge
-(Status, `signoff/pending`), the function run passes bench (52 of 52), coverage
-and gatesim (24 of 24) but its mutant check had not ended at this commit,
-and every other check passes (setup +21.4 ps, hold +4.2 ps, IR 1.59%, LVS). Rows that name rel-5
+(Status, `signoff/pending`), the function run passes bench (52 of 52), coverage,
+gatesim (24 of 24) and mutants (28 of 30, 20 of 20), the goals miss the
+die area (194,110 um2 against 167,000, since the strip grew to 100 um) and
+the two rate goals, and every other check passes (setup +21.4 ps, hold +4.2 ps, IR 1.59%, LVS). Rows that name rel-5
 give figures of layouts link-16 and top-44 (RTL of commit 1480945), in which
 the partition had SIGNOFF PASS and the top SIGNOFF OPEN on its two rate
 goals alone; they are not figures of the current RTL.
@@ -51,9 +52,10 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | link-17 (current RTL), testbench of commit bc797f3: SIGNOFF PASS, 28 checks pass | rel-8 | met |
-| Sign-off, top | SIGNOFF PASS | top-48 (current RTL), in two runs, not one whole run: the layout, logic and timing run passes 20 checks and fails DRC (rule M6.W.3, 4 marker edges at partition u_link0's west edge, Status); the function run: bench 52 of 52, coverage and gatesim 24 of 24 pass, mutants not ended at this commit. rel-5 (top-44): SIGNOFF OPEN on the two rate rows of `signoff/pending` alone | rel-8 | **not met** |
+| Sign-off, top | SIGNOFF PASS | top-48 (current RTL), in two runs, not one whole run: the layout, logic and timing run passes 20 checks and fails DRC (rule M6.W.3, 4 marker edges at partition u_link0's west edge, Status); the function run: bench 52 of 52, coverage, gatesim 24 of 24 and mutants pass; goals fail on the die area (194,110 um2 against 167,000) and on the two rate rows of `signoff/pending`. rel-5 (top-44): SIGNOFF OPEN on the two rate rows of `signoff/pending` alone | rel-8 | **not met** |
 | Partition size | about 76,000 instances (synthesised logic) | 71,429 synthesised (sign-off's count), 88,533 routed (link-17) | rel-7 | met; routed size by part in the specification (rel-5) |
 | Top size | about 30,000 instances (synthesised logic) | 36,665 synthesised at commit ae49bf9, 4,900 more than in rel-5 for the second response line of each partition; 61,919 routed (top-48, 906.6 x 214.1 um) | strip-1 | over the estimate by 22%, for function |
+| Top die area (outline goal) | <= 167,000 um2 | 194,110 um2, 906.6 x 214.1 um (top-48, 100 um strip) | rel-8 | **not met**, Status; in `signoff/pending` |
 | `LANE_BUFFER_DEPTH` | 4 to 16, nearest the size | 16 | link-2 | set |
 | core_clk setup and hold, partition (SS and FF, 5% OCV) | >= 0 | all 45 slack items pass (setup +46.5 ps, hold +3.2 ps, link-17) | rel-7 | met |
 | core_clk setup and hold, top (SS and FF) | >= 0 | all 39 slack items pass (setup +21.4 ps, hold +4.2 ps, top-48) | rel-7 | met |
@@ -70,13 +72,22 @@ Commit 1480945, with both mends and the new layouts, is the candidate for releas
 | Fence release | <= 6 cycles | 5 in every trial | rel-5 bench | met |
 | Coverage | 90% of lines and branches | partition 99.1% / 98.1% (rel-8); top 99.2% / 98.2% (rel-5) | rel-8, rel-5 | met |
 | Gate-level simulation | sign-off `gatesim` | partition 24 of 24; top 24 of 24 (top-48) | rel-8 | met |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20 (rel-8); top 28 of 30 and 20 of 20 (rel-5), not ended on top-48 | rel-8, rel-5 | partition met; top open; survivors under Status |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | rel-8 | met; survivors under Status |
 | Scan chains | <= 1,000 flops of one clock | 32 chains in the partition, 144 at the top (longest 963), all shift, none ends on a synchroniser's first stage | rel-5 | met |
 | Control outputs after reset | no X or Z | 86 of 86 known after release | rel-5 | met |
 
 ## Status
 
-`signoff/pending` holds three rows: the top's two rate goals and its DRC.
+`signoff/pending` holds four rows: the top's two rate goals, its die area and its DRC.
+
+The top's outline goal (167,000 um2, four partitions at 68% in a row over
+the strip) is missed: layout top-48 is 906.6 x 214.1 um, 194,110 um2, since
+the strip below the partitions grew from 70 to 100 um in commit f2c25da
+(record strip-1). The 70 um strip met the outline, but there the top
+overflowed 2,975 gcell edges at its first global route and ended with 83
+shorts. The goal was first read in run rel-8. A top that routes on the
+smaller strip (fewer wires across its busiest cut, or the strip's logic
+placed differently) is not made.
 
 Requirement 3 asks for a flit every 3.72 core cycles on every link in each
 direction, and requirement 6 for that rate while the credit loop fits the
